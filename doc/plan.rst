@@ -1,0 +1,317 @@
+fossa-LBIST hub: plan
+=====================
+
+The hub tests and diagnoses the reticle-boundary links of one reticle of the
+wafer-scale processor. There is one hub per reticle, 84 on the wafer. Eight
+copies of one hardened partition, ``lbist_slice``, each drive and check one
+128-wire link window. The top level, ``lbist_hub``, configures the slices
+over a result ring, keeps their results in a 1,280-bit defect summary, tests
+the reticle's tile SRAMs with March C-, passes the summary across the wafer
+with the wavefront merge, and hosts one register stage of the fabric's
+north-south mesh link. The ports, registers and packet formats are specified
+in the interface note, which is the reference for verification.
+
+The kit is ASAP7. Timing is signed off at the slow corner SS (0.63 V, 100 C)
+and the fast corner FF, with 5% OCV.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - levels
+     - ``lbist_hub`` (top), ``lbist_slice`` (partition, eight copies)
+   * - clocks
+     - ``clk`` (1.0 GHz, port ``clk``), ``axi_clk`` (500 MHz, generated in
+       the hub)
+   * - modes
+     - ``func`` (``test_mode`` = 0, ``scan_en`` = 0), ``shift``
+       (``test_mode`` = 1, ``scan_en`` = 1, ``clk`` at 100 MHz)
+   * - resets
+     - ``rst_n`` (core), ``s_axi_aresetn`` (AXI), both synchronous and active
+       low
+   * - sizing parameter
+     - ``SKEW_WINDOW``, planned 8, accepted 4 to 12
+
+Slice
+-----
+
+Data flows from the outer edge inward. The link pins sit on the outer edge,
+the generator and checker behind them, the error picker in the middle and the
+histogram banks on the spine side.
+
+- The generator drives ``link_tx`` from a register: training frames, the six
+  maximum-aggressor classes, walking one and PRBS31.
+- The checker registers ``link_rx``, anchors its timeline on the first
+  training mark of any wire, keeps ``SKEW_WINDOW`` expected words and one
+  alive bit per wire and delay, and locks each wire to its lowest surviving
+  delay. After the far start every aligned wire compares at its own delay.
+- The error picker collects mismatches in a 128-bit pending register and
+  retires one even and one odd wire a cycle through two round-robin pointers.
+- The histogram updater does one read-modify-write a cycle in each bank,
+  with forwarding from the writes in flight, so it never stalls.
+- The first-fail log writes one 28-bit entry per failing cycle, up to 64.
+- The sequencer steps through the eight link groups (clear, training, start
+  frame, classes with gaps, drain, record), in run or pause mode.
+- The ring stop passes, takes and inserts ring words and decodes the slice
+  registers.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - per slice
+     - size (um)
+   * - histogram banks 0 and 1
+     - ``fakeregfile_128x64`` (two-port, per-bit write mask)
+     - 2
+     - 8.36 x 33.60
+   * - first-fail log
+     - ``fakeram7_64x28`` (single port)
+     - 1
+     - 14.63 x 6.00
+
+That is three macros a slice and 24 in the hub. Both views are typical-only,
+so they carry a 10% delay derate in every mode and corner, and the project
+writes their simulation models. The banks' read clock and write clock are
+both tied to ``clk``.
+
+Bank b holds the wires with ``wire[0]`` = b, at address ``{class[2],
+wire[6:1]}``, and the 16-bit lane within the 64-bit word is ``class[1:0]``.
+So an event touches one lane, and its write carries only that lane's 16 mask
+bits.
+
+Size
+~~~~
+
+The plan's count for ``SKEW_WINDOW`` = 8 is about 20,000 logic cells and
+4,000 flops: 1,024 of expected history, 1,024 alive bits, 384 of locked
+delays, 640 of port, pending and sticky registers, 500 in the histogram
+pipeline and log, and 400 in the generator, sequencer and ring. The history
+and the alive bits grow as 2 x 128 x ``SKEW_WINDOW``, so the window moves the
+slice's size most. Throughput does not depend on it. The first synthesis at
+8 and 12 gives the real counts (see the run records), and the window is set
+to come nearest 24,000 cells a slice.
+
+Top
+---
+
+- Reset registers: each reset is registered at its pin and fanned out through
+  one more stage. The slices get a registered ``rst_n`` copy.
+- Clock divider ``lbist_clkdiv``: an ICG on ``clk`` whose enable toggles every
+  cycle gives ``axi_clk``. It is never held by a reset, so ``axi_clk`` keeps
+  running through either reset alone, and ``test_mode`` holds it open in
+  ``shift``.
+- AXI4-Lite slave on ``axi_clk``, with the register file in the core domain.
+  The two sides meet through a level request and acknowledge, so every path
+  between them is an ordinary single-cycle path of ``clk``.
+- Ring head and tail: slice registers are reached over the ring, one AXI
+  transfer at a time.
+- March C- sequencer on the tagged tile bus, with at most 8 reads
+  outstanding.
+- Defect summary: 64 records of 20 bits in flops.
+- Wavefront merge: four ports of 64-bit flits with ``first`` and ``last``,
+  hop latency 4 cycles (input, decision, merge and output registers).
+- Corridor registers: one plain register per direction on the 160-bit mesh
+  link, with no reset and no enable.
+
+The top's own logic is planned at about 16,000 cells, of which the summary
+(1,280 flops) and the wavefront's port and merge registers (about 1,100
+flops) are the largest parts.
+
+Clocking
+--------
+
+``clk`` enters at the centre of the west edge. A trunk on M6 runs along the
+spine to the die centre, which is the H-tree root. Level 1 runs on M6 to the
+centres of the two halves, level 2 on M6 to the four column centres, and
+short M7 drops reach the eight slice clock pins on the spine edges. Every
+root-to-tap path has the same length, layers and buffers. The buffers are
+placed by script from the floorplan, and one script rebuilds the tree and
+reports insertion and tap spread per slice.
+
+The top's own registers hang on a tree from the root, balanced to the tap
+arrival plus the slice's internal insertion, so that paths between the top and
+a slice see the same clock as paths between slices.
+
+.. list-table:: Clock targets and estimates
+   :header-rows: 1
+
+   * - figure
+     - target
+     - estimate
+   * - insertion, pin to slice register
+     - at most 600 ps
+     - about 200 ps to the tap and 150 to 200 ps inside a slice
+   * - skew
+     - 100 ps
+     -
+   * - tap arrival spread across slices
+     - 15 ps
+     -
+   * - setup and hold uncertainty
+     - 30 ps and 8 ps
+     -
+
+Ring hops and scan stitching cross H-tree branches. S1 to S2 and S5 to S6
+share only the root, so their uncommon clock path is about 330 ps, and 5%
+OCV on both sides costs about 2 x 0.05 x 330 = 33 ps of hold margin at the
+fast corner. The slice therefore budgets a minimum output delay on
+``ring_out``, so that hold on the ring is fixed inside the partition, the
+same in every copy.
+
+``axi_clk`` is the ICG output, a generated clock of ``clk`` divided by two on
+the core tree. AXI ports are timed against it with 900 ps of budget each way.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. Slices sit in two rows of four: S0 to S3 west to
+east in the top row (R0), and S4 to S7 east to west in the bottom row (R180).
+R180 keeps each slice's link pins on the outer edge and its spine edge
+inward, and puts ``ring_in`` and ``ring_out`` where the ring order needs them.
+The ring runs from the head at the west end of the spine through S0 to S3,
+down across the spine at the east end, through S4 to S7, and back to the tail
+at the west end.
+
+Slice outline
+~~~~~~~~~~~~~
+
+With 20,000 logic cells at 0.1 um2, 4,000 scan flops at 0.36 um2, 10% growth
+from the tree and repair, and 650 um2 of macros, the slice needs
+
+  (2,000 + 1,440) x 1.1 + 650 = 4,434 um2 of cells and macros,
+
+and at 52% utilization a core of about 8,530 um2, a square of about 92 um.
+This estimate is replaced by the synthesized area at RTL freeze.
+
+The two banks stand on the spine edge, flush with it, with their pin edges
+facing each other across the updater (bank 0 MY, bank 1 R0), and the log RAM
+beside bank 1. ``clk`` is at the centre of the spine edge.
+
+Die
+~~~
+
+Channels between slices in a half are 10 um (at most 12 um). The corridor
+between S1 and S2 (and S6 and S5) carries the 320 mesh wires and the 264
+wavefront N and S wires north to south on M5 and M7. At the pitches of
+0.048 um (M5) and 0.064 um (M7), 292 wires a layer need 14 um of M5 or
+19 um of M7 at full use. At half the tracks usable beside the H-tree trunk
+and the straps, that is about 40 um.
+
+  width = 4 x 92 + 2 x 10 + 40 + 2 x 4 = 436 um, height = 218 um,
+
+which leaves a spine of 218 - 2 x 92 - 2 x 4 = 26 um. The outline is fixed
+at RTL freeze from the synthesized slice area.
+
+Along the spine, west to east: pins and reset registers, the AXI slave and
+registers, the March sequencer, ring head and tail, and configuration logic;
+at the centre the corridor registers, the summary and the wavefront merge;
+at the east end the ``wf_e`` input and output registers.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - layers
+   * - ``link<i>_*`` for S0 to S3, S4 to S7
+     - north over the slice, south over the slice
+     - M5, M7
+   * - ``mesh_*``
+     - north and south, in the corridor
+     - M5, M7
+   * - ``wf_n_*``, ``wf_s_*``
+     - north and south, beside the corridor
+     - M5, M7
+   * - ``wf_e_*``, ``wf_w_*``
+     - east and west, at the spine ends
+     - M6
+   * - ``s_axi_*``, ``tile_*``, ``clk``, ``rst_n``, ``axi_clk_phase``,
+       ``irq``, ``scan_*``, ``test_mode``
+     - west, ``clk`` at the centre
+     - M6
+
+The north edge holds about 1,500 pins on 436 um, the south edge the same.
+
+Port budgets
+------------
+
+.. list-table:: Top budgets (``func``), in and out
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget (ps)
+   * - ``link*``
+     - ``clk``
+     - 350 / 350
+   * - ``wf_*``
+     - ``clk``
+     - 550 / 550
+   * - ``mesh_*``
+     - ``clk``
+     - 500 / 500
+   * - ``tile_*``
+     - ``clk``
+     - 500 / 500
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 900 / 900
+   * - all others
+     - ``clk``
+     - 500 / 500
+
+In ``shift`` every port is held to 30% of the 10 ns period each way. Port
+drivers are ``BUFx4_ASAP7_75t_R`` and loads 10 fF. Budgets count from the
+mean clock arrival at the registers.
+
+The slice's own budgets follow from these and from the wire lengths of the
+floorplan. They are set in the slice's sign-off configuration and derived in
+the integration notes.
+
+Power
+-----
+
+The slice grid ends on M5, with its pins there. The register files have M4
+supply stripes across their full width and get M5 straps across them. The
+top adds M6 and M7 straps over the slices down to their M5 pins, and M8 and
+M9 as the main grid. The hub is fed from bumps on a 50 um pitch on each rail,
+given to sign-off as source points on the M9 straps.
+
+The 3% static drop is shared as 0.75% in the slice and 2.25% at the top. The
+drop is judged at 1.5 mW for each bank and 0.6 mW for each log RAM. The
+kit's macro views carry about 5.5 mW of clock-pin internal power per bank at
+1 GHz, so the flow writes a view of each macro at build time with the same
+arcs and no internal power, and sign-off reads that view.
+
+Vt and flow
+-----------
+
+LVT is the main Vt (flops and clock buffers). RVT is loaded for port drivers
+and hold buffers, and SLVT is used on critical paths, at most 25% of cells.
+Synthesis is ORFS at the slow corner with the hierarchy kept. Everything
+after synthesis is the project's own Tcl: floorplan, power grid, placement,
+scan stitching, the H-tree and clock trees, routing, ECO, abstract (LEF and
+one Liberty view a corner, each in its own session) and assembly. The slice is
+run whole first, then the top. Flat timing across both levels uses both
+netlists and each copy's SPEF.
+
+Scan
+----
+
+Full scan in both modes' netlists: four chains of about 1,000 flops in each
+slice, and eight chains at the top that thread the slices' chains. Every
+clock gate has its test enable on ``scan_en``, except the divider's, which
+``test_mode`` holds open. A lockup latch sits wherever a chain passes from one
+clock branch to another.
