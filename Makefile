@@ -1,0 +1,34 @@
+# Build, check and sign off fossa-LBIST.
+
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+
+SIGNOFF_CORES ?= 8
+
+.PHONY: all test ci bench mutants early signoff model clean
+
+all: slice-place hub-place
+
+include flow/lbist_slice/rules.mk
+include flow/lbist_hub/rules.mk
+
+# FUNCTION
+bench:
+	signoff run signoff/lbist_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_slice
+	signoff run signoff/lbist_hub.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_hub
+
+mutants:
+	signoff run signoff/lbist_slice.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants_slice
+	signoff run signoff/lbist_hub.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants_hub
+
+# EARLY CONSTRAINT CHECKS
+early: slice-place hub-synth
+	signoff run signoff/lbist_slice.toml -j $(SIGNOFF_CORES) --early build/lbist_slice/place.odb --out build/signoff/early_slice
+	signoff run signoff/lbist_hub.toml -j $(SIGNOFF_CORES) --early build/lbist_hub/synth.v --out build/signoff/early_hub
+
+# CONTINUOUS INTEGRATION
+test ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,45 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set nldm $platform/lib/NLDM
+
+# LIBRARIES
+source $platform/liberty_suppressions.tcl
+
+# The FF RVT view lacks a few XOR arcs that the SS view has.
+suppress_message STA 1111
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(HUB_SLICE_LEF)
+
+define_corners ss ff
+foreach {corner tag} {ss SS ff FF} {
+  foreach vt {LVT RVT SLVT} {
+    read_liberty -corner $corner $nldm/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $nldm/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $nldm/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $nldm/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+}
+read_liberty -corner ss $::env(HUB_SLICE_LIB_SS)
+read_liberty -corner ff $::env(HUB_SLICE_LIB_FF)
+
+# DESIGN
+if {[file extension $stage_input] eq ".odb"} {
+  read_db $stage_input
+} else {
+  read_verilog $stage_input
+  link_design lbist_hub
+}
+if {![info exists stage_sdc]} {
+  set stage_sdc $::env(HUB_FUNC_SDC)
+}
+if {$stage_sdc ne ""} {
+  read_sdc $stage_sdc
+}
+
+# PARASITICS
+# Clock nets are estimated on M5 instead of the platform's averaged 51 ohm/um.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5

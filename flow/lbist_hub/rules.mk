@@ -1,0 +1,88 @@
+HUB_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+HUB_ROOT := $(abspath $(HUB_FLOW)/../..)
+HUB_BUILD ?= $(HUB_ROOT)/build/lbist_hub
+HUB_THREADS := 4
+export FLOW_HOME ?= /opt/orfs/flow
+
+# SLICE VIEWS
+SLICE_ABSTRACT ?= $(HUB_ROOT)/build/lbist_slice/abstract
+export HUB_SLICE_LEF ?= $(SLICE_ABSTRACT)/lbist_slice.lef
+export HUB_SLICE_LIB_SS ?= $(SLICE_ABSTRACT)/lbist_slice_ss.lib
+export HUB_SLICE_LIB_FF ?= $(SLICE_ABSTRACT)/lbist_slice_ff.lib
+
+$(HUB_SLICE_LEF) $(HUB_SLICE_LIB_SS) $(HUB_SLICE_LIB_FF):
+	@echo "$@ is missing: the top needs the slice's abstract (make slice-abstract)"
+	@exit 1
+
+# SYNTHESIS
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no
+# scan twin.
+HUB_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+HUB_ORFS := $(HUB_BUILD)/orfs
+HUB_RESULTS := $(HUB_ORFS)/results/asap7/lbist_hub/base
+HUB_RTL := $(wildcard $(HUB_ROOT)/rtl/common/*.sv $(HUB_ROOT)/rtl/hub/*.sv)
+HUB_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(HUB_FLOW)/config.mk \
+  SLICE_ABSTRACT=$(SLICE_ABSTRACT) \
+  WORK_HOME=$(HUB_ORFS) \
+  NUM_CORES=$(HUB_THREADS) \
+  DONT_USE_CELLS="$(HUB_DONT_USE)"
+
+export HUB_ROOT HUB_BUILD
+export HUB_NETLIST := $(HUB_BUILD)/synth.v
+export HUB_FUNC_SDC := $(HUB_ROOT)/constraints/lbist_hub.func.sdc
+export HUB_SHIFT_SDC := $(HUB_ROOT)/constraints/lbist_hub.shift.sdc
+HUB_OPENROAD = openroad -no_init -no_splash -exit -threads $(HUB_THREADS)
+HUB_STAGE_TCL := $(HUB_FLOW)/load.tcl $(HUB_FUNC_SDC)
+
+.PHONY: hub-synth hub-floorplan hub-pdn hub-place hub-timing hub-image hub-check hub-check-bad
+
+hub-synth: $(HUB_NETLIST)
+
+$(HUB_NETLIST): $(HUB_RTL) $(HUB_FLOW)/config.mk $(HUB_FUNC_SDC) $(HUB_SLICE_LEF) $(HUB_SLICE_LIB_SS)
+	rm -rf $(HUB_ORFS)
+	mkdir -p $(HUB_BUILD)/reports
+	$(HUB_ORFS_MAKE) $(HUB_RESULTS)/1_2_yosys.v
+	cp $(HUB_RESULTS)/1_2_yosys.v $@
+	cp $(HUB_ORFS)/reports/asap7/lbist_hub/base/synth_stat.txt $(HUB_BUILD)/reports/synth_stat.txt
+	$(HUB_OPENROAD) $(HUB_FLOW)/synth_report.tcl > $(HUB_BUILD)/reports/synth_units.txt 2>&1 || { tail -30 $(HUB_BUILD)/reports/synth_units.txt; exit 1; }
+	cat $(HUB_BUILD)/reports/synth_units.txt
+
+# LAYOUT STAGES
+hub-floorplan: $(HUB_BUILD)/floorplan.odb
+hub-pdn: $(HUB_BUILD)/pdn.odb
+hub-place: $(HUB_BUILD)/place.odb
+
+$(HUB_BUILD)/floorplan.odb: $(HUB_NETLIST) $(HUB_FLOW)/floorplan.tcl $(HUB_STAGE_TCL) $(HUB_SLICE_LEF)
+	$(HUB_OPENROAD) $(HUB_FLOW)/floorplan.tcl > $(HUB_BUILD)/floorplan.log 2>&1 || { tail -40 $(HUB_BUILD)/floorplan.log; exit 1; }
+
+$(HUB_BUILD)/pdn.odb: $(HUB_BUILD)/floorplan.odb $(HUB_FLOW)/pdn.tcl
+	$(HUB_OPENROAD) $(HUB_FLOW)/pdn.tcl > $(HUB_BUILD)/pdn.log 2>&1 || { tail -40 $(HUB_BUILD)/pdn.log; exit 1; }
+
+$(HUB_BUILD)/place.odb: $(HUB_BUILD)/pdn.odb $(HUB_FLOW)/place.tcl
+	$(HUB_OPENROAD) $(HUB_FLOW)/place.tcl > $(HUB_BUILD)/place.log 2>&1 || { tail -40 $(HUB_BUILD)/place.log; exit 1; }
+	grep '^placed:' $(HUB_BUILD)/place.log
+
+# REPORTS
+hub-timing: $(HUB_BUILD)/place.odb
+	$(HUB_OPENROAD) $(HUB_FLOW)/timing.tcl > $(HUB_BUILD)/timing.log 2>&1 || { tail -40 $(HUB_BUILD)/timing.log; exit 1; }
+	cat $(HUB_BUILD)/reports/summary.txt
+
+hub-image: $(HUB_BUILD)/place.odb
+	$(HUB_OPENROAD) $(HUB_FLOW)/write_def.tcl > $(HUB_BUILD)/image.log 2>&1
+	klayout -zz -rd def=$(HUB_BUILD)/place.def -rd lef=$(HUB_SLICE_LEF) -rd image=$(HUB_BUILD)/reports/place.png \
+	  -r $(HUB_FLOW)/layout_image.py >> $(HUB_BUILD)/image.log 2>&1
+
+# CHECKS
+# Both modes' constraints on the netlist, then the outline targets on the placed database.
+hub-check: $(HUB_NETLIST) $(HUB_BUILD)/place.odb
+	HUB_CHECK_SDC=$(HUB_FUNC_SDC) $(HUB_OPENROAD) $(HUB_FLOW)/check_constraints.tcl
+	HUB_CHECK_SDC=$(HUB_SHIFT_SDC) $(HUB_OPENROAD) $(HUB_FLOW)/check_constraints.tcl
+	HUB_CHECK_INPUT=$(HUB_BUILD)/place.odb $(HUB_OPENROAD) $(HUB_FLOW)/check_outline.tcl
+
+# The case is a floorplan with a wrong outline, channel, orientation and pin side, so the check
+# must fail on it, and this target passes only then.
+hub-check-bad:
+	HUB_CHECK_INPUT=$(HUB_ROOT)/tests/cases/lbist_hub_bad_outline.def $(HUB_OPENROAD) $(HUB_FLOW)/check_outline.tcl \
+	  > $(HUB_BUILD)/check_bad.log 2>&1; test $$? -ne 0
+	grep '^FAIL' $(HUB_BUILD)/check_bad.log

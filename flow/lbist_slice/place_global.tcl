@@ -1,0 +1,35 @@
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+source flow/common/scan.tcl
+source flow/lbist_slice/settings.tcl
+
+set build build/lbist_slice
+
+read_db $build/grid.odb
+read_libraries {ss ff}
+set_repair_defaults
+read_constraints constraints/lbist_slice.func.sdc
+
+source flow/lbist_slice/flow_mode.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density 0.60
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+repair_design
+
+# SCAN CHAINS
+stitch_scan_chains $scan_chains scan_in scan_out
+global_connect
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+check_macros
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+write_db $build/global.odb

@@ -1,0 +1,104 @@
+SLICE_BUILD   ?= build/lbist_slice
+SLICE_CONFIG  := $(abspath flow/lbist_slice/config.mk)
+SLICE_THREADS := 8
+SLICE_WINDOW  ?= 8
+SLICE_ORFS    ?= $(SLICE_BUILD)/orfs
+SLICE_RESULTS  = $(SLICE_ORFS)/results/asap7/lbist_slice/base
+SLICE_RTL     := $(wildcard rtl/common/*.sv rtl/slice/*.sv)
+SLICE_TCL     := $(wildcard flow/common/*.tcl) flow/lbist_slice/settings.tcl
+SLICE_SDC     := constraints/lbist_slice.func.sdc constraints/lbist_slice.shift.sdc
+SLICE_VIEWS   := $(foreach corner,ss ff ir,$(foreach macro,fakeregfile_128x64 fakeram7_64x28,build/views/$(corner)/$(macro).lib))
+
+# DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS itself, so
+# the list is given on the command line.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+SLICE_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(SLICE_CONFIG) \
+	WORK_HOME=$(abspath $(SLICE_ORFS)) \
+	NUM_CORES=$(SLICE_THREADS) \
+	DONT_USE_CELLS="$(SLICE_DONT_USE)" \
+	VERILOG_TOP_PARAMS="SKEW_WINDOW $(SLICE_WINDOW)"
+
+SLICE_OPENROAD = openroad -no_init -exit -threads $(SLICE_THREADS)
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: slice-views slice-synth slice-floorplan slice-grid slice-global slice-place slice-report \
+	slice-abstract slice-check slice-check-cases slice-ci slice-trial
+
+# MACRO VIEWS
+slice-views: $(SLICE_VIEWS)
+
+$(SLICE_VIEWS) &: flow/views/make_views.tcl
+	tclsh flow/views/make_views.tcl build/views
+
+# SYNTHESIS
+slice-synth: $(SLICE_BUILD)/synth.v
+
+$(SLICE_BUILD)/synth.v: $(SLICE_RTL) flow/lbist_slice/config.mk
+	rm -rf $(SLICE_ORFS)
+	$(SLICE_ORFS_MAKE) $(abspath $(SLICE_RESULTS))/1_2_yosys.v
+	cp $(SLICE_RESULTS)/1_2_yosys.v $@
+	cp $(SLICE_ORFS)/reports/asap7/lbist_slice/base/synth_stat.txt $(SLICE_BUILD)/synth_stat.txt
+
+# Trial syntheses at two skew windows, with cells and flops per unit.
+slice-trial:
+	$(MAKE) --no-print-directory SLICE_BUILD=build/lbist_slice/trial-w8 SLICE_WINDOW=8 build/lbist_slice/trial-w8/synth.v
+	$(MAKE) --no-print-directory SLICE_BUILD=build/lbist_slice/trial-w12 SLICE_WINDOW=12 build/lbist_slice/trial-w12/synth.v
+	tclsh flow/lbist_slice/unit_stat.tcl build/lbist_slice/trial-w8/synth_stat.txt build/lbist_slice/trial-w12/synth_stat.txt
+
+# LAYOUT STAGES
+slice-floorplan: $(SLICE_BUILD)/floorplan.odb
+slice-grid: $(SLICE_BUILD)/grid.odb
+slice-global: $(SLICE_BUILD)/global.odb
+slice-place: $(SLICE_BUILD)/place.odb
+
+$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v flow/lbist_slice/floorplan.tcl $(SLICE_TCL) $(SLICE_SDC) $(SLICE_VIEWS)
+	$(SLICE_OPENROAD) flow/lbist_slice/floorplan.tcl > $(SLICE_BUILD)/floorplan.log 2>&1 || { tail -40 $(SLICE_BUILD)/floorplan.log; exit 1; }
+
+$(SLICE_BUILD)/grid.odb: $(SLICE_BUILD)/floorplan.odb flow/lbist_slice/power_grid.tcl
+	$(SLICE_OPENROAD) flow/lbist_slice/power_grid.tcl > $(SLICE_BUILD)/grid.log 2>&1 || { tail -40 $(SLICE_BUILD)/grid.log; exit 1; }
+
+$(SLICE_BUILD)/global.odb: $(SLICE_BUILD)/grid.odb flow/lbist_slice/place_global.tcl flow/lbist_slice/flow_mode.tcl
+	$(SLICE_OPENROAD) flow/lbist_slice/place_global.tcl > $(SLICE_BUILD)/global.log 2>&1 || { tail -40 $(SLICE_BUILD)/global.log; exit 1; }
+
+$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/global.odb flow/lbist_slice/place_repair.tcl flow/lbist_slice/flow_mode.tcl flow/lbist_slice/report.tcl
+	$(SLICE_OPENROAD) flow/lbist_slice/place_repair.tcl > $(SLICE_BUILD)/place.log 2>&1 || { tail -40 $(SLICE_BUILD)/place.log; exit 1; }
+
+# ABSTRACT
+# One session a corner, each reading the constraints without port drivers.
+slice-abstract: $(SLICE_BUILD)/place.odb
+	mkdir -p $(SLICE_BUILD)/abstract
+	SLICE_CORNER=ss $(SLICE_OPENROAD) flow/lbist_slice/abstract.tcl > $(SLICE_BUILD)/abstract/ss.log 2>&1 || { tail -40 $(SLICE_BUILD)/abstract/ss.log; exit 1; }
+	SLICE_CORNER=ff $(SLICE_OPENROAD) flow/lbist_slice/abstract.tcl > $(SLICE_BUILD)/abstract/ff.log 2>&1 || { tail -40 $(SLICE_BUILD)/abstract/ff.log; exit 1; }
+
+# CHECKS
+# Constraints in both modes, macros, placement and supplies, then the
+# floorplan and scan targets. CI runs the slice through placement and these.
+slice-check: $(SLICE_BUILD)/place.odb
+	SLICE_DESIGN=$< SLICE_MODE=func $(SLICE_OPENROAD) flow/lbist_slice/checks.tcl
+	SLICE_DESIGN=$< SLICE_MODE=shift $(SLICE_OPENROAD) flow/lbist_slice/checks.tcl
+	CHECK_DESIGN=$< $(SLICE_OPENROAD) scripts/check_floorplan.tcl
+
+# Each case must fail the floorplan check, for its own reason.
+slice-check-cases: $(SLICE_BUILD)/place.odb
+	CHECK_DESIGN=tests/cases/check_floorplan/ring_pins_swapped.def \
+		$(SLICE_OPENROAD) scripts/check_floorplan.tcl > $(SLICE_BUILD)/case_pins.log 2>&1; \
+		test $$? -ne 0 && grep -q 'ring_in\[0\] is not on the west edge' $(SLICE_BUILD)/case_pins.log
+	CHECK_DESIGN=$< CHECK_SETTINGS=tests/cases/check_floorplan/settings_signal_m6.tcl \
+		$(SLICE_OPENROAD) scripts/check_floorplan.tcl > $(SLICE_BUILD)/case_layers.log 2>&1; \
+		test $$? -ne 0 && grep -q 'signal_layers reaches M6' $(SLICE_BUILD)/case_layers.log
+	@echo "slice-check-cases: both cases fail as they must"
+
+slice-ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory slice-place slice-check slice-check-cases; status=$$?; \
+	echo "slice-ci: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# CONGESTION AND PICTURE
+# A trial global route of the placed slice and a picture for the run records.
+slice-report: $(SLICE_BUILD)/place.odb
+	$(SLICE_OPENROAD) flow/lbist_slice/congestion.tcl > $(SLICE_BUILD)/congestion.log 2>&1 || { tail -40 $(SLICE_BUILD)/congestion.log; exit 1; }
+	grep -B9 'GRT-0018' $(SLICE_BUILD)/congestion.log
+	DEF=$(SLICE_BUILD)/place.def PNG=$(SLICE_BUILD)/place.png klayout -b -r flow/lbist_slice/image.py

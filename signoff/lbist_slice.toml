@@ -1,0 +1,78 @@
+include = "signoff/lbist_slice.limits.toml"
+design = "designs/lbist_slice.json"
+patience = 3
+
+[files]
+synth = "build/lbist_slice/synth.v"
+odb = "build/lbist_slice/final.odb"
+gds = "build/lbist_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lbist_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lbist_slice.shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's budgets and the floorplan's wire lengths in the
+# integration notes, section Slice budgets.
+[[timing.port]]
+name = ["link_rx*", "link_tx*", "link_group*"]
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.37]
+
+[[timing.port]]
+name = ["ring_in*"]
+modes = ["func"]
+input_ns = [0.012, 0.37]
+
+[[timing.port]]
+name = ["ring_out*"]
+modes = ["func"]
+output_ns = [-0.06, 0.7]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# MACROS
+# The power views carry the kit's arcs without internal power, so that the
+# drop is judged at the specified macro power alone.
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/views/ir/fakeregfile_128x64.lib" }
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = { typical = "build/views/ir/fakeram7_64x28.lib" }
+model = ["rtl/sim/fakeram7_64x28.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the flow after synthesis"
