@@ -442,9 +442,15 @@ number on ``link_group``. For each group it runs:
 5. The group's record is put on the ring.
 
 In run mode the slice goes straight on to the next group. In pause mode it
-stops after each record (``STATUS.paused``) until a release, so that the
-group's histogram and log can be read. After group 7 the slice is done and
-idle.
+stops after each record (``STATUS.paused``), group 7's included, until a
+release, so that the group's histogram and log can be read. After group 7 the
+slice is done and idle, and ``link_group`` and ``STATUS.group`` stay 7.
+``STATUS.class`` is the transmitter's class. The drain ends when the
+transmitter has sent class 7's gap, the receive side has finished or given
+up, and every event has been counted.
+
+Log entries at or above ``LOG_COUNT`` read as 0. The histogram is undefined
+until the first clear after power-up.
 
 Training frames
 ~~~~~~~~~~~~~~~
@@ -485,12 +491,18 @@ can still test its own receive side.
 Alignment and lock
 ~~~~~~~~~~~~~~~~~~
 
-The receive side registers ``link_rx`` and keeps a run counter on every wire.
-A wire marks when it receives a 0 after at least 12 ones. The first mark of
-any wire after training starts anchors the receive timeline: that cycle is
-taken as word 12 of a frame at delay 0, and the timeline then counts words
-modulo 64. A stuck or inverted wire never marks, so one faulty wire cannot
-hide or fake the anchor.
+The receive side registers ``link_rx`` and keeps a run counter on every wire,
+which counts from the first cycle of the clear. A wire marks when it receives
+a 0 after 12 to 19 ones. A true wire sees 12 to 19 ones before word 12 of
+every frame (words 0 to 11, after at most words 57 to 63), while an inverted
+wire sees at most 8 in steady training and more than 19 while the far end is
+idle, so a stuck or inverted wire never marks.
+
+A mark anchors the receive timeline only if no wire marked in the
+``SKEW_WINDOW`` - 1 cycles before it, so that a search that starts while one
+frame's marks are still arriving does not anchor on a late wire. The anchor
+cycle is taken as word 12 of a frame at delay 0, and the timeline then counts
+words modulo 64.
 
 For ``ALIGN_WINDOW`` words from the anchor, every wire w keeps one alive bit
 for each delay d from 0 to ``SKEW_WINDOW`` - 1. The bit is cleared at the
@@ -499,18 +511,26 @@ frame word d words earlier on the timeline. Words 13 to 15 (the frame code)
 are not compared. At the end of the window the wire locks to the lowest delay
 whose bit survived. A wire with no survivor is not aligned. The receive side
 has locked when the window ends with at least one aligned wire. If no wire
-aligns, the receive side starts again from a new anchor.
+aligns, the receive side starts again from a new anchor. Marks are ignored in
+the window and in the one decision cycle after it. ``WIRE_DELAY`` counts from
+the anchor, which is the earliest wire, and reads 0 for a wire that did not
+align.
 
-After lock, in every frame, each aligned wire reads the frame code at its own
-delay. The far end has locked when, in one frame, more than half of the
-aligned wires show the locked or the start code. The far start is seen when
+After lock, in every frame that starts (timeline word 13 at delay 0) while
+locked, each aligned wire reads the frame code at its own delay, and the
+votes are counted from timeline word 27. The far end has locked when, in one
+frame, more than half of the aligned wires show the locked or the start
+code. The far start is seen when
 more than half of the aligned wires show the start code. The first class word
 of the far end is then expected at timeline word 0 of the next frame, at each
 wire's own delay.
 
 A group in which the far start is not seen before the training timeout
 (counted in cycles from the start of training) checks nothing: every wire is
-reported as not aligned.
+reported as not aligned, and ``WIRE_ALIGNED`` and ``WIRE_DELAY`` read 0. The
+far-locked and far-start flags stay set until the next group. The
+transmitter chooses each frame's code when it sends word 0, and after a
+timeout it finishes the frame in progress before the start frame.
 
 With ``SKEW_WINDOW`` = W, the link may skew each wire by 0 to W-1 cycles
 relative to the earliest wire, and the two ends may start a group any number
@@ -598,9 +618,16 @@ retired in that cycle) is merged: it is counted in ``DROPPED`` but not in the
 histogram. So two events retire in every cycle in which both halves have a
 pending wire, and every pending wire retires within 64 cycles.
 
+The pointers reset at each group's clear. A retired event takes the class of
+the latest mismatch, which is the class of every pending wire, because a gap
+of 96 words is longer than the 64 cycles in which every pending wire retires
+plus the skew window.
+
 Every retired event adds 1 to the 16-bit count of its wire and class, which
 saturates at 65,535. Two events for one histogram word are both counted, in
-order, whatever their spacing.
+order, whatever their spacing. Since a class has at most 32,767 words and the
+counts are cleared in every group, a count cannot reach saturation with a
+legal ``PRBS_LENGTH``, and record bit 19 then stays 0.
 
 First-fail log
 ~~~~~~~~~~~~~~
@@ -759,7 +786,19 @@ comes back over the ring, in a few tens of cycles, with SLVERR if the slice
 refused it. The hub handles one AXI transfer at a time, and a write and a
 read offered together are taken write first.
 
-``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a register.
+``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a register, one
+cycle after the status. An event and a write-1-to-clear of the same bit in one
+cycle leave the bit set.
+
+Address bits 1:0 are ignored. When both channels are idle the slave raises
+``awready`` and ``wready`` ahead of a transfer, and it raises ``arready`` only
+after an AXI cycle with no write offered. A transfer whose handshake falls in
+the first cycle in which the core reset is seen also gets SLVERR. If the core
+reset comes after only the address or only the data of a write was taken, the
+other half is taken after the reset ends and the write gets SLVERR. A ring
+read has no timeout. After an AXI reset alone, the core waits for the
+response of an abandoned ring read and discards it before it serves the next
+request. ``SUMMARY`` records that were never written read as 0.
 
 Tile test bus and March C-
 --------------------------
@@ -807,6 +846,15 @@ After ``rst_n`` ends, the sequencer takes and drops responses for 1,024
 cycles before it accepts a start, so that a read in flight across the reset
 cannot be scored. A tile must answer within 1,023 cycles. A start written
 during that time, or while busy, is ignored.
+
+A response is scored if its transfer comes at most ``MARCH_TIMEOUT`` cycles
+after its command's transfer. Two timeouts in one cycle are taken one a cycle,
+lowest tag first. A start clears ``MARCH_STATUS``, ``MARCH_FAIL_ADDR`` and
+``MARCH_FAIL_COUNT`` but not ``MARCH_DROPPED``, and tags held by timed-out
+reads stay held across the end of a test and a new start, so a start with all
+eight held ends at once with the error bit. Element 0 and element 5 run
+upward. ``MARCH_SELECT``, ``MARCH_LAST`` and ``MARCH_TIMEOUT`` are read while
+the test runs, so software must not change them while busy.
 
 Wavefront merge
 ---------------
@@ -872,6 +920,31 @@ Operation:
 - Outside a packet an input drops flits until one has ``first`` set, and
   counts them. Inside a packet, a flit with ``first`` set closes the old
   packet as truncated (pad flits as above) and starts a new one.
+
+Details of the merge:
+
+- After reset the current wave number is 0, so software numbers waves from
+  1. ``WF_OPEN`` is ignored at a hub that is not the root. At the root, every
+  write opens the wave again, even with the same number, and the root drops
+  every start packet without counting it.
+- A flooded start carries this hub's own ``HUB_ID``. Ports other than the
+  parent port carry only start packets.
+- At a packet boundary the parent port sends, in this order of priority: a
+  start (when the parent port is also a flood output), silent packets (lowest
+  port first, once that input's cut packet is closed), the hub's own summary
+  (always first after the opening), forwarded packets round-robin, the end
+  packet, and a hold.
+- A forwarded summary is closed after 23 flits and a silent packet after 1,
+  with ``last`` set. Flits beyond that are dropped and counted. A shorter
+  packet is forwarded as it comes, without padding. A new wave does not abort
+  a packet in flight.
+- Flits of an unknown kind, the trailing flits of a start, hold or end packet
+  of more than one flit, and flits from a silent or ended input are dropped
+  and counted.
+- An input is marked silent after ``WF_TIMEOUT`` + 1 cycles in which its input
+  register is empty, counted from the opening or from the cycle in which its
+  last flit left that register. A hold is sent ``WF_TIMEOUT``/4 + 1 cycles
+  after the previous flit entered the merge, and never after the end packet.
 
 Software must program each hub's ``WF_TIMEOUT`` at least 32 cycles longer
 than those of all its children, so that a child's padding and silent packet
