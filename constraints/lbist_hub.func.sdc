@@ -3,9 +3,7 @@ set_units -time ps -capacitance fF
 # CLOCKS
 create_clock -name clk -period 1000 [get_ports clk]
 
-# axi_clk is created on the output of the divider's clock gate, which the SDC finds by its cell and its
-# place under lbist_clkdiv. The gate's enable comes from the phase register, and no liberty arc runs
-# from ENA to GCLK, so the clock's latency follows CLK to GCLK only.
+# divider gate, found by its cell under lbist_clkdiv
 set divider_gates {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
   if {[string match *clkdiv* [get_full_name $cell]]} {
@@ -17,6 +15,9 @@ if {[llength $divider_gates] != 1} {
 }
 set divider_output [get_pins -of_objects [lindex $divider_gates 0] -filter "direction == output"]
 set divider_input [get_pins -of_objects [lindex $divider_gates 0] -filter "name == CLK"]
+
+# axi_clk is created on the output of the divider's clock gate. The gate's enable comes from the phase
+# register, and no liberty arc runs from ENA to GCLK, so the clock's latency follows CLK to GCLK only.
 create_generated_clock -name axi_clk -source $divider_input -master_clock clk -divide_by 2 $divider_output
 
 set_clock_uncertainty -setup 30 [all_clocks]

@@ -3,10 +3,7 @@ set_units -time ps -capacitance fF
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 
-# In shift, test_mode holds the divider's gate open, so axi_clk follows every edge of clk. It is still
-# created on the gate output so that the AXI registers stay on a clock of their own name in both modes.
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in this mode the clock's latency
-# up to the gate is missing from propagated timing in OpenROAD. Sign-off times these registers itself.
+# divider gate, found by its cell under lbist_clkdiv
 set divider_gates {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
   if {[string match *clkdiv* [get_full_name $cell]]} {
@@ -18,6 +15,11 @@ if {[llength $divider_gates] != 1} {
 }
 set divider_output [get_pins -of_objects [lindex $divider_gates 0] -filter "direction == output"]
 set divider_input [get_pins -of_objects [lindex $divider_gates 0] -filter "name == CLK"]
+
+# In shift, test_mode holds the divider's gate open, so axi_clk follows every edge of clk. It is still
+# created on the gate output so that the AXI registers stay on a clock of their own name in both modes.
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in this mode the clock's latency
+# up to the gate is missing from propagated timing in OpenROAD. Sign-off times these registers itself.
 create_generated_clock -name axi_clk -source $divider_input -master_clock clk -divide_by 1 $divider_output
 
 set_clock_uncertainty -setup 30 [all_clocks]

@@ -1,22 +1,76 @@
 {
   "top": "lbist_slice",
-  "files": ["rtl/common/lbist_clock_gate.sv", "rtl/slice/*.sv"],
+  "files": [
+    "rtl/common/lbist_clock_gate.sv",
+    "rtl/slice/*.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "lbist_hub_tb",
-    "files": ["rtl/hub/*.sv", "model/lbist_hub_model_pkg.sv", "tb/lbist_hub_tb_pkg.sv", "tb/lbist_hub_tb_axi.sv", "tb/lbist_hub_tb_links.sv", "tb/lbist_hub_tb_tile.sv", "tb/lbist_hub_tb_wave.sv", "tb/lbist_hub_tb.sv"],
+    "files": [
+      "rtl/hub/*.sv",
+      "model/lbist_hub_model_pkg.sv",
+      "tb/lbist_hub_tb_pkg.sv",
+      "tb/lbist_hub_tb_axi.sv",
+      "tb/lbist_hub_tb_links.sv",
+      "tb/lbist_hub_tb_tile.sv",
+      "tb/lbist_hub_tb_wave.sv",
+      "tb/lbist_hub_tb.sv"
+    ],
     "inc": [],
     "instance": "dut.u_slice0",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=wavefront",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=training",
+      "+test=march",
+      "+test=wave_cut",
+      "+test=picker",
+      "+test=pause",
+      "+test=log",
+      "+test=summary",
+      "+test=regs"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/lbist_hub_model_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeram7_64x28"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/lbist_slice/config.mk", "sdc": ["constraints/lbist_slice.func.sdc", "constraints/lbist_slice.shift.sdc"]},
-  "goal": {"figure": "bench_slice_events_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Offline Test and Diagnosis of Network-on-Chips", "Redefining and Testing Interconnect Faults in Mesh NoCs", "Low-Area Boundary BIST Architecture for Mesh-like Network-on-Chip"]}
+  "flow": {
+    "config": "flow/lbist_slice/config.mk",
+    "sdc": [
+      "constraints/lbist_slice.func.sdc",
+      "constraints/lbist_slice.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slice_events_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Offline Test and Diagnosis of Network-on-Chips",
+      "Redefining and Testing Interconnect Faults in Mesh NoCs",
+      "Low-Area Boundary BIST Architecture for Mesh-like Network-on-Chip"
+    ]
+  }
 }

@@ -851,8 +851,9 @@ A response is scored if its transfer comes at most ``MARCH_TIMEOUT`` cycles
 after its command's transfer. Two timeouts in one cycle are taken one a cycle,
 lowest tag first. A start clears ``MARCH_STATUS``, ``MARCH_FAIL_ADDR`` and
 ``MARCH_FAIL_COUNT`` but not ``MARCH_DROPPED``, and tags held by timed-out
-reads stay held across the end of a test and a new start, so a start with all
-eight held ends at once with the error bit. Element 0 and element 5 run
+reads stay held across the end of a test and a new start. A start with all
+eight held issues element 0's writes, which need no tag, and ends with the
+error bit at its first read. Element 0 and element 5 run
 upward. ``MARCH_SELECT``, ``MARCH_LAST`` and ``MARCH_TIMEOUT`` are read while
 the test runs, so software must not change them while busy.
 

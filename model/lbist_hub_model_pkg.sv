@@ -173,40 +173,29 @@ package lbist_hub_model_pkg;
     word_t pending;
     int pending_class[WIRES];
     int pointer[2];
-    longint unsigned retired;
-    longint unsigned mismatches;
-    int unsigned retired_per_class[CLASSES];
 
     function new();
       reset();
     endfunction
 
     function void reset();
-      pointer[0] = 0;
-      pointer[1] = 0;
       pending = '0;
       clear_group(0);
     endfunction
 
     function void clear_group(int new_group);
       group = new_group;
+      pointer[0] = 0;
+      pointer[1] = 0;
       for (int w = 0; w < WIRES; w++)
         for (int c = 0; c < CLASSES; c++)
           hist[w][c] = 0;
-      for (int c = 0; c < CLASSES; c++)
-        retired_per_class[c] = 0;
       wire_fail = '0;
       aligned = '1;
       class_fail = '0;
       dropped = 0;
       log_count = 0;
       saturated = 0;
-      retired = 0;
-      mismatches = 0;
-    endfunction
-
-    function bit idle();
-      return pending == '0;
     endfunction
 
     // round-robin pick in one half
@@ -225,8 +214,6 @@ package lbist_hub_model_pkg;
             saturated = 1;
           pending[wire_index] = 1'b0;
           pointer[half] = (index + 1) % 64;
-          retired++;
-          retired_per_class[cls]++;
           return;
         end
       end
@@ -245,7 +232,6 @@ package lbist_hub_model_pkg;
         if (mismatch[w]) begin
           if (lowest < 0)
             lowest = w;
-          mismatches++;
           if (pending[w]) begin
             if (dropped < COUNT_MAX)
               dropped++;

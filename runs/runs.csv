@@ -4,3 +4,10 @@ slice-window-12,lbist_slice,synth,,,,,,5677,45705,SKEW_WINDOW 12 trial synthesis
 slice-place-growth,lbist_slice,place,66.3,0,4.7,,,5804,37476,core sized with a 10% growth allowance: 112.32 um die at 48%
 slice-place-52,lbist_slice,place,60.6,0,4.2,0,,5797,37474,core sized from the scan netlist at 52%: 108.00 um die
 slice-place-no-routability,lbist_slice,place,63.2,0,4.1,0,,5802,37494,routability-driven placement off for comparison; not kept
+hub-synth-adder-map,lbist_hub,synth,,,,,,2782,21726,first synthesis with the platform adder map; slices as black boxes
+hub-pdn-thin-band,lbist_hub,pdn,,,,,,,,PDN-0179 on the 1.8 um north band; M7 now only between the slices
+hub-place-adder-map,lbist_hub,place,-61.8,-7470.7,-4.5,0,,3131,25835,early slice views; ripple drop counters in the wavefront
+hub-synth,lbist_hub,synth,,,,,,2697,21010,adders left to ABC
+hub-place,lbist_hub,place,14.6,0,-4.8,0,,3010,24887,early slice views with ideal clocks; adders by ABC
+slice-place-scan-enable-1ghz,lbist_slice,place,66.5,0,4.4,,,5744,37025,flow-mode WNS -10.9 on scan_en paths timed at 1 GHz; 130 SLVT cells spent on them
+slice-place,lbist_slice,place,63.5,0,4.9,0,,5660,35859,scan_en paths get ten cycles in the flow; no SLVT; 462 RVT hold buffers

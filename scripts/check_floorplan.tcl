@@ -1,6 +1,3 @@
-# Usage: CHECK_DESIGN=build/lbist_slice/place.odb [CHECK_SETTINGS=...] \
-#   openroad -no_init -exit scripts/check_floorplan.tcl
-
 source flow/common/libraries.tcl
 
 set design $::env(CHECK_DESIGN)

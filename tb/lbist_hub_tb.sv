@@ -6,7 +6,7 @@ module lbist_hub_tb;
 
   // The bench can't read the design's window, so this copy must be kept equal to SKEW_WINDOW
   // of lbist_slice (4 to 12).
-  parameter int SKEW_WINDOW = 8;
+  parameter int SKEW_WINDOW = 4;
 
   // TOP REGISTERS
   localparam logic [15:0] HUB_ID = 16'h0000;
@@ -579,23 +579,21 @@ module lbist_hub_tb;
       expect_slice(s, WIRE_FAIL + k, model.wire_fail[32 * k +: 32], $sformatf("%s WIRE_FAIL[%0d]", what, k));
     for (int k = 0; k < 4; k++)
       expect_slice(s, WIRE_ALIGNED + k, model.aligned[32 * k +: 32], $sformatf("%s WIRE_ALIGNED[%0d]", what, k));
+    // far-end flags stay set until the next group
+    expect_slice(s, STATUS, (model.aligned != '0) ? 32'hC00 : 32'h0, {what, " STATUS far flags"}, 32'hC00);
   endtask
 
   task automatic check_delays(int s, string what);
     logic [31:0] expected;
-    logic [31:0] mask;
     for (int k = 0; k < 16; k++) begin
       expected = '0;
-      mask = '0;
       for (int i = 0; i < 8; i++) begin
         int w;
         w = 8 * k + i;
-        if (u_links.predicted_aligned[s][w]) begin
+        if (u_links.predicted_aligned[s][w])
           expected[4 * i +: 4] = u_links.predicted_delay[s][w];
-          mask[4 * i +: 4] = 4'hF;
-        end
       end
-      expect_slice(s, WIRE_DELAY + k, expected, $sformatf("%s WIRE_DELAY[%0d]", what, k), mask);
+      expect_slice(s, WIRE_DELAY + k, expected, $sformatf("%s WIRE_DELAY[%0d]", what, k));
     end
   endtask
 
@@ -612,6 +610,8 @@ module lbist_hub_tb;
     model = u_links.results[s];
     for (int n = 0; n < model.log_count; n++)
       expect_slice(s, LOG + n, model.log_entry[n], $sformatf("%s LOG[%0d]", what, n), 32'h0FFF_FFFF);
+    if (model.log_count < LOG_DEPTH)
+      expect_slice(s, LOG + model.log_count, 0, $sformatf("%s LOG[%0d] past the count", what, model.log_count));
   endtask
 
   // WAVEFRONT PACKETS
@@ -621,12 +621,16 @@ module lbist_hub_tb;
     packet_list list;
     logic [63:0] packet[$];
     bit in_packet;
+    bit ended;
     list = new();
     in_packet = 0;
+    ended = 0;
     holds = 0;
     for (int i = 0; i < u_wave.received_count(p); i++) begin
       wave_flit_t flit;
       flit = u_wave.received[p][i];
+      if (ended)
+        bench_fail($sformatf("wf port %0d flit 0x%016h after the end packet", p, flit.data));
       if (!in_packet) begin
         if (!flit.first)
           bench_fail($sformatf("wf port %0d flit %0d outside a packet has no first", p, i));
@@ -638,6 +642,7 @@ module lbist_hub_tb;
       packet.push_back(flit.data);
       if (flit.last) begin
         in_packet = 0;
+        ended = packet.size() == 1 && packet[0][63:60] == KIND_END;
         if (packet.size() == 1 && packet[0][63:60] == KIND_HOLD) begin
           if (packet[0] != wf_header(KIND_HOLD, wave, hub, '0))
             bench_fail($sformatf("wf port %0d hold packet 0x%016h, expected 0x%016h", p, packet[0],
@@ -694,6 +699,13 @@ module lbist_hub_tb;
       end
     end
     check(1, $sformatf("%s: %0d packets on port %0d as expected", what, seen.count(), p));
+  endtask
+
+  // The own summary goes first on the parent port after the opening, behind a start at most.
+  task automatic check_own_first(packet_list seen, packet_list own, string what);
+    int first;
+    first = (seen.count() > 0 && seen.kind(0) == KIND_START) ? 1 : 0;
+    check(seen.count() > first && seen.same(first, own, 0), {what, ": own summary first on the parent port"});
   endtask
 
   function automatic packet_list one_packet_list(int kind, logic [7:0] wave, logic [7:0] hub, logic [43:0] info);
@@ -910,6 +922,7 @@ module lbist_hub_tb;
     streams[3] = one_packet_list(KIND_START, 8'h21, 8'h07, '0);
     seen = port_packets(W, 8'h21, 8'h07, holds);
     match_streams(W, seen, streams, wf_header(KIND_END, 8'h21, 8'h07, '0), 1, "workload wave");
+    check_own_first(seen, streams[0], "workload wave");
 
     // group 0
     for (int s = 0; s < SLICES; s++) begin
@@ -957,8 +970,6 @@ module lbist_hub_tb;
     longint open_edge;
     longint hop;
     longint silent_shown;
-    longint dropped_before;
-    logic [31:0] data;
     int holds;
     int timeout;
 
@@ -969,7 +980,12 @@ module lbist_hub_tb;
     top_write(WF_TIMEOUT, timeout);
     top_write(WF_CTRL, (N << 8) | (4'b1110 << 4) | 4'b1110);
     expect_top(WF_STATUS, 0, "WF_STATUS before the wave");
+    top_write(WF_OPEN, 8'h09);
+    cycles(20);
+    expect_top(WF_STATUS, 0, "WF_OPEN ignored away from the root");
     axi_sync();
+    check(u_wave.received_count(N) + u_wave.received_count(S) + u_wave.received_count(E) + u_wave.received_count(W) == 0,
+          "no flit after WF_OPEN away from the root");
 
     // start from two sides
     u_wave.send_packet(N, one_packet_list(KIND_START, wave, 8'h10, '0), 0);
@@ -996,8 +1012,8 @@ module lbist_hub_tb;
     expect_top(WF_STATUS, 32'h100 | wave, "WF_STATUS open on wave 3", 32'h3FF);
     for (int p = S; p <= W; p++) begin
       wait_received(p, 1, 100, "flooded start");
-      if (u_wave.received[p][0].data[63:52] != {4'(KIND_START), wave} || u_wave.received[p][0].data[43:0] != 0
-          || !u_wave.received[p][0].first || !u_wave.received[p][0].last)
+      if (u_wave.received[p][0].data != wf_header(KIND_START, wave, hub, '0) || !u_wave.received[p][0].first
+          || !u_wave.received[p][0].last)
         bench_fail($sformatf("flooded start on port %0d is 0x%016h", p, u_wave.received[p][0].data));
     end
     hop = u_wave.received[S][0].shown - open_edge;
@@ -1034,6 +1050,7 @@ module lbist_hub_tb;
     streams[3] = one_packet_list(KIND_SILENT, wave, hub, 44'(W));
     seen = port_packets(N, wave, hub, holds);
     match_streams(N, seen, streams, wf_header(KIND_END, wave, hub, '0), 1, "wave 3 parent port");
+    check_own_first(seen, streams[0], "wave 3 parent port");
     check(holds >= 2, $sformatf("%0d hold packets on the idle parent port", holds));
     check(largest_gap(N) <= timeout / 4 + 16, $sformatf("largest idle gap on the parent port %0d cycles",
                                                         largest_gap(N)));
@@ -1046,13 +1063,15 @@ module lbist_hub_tb;
                32'h3FEFF);
     expect_top(IRQ_STATUS, 2, "IRQ_STATUS wave done");
 
+    // the late packet and end of silent w are counted, the holds of e are not
+    expect_top(WF_DROPPED, 24, "WF_DROPPED late packet of a silent input");
+    axi_sync();
+
     // stale packet
-    top_read(WF_DROPPED, data);
-    dropped_before = data;
     u_wave.send_packet(S, neighbour_summary(8'd2, 8'h11), 0);
     wait_sent(S);
     cycles(30);
-    expect_top(WF_DROPPED, dropped_before + 23, "WF_DROPPED after a packet of wave 2");
+    expect_top(WF_DROPPED, 24 + 23, "WF_DROPPED after a packet of wave 2");
     check(port_packets(N, wave, hub, holds).count() == seen.count(), "stale packet not forwarded");
   endtask
 
@@ -1163,6 +1182,7 @@ module lbist_hub_tb;
     streams[0].add_summary(8'h45, 8'h00, '0, records_now);
     seen = port_packets(N, 8'h45, 8'h00, holds);
     match_streams(N, seen, streams, wf_header(KIND_END, 8'h45, 8'h00, '0), 1, "wave after rst_n");
+    check_own_first(seen, streams[0], "wave after rst_n");
     expect_top(WF_STATUS, (1 << 9) | 8'h45, "WF_STATUS after the wave", 32'h3FEFF);
 
     // late tile responses
@@ -1214,6 +1234,26 @@ module lbist_hub_tb;
           || (edge_result.read_response == SLVERR && edge_result.read_data == 0),
           $sformatf("read at the reset edge answered %0d with %0d", edge_result.read_response, edge_result.read_data));
 
+    // reset between the address and the data of a write
+    u_axi.data_delay = 12;
+    edge_done = 0;
+    fork
+      begin
+        axi_post(make_request(1, HUB_ID, 32'h66, 0, '0, EXPECT_NONE), edge_result);
+        edge_done = 1;
+      end
+    join_none
+    wait (u_axi.address_taken);
+    @(negedge clk);
+    rst_n = 1'b0;
+    ticks(20);
+    rst_n = 1'b1;
+    wait (edge_done);
+    u_axi.data_delay = 0;
+    top_read(HUB_ID, data);
+    check(edge_result.write_response == SLVERR && data == 0,
+          $sformatf("write cut between address and data answered %0d, HUB_ID 0x%0h", edge_result.write_response, data));
+
     // slice 0 again
     slice_write(0, MODE, 1);
     slice_write(0, PRBS_LENGTH, 16);
@@ -1230,11 +1270,8 @@ module lbist_hub_tb;
   task automatic run_axi_reset();
     logic [31:0] data;
     logic [1:0] response;
-    logic [31:0] cut_data;
-    logic [1:0] cut_response;
     int cut_status;
     bit cut_done;
-    longint busy_before;
 
     for (int s = 0; s < SLICES; s++) begin
       slice_write(s, TRAIN_TIMEOUT, 20000 + 16 * s);
@@ -1354,7 +1391,6 @@ module lbist_hub_tb;
   task automatic run_march();
     longint taken_before;
     longint reset_begin;
-    logic [31:0] dropped_before;
 
     while (cycle < 1100)
       cycles(10);
@@ -1400,11 +1436,21 @@ module lbist_hub_tb;
     expect_top(MARCH_STATUS, 32'h1E, "MARCH_STATUS error: no free tag", 32'h7F);
     expect_top(MARCH_FAIL_COUNT, 8, "MARCH_FAIL_COUNT eight timeouts");
     expect_top(MARCH_FAIL_ADDR, 0, "MARCH_FAIL_ADDR eight timeouts");
-    // Whether a start clears MARCH_DROPPED is not specified, so only the increase is checked.
-    top_read(MARCH_DROPPED, dropped_before);
+
+    // Tags stay held across a new start. The writes of element 0 need no tag and are let pass,
+    // but no read may be issued.
+    u_tile.expect_march(10'h2A5, 15, 30);
+    u_tile.reads_forbidden = 1;
+    top_write(MARCH_CTRL, 1);
+    cycles(60);
+    u_tile.reads_forbidden = 0;
+    expect_top(MARCH_STATUS, 32'h0A, "MARCH_STATUS start with every tag held", 32'h7F);
+    expect_top(MARCH_FAIL_COUNT, 0, "MARCH_FAIL_COUNT cleared by the start");
+
+    // a start does not clear MARCH_DROPPED
     u_tile.answer = 1;
     cycles(100);
-    expect_top(MARCH_DROPPED, dropped_before + 8, "MARCH_DROPPED the eight late responses");
+    expect_top(MARCH_DROPPED, 1 + 8, "MARCH_DROPPED the eight late responses");
 
     // responses during reset
     u_tile.delay_min = 30;
@@ -1462,8 +1508,8 @@ module lbist_hub_tb;
     longint silent_shown;
     longint sent_before;
     longint remainder;
+    logic [31:0] dropped_before;
     int holds;
-    int mark;
 
     hub = 8'h21;
     timeout = 300;
@@ -1515,6 +1561,7 @@ module lbist_hub_tb;
     streams[2].add(received);
     seen = port_packets(N, wave, hub, holds);
     match_streams(N, seen, streams, wf_header(KIND_END, wave, hub, '0), 1, "wave 7 with cut packets, flit by flit");
+    check_own_first(seen, streams[0], "wave 7 with cut packets, flit by flit");
     silent_shown = shown_at(N, wf_header(KIND_SILENT, wave, hub, 44'(S)));
     check(silent_shown >= last_s_edge + timeout - 4 && silent_shown <= last_s_edge + timeout + 60,
           $sformatf("silent packet for s %0d cycles after its last flit", silent_shown - last_s_edge));
@@ -1553,6 +1600,7 @@ module lbist_hub_tb;
     streams[0].add_summary(wave, hub, '0, records_now);
     seen = port_packets(N, wave, hub, holds);
     match_streams(N, seen, streams, wf_header(KIND_END, wave, hub, '0), 1, "wave 8 cascade loses only the dead branch");
+    check_own_first(seen, streams[0], "wave 8 cascade loses only the dead branch");
     expect_top(WF_STATUS, (4'b0110 << 14) | (1 << 9) | wave, "WF_STATUS wave 8, no silent input", 32'h3FEFF);
 
     // hub reset mid-packet
@@ -1606,14 +1654,53 @@ module lbist_hub_tb;
     streams[0].add_summary(wave, hub, '0, records_now);
     seen = port_packets(N, wave, hub, holds);
     match_streams(N, seen, streams, wf_header(KIND_END, wave, hub, '0), 1, "wave 10 after a stalled parent port");
+    check_own_first(seen, streams[0], "wave 10 after a stalled parent port");
     expect_top(WF_STATUS, (4'b0110 << 14) | (1 << 9) | wave, "WF_STATUS wave 10, no silent input", 32'h3FEFF);
+
+    // long and short packets
+    top_read(WF_DROPPED, dropped_before);
+    u_wave.clear_received(N);
+    u_wave.set_ready(N, 100);
+    wave = 8'd11;
+    u_wave.send_packet(N, one_packet_list(KIND_START, wave, 8'h10, '0), 0);
+    wait_sent(N);
+    cut_s = neighbour_summary(wave, 8'h38);
+    for (int i = 0; i < 30; i++)
+      u_wave.send_flit(S, i < 23 ? cut_s.flit(0, i) : 64'h0AAA_0000_0000_0000 + i, i == 0, i == 29);
+    u_wave.send_packet(S, one_packet_list(KIND_END, wave, 8'h38, '0), 0);
+    cut_e = neighbour_summary(wave, 8'h39);
+    for (int i = 0; i < 10; i++)
+      u_wave.send_flit(E, cut_e.flit(0, i), i == 0, i == 9);
+    u_wave.send_packet(E, one_packet_list(KIND_END, wave, 8'h39, '0), 0);
+    wait_end(N, 3000, "wave 11");
+    cycles(20);
+    take_records();
+    streams = new[3];
+    streams[0] = new();
+    streams[0].add_summary(wave, hub, '0, records_now);
+    streams[1] = new();
+    received.delete();
+    for (int i = 0; i < 23; i++)
+      received.push_back(cut_s.flit(0, i));
+    streams[1].add(received);
+    streams[2] = new();
+    received.delete();
+    for (int i = 0; i < 10; i++)
+      received.push_back(cut_e.flit(0, i));
+    streams[2].add(received);
+    seen = port_packets(N, wave, hub, holds);
+    match_streams(N, seen, streams, wf_header(KIND_END, wave, hub, '0), 1, "wave 11 closes a long packet after 23 flits");
+    expect_top(WF_DROPPED, dropped_before + 7, "WF_DROPPED flits beyond 23");
   endtask
 
   // RUN: PICKER
   // R6
   task automatic run_picker();
     int s;
+    int all;
+    int sample[8] = '{0, 1, 62, 63, 64, 65, 126, 127};
     s = 6;
+    all = 3;
     for (int k = 0; k < 11; k++)
       u_links.set_class_fault(s, 2 * k, FAULT_STUCK1);
     u_links.set_class_fault(s, 101, FAULT_STUCK0);
@@ -1621,10 +1708,25 @@ module lbist_hub_tb;
     slice_write(s, MODE, 1);
     slice_write(s, PRBS_LENGTH, 64);
     slice_write(s, CTRL, 1);
+
+    // whole group failing
+    for (int w = 0; w < WIRES; w++)
+      u_links.set_class_fault(all, w, FAULT_INVERT);
+    slice_write(all, MODE, 1);
+    slice_write(all, PRBS_LENGTH, 64);
+    slice_write(all, CTRL, 1);
+
     check_status_in_class(s, 1, "picker");
     wait_paused(s, 0);
+    wait_paused(all, 0);
     note_record(s, 0);
+    note_record(all, 0);
     check(u_links.results[s].dropped > 0, "bench: the picker merged events");
+    check(u_links.results[all].dropped == COUNT_MAX, "bench: DROPPED saturates with every wire failing");
+    foreach (sample[i])
+      check_hist(all, sample[i], "whole group failing");
+    check_group_results(all, "whole group failing");
+    check_summary(all, 0);
     for (int k = 0; k < 11; k++)
       check_hist(s, 2 * k, "picker");
     check_hist(s, 22, "picker");
@@ -1697,7 +1799,7 @@ module lbist_hub_tb;
     int prbs;
     s = 5;
     prbs = 64;
-    u_links.set_delay(s, 20, 5);
+    u_links.set_delay(s, 20, SKEW_WINDOW / 2 + 1);
     u_links.set_delay(s, 21, 2);
     u_links.set_delay(s, 90, SKEW_WINDOW - 1);
     u_links.add_flip(s, 0, 0, 3, 50);
@@ -1738,7 +1840,6 @@ module lbist_hub_tb;
     logic [31:0] march_address;
     logic [43:0] info;
     longint arrival_55;
-    longint arrival_63;
     bit new_63;
     logic [19:0] records_old [RECORDS];
     logic [19:0] records_new [RECORDS];
@@ -1820,7 +1921,6 @@ module lbist_hub_tb;
     u_wave.hold_ready(W, 1);
     while (!irq)
       cycles(1);
-    arrival_63 = u_wave.now;
     check(u_wave.received_count(W) == 16, "record of slice 7 group 7 arrived with body flit 15 waiting");
     cycles(30);
 
@@ -1968,6 +2068,13 @@ module lbist_hub_tb;
     expect_slice(4, 'h140, 0, "slice unmapped 0x140");
     expect_slice(4, 'h005, 0, "slice unmapped 0x005");
 
+    // address bits 1:0
+    expect_top(HUB_ID | 16'h3, 32'hFF, "HUB_ID read at byte address 3");
+    top_write(HUB_ID | 16'h2, 32'h3C);
+    expect_top(HUB_ID, 32'h3C, "HUB_ID written at byte address 2");
+    expect_slice(0, PRBS_LENGTH, 1024, "PRBS_LENGTH at an aligned address");
+    expect_top(slice_address(4, PRBS_LENGTH) | 16'h1, 32'h7FFF, "slice register read at byte offset 1");
+
     // write and read together
     axi_post(make_request(1, HUB_ID, 32'hA5, 1, HUB_ID, EXPECT_NONE), together);
     check(together.write_response == OKAY && together.read_response == OKAY && together.read_data == 32'hA5,
@@ -2004,6 +2111,11 @@ module lbist_hub_tb;
     top_write(WF_CTRL, (1 << 16) | (E << 8));
     top_write(WF_OPEN, 8'h11);
     wait_end(E, 500, "root wave with no children");
+    u_wave.send_packet(S, one_packet_list(KIND_START, 8'h12, 8'h40, '0), 0);
+    wait_sent(S);
+    cycles(20);
+    expect_top(WF_DROPPED, 0, "WF_DROPPED a start at the root is not counted");
+    expect_top(WF_STATUS, 32'h11, "WF_STATUS the root ignores a start", 32'hFF);
     cycles(10);
     check(irq, "irq for wave done");
     expect_top(IRQ_STATUS, 2, "IRQ_STATUS wave done", 32'h3);

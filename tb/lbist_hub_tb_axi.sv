@@ -35,10 +35,11 @@ module lbist_hub_tb_axi
   int writes_open = 0;
   int reads_open = 0;
   int stall_percent = 0;
+  int data_delay = 0;          // axi_clk cycles from the address handshake to wvalid
+  bit address_taken = 0;
   int reset_low_cycles = 0;
   int core_reset_low_cycles = 0;
   int quiet_cycles = 100;
-  longint unsigned transfers = 0;
   bit phase_check = 0;
   bit last_phase = 0;
   int both_low_age = 0;
@@ -47,7 +48,6 @@ module lbist_hub_tb_axi
   longint unsigned edge_count = 0;
   longint unsigned aw_edge;
   longint unsigned ar_edge;
-  longint unsigned b_edge;
 
   // response held across a stall
   bit held_b = 0;
@@ -169,6 +169,7 @@ module lbist_hub_tb_axi
     bit b_done;
     bit r_done;
     bit write_counted;
+    int data_wait;
     int cycles;
     acquire();
     wait_slot();
@@ -185,7 +186,9 @@ module lbist_hub_tb_axi
     s_axi_awvalid = do_write;
     s_axi_wdata = write_data;
     s_axi_wstrb = 4'hF;
-    s_axi_wvalid = do_write;
+    s_axi_wvalid = do_write && data_delay == 0;
+    data_wait = data_delay;
+    address_taken = 0;
     s_axi_araddr = read_address;
     s_axi_arvalid = do_read;
     s_axi_bready = draw_ready();
@@ -202,6 +205,7 @@ module lbist_hub_tb_axi
         if (s_axi_awvalid && s_axi_awready) begin
           aw_done = 1;
           aw_edge = edge_count + 1;
+          address_taken = 1;
         end
         if (s_axi_wvalid && s_axi_wready)
           w_done = 1;
@@ -217,7 +221,6 @@ module lbist_hub_tb_axi
         if (s_axi_bvalid && s_axi_bready && !b_done) begin
           require(aw_done && w_done, "bvalid before the write address and data were taken");
           b_done = 1;
-          b_edge = edge_count + 1;
           write_response = s_axi_bresp;
           writes_open--;
         end
@@ -232,6 +235,11 @@ module lbist_hub_tb_axi
       if (last_edge_axi) begin
         s_axi_awvalid = s_axi_awvalid && !aw_done;
         s_axi_wvalid = s_axi_wvalid && !w_done;
+        if (do_write && !w_done && !s_axi_wvalid && aw_done) begin
+          if (data_wait > 0)
+            data_wait--;
+          s_axi_wvalid = (data_wait == 0);
+        end
         s_axi_arvalid = s_axi_arvalid && !ar_done;
         s_axi_bready = !b_done && draw_ready();
         s_axi_rready = !r_done && draw_ready();
@@ -248,7 +256,6 @@ module lbist_hub_tb_axi
     s_axi_arvalid = 1'b0;
     s_axi_bready = 1'b0;
     s_axi_rready = 1'b0;
-    transfers++;
     busy = 0;
   endtask
 

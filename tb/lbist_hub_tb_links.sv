@@ -4,7 +4,7 @@ module lbist_hub_tb_links
   import lbist_hub_tb_pkg::*;
   import lbist_hub_model_pkg::*;
 #(
-  parameter int SKEW_WINDOW = 8
+  parameter int SKEW_WINDOW = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,10 +25,8 @@ module lbist_hub_tb_links
   int next_group [SLICES];
   int frame_word_index [SLICES];
   logic [2:0] code [SLICES];
-  int code_bits [SLICES];
   bit locked_sent [SLICES];
   int train_frames [SLICES];
-  int locked_frames [SLICES];
   int cls [SLICES];
   int cycle [SLICES];
   int length [SLICES];
@@ -36,8 +34,6 @@ module lbist_hub_tb_links
   int reset_cycles [SLICES];
   longint train_begin [SLICES];
   longint start_frame_begin [SLICES];
-  longint class_begin [SLICES][CLASSES];
-  int groups_done [SLICES];
   prbs31_source class_source [SLICES];
 
   // configuration taken per group
@@ -76,7 +72,6 @@ module lbist_hub_tb_links
   int predicted_delay [SLICES][WIRES];
   logic [19:0] group_record [SLICES][GROUPS];
   bit group_record_valid [SLICES][GROUPS];
-  longint unsigned injected_mismatches [SLICES];
 
   initial begin
     quarter = bench_period() / 4.0;
@@ -85,7 +80,6 @@ module lbist_hub_tb_links
       results[s] = new();
       state[s] = TX_IDLE;
       started[s] = 0;
-      groups_done[s] = 0;
       prbs_length_written[s] = 1024;
       train_timeout_written[s] = 16384;
       source[s] = s;
@@ -101,7 +95,6 @@ module lbist_hub_tb_links
       garble_until[s] = 0;
       for (int g = 0; g < GROUPS; g++)
         group_record_valid[s][g] = 0;
-      injected_mismatches[s] = 0;
     end
   end
 
@@ -256,7 +249,6 @@ module lbist_hub_tb_links
     state[s] = TX_TRAIN;
     frame_word_index[s] = 1;
     train_frames[s] = 0;
-    locked_frames[s] = 0;
     locked_sent[s] = 0;
     train_begin[s] = now;
     cls[s] = -1;
@@ -279,6 +271,8 @@ module lbist_hub_tb_links
       end
 
       TX_IDLE, TX_ZEROS: begin
+        if (state[s] == TX_ZEROS && !started[s] && group[s] == 7 && link_group[s] != 7)
+          tx_fail(s, "link_group left 7 after the last group");
         if (word == '1)
           start_group(s);
         else if (word != '0)
@@ -304,7 +298,6 @@ module lbist_hub_tb_links
             train_frames[s]++;
           end else if (code[s] == CODE_LOCKED) begin
             locked_sent[s] = 1;
-            locked_frames[s]++;
           end else if (code[s] == CODE_START) begin
             start_frame_begin[s] = now - 15;
             if (start_frame_begin[s] - train_begin[s] > train_timeout_group[s] + 2 * FRAME_WORDS)
@@ -321,7 +314,6 @@ module lbist_hub_tb_links
             cls[s] = 0;
             cycle[s] = 0;
             length[s] = class_length(0, prbs_length_group[s]);
-            class_begin[s][0] = now + 1;
           end
         end
         frame_word_index[s] = k;
@@ -357,7 +349,6 @@ module lbist_hub_tb_links
           if (cls[s] == 7) begin
             state[s] = TX_ZEROS;
             zero_run[s] = 0;
-            groups_done[s]++;
             next_group[s] = group[s] + 1;
             if (group[s] == 7)
               started[s] = 0;
@@ -365,7 +356,6 @@ module lbist_hub_tb_links
             cls[s]++;
             cycle[s] = 0;
             length[s] = class_length(cls[s], prbs_length_group[s]);
-            class_begin[s][cls[s]] = now + 1;
             state[s] = TX_CLASS;
             if (cls[s] == 7)
               class_source[s].restart();

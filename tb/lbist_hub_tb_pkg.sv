@@ -55,13 +55,6 @@ package lbist_hub_tb_pkg;
       bench_fail(what);
   endfunction
 
-  function automatic void check_value(logic [31:0] seen, logic [31:0] expected, string what);
-    if (seen !== expected)
-      bench_fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, seen, expected));
-    checks_passed++;
-    $display("CHECK ok %s = 0x%0h", what, seen);
-  endfunction
-
   // neighbour packets
   class neighbour_packets extends packet_list;
     function void add_neighbour_summary(logic [7:0] wave, logic [7:0] hub);

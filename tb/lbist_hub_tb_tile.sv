@@ -40,7 +40,6 @@ module lbist_hub_tb_tile
   longint expect_last = 0;
   logic [9:0] expect_select = '0;
   int timeout = 1023;
-  longint commands_seen = 0;
 
   // TAGS AS THE HUB SHOULD SEE THEM
   bit tag_busy [TAGS];
@@ -48,9 +47,7 @@ module lbist_hub_tb_tile
   longint tag_command_cycle [TAGS];
   longint tag_freed [TAGS];
   longint tag_address [TAGS];
-  int tag_element [TAGS];
   bit tag_expected [TAGS];
-  bit tag_stale [TAGS];
 
   // RESPONSES
   response_t queue [$];
@@ -64,13 +61,13 @@ module lbist_hub_tb_tile
   longint late_address = -1;
   int late_delay = 0;
   int command_stall = 0;
+  bit reads_forbidden = 0;
 
   // EXPECTED RESULTS
   int fail_count = 0;
   int dropped = 0;
   longint first_fail_time = -1;
   longint first_fail_address = 0;
-  int first_fail_element = 0;
   longint first_order_index = -1;
   longint first_order_address = 0;
   longint responses_taken = 0;
@@ -104,7 +101,6 @@ module lbist_hub_tb_tile
     dropped = 0;
     first_fail_time = -1;
     first_order_index = -1;
-    commands_seen = 0;
   endfunction
 
   function automatic void set_stuck(longint address, int bit_index, bit value);
@@ -141,17 +137,12 @@ module lbist_hub_tb_tile
     return count;
   endfunction
 
-  function automatic int pending_responses();
-    return queue.size() + late.size() + presenting;
-  endfunction
-
   // SCORING
   function automatic void note_failure(longint when, int tag);
     fail_count++;
     if (first_fail_time < 0 || when < first_fail_time) begin
       first_fail_time = when;
       first_fail_address = tag_address[tag];
-      first_fail_element = tag_element[tag];
     end
     if (first_order_index < 0 || tag_index[tag] < first_order_index) begin
       first_order_index = tag_index[tag];
@@ -204,7 +195,6 @@ module lbist_hub_tb_tile
     tag = command[45:43];
     data = command[42];
     address = command[31:0];
-    commands_seen++;
     if (!expect_active || expect_index >= march_length(expect_last))
       bench_fail($sformatf("tile_cmd 0x%012h not expected", command));
     expected = march_command(expect_index, expect_last);
@@ -218,6 +208,8 @@ module lbist_hub_tb_tile
         bench_fail("tile_cmd write with a nonzero tag");
       memory[address] = data ? '1 : '0;
     end else begin
+      if (reads_forbidden)
+        bench_fail("tile_cmd read issued while every tag is held");
       if (tag_busy[tag])
         bench_fail($sformatf("tile_cmd read uses tag %0d, which is still outstanding", tag));
       for (int lower = 0; lower < tag; lower++)
@@ -227,7 +219,6 @@ module lbist_hub_tb_tile
       tag_timed_out[tag] = 0;
       tag_command_cycle[tag] = now + 1;
       tag_address[tag] = address;
-      tag_element[tag] = expected.element;
       tag_expected[tag] = data;
       tag_index[tag] = expect_index;
       word = memory.exists(address) ? memory[address] : '0;

@@ -92,6 +92,7 @@ proc port_names {patterns} {
 }
 
 # link pins straight over the slice pins they connect to
+suppress_message PPL 70
 for {set index 0} {$index < 8} {incr index} {
   set inst [$block findInst u_slice$index]
   set edge [expr {$index < 4 ? "north" : "south"}]

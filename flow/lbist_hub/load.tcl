@@ -6,6 +6,7 @@ source $platform/liberty_suppressions.tcl
 
 # The FF RVT view lacks a few XOR arcs that the SS view has.
 suppress_message STA 1111
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

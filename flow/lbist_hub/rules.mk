@@ -5,14 +5,10 @@ HUB_THREADS := 4
 export FLOW_HOME ?= /opt/orfs/flow
 
 # SLICE VIEWS
-SLICE_ABSTRACT ?= $(HUB_ROOT)/build/lbist_slice/abstract
-export HUB_SLICE_LEF ?= $(SLICE_ABSTRACT)/lbist_slice.lef
-export HUB_SLICE_LIB_SS ?= $(SLICE_ABSTRACT)/lbist_slice_ss.lib
-export HUB_SLICE_LIB_FF ?= $(SLICE_ABSTRACT)/lbist_slice_ff.lib
-
-$(HUB_SLICE_LEF) $(HUB_SLICE_LIB_SS) $(HUB_SLICE_LIB_FF):
-	@echo "$@ is missing: the top needs the slice's abstract (make slice-abstract)"
-	@exit 1
+HUB_SLICE_ABSTRACT ?= $(HUB_ROOT)/build/lbist_slice/abstract
+export HUB_SLICE_LEF ?= $(HUB_SLICE_ABSTRACT)/lbist_slice.lef
+export HUB_SLICE_LIB_SS ?= $(HUB_SLICE_ABSTRACT)/lbist_slice_ss.lib
+export HUB_SLICE_LIB_FF ?= $(HUB_SLICE_ABSTRACT)/lbist_slice_ff.lib
 
 # SYNTHESIS
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no
@@ -23,7 +19,7 @@ HUB_RESULTS := $(HUB_ORFS)/results/asap7/lbist_hub/base
 HUB_RTL := $(wildcard $(HUB_ROOT)/rtl/common/*.sv $(HUB_ROOT)/rtl/hub/*.sv)
 HUB_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(HUB_FLOW)/config.mk \
-  SLICE_ABSTRACT=$(SLICE_ABSTRACT) \
+  HUB_SLICE_ABSTRACT=$(HUB_SLICE_ABSTRACT) \
   WORK_HOME=$(HUB_ORFS) \
   NUM_CORES=$(HUB_THREADS) \
   DONT_USE_CELLS="$(HUB_DONT_USE)"

@@ -1,5 +1,3 @@
-# Usage: SLICE_CORNER=ss|ff openroad -exit flow/lbist_slice/abstract.tcl
-
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
 
@@ -8,6 +6,7 @@ set corner $::env(SLICE_CORNER)
 
 read_db $build/place.odb
 read_libraries [list $corner]
+set_repair_defaults
 
 # Without port drivers: write_timing_model would count the clock port's
 # driver into every arc.

@@ -94,13 +94,15 @@ lappend link_pins {link_group[0]} {link_group[1]} {link_group[2]}
 place_edge_pins $link_pins north 2.0 [expr {$die_side - 2.0}] $pin_layer_vertical
 
 # Ring ports face each other across the channels in the middle band.
+set ring_in {}
+set ring_out {}
+for {set bit 0} {$bit < 40} {incr bit} {
+  lappend ring_in "ring_in\[$bit\]"
+  lappend ring_out "ring_out\[$bit\]"
+}
 set ring_span 9.6
-set ring_from [expr {$centre - $ring_span / 2}]
-set ring_to [expr {$centre + $ring_span / 2}]
-place_edge_pins [lmap bit [lsort -integer [lmap port [get_ports ring_in*] {regsub {.*\[(\d+)\]} [get_name $port] {\1}}]] {string cat "ring_in\[$bit\]"}] \
-  west $ring_from $ring_to $pin_layer_horizontal
-place_edge_pins [lmap bit [lsort -integer [lmap port [get_ports ring_out*] {regsub {.*\[(\d+)\]} [get_name $port] {\1}}]] {string cat "ring_out\[$bit\]"}] \
-  east $ring_from $ring_to $pin_layer_horizontal
+place_edge_pins $ring_in west [expr {$centre - $ring_span / 2}] [expr {$centre + $ring_span / 2}] $pin_layer_horizontal
+place_edge_pins $ring_out east [expr {$centre - $ring_span / 2}] [expr {$centre + $ring_span / 2}] $pin_layer_horizontal
 
 # Spine pins between the banks, the clock at the centre of the edge.
 set pitch 0.48

@@ -1,4 +1,3 @@
-# Usage: DEF=... PNG=... klayout -b -r flow/lbist_slice/image.py
 import os
 import pya
 

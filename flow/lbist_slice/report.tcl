@@ -1,10 +1,10 @@
-# Timing at SS for setup and FF for hold, area, Vt mix. Sourced by a stage
-# with the design, libraries and constraints loaded and $reports set.
-
-# The flow repairs with the scan enable and test mode free. The reports
-# hold them low, as the functional mode does.
+# FLOW MODE
 report_worst_slack -max > $reports/flow_setup.txt
 report_worst_slack -min >> $reports/flow_setup.txt
+
+# FUNCTIONAL MODE
+# The flow repairs with the scan enable and the test mode free. These reports
+# hold both low, as the functional mode does.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -17,12 +17,12 @@ report_worst_slack -min > $reports/hold.txt
 report_tns -min >> $reports/hold.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $reports/hold.txt
 
+# AREA AND VT MIX
 utl::redirectFileBegin $reports/area.txt
 report_design_area
 utl::redirectFileEnd
 report_cell_usage -verbose -file $reports/cells.txt
 
-# Vt mix and hold buffers by master name.
 set counts {L 0 R 0 SL 0}
 set hold_area 0.0
 set cell_area 0.0
@@ -34,7 +34,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
     dict incr counts $vt
   }
-  if {[string match hold* [$inst getName]]} {
+  if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
   }
 }
@@ -45,4 +45,3 @@ dict for {vt count} $counts {
 }
 puts $summary [format "hold buffers %.1f um2, %.1f%% of cell area" $hold_area [expr {100 * $hold_area / $cell_area}]]
 close $summary
-puts [read [set channel [open $reports/vt.txt]]][close $channel]

@@ -1,7 +1,3 @@
-# Usage: tclsh flow/lbist_slice/unit_stat.tcl STAT_FILE...
-# Cells, flops and area of each unit (its own cells, without submodules),
-# one column pair for each Yosys stat report.
-
 proc read_stat {file} {
   set units {}
   set unit ""

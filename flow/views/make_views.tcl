@@ -1,5 +1,3 @@
-# Usage: tclsh flow/views/make_views.tcl OUTPUT_DIR
-
 set output [lindex $argv 0]
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set macros {fakeregfile_128x64 fakeram7_64x28}

@@ -1,6 +1,6 @@
 // Receive side of the slice: anchor, alignment and lock of each wire, and the compare against the expected words.
 module lbist_checker #(
-  parameter int SKEW_WINDOW = 8
+  parameter int SKEW_WINDOW = 4
 ) (
   input  logic              clk,
   input  logic              rst_n,

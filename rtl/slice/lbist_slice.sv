@@ -1,6 +1,6 @@
 // Hardened link test slice: drives and checks one 128-wire link window and reports over the result ring.
 module lbist_slice #(
-  parameter int SKEW_WINDOW = 8
+  parameter int SKEW_WINDOW = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
