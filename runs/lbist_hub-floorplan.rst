@@ -2,25 +2,27 @@ lbist_hub: floorplan and power grid
 ===================================
 
 The floorplan script derives the die from the slice's abstract. With the
-placed slice at 112.32 um square, the width is 4 x 112.32 + 2 x 10 + 40 +
-2 x 4 = 517.28 um, rounded up to two placement sites, and the height is half
-of it:
+slice at 108 um square, the width is 4 x 108 + 2 x 10 + 40 + 2 x 4 = 500 um,
+rounded up to two placement sites, and the height is half of it:
 
-.. list-table:: Outline from the 112.32 um slice
+.. list-table:: Outline from the 108 um slice
    :header-rows: 1
 
    * - figure
      - value
    * - die
-     - 517.320 x 258.660 um (2:1)
+     - 500.040 x 250.020 um (2:1)
    * - channels S0-S1, S2-S3, S7-S6, S5-S4
      - 9.984 to 10.032 um
    * - corridor S1-S2, S6-S5
      - 39.984 um
    * - spine
      - 26.040 um
-   * - area outside the slices, in rows
-     - 31,212 um2 of core, 20,676 um2 free for placement
+   * - area outside the slices
+     - 30,093 um2 of core, 19,955 um2 of it in free rows
+
+An earlier copy of the slice at 112.32 um gave 517.320 x 258.660 um with the
+same channels and spine, so the script follows the slice without edits.
 
 The slices are placed by ``place_macro``, which puts their pins on the top's
 tracks, so the positions move by up to 24 nm from the nominal grid. Every
@@ -51,7 +53,7 @@ Thin edge bands in the grid
 ---------------------------
 
 With the 112.32 um slice the rows between the top slice row and the north die
-edge form a band 1.8 um high. The regular M6 pitch of 4.32 um missed it, so
+edge formed a band 1.8 um high. The regular M6 pitch of 4.32 um missed it, so
 the M7 straps crossing the band had nothing to connect to, and pdngen gave
 up::
 
@@ -93,7 +95,7 @@ Not checked
   faults and are not yet proven.
 - Static IR drop has not been run. The M8 and M9 straps (1.6 um on a 25 um
   pitch) are a first choice, not sized for the 2.25% share.
-- pdngen still removes 231 via stacks (PDN-0195), 203 of them from M2 to M5
-  on the rows next to the slice halos, where they would clash with the
-  slice grid. Those rails are fed along their length from the next straps,
+- pdngen still removes 223 via stacks (PDN-0195) on the 108 um floorplan,
+  most of them from M2 to M5 on the rows next to the slice halos, where they
+  would clash with the slice grid. Those rails are fed along their length from the next straps,
   and both nets are connected, but the drop on them is not known yet.

@@ -1,6 +1,6 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
-slice-window-8,lbist_slice,synth,,,,,,4708,38012,SKEW_WINDOW 8 trial synthesis
-slice-window-12,lbist_slice,synth,,,,,,5677,45705,SKEW_WINDOW 12 trial synthesis
+slice-window-8-early,lbist_slice,synth,,,,,,4708,38012,SKEW_WINDOW 8 trial synthesis of an earlier RTL version
+slice-window-12-early,lbist_slice,synth,,,,,,5677,45705,SKEW_WINDOW 12 trial synthesis of an earlier RTL version
 slice-place-growth,lbist_slice,place,66.3,0,4.7,,,5804,37476,core sized with a 10% growth allowance: 112.32 um die at 48%
 slice-place-52,lbist_slice,place,60.6,0,4.2,0,,5797,37474,core sized from the scan netlist at 52%: 108.00 um die
 slice-place-no-routability,lbist_slice,place,63.2,0,4.1,0,,5802,37494,routability-driven placement off for comparison; not kept
@@ -11,3 +11,8 @@ hub-synth,lbist_hub,synth,,,,,,2697,21010,adders left to ABC
 hub-place,lbist_hub,place,14.6,0,-4.8,0,,3010,24887,early slice views with ideal clocks; adders by ABC
 slice-place-scan-enable-1ghz,lbist_slice,place,66.5,0,4.4,,,5744,37025,flow-mode WNS -10.9 on scan_en paths timed at 1 GHz; 130 SLVT cells spent on them
 slice-place,lbist_slice,place,63.5,0,4.9,0,,5660,35859,scan_en paths get ten cycles in the flow; no SLVT; 462 RVT hold buffers
+slice-window-4,lbist_slice,synth,,,,,,3646,29447,SKEW_WINDOW 4 trial synthesis
+slice-window-8,lbist_slice,synth,,,,,,4579,36544,SKEW_WINDOW 8 trial synthesis
+slice-window-12,lbist_slice,synth,,,,,,5550,44122,SKEW_WINDOW 12 trial synthesis
+hub-place-108-as-written,lbist_hub,place,17.8,0,-4.8,0,,2992,24737,slice abstract 108 um as written; its clock tree path hides slice outputs
+hub-place-108,lbist_hub,place,23.0,0,-4.6,0,,2996,24767,slice abstract 108 um with clock tree path 0; ideal clocks
