@@ -68,6 +68,19 @@ Trial global route of the kept run, M2 to M5::
    M4        290684    75482      25.97%          0
    M5        279125    18499       6.63%          0
 
+At ``SKEW_WINDOW`` 4
+--------------------
+
+Once the window was set to 4, the same sizing gave a 97.20 um square die
+(95.04 um core) for 29,447 cells and 4,388 flops. The placed slice stands at
+51.5% and places with +63.7 ps of worst setup slack at SS and +4.9 ps of hold
+at FF, with 482 RVT hold buffers (0.9% of cell area) and no SLVT. The trial
+global route again found no overflow (M2 at 49.7%, wire length 242,442 um).
+The worst internal path runs from the alive bits to the history enable in the
+checker (``u_checker/alive_q[441]`` to ``u_checker/history_q[75]``, 11 cells,
++94.1 ps). With this outline the hub's die is 4 x 97.20 + 2 x 10 + 40 + 2 x 4 =
+456.8 um wide and 228.4 um high, which leaves the planned 26 um spine.
+
 Not checked: detailed routing, the clock tree and any corner but SS for setup
 and FF for hold. Clocks are ideal at this stage, so the hold figures leave out
 skew inside the slice.

@@ -16,3 +16,5 @@ slice-window-8,lbist_slice,synth,,,,,,4579,36544,SKEW_WINDOW 8 trial synthesis
 slice-window-12,lbist_slice,synth,,,,,,5550,44122,SKEW_WINDOW 12 trial synthesis
 hub-place-108-as-written,lbist_hub,place,17.8,0,-4.8,0,,2992,24737,slice abstract 108 um as written; its clock tree path hides slice outputs
 hub-place-108,lbist_hub,place,23.0,0,-4.6,0,,2996,24767,slice abstract 108 um with clock tree path 0; ideal clocks
+slice-place-ci,lbist_slice,place,63.9,0,4.9,0,,5659,35859,one timing-driven reweighting in global placement; slice-ci 807 s from a clean build
+slice-place-window-4,lbist_slice,place,63.7,0,4.9,0,,4653,29055,SKEW_WINDOW 4 from the RTL: 97.20 um die at 51.5%; slice-ci 575 s

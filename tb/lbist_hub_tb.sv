@@ -460,6 +460,8 @@ module lbist_hub_tb;
       u_links.note_prbs_length(s, data[14:0]);
     if (register == TRAIN_TIMEOUT)
       u_links.note_train_timeout(s, data[19:0]);
+    if (register == ALIGN_WINDOW)
+      u_links.note_align_window(s, data[7:0]);
     if (register == CTRL && data[0])
       u_links.note_start(s);
     top_write(slice_address(s, register), data);
@@ -1344,6 +1346,31 @@ module lbist_hub_tb;
     u_links.add_flip(3, 0, 6, 100, 100);
     u_links.expect_train_fail(4, 1);
 
+    // Slice 0 fails two wires of one byte of each half in every second word of classes 0 and 1,
+    // every pair of positions in turn, so that each step of the pickers' priority logic chooses
+    // between exactly two pending bits.
+    for (int n = 0; n < 224; n++) begin
+      int lower;
+      int upper;
+      int pair;
+      int word_index;
+      pair = n % 28;
+      lower = 0;
+      while (pair >= 7 - lower) begin
+        pair -= 7 - lower;
+        lower++;
+      end
+      upper = lower + 1 + pair;
+      word_index = 2 * n;
+      for (int h = 0; h < 2; h++) begin
+        u_links.add_flip(0, 0, word_index / 256, word_index % 256, 2 * (8 * (n / 28) + lower) + h);
+        u_links.add_flip(0, 0, word_index / 256, word_index % 256, 2 * (8 * (n / 28) + upper) + h);
+      end
+    end
+    slice_write(0, MODE, 1);
+    slice_write(0, PRBS_LENGTH, 16);
+    slice_write(0, CTRL, 1);
+
     for (int s = 2; s <= 5; s++) begin
       slice_write(s, MODE, 1);
       slice_write(s, PRBS_LENGTH, 16);
@@ -1384,6 +1411,15 @@ module lbist_hub_tb;
       check_summary(s, 1);
     end
     check_delays(3, "training slice 3 group 1");
+
+    // pairs on slice 0
+    wait_paused(0, 0);
+    note_record(0, 0);
+    for (int w = 0; w < WIRES; w++)
+      expect_slice(0, HIST + 4 * w, u_links.results[0].hist_register(w, 0),
+                   $sformatf("pairs HIST wire %0d classes 0,1", w));
+    check_group_results(0, "pairs");
+    check_summary(0, 0);
   endtask
 
   // RUN: MARCH
@@ -1487,6 +1523,34 @@ module lbist_hub_tb;
     expect_top(MARCH_STATUS, 32'h26, "MARCH_STATUS first failure in element 2", 32'h7F);
     expect_top(MARCH_FAIL_COUNT, 2, "MARCH_FAIL_COUNT stuck-at-0 cell");
     expect_top(MARCH_FAIL_ADDR, 13, "MARCH_FAIL_ADDR stuck-at-0 cell");
+
+    // The last read of element 5 fails and answers 300 cycles late, so done must wait for it.
+    axi_sync();
+    u_tile.clear_stuck();
+    u_tile.set_stuck(7, 3, 1);
+    u_tile.set_late(5, 7, 300);
+    top_write(MARCH_LAST, 7);
+    u_tile.expect_march(10'h0F0, 7, 1023);
+    top_write(MARCH_CTRL, 1);
+    begin
+      logic [31:0] status;
+      longint begin_cycle;
+      begin_cycle = cycle;
+      forever begin
+        top_read(MARCH_STATUS, status);
+        if (status[1])
+          break;
+        if (cycle - begin_cycle > 3000)
+          bench_fail("March with a late last read never done");
+        cycles(20);
+      end
+      check(u_tile.march_complete() && u_tile.outstanding() == 0,
+            $sformatf("March done with %0d reads outstanding", u_tile.outstanding()));
+    end
+    expect_top(MARCH_STATUS, 32'h16, "MARCH_STATUS late failing last read", 32'h7F);
+    expect_top(MARCH_FAIL_COUNT, u_tile.fail_count, "MARCH_FAIL_COUNT late failing last read");
+    axi_sync();
+    check(u_tile.fail_count == 3, $sformatf("bench: %0d failing reads with a stuck-at-1 cell", u_tile.fail_count));
   endtask
 
   // RUN: WAVE CUT
@@ -1694,20 +1758,39 @@ module lbist_hub_tb;
   endtask
 
   // RUN: PICKER
-  // R6
+  // R6. Every slice but the whole-failing one runs the picker pattern, and slice 0 adds two bursts
+  // in which every wire of a byte, then seven of its eight, fail in two words running.
   task automatic run_picker();
     int s;
     int all;
     int sample[8] = '{0, 1, 62, 63, 64, 65, 126, 127};
+    int spread[5] = '{0, 20, 1, 101, 127};
+    int burst_wires[6] = '{2, 22, 113, 115, 64, 126};
     s = 6;
     all = 3;
-    for (int k = 0; k < 11; k++)
-      u_links.set_class_fault(s, 2 * k, FAULT_STUCK1);
-    u_links.set_class_fault(s, 101, FAULT_STUCK0);
-    u_links.set_class_fault(s, 127, FAULT_STUCK0);
-    slice_write(s, MODE, 1);
-    slice_write(s, PRBS_LENGTH, 64);
-    slice_write(s, CTRL, 1);
+    for (int r = 0; r < SLICES; r++) begin
+      if (r == all)
+        continue;
+      for (int k = 0; k < 11; k++)
+        u_links.set_class_fault(r, 2 * k, FAULT_STUCK1);
+      u_links.set_class_fault(r, 101, FAULT_STUCK0);
+      u_links.set_class_fault(r, 127, FAULT_STUCK0);
+    end
+    for (int w = 0; w < WIRES; w++) begin
+      u_links.add_flip(0, 0, 6, 40, w);
+      u_links.add_flip(0, 0, 6, 41, w);
+      if (w % 8 < 7) begin
+        u_links.add_flip(0, 0, 6, 80, w);
+        u_links.add_flip(0, 0, 6, 81, w);
+      end
+    end
+    for (int r = 0; r < SLICES; r++) begin
+      if (r == all)
+        continue;
+      slice_write(r, MODE, 1);
+      slice_write(r, PRBS_LENGTH, 64);
+      slice_write(r, CTRL, 1);
+    end
 
     // whole group failing
     for (int w = 0; w < WIRES; w++)
@@ -1717,11 +1800,13 @@ module lbist_hub_tb;
     slice_write(all, CTRL, 1);
 
     check_status_in_class(s, 1, "picker");
-    wait_paused(s, 0);
-    wait_paused(all, 0);
-    note_record(s, 0);
-    note_record(all, 0);
+    for (int r = 0; r < SLICES; r++) begin
+      wait_paused(r, 0);
+      note_record(r, 0);
+    end
     check(u_links.results[s].dropped > 0, "bench: the picker merged events");
+    check(u_links.results[0].dropped > 2 * 126 && u_links.results[0].dropped < COUNT_MAX,
+          $sformatf("bench: slice 0 merged %0d events, short of saturation", u_links.results[0].dropped));
     check(u_links.results[all].dropped == COUNT_MAX, "bench: DROPPED saturates with every wire failing");
     foreach (sample[i])
       check_hist(all, sample[i], "whole group failing");
@@ -1738,14 +1823,59 @@ module lbist_hub_tb;
     for (int n = 0; n < 8; n++)
       expect_slice(s, LOG + n, u_links.results[s].log_entry[n], $sformatf("picker LOG[%0d]", n), 32'h0FFF_FFFF);
     expect_slice(s, LOG + 63, u_links.results[s].log_entry[63], "picker LOG[63]", 32'h0FFF_FFFF);
+
+    // the other slices
+    for (int r = 0; r < SLICES; r++) begin
+      if (r == all || r == s)
+        continue;
+      foreach (spread[i])
+        check_hist(r, spread[i], $sformatf("picker slice %0d", r));
+      check_group_results(r, $sformatf("picker slice %0d", r));
+      check_summary(r, 0);
+    end
+    foreach (burst_wires[i])
+      check_hist(0, burst_wires[i], "picker bursts");
+    for (int n = 0; n < 8; n++)
+      expect_slice(0, LOG + n, u_links.results[0].log_entry[n], $sformatf("picker bursts LOG[%0d]", n), 32'h0FFF_FFFF);
+    expect_slice(0, LOG + 63, u_links.results[0].log_entry[63], "picker bursts LOG[63]", 32'h0FFF_FFFF);
   endtask
 
   // RUN: PAUSE
-  // R7
+  // R7. Alongside, slices 0 and 1 run PRBS classes long enough to set the upper bits of the class
+  // cycle, and the other slices time out after more than 8,192 cycles of training: slices 3 and 6
+  // on a dead link, and slices 2, 4 and 7 locked to the train frames of slice 3 or 6, which time
+  // out later.
   task automatic run_pause();
     int s;
     int wires[$];
-    s = 1;
+    int long_length[2] = '{12289, 16400};
+    int dead[5] = '{2, 3, 4, 6, 7};
+    int dead_source[5] = '{3, -1, 6, -1, 6};
+    int dead_timeout[5] = '{8300, 8700, 8400, 8800, 8500};
+    s = 5;
+    for (int r = 0; r < 2; r++) begin
+      for (int b = 8; b < 15; b++)
+        if ((1 << b) < long_length[r])
+          u_links.add_flip(r, 0, 7, 1 << b, 9 * b + r);
+      u_links.add_flip(r, 0, 7, long_length[r] - 1, 127 - r);
+      u_links.add_flip(r, 0, 7, long_length[r] - 2, 64);
+      u_links.add_flip(r, 0, 3, 200, 5);
+      slice_write(r, MODE, 1);
+      slice_write(r, PRBS_LENGTH, long_length[r]);
+      slice_write(r, CTRL, 1);
+    end
+    foreach (dead[i]) begin
+      u_links.connect(dead[i], dead_source[i]);
+      u_links.expect_train_fail(dead[i], 1);
+      for (int w = 0; w < WIRES; w++)
+        u_links.set_delay(dead[i], w, (w + i) % SKEW_WINDOW);
+      slice_write(dead[i], MODE, 1);
+      slice_write(dead[i], PRBS_LENGTH, 16);
+      slice_write(dead[i], TRAIN_TIMEOUT, dead_timeout[i]);
+    end
+    foreach (dead[i])
+      slice_write(dead[i], CTRL, 1);
+
     for (int g = 0; g < 2; g++)
       for (int i = 0; i < 24; i++) begin
         int c;
@@ -1790,6 +1920,29 @@ module lbist_hub_tb;
     slice_write(s, CTRL, 2);
     cycles(300);
     expect_slice(s, STATUS, 32'h1 | (2 << 3), "STATUS testing group 2 after the release", 32'h3F);
+
+    // timed out
+    foreach (dead[i]) begin
+      wait_paused(dead[i], 0);
+      note_record(dead[i], 0);
+      check_group_results(dead[i], $sformatf("timed out slice %0d", dead[i]));
+      if (dead_source[i] >= 0)
+        check_delays(dead[i], $sformatf("timed out slice %0d", dead[i]));
+      check_summary(dead[i], 0);
+    end
+
+    // long classes
+    for (int r = 0; r < 2; r++) begin
+      wait_paused(r, 0);
+      note_record(r, 0);
+      check(u_links.results[r].log_count == 9 + r, $sformatf("bench: slice %0d logged %0d entries", r,
+                                                           u_links.results[r].log_count));
+      check_log(r, $sformatf("long class slice %0d", r));
+      check_group_results(r, $sformatf("long class slice %0d", r));
+      check_hist(r, 127 - r, $sformatf("long class slice %0d", r));
+      check_hist(r, 64, $sformatf("long class slice %0d", r));
+      check_summary(r, 0);
+    end
   endtask
 
   // RUN: LOG
@@ -1817,6 +1970,20 @@ module lbist_hub_tb;
     slice_write(s, MODE, 1);
     slice_write(s, PRBS_LENGTH, prbs);
     slice_write(s, CTRL, 1);
+
+    // Slice 0 logs the first and the last wire of every byte as the lowest failing wire, with
+    // each byte at its own delay.
+    for (int w = 0; w < WIRES; w++)
+      u_links.set_delay(0, w, (w / 8) % SKEW_WINDOW);
+    for (int i = 0; i < 32; i++) begin
+      int c;
+      c = i % CLASSES;
+      u_links.add_flip(0, 0, c, (37 * i + 3) % class_length(c, prbs), 8 * (i / 2) + 7 * (i % 2));
+    end
+    slice_write(0, MODE, 1);
+    slice_write(0, PRBS_LENGTH, prbs);
+    slice_write(0, CTRL, 1);
+
     wait_paused(s, 0);
     note_record(s, 0);
     check(u_links.results[s].log_count == 10, $sformatf("bench: %0d log entries expected", u_links.results[s].log_count));
@@ -1826,6 +1993,14 @@ module lbist_hub_tb;
     check_hist(s, 21, "log");
     check_hist(s, 90, "log");
     check_summary(s, 0);
+
+    wait_paused(0, 0);
+    note_record(0, 0);
+    check(u_links.results[0].log_count == 32, $sformatf("bench: slice 0 logged %0d entries", u_links.results[0].log_count));
+    check_log(0, "log slice 0");
+    check_group_results(0, "log slice 0");
+    check_delays(0, "log slice 0");
+    check_summary(0, 0);
   endtask
 
   // RUN: SUMMARY
@@ -1833,6 +2008,8 @@ module lbist_hub_tb;
   // on a held parent port, record 63 with body flit 15 waiting and record 55 with its own body
   // flit 18 waiting.
   task automatic run_summary();
+    int solo_wires[SLICES][4] = '{'{73, 103, 106, 121}, '{0, 42, 85, 127}, '{2, 48, 64, 111}, '{80, 19, 31, 96},
+                                  '{103, 7, 56, 120}, '{16, 47, 77, 126}, '{9, 34, 66, 101}, '{54, 23, 88, 125}};
     logic [7:0] wave;
     logic [7:0] hub;
     logic [31:0] march_status;
@@ -1850,6 +2027,21 @@ module lbist_hub_tb;
       for (int g = 0; g < GROUPS; g++)
         for (int i = 0; i < (s + g) % 4; i++)
           u_links.add_flip(s, g, (s + i) % 8, 3 + g + i, (16 * s + 5 * g + 9 * i) % WIRES);
+
+    // Groups 0 to 3 anchor, align and vote on one wire, groups 5 and 6 vote at exactly half and
+    // half plus one, and the later groups fail enough wires to set every count bit somewhere.
+    for (int s = 0; s < SLICES; s++) begin
+      for (int g = 0; g < 4; g++) begin
+        u_links.set_solo(s, g, solo_wires[s][g]);
+        u_links.add_flip(s, g, (s + g) % 6, 7 + g + 3 * s, solo_wires[s][g]);
+      end
+      u_links.set_vote_plan(s, 5, 0);
+      u_links.set_vote_plan(s, 6, 1);
+      for (int g = 4; g < GROUPS; g++)
+        for (int i = 0; i < (37 * (8 * s + g)) % 100; i++)
+          u_links.add_flip(s, g, (s + g + 1) % 6, 11 + 2 * g, (53 * i + 8 * s + g) % WIRES);
+    end
+    set_all_slices(ALIGN_WINDOW, 56);
     u_links.set_fault(2, 100, FAULT_STUCK1);
     for (int w = 8; w < 16; w++)
       u_links.set_class_fault(5, w, FAULT_INVERT);
@@ -1986,6 +2178,7 @@ module lbist_hub_tb;
 
   // RUN: REGISTERS
   task automatic run_regs();
+    logic [15:0] writable[7] = '{HUB_ID, IRQ_ENABLE, MARCH_SELECT, MARCH_LAST, MARCH_TIMEOUT, WF_CTRL, WF_TIMEOUT};
     axi_result_t together;
     logic [31:0] data;
     logic [1:0] response;
@@ -2023,7 +2216,8 @@ module lbist_hub_tb;
     expect_top(WF_CTRL, 32'h1_03FF, "WF_CTRL width");
     top_write(WF_TIMEOUT, 32'hFFFF_FFFF);
     expect_top(WF_TIMEOUT, 32'hFFFF, "WF_TIMEOUT width");
-    top_write(WF_CTRL, 0);
+    foreach (writable[i])
+      top_write(writable[i], 0);
 
     // read-only and unmapped
     top_write(MARCH_STATUS, 32'hFFFF_FFFF);
@@ -2037,6 +2231,30 @@ module lbist_hub_tb;
     expect_top(16'h0200, 0, "unmapped 0x0200");
     expect_top(16'h7FFC, 0, "unmapped 0x7FFC");
     expect_top(16'h0054, 0, "unmapped 0x0054");
+
+    // writes one address bit away from a register hit nothing
+    foreach (writable[i])
+      for (int b = 2; b < 15; b++) begin
+        logic [15:0] alias_address;
+        bit mapped;
+        alias_address = writable[i] ^ (16'h1 << b);
+        mapped = 0;
+        foreach (writable[j])
+          mapped |= alias_address == writable[j];
+        mapped |= alias_address == IRQ_STATUS || alias_address == MARCH_CTRL || alias_address == WF_OPEN;
+        if (!mapped)
+          top_write(alias_address, 32'hFFFF_FFFF);
+      end
+    foreach (writable[i])
+      expect_top(writable[i], 0, $sformatf("0x%04h after writes to its neighbours", writable[i]));
+    expect_top(IRQ_STATUS, 0, "IRQ_STATUS after writes to unmapped addresses");
+    expect_top(WF_STATUS, 0, "WF_STATUS after writes to unmapped addresses");
+    top_write(HUB_ID, 32'hFF);
+    top_write(IRQ_ENABLE, 32'h7);
+    top_write(MARCH_SELECT, 32'h3FF);
+    top_write(MARCH_LAST, 32'hDEAD_BEEF);
+    top_write(MARCH_TIMEOUT, 32'h3FF);
+    top_write(WF_TIMEOUT, 32'hFFFF);
 
     // slice reset values and widths
     for (int s = 0; s < SLICES; s += 7) begin

@@ -34,13 +34,18 @@ module lbist_hub_tb_links
   int reset_cycles [SLICES];
   longint train_begin [SLICES];
   longint start_frame_begin [SLICES];
+  int locked_frames [SLICES];
+  int code_frames [SLICES];
+  longint code_frame_time [SLICES][4];   // word 13 of the last locked or start frames, newest first
   prbs31_source class_source [SLICES];
 
   // configuration taken per group
   int prbs_length_written [SLICES];
   int train_timeout_written [SLICES];
+  int align_window_written [SLICES];
   int prbs_length_group [SLICES];
   int train_timeout_group [SLICES];
+  int align_window_group [SLICES];
 
   // TRANSMIT HISTORY
   word_t tx_history [SLICES][HISTORY];
@@ -48,6 +53,7 @@ module lbist_hub_tb_links
   int cycle_history [SLICES][HISTORY];
   int group_history [SLICES][HISTORY];
   int frame_history [SLICES][HISTORY];
+  int code_history [SLICES][HISTORY];
 
   // CHANNELS
   int source [SLICES];
@@ -64,10 +70,16 @@ module lbist_hub_tb_links
   word_t inject [longint];
   bit train_fails [SLICES];
   longint garble_until [SLICES];
+  int solo_wire [SLICES][GROUPS];
+  int vote_plan [SLICES][GROUPS];
+  int solo_now [SLICES];
+  bit vote_now [SLICES];
+  word_t vote_mask [SLICES][3];
 
   // RECEIVE SIDE
   slice_results results [SLICES];
   bit checking [SLICES];
+  int expected_locked_frames [SLICES];   // -1 where the far end decides
   word_t predicted_aligned [SLICES];
   int predicted_delay [SLICES][WIRES];
   logic [19:0] group_record [SLICES][GROUPS];
@@ -82,6 +94,16 @@ module lbist_hub_tb_links
       started[s] = 0;
       prbs_length_written[s] = 1024;
       train_timeout_written[s] = 16384;
+      align_window_written[s] = 64;
+      solo_now[s] = -1;
+      vote_now[s] = 0;
+      expected_locked_frames[s] = -1;
+      for (int i = 0; i < 4; i++)
+        code_frame_time[s][i] = -1;
+      for (int g = 0; g < GROUPS; g++) begin
+        solo_wire[s][g] = -1;
+        vote_plan[s][g] = -1;
+      end
       source[s] = s;
       clear_faults(s);
       link_rx[s] = '0;
@@ -91,6 +113,7 @@ module lbist_hub_tb_links
         cycle_history[s][h] = 0;
         group_history[s][h] = 0;
         frame_history[s][h] = -1;
+        code_history[s][h] = 0;
       end
       garble_until[s] = 0;
       for (int g = 0; g < GROUPS; g++)
@@ -177,6 +200,22 @@ module lbist_hub_tb_links
     train_timeout_written[s] = value;
   endfunction
 
+  function automatic void note_align_window(int s, int value);
+    align_window_written[s] = value;
+  endfunction
+
+  // In a solo group every wire but one reads 0, so that wire alone can anchor, align and vote.
+  function automatic void set_solo(int r, int g, int w);
+    solo_wire[r][g] = w;
+  endfunction
+
+  // A vote plan forces the frame code to train on a set of aligned wires in the first three
+  // locked or start frames of the group. The first locked frame is left exactly half the votes,
+  // the second and the start frame exactly one vote more than half.
+  function automatic void set_vote_plan(int r, int g, int parity);
+    vote_plan[r][g] = parity;
+  endfunction
+
   // Inverting frame words 16 to 63 keeps the marks but kills every delay, so the receive side
   // must hunt for a new anchor.
   function automatic void garble_training(int r, longint cycles);
@@ -214,6 +253,9 @@ module lbist_hub_tb_links
     healthy = ~(always_stuck0[r] | always_stuck1[r] | always_invert[r]);
     if (source[r] < 0 || train_fails[r])
       healthy = '0;
+    solo_now[r] = solo_wire[r][g];
+    if (solo_now[r] >= 0)
+      healthy &= word_t'(1) << solo_now[r];
     lowest = HISTORY;
     for (int w = 0; w < WIRES; w++)
       if (healthy[w] && delay[r][w] < lowest)
@@ -226,6 +268,42 @@ module lbist_hub_tb_links
     end
     results[r].aligned = predicted_aligned[r];
     checking[r] = 1;
+    plan_votes(r, g);
+    expected_locked_frames[r] = -1;
+    if (source[r] == r && predicted_aligned[r] != '0)
+      expected_locked_frames[r] = vote_now[r] ? 2 : 1;
+  endfunction
+
+  // masks of the vote plan, counted over the aligned wires
+  function automatic void plan_votes(int r, int g);
+    int aligned_count;
+    int first_size;
+    int second_size;
+    int taken;
+    vote_now[r] = 0;
+    for (int k = 0; k < 3; k++)
+      vote_mask[r][k] = '0;
+    if (vote_plan[r][g] < 0 || source[r] != r)
+      return;
+    vote_now[r] = 1;
+    aligned_count = $countones(predicted_aligned[r]);
+    first_size = (aligned_count + 1) / 2;
+    second_size = aligned_count - aligned_count / 2 - 1;
+    taken = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int w = 0; w < WIRES; w++)
+        if (predicted_aligned[r][w] && (w % 2 == (vote_plan[r][g] + pass) % 2) && taken < first_size) begin
+          vote_mask[r][0][w] = 1'b1;
+          taken++;
+        end
+    taken = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int w = 0; w < WIRES; w++)
+        if (predicted_aligned[r][w] && (w % 2 != (vote_plan[r][g] + pass) % 2) && taken < second_size) begin
+          vote_mask[r][1][w] = 1'b1;
+          taken++;
+        end
+    vote_mask[r][2] = vote_mask[r][1];
   endfunction
 
   // TRANSMIT MONITOR
@@ -246,13 +324,53 @@ module lbist_hub_tb_links
     group[s] = g;
     prbs_length_group[s] = prbs_length_written[s];
     train_timeout_group[s] = train_timeout_written[s];
+    align_window_group[s] = (align_window_written[s] < 16) ? 16 : align_window_written[s];
     state[s] = TX_TRAIN;
     frame_word_index[s] = 1;
     train_frames[s] = 0;
+    locked_frames[s] = 0;
+    code_frames[s] = 0;
     locked_sent[s] = 0;
     train_begin[s] = now;
     cls[s] = -1;
     begin_receive(s, g);
+  endfunction
+
+  // Lock needs a mark, the align window and a vote, so a few frames past the window and any
+  // garbled stretch are enough.
+  function automatic int train_frame_limit(int s);
+    int limit;
+    limit = 4 + (align_window_group[s] + FRAME_WORDS - 1) / FRAME_WORDS;
+    if (garble_until[s] > train_begin[s])
+      limit += int'((garble_until[s] - train_begin[s]) / FRAME_WORDS) + 1;
+    return limit;
+  endfunction
+
+  // A start frame needs the far end's locked or start code, seen since training began, or the
+  // training timeout. A loopback sees its own code, so it sends exactly the locked frames that
+  // its votes need.
+  function automatic void check_start_frame(int s);
+    longint elapsed;
+    bit timed_out;
+    bit far_code;
+    elapsed = start_frame_begin[s] - train_begin[s];
+    timed_out = elapsed >= train_timeout_group[s] - 4;
+    far_code = 0;
+    if (source[s] >= 0)
+      for (int i = 0; i < 4; i++)
+        if (code_frame_time[source[s]][i] > train_begin[s] && code_frame_time[source[s]][i] < start_frame_begin[s])
+          far_code = 1;
+    if (elapsed > train_timeout_group[s] + 2 * FRAME_WORDS)
+      tx_fail(s, "start frame later than the training timeout allows");
+    if (!far_code && !timed_out)
+      tx_fail(s, $sformatf("start frame %0d cycles into training without the far end's code or the timeout", elapsed));
+    if (expected_locked_frames[s] >= 0) begin
+      if (timed_out)
+        tx_fail(s, "healthy loopback timed out");
+      if (locked_frames[s] != expected_locked_frames[s])
+        tx_fail(s, $sformatf("%0d locked frames before the start frame, expected %0d", locked_frames[s],
+                             expected_locked_frames[s]));
+    end
   endfunction
 
   function automatic void monitor(int s);
@@ -261,6 +379,7 @@ module lbist_hub_tb_links
     word = link_tx[s];
     class_history[s][now % HISTORY] = -1;
     frame_history[s][now % HISTORY] = (state[s] == TX_TRAIN) ? frame_word_index[s] : -1;
+    code_history[s][now % HISTORY] = 0;
     case (state[s])
       TX_RESET: begin
         reset_cycles[s]++;
@@ -290,18 +409,30 @@ module lbist_hub_tb_links
           if (word != '0 && word != '1)
             tx_fail(s, $sformatf("frame code word %0d not uniform", k));
           code[s][15 - k] = word[0];
+          if (k == 13 && word[0]) begin
+            code_frames[s]++;
+            for (int i = 3; i > 0; i--)
+              code_frame_time[s][i] = code_frame_time[s][i - 1];
+            code_frame_time[s][0] = now;
+          end
+          if (code[s][2])
+            code_history[s][now % HISTORY] = code_frames[s];
         end
+        if (now - train_begin[s] > train_timeout_group[s] + 2 * FRAME_WORDS)
+          tx_fail(s, "no start frame by the training timeout");
         if (k == 15) begin
           if (code[s] == CODE_TRAIN) begin
             if (locked_sent[s])
               tx_fail(s, "train frame after a locked frame");
             train_frames[s]++;
+            if (expected_locked_frames[s] >= 0 && train_frames[s] > train_frame_limit(s))
+              tx_fail(s, $sformatf("receive side of a healthy loopback not locked after %0d frames", train_frames[s]));
           end else if (code[s] == CODE_LOCKED) begin
             locked_sent[s] = 1;
+            locked_frames[s]++;
           end else if (code[s] == CODE_START) begin
             start_frame_begin[s] = now - 15;
-            if (start_frame_begin[s] - train_begin[s] > train_timeout_group[s] + 2 * FRAME_WORDS)
-              tx_fail(s, "start frame later than the training timeout allows");
+            check_start_frame(s);
           end else begin
             tx_fail(s, $sformatf("unknown frame code %b", code[s]));
           end
@@ -375,6 +506,12 @@ module lbist_hub_tb_links
         reset_cycles[s] = 0;
         started[s] = 0;
         checking[s] = 0;
+        solo_now[s] = -1;
+        vote_now[s] = 0;
+        expected_locked_frames[s] = -1;
+        prbs_length_written[s] = 1024;
+        train_timeout_written[s] = 16384;
+        align_window_written[s] = 64;
         results[s].reset();
         for (int g = 0; g < GROUPS; g++)
           group_record_valid[s][g] = 0;
@@ -434,10 +571,14 @@ module lbist_hub_tb_links
         end
         if (from >= 0 && now < garble_until[r] && frame_history[from][index] >= 16)
           delivered = ~delivered;
+        if (from >= 0 && vote_now[r] && code_history[from][index] >= 1 && code_history[from][index] <= 3)
+          delivered &= ~vote_mask[r][code_history[from][index] - 1];
         delivered = ((delivered ^ always_invert[r]) & ~always_stuck0[r]) | always_stuck1[r];
         rx |= delivered & delay_mask[r][d];
       end
     end
+    if (solo_now[r] >= 0)
+      rx &= word_t'(1) << solo_now[r];
     link_rx[r] = rx;
     if (checking[r])
       results[r].step(mismatch, mismatch_class, lowest_cycle);

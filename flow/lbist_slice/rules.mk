@@ -1,7 +1,6 @@
 SLICE_BUILD   ?= build/lbist_slice
 SLICE_CONFIG  := $(abspath flow/lbist_slice/config.mk)
 SLICE_THREADS := 8
-SLICE_WINDOW  ?= 8
 SLICE_ORFS    ?= $(SLICE_BUILD)/orfs
 SLICE_RESULTS  = $(SLICE_ORFS)/results/asap7/lbist_slice/base
 SLICE_RTL     := $(wildcard rtl/common/*.sv rtl/slice/*.sv)
@@ -18,7 +17,7 @@ SLICE_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(abspath $(SLICE_ORFS)) \
 	NUM_CORES=$(SLICE_THREADS) \
 	DONT_USE_CELLS="$(SLICE_DONT_USE)" \
-	VERILOG_TOP_PARAMS="SKEW_WINDOW $(SLICE_WINDOW)"
+	$(if $(SLICE_WINDOW),VERILOG_TOP_PARAMS="SKEW_WINDOW $(SLICE_WINDOW)")
 
 SLICE_OPENROAD = openroad -no_init -exit -threads $(SLICE_THREADS)
 
@@ -42,7 +41,8 @@ $(SLICE_BUILD)/synth.v: $(SLICE_RTL) flow/lbist_slice/config.mk
 	cp $(SLICE_RESULTS)/1_2_yosys.v $@
 	cp $(SLICE_ORFS)/reports/asap7/lbist_slice/base/synth_stat.txt $(SLICE_BUILD)/synth_stat.txt
 
-# Trial syntheses at two skew windows, with cells and flops per unit.
+# Trial syntheses at two skew windows, with cells and flops per unit. The
+# window is set for synthesis only; the flow takes the RTL's own value.
 slice-trial:
 	$(MAKE) --no-print-directory SLICE_BUILD=build/lbist_slice/trial-w8 SLICE_WINDOW=8 build/lbist_slice/trial-w8/synth.v
 	$(MAKE) --no-print-directory SLICE_BUILD=build/lbist_slice/trial-w12 SLICE_WINDOW=12 build/lbist_slice/trial-w12/synth.v
