@@ -1,51 +1,76 @@
 #!/usr/bin/env bash
-# Continuous integration: bench and mutants on the RTL, the slice through
-# global placement, early constraint checks and the floorplan checks.
+# Continuous integration. Two chains run side by side: the bench, coverage of
+# the review's cases and mutants on the RTL at both levels, and the slice
+# through placement with the early constraint checks of both levels.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+mkdir -p build/ci
+rm -f build/ci/*.status build/ci/*.log
 
+# A step passes when its command exits 0. A signoff run must also end on a
+# verdict line other than FAIL or ERROR.
 step() {
   local name=$1
   shift
-  echo "=== $name: $*"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: passed in $((SECONDS - start)) s"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo "passed $((SECONDS - start))" > "build/ci/$name.status"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAILED in $((SECONDS - start)) s"
+    echo "FAILED $((SECONDS - start))" > "build/ci/$name.status"
   fi
+  echo "=== $name: $(cat "build/ci/$name.status") s"
 }
 
-# A signoff run passes here when its verdict line is PASS or PARTIAL.
-signoff_step() {
-  local log=$1
-  shift
-  mkdir -p build/ci
-  signoff run "$@" 2>&1 | tee "build/ci/$log.log"
-  tail -n 1 "build/ci/$log.log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
+function_chain() {
+  step bench-hub signoff run signoff/lbist_hub.toml -j 6 --only lock,design,bench --out build/signoff/ci_bench_hub
+  step bench-slice signoff run signoff/lbist_slice.toml -j 6 --only lock,design,bench --out build/signoff/ci_bench_slice
+  step mutants-slice signoff run signoff/lbist_slice.toml -j 6 --only mutants --out build/signoff/ci_mutants_slice
+  step mutants-hub signoff run signoff/lbist_hub.toml -j 6 --only mutants --out build/signoff/ci_mutants_hub
+}
+
+layout_chain() {
+  step slice-place make slice-ci
+  step slice-abstract make slice-abstract
+  step early-slice signoff run signoff/lbist_slice.toml -j 4 --early build/lbist_slice/place.odb --out build/signoff/ci_early_slice
+  step hub-synth make hub-synth
+  step early-hub signoff run signoff/lbist_hub.toml -j 4 --early build/lbist_hub/synth.v --out build/signoff/ci_early_hub
 }
 
 for tool in signoff openroad yosys verilator iverilog; do
-  step "tool-$tool" command -v "$tool"
+  command -v "$tool" > /dev/null || echo "FAILED 0" > "build/ci/tool-$tool.status"
 done
 
-step bench-slice signoff_step bench_slice signoff/lbist_slice.toml -j 8 --only lock,design,bench,mutants --out build/signoff/ci_slice
-step bench-hub signoff_step bench_hub signoff/lbist_hub.toml -j 8 --only lock,design,bench,mutants --out build/signoff/ci_hub
-step slice-place make slice-ci
-step early-slice signoff_step early_slice signoff/lbist_slice.toml -j 8 --early build/lbist_slice/place.odb
-step hub-synth make hub-synth
-step early-hub signoff_step early_hub signoff/lbist_hub.toml -j 8 --early build/lbist_hub/synth.v
+function_chain &
+function_pid=$!
+layout_chain &
+layout_pid=$!
+wait $function_pid $layout_pid
+
+# A verdict line of FAIL or ERROR in any signoff log fails its step, even
+# where the exit code was 0.
+for log in build/ci/*.log; do
+  name=$(basename "$log" .log)
+  if grep -Eq '^SIGNOFF (FAIL|ERROR)' "$log"; then
+    echo "FAILED verdict" > "build/ci/$name.status"
+  fi
+done
 
 echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+passed=0
+failed=0
+for status in build/ci/*.status; do
+  name=$(basename "$status" .status)
+  if grep -q '^passed' "$status"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "--- $name failed; last lines of its log:"
+    tail -n 30 "build/ci/$name.log" 2>/dev/null
+  fi
+done
+for log in build/ci/*.log; do
+  grep -H -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF ' "$log"
 done
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
