@@ -64,8 +64,7 @@
   "flow": {
     "config": "flow/lbist_hub/config.mk",
     "sdc": [
-      "constraints/lbist_hub.func.sdc",
-      "constraints/lbist_hub.shift.sdc"
+      "constraints/lbist_hub.func.sdc"
     ]
   },
   "goal": {

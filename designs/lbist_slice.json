@@ -57,8 +57,7 @@
   "flow": {
     "config": "flow/lbist_slice/config.mk",
     "sdc": [
-      "constraints/lbist_slice.func.sdc",
-      "constraints/lbist_slice.shift.sdc"
+      "constraints/lbist_slice.func.sdc"
     ]
   },
   "goal": {

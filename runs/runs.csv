@@ -18,3 +18,5 @@ hub-place-108-as-written,lbist_hub,place,17.8,0,-4.8,0,,2992,24737,slice abstrac
 hub-place-108,lbist_hub,place,23.0,0,-4.6,0,,2996,24767,slice abstract 108 um with clock tree path 0; ideal clocks
 slice-place-ci,lbist_slice,place,63.9,0,4.9,0,,5659,35859,one timing-driven reweighting in global placement; slice-ci 807 s from a clean build
 slice-place-window-4,lbist_slice,place,63.7,0,4.9,0,,4653,29055,SKEW_WINDOW 4 from the RTL: 97.20 um die at 51.5%; slice-ci 575 s
+hub-place-97,lbist_hub,place,10.5,0,-4.7,0,,3019,24533,slice abstract 97.20 um with clock tree path 0; 456.840 x 228.420 um die; slice rst_n paths now worst
+slice-abstract-views,lbist_slice,abstract,,,,,,4580,,SS TT FF views from the placed 97.20 um slice with the clock tree path set to 0 for ideal clocks at the top

@@ -20,7 +20,7 @@ sdc = ["constraints/lbist_hub.shift.sdc"]
 name = "lbist_slice"
 lef = "build/lbist_slice/abstract/lbist_slice.lef"
 gds = "build/lbist_slice/final.gds"
-lib = { slow = "build/lbist_slice/abstract/lbist_slice_ss.lib", fast = "build/lbist_slice/abstract/lbist_slice_ff.lib" }
+lib = { slow = "build/lbist_slice/abstract/lbist_slice_ss.lib", typical = "build/lbist_slice/abstract/lbist_slice_tt.lib", fast = "build/lbist_slice/abstract/lbist_slice_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -3,6 +3,18 @@ source flow/common/checks.tcl
 
 set build build/lbist_slice
 set corner $::env(SLICE_CORNER)
+set view $build/abstract/lbist_slice_$corner.lib
+
+# MACRO VIEWS AT TT
+# The slice flow keeps copies of the kit's typical macro views for ss and ff
+# only, so tt reads a copy of the kit's own here.
+if {$corner eq "tt"} {
+  set macro_views $build/abstract/views
+  file mkdir $macro_views/tt
+  foreach macro {fakeregfile_128x64 fakeram7_64x28} {
+    file copy -force $platform/lib/NLDM/$macro.lib $macro_views/tt/$macro.lib
+  }
+}
 
 read_db $build/place.odb
 read_libraries [list $corner]
@@ -14,7 +26,32 @@ set ::abstract_view 1
 read_constraints constraints/lbist_slice.func.sdc
 estimate_parasitics -placement
 
-write_timing_model -library_name lbist_slice_$corner -cell_name lbist_slice $build/abstract/lbist_slice_$corner.lib
+write_timing_model -library_name lbist_slice_$corner -cell_name lbist_slice $view
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build/abstract/lbist_slice.lef
 }
+
+# CLOCK TREE PATH
+# The placed slice has no clock tree, so its arcs are timed from an ideal
+# clock, yet the model records the unbuffered clock net as a clock tree path.
+# OpenSTA at the top takes that path off every arc while the top's clocks are
+# ideal, and outputs then change long before the edge. The path is set to 0,
+# which matches the arcs, until the views come from a slice with its tree.
+set file [open $view r]
+set text [read $file]
+close $file
+set pattern {(timing_type : (min|max)_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\(")([-0-9.]+)("\);\s+\}\s+cell_fall\(scalar\) \{\s+values\(")([-0-9.]+)}
+set found [regexp -all -inline $pattern $text]
+if {[llength $found] != 12} {
+  error "$view: expected a min and a max clock tree path on clk, found [expr {[llength $found] / 6}]"
+}
+foreach {match prefix kind rise middle fall} $found {
+  puts [format "%s clock tree path as written: rise %.1f ps, fall %.1f ps, now 0" $kind $rise $fall]
+}
+regsub -all $pattern $text {\10.00000\40.00000} text
+set file [open $view w]
+puts -nonewline $file $text
+close $file
+
+set clock_load [regexp -inline {pin\("clk"\) \{\s+direction : input;\s+clock : true;\s+capacitance : ([0-9.]+)} $text]
+puts [format "clk pin capacitance %.1f fF (the unbuffered clock net)" [lindex $clock_load 1]]

@@ -24,7 +24,8 @@ SLICE_OPENROAD = openroad -no_init -exit -threads $(SLICE_THREADS)
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: slice-views slice-synth slice-floorplan slice-grid slice-global slice-place slice-report \
-	slice-abstract slice-check slice-check-cases slice-ci slice-trial
+	slice-abstract slice-check slice-check-cases slice-ci slice-trial \
+	slice-cts slice-route slice-final
 
 # MACRO VIEWS
 slice-views: $(SLICE_VIEWS)
@@ -66,12 +67,38 @@ $(SLICE_BUILD)/global.odb: $(SLICE_BUILD)/grid.odb flow/lbist_slice/place_global
 $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/global.odb flow/lbist_slice/place_repair.tcl flow/lbist_slice/flow_mode.tcl flow/lbist_slice/report.tcl
 	$(SLICE_OPENROAD) flow/lbist_slice/place_repair.tcl > $(SLICE_BUILD)/place.log 2>&1 || { tail -40 $(SLICE_BUILD)/place.log; exit 1; }
 
+# CLOCK TREE, ROUTING AND FILL
+# Each stage restarts from the database of the one before.
+slice-cts: $(SLICE_BUILD)/cts.odb
+slice-route: $(SLICE_BUILD)/route.odb
+slice-final: $(SLICE_BUILD)/final.gds
+
+SLICE_STAGE_TCL := flow/lbist_slice/flow_mode.tcl flow/lbist_slice/report_stage.tcl
+
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/lbist_slice/cts.tcl $(SLICE_STAGE_TCL)
+	$(SLICE_OPENROAD) flow/lbist_slice/cts.tcl > $(SLICE_BUILD)/cts.log 2>&1 || { tail -40 $(SLICE_BUILD)/cts.log; exit 1; }
+
+$(SLICE_BUILD)/grt.odb: $(SLICE_BUILD)/cts.odb flow/lbist_slice/route_global.tcl $(SLICE_STAGE_TCL)
+	$(SLICE_OPENROAD) flow/lbist_slice/route_global.tcl > $(SLICE_BUILD)/grt.log 2>&1 || { tail -40 $(SLICE_BUILD)/grt.log; exit 1; }
+
+$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/grt.odb flow/lbist_slice/route_detail.tcl $(SLICE_STAGE_TCL)
+	$(SLICE_OPENROAD) flow/lbist_slice/route_detail.tcl > $(SLICE_BUILD)/route.log 2>&1 || { tail -40 $(SLICE_BUILD)/route.log; exit 1; }
+
+$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def &: $(SLICE_BUILD)/route.odb flow/lbist_slice/final.tcl $(SLICE_STAGE_TCL)
+	$(SLICE_OPENROAD) flow/lbist_slice/final.tcl > $(SLICE_BUILD)/final.log 2>&1 || { tail -40 $(SLICE_BUILD)/final.log; exit 1; }
+
+# The GDS keeps every cell as an instance of the kit's layout.
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def flow/common/stream_gds.py
+	DEF=$(SLICE_BUILD)/final.def TOP=lbist_slice GDS=$@ klayout -b -r flow/common/stream_gds.py > $(SLICE_BUILD)/stream.log 2>&1 || { tail -20 $(SLICE_BUILD)/stream.log; exit 1; }
+	grep '^stream:' $(SLICE_BUILD)/stream.log
+
 # ABSTRACT
 # One session a corner, each reading the constraints without port drivers.
 slice-abstract: $(SLICE_BUILD)/place.odb
 	mkdir -p $(SLICE_BUILD)/abstract
 	SLICE_CORNER=ss $(SLICE_OPENROAD) flow/lbist_slice/abstract.tcl > $(SLICE_BUILD)/abstract/ss.log 2>&1 || { tail -40 $(SLICE_BUILD)/abstract/ss.log; exit 1; }
 	SLICE_CORNER=ff $(SLICE_OPENROAD) flow/lbist_slice/abstract.tcl > $(SLICE_BUILD)/abstract/ff.log 2>&1 || { tail -40 $(SLICE_BUILD)/abstract/ff.log; exit 1; }
+	SLICE_CORNER=tt $(SLICE_OPENROAD) flow/lbist_slice/abstract.tcl > $(SLICE_BUILD)/abstract/tt.log 2>&1 || { tail -40 $(SLICE_BUILD)/abstract/tt.log; exit 1; }
 
 # CHECKS
 # Constraints in both modes, macros, placement and supplies, then the

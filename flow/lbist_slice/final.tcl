@@ -1,0 +1,30 @@
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+source flow/lbist_slice/settings.tcl
+
+set build build/lbist_slice
+set reports $build/reports
+file mkdir $reports
+
+read_db $build/route.odb
+read_libraries {ss ff}
+set_repair_defaults
+set ::clock_tree_built 1
+read_constraints constraints/lbist_slice.func.sdc
+
+# FILL
+# Plain fillers only. Decap cells put in after routing can break spacing to
+# the wires already there.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set stage final
+source flow/lbist_slice/report_stage.tcl
