@@ -41,17 +41,41 @@ every slice, runs in which one chosen wire of each slice is the only one
 that can anchor, and picker, log and histogram checks on every slice. The
 draw and the design stay as they are.
 
+The bench gained solo groups (one chosen wire of each slice is the only one
+that can anchor, align and vote), vote groups that move the frame-code
+majority by one wire, the picker pattern on every slice, byte-by-byte
+pending and log patterns, long PRBS classes for the upper cycle bits,
+training timeouts on five slices, a late last March read, and register
+aliasing checks. The second run, same draw::
+
+   lbist_hub    mutants  all 29 of 30 (96.7%), control 17 of 20 (85%)
+   lbist_slice  mutants  all 29 of 30 (96.7%), control 17 of 20 (85%)
+
 .. list-table::
    :header-rows: 1
 
    * - level
-     - all (bar 85%)
-     - control (bar 70%)
+     - all, before
+     - all, after (bar 85%)
+     - control, before
+     - control, after (bar 70%)
    * - ``lbist_hub``
      - 60%
+     - 96.7%
      - 40%
+     - 85%
    * - ``lbist_slice``
      - 73%
+     - 96.7%
      - 65%
+     - 85%
+
+Each remaining survivor is judged in the bench's survivor notes
+(``tb/mutant_survivors.rst``). One is testable but not tested: in the slice,
+run counters that stop in the decision cycle delay lock by one frame in a
+rare case, which needs a cycle-exact model of the anchor search. The solo
+groups cover marks on 32 chosen wires a slice, so a mark mutant on another
+wire, at another seed, could survive. The bench runs take 26.4 s together
+under signoff, against the 40 s limit.
 
 Not run: coverage, which is held from RTL freeze on.

@@ -1346,10 +1346,11 @@ module lbist_hub_tb;
     u_links.add_flip(3, 0, 6, 100, 100);
     u_links.expect_train_fail(4, 1);
 
-    // Slice 0 fails two wires of one byte of each half in every second word of classes 0 and 1,
-    // every pair of positions in turn, so that each step of the pickers' priority logic chooses
-    // between exactly two pending bits.
-    for (int n = 0; n < 224; n++) begin
+    // Slice 0 fails two wires of each half at once, every pair of bit positions within a byte of
+    // the pending register and every pair of bytes, so that each term of the pickers' priority
+    // logic decides between exactly two pending bits. Index 63 fails in the next word, which
+    // brings the pointer back to 0 before the next pair.
+    for (int n = 0; n < 252; n++) begin
       int lower;
       int upper;
       int pair;
@@ -1361,10 +1362,18 @@ module lbist_hub_tb;
         lower++;
       end
       upper = lower + 1 + pair;
-      word_index = 2 * n;
+      if (n < 224) begin
+        lower += 8 * (n / 28);
+        upper += 8 * (n / 28);
+      end else begin
+        lower *= 8;
+        upper *= 8;
+      end
+      word_index = 3 * n;
       for (int h = 0; h < 2; h++) begin
-        u_links.add_flip(0, 0, word_index / 256, word_index % 256, 2 * (8 * (n / 28) + lower) + h);
-        u_links.add_flip(0, 0, word_index / 256, word_index % 256, 2 * (8 * (n / 28) + upper) + h);
+        u_links.add_flip(0, 0, word_index / 256, word_index % 256, 2 * lower + h);
+        u_links.add_flip(0, 0, word_index / 256, word_index % 256, 2 * upper + h);
+        u_links.add_flip(0, 0, (word_index + 1) / 256, (word_index + 1) % 256, 126 + h);
       end
     end
     slice_write(0, MODE, 1);
@@ -1415,9 +1424,13 @@ module lbist_hub_tb;
     // pairs on slice 0
     wait_paused(0, 0);
     note_record(0, 0);
-    for (int w = 0; w < WIRES; w++)
+    for (int w = 0; w < WIRES; w++) begin
       expect_slice(0, HIST + 4 * w, u_links.results[0].hist_register(w, 0),
                    $sformatf("pairs HIST wire %0d classes 0,1", w));
+      if (u_links.results[0].hist_register(w, 1) != 0)
+        expect_slice(0, HIST + 4 * w + 1, u_links.results[0].hist_register(w, 1),
+                     $sformatf("pairs HIST wire %0d classes 2,3", w));
+    end
     check_group_results(0, "pairs");
     check_summary(0, 0);
   endtask

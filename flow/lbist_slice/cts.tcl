@@ -34,12 +34,11 @@ puts "cts: [llength $macro_clock_pins] macro clock pins held off the tree"
 # CLOCK TREE
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-  -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # Each macro clock pin is fed by a buffer of its own from the net above the
-# nearest register leaf, so that its larger pin load leaves the leaf alone
-# and it is clocked with the flops.
+# nearest register leaf, so that its 25 fF leave the leaf alone and it is
+# clocked with the flops.
 set leaves {}
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} continue
@@ -73,7 +72,7 @@ foreach iterm $macro_clock_pins {
   set parent [[$best findITerm A] getNet]
   $iterm connect $parent
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [lmap value [$best getLocation] {expr {$value / $dbu}}] \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin -location [lmap value [$best getLocation] {expr {$value / $dbu}}] \
     -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index
   puts [format "cts: %s/%s from %s, leaf %.1f um away" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$parent getName] [expr {$best_distance / $dbu}]]

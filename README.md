@@ -13,9 +13,9 @@ fabric's north-south mesh link.
 ![Placed hub: eight slices around the top-logic spine and corridor](runs/images/lbist_hub-place.png)
 
 **Status: not signed off.** Both levels are placed at 1.0 GHz at the slow
-corner. Clock trees, routing, GDS and the full sign-off runs are not built
-yet, and the mutants check misses its bars. Every open item is listed in
-`signoff/pending`.
+corner, and the bench and mutants checks pass at both levels. Clock trees,
+routing, GDS and the full sign-off runs are not built yet. Every open item is
+listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -26,20 +26,20 @@ typical-only SRAM views, so they are estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock, SS 0.63 V 100 C | 1.0 GHz | slice placed WNS +63.7 ps, TNS 0 | slice-place-window-4, e495f93 |
-| | | hub placed WNS +23.0 ps, TNS 0 | hub-place-108, 0f35902 |
+| | | hub placed WNS +10.5 ps, TNS 0; hold at FF -4.7 ps before hold repair | hub-place-97, b6c9c58 |
 | uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | early signoff |
 | slice cells | at most 48,000 (24,000 planned) | 29,447 at `SKEW_WINDOW` 4 | slice-window-4, e495f93 |
 | top's own cells | at most 32,000 (16,000 planned) | 21,010 | hub-synth, 0f35902 |
 | slice utilization | 52% | 51.5% (97.20 um square slice) | slice-place-window-4, e495f93 |
-| outline | 2:1 | 500.04 x 250.02 um on the 108 um slice; the 97.2 um slice gives about 456.8 x 228.4 um | hub-place-108, 0f35902 |
-| channels between slices | at most 12 um | 10.0 um; corridor 40.0 um, spine 26.0 um | hub-place-108, 0f35902 |
-| SLVT share | at most 25% of cells | 0% in both levels | slice-place-window-4, hub-place-108 |
+| outline | 2:1 | 456.84 x 228.42 um | hub-place-97, b6c9c58 |
+| channels between slices | at most 12 um | 10.0 um; corridor 40.0 um, spine 26.0 um | hub-place-97, b6c9c58 |
+| SLVT share | at most 25% of cells | slice 0%, hub 30 of 24,533 cells | slice-place-window-4, hub-place-97 |
 | hold buffers | under 10% of cell area | 0.9% in the slice, before the clock tree | slice-place-window-4, e495f93 |
 | events retired per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload`, ad30348 |
 | wavefront hop | at most 4 cycles | 4 | bench `test=wavefront`, ad30348 |
 | clock insertion, skew, tap spread | 600 ps, 100 ps, 15 ps | not built | |
 | static IR drop | 3% per rail (0.75% slice, 2.25% top) | not run | |
-| mutants | 85% of 30, 70% of 20 in control | hub 60% and 40%, slice 73% and 65% | bench-mutants-1 |
+| mutants | 85% of 30, 70% of 20 in control | hub 96.7% and 85%, slice 96.7% and 85% | bench-mutants-1 |
 
 ## What is closed and what is open
 
@@ -50,7 +50,7 @@ passing under `signoff`), constraints by mode for both levels, the slice
 through placement with its scan chains, the hub through placement, and the
 checks that CI runs.
 
-Open: mutants below their bars, then the clock trees and H-tree, routing,
+Open: the clock trees and H-tree, routing,
 GDS, abstracts from the routed slice, assembly, the full sign-off runs, flat
 timing and the flat clock report, the scan shift and four-state simulations,
 and RTL freeze with coverage.
