@@ -1,11 +1,9 @@
-# Build, check and sign off fossa-LBIST.
-
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test ci bench mutants early signoff model clean
+.PHONY: all test ci bench mutants early xcheck clean
 
 all: slice-place hub-place
 
@@ -20,6 +18,10 @@ bench:
 mutants:
 	signoff run signoff/lbist_slice.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants_slice
 	signoff run signoff/lbist_hub.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants_hub
+
+# Four-state simulation: no control output unknown after reset.
+xcheck:
+	bash scripts/xcheck.sh
 
 # EARLY CONSTRAINT CHECKS
 early: slice-place hub-synth

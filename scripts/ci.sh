@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Continuous integration. Two chains run side by side: the bench, coverage of
-# the review's cases and mutants on the RTL at both levels, and the slice
-# through placement with the early constraint checks of both levels.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -22,7 +19,13 @@ step() {
   echo "=== $name: $(cat "build/ci/$name.status") s"
 }
 
+expect_failure() {
+  ! "$@"
+}
+
 function_chain() {
+  step xcheck bash scripts/xcheck.sh
+  step xcheck-bad expect_failure bash scripts/xcheck.sh +skip_reset
   step bench-hub signoff run signoff/lbist_hub.toml -j 6 --only lock,design,bench --out build/signoff/ci_bench_hub
   step bench-slice signoff run signoff/lbist_slice.toml -j 6 --only lock,design,bench --out build/signoff/ci_bench_slice
   step mutants-slice signoff run signoff/lbist_slice.toml -j 6 --only mutants --out build/signoff/ci_mutants_slice

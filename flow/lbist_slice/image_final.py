@@ -1,9 +1,9 @@
 import os
 import pya
 
-# Routing on M2 to M5 over the cell and macro outlines. Rails, vias and cell
+# Routing on M3 to M5 over the cell and macro outlines. M1, M2, vias and cell
 # internals are hidden, since they hide the routing at this scale.
-shown = {(40, 0), (50, 0), (30, 0), (20, 0), (235, 0), (100, 0)}
+shown = {(30, 0), (40, 0), (50, 0), (235, 0)}
 
 view = pya.LayoutView()
 view.load_layout(os.environ["GDS"], True)

@@ -39,7 +39,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
     dict incr counts $vt
   }
-  if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+  if {[regexp {(^|/)hold(_grt_)?\d+$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
   }
   if {[string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]]} {

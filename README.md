@@ -48,12 +48,13 @@ the review table (`doc/design_review.rst`), the RTL of both levels at full
 size, the self-checking bench with its reference model (twelve runs, all
 passing under `signoff`), constraints by mode for both levels, the slice
 through placement with its scan chains, the hub through placement, and the
-checks that CI runs.
+checks that CI runs, among them the four-state check after reset
+(`scripts/xcheck.sh`, seen to fail when reset is left out).
 
 Open: the clock trees and H-tree, routing,
 GDS, abstracts from the routed slice, assembly, the full sign-off runs, flat
-timing and the flat clock report, the scan shift and four-state simulations,
-and RTL freeze with coverage.
+timing and the flat clock report, the scan shift simulation, and RTL freeze
+with coverage.
 
 ## Tools
 
@@ -66,6 +67,7 @@ folder. Only `SIGNOFF PASS` counts as signed off.
 
     make test            # what CI runs: bench, mutants, slice to placement, early checks
     make bench           # signoff's design and bench checks at both levels
+    make xcheck          # four-state Icarus run: no control output unknown after reset
     make slice-place     # slice: synthesis, floorplan, grid, placement
     make slice-abstract  # slice views for the top
     make hub-place       # hub: synthesis, floorplan, grid, placement
