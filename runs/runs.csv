@@ -20,3 +20,7 @@ slice-place-ci,lbist_slice,place,63.9,0,4.9,0,,5659,35859,one timing-driven rewe
 slice-place-window-4,lbist_slice,place,63.7,0,4.9,0,,4653,29055,SKEW_WINDOW 4 from the RTL: 97.20 um die at 51.5%; slice-ci 575 s
 hub-place-97,lbist_hub,place,10.5,0,-4.7,0,,3019,24533,slice abstract 97.20 um with clock tree path 0; 456.840 x 228.420 um die; slice rst_n paths now worst
 slice-abstract-views,lbist_slice,abstract,,,,,,4580,,SS TT FF views from the placed 97.20 um slice with the clock tree path set to 0 for ideal clocks at the top
+slice-cts-cluster-60,lbist_slice,cts,37.7,0,3.0,,,4755,30037,sink clusters of 30 within 60 um: one level less but leaf slew 138 ps at FF after global route; not kept
+slice-cts,lbist_slice,cts,40.6,0,1.5,,,4848,30626,LVT tree with the tool's clustering; macro clock pins on own BUFx12f off the register tree; 903 RVT hold buffers
+slice-grt,lbist_slice,grt,-2.9,-35.7,-7.1,0,,4857,30733,after repair on routed parasitics: 5 resizes for setup and 88 RVT hold buffers by endpoint; adjustments M2 0.30 M3 0.25 M4 0.15 M5 0.10
+slice-route-stopped,lbist_slice,route,,,,,1815,4857,30733,detailed route stopped in its fourth pass: 11484 then 2002 then 1815 router markers; no route.odb

@@ -25,6 +25,13 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 # REPORTS
+# The kit has one set of extraction rules. The SPEF is read back for each
+# corner, since one reading leaves the fast corner's hold a few ps off.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/final.spef
+}
 set stage final
 source flow/lbist_slice/report_stage.tcl

@@ -16,13 +16,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count 8
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
+detailed_route \
   -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $build/route.odb
 
 # The extraction below drops the router's patches, so the database is
 # written first.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/route.spef
+}
 
 # REPORTS
 set stage route

@@ -13,9 +13,10 @@ fabric's north-south mesh link.
 ![Placed hub: eight slices around the top-logic spine and corridor](runs/images/lbist_hub-place.png)
 
 **Status: not signed off.** Both levels are placed at 1.0 GHz at the slow
-corner, and the bench and mutants checks pass at both levels. Clock trees,
-routing, GDS and the full sign-off runs are not built yet. Every open item is
-listed in `signoff/pending`.
+corner, and the bench and mutants checks pass at both levels. The slice has a
+clock tree and a global route; its detailed routing did not converge yet, and
+the hub's H-tree, routing, GDS and the full sign-off runs are not built.
+Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,6 +28,7 @@ typical-only SRAM views, so they are estimates.
 |---|---|---|---|
 | clock, SS 0.63 V 100 C | 1.0 GHz | slice placed WNS +63.7 ps, TNS 0 | slice-place-window-4, e495f93 |
 | | | hub placed WNS +10.5 ps, TNS 0; hold at FF -4.7 ps before hold repair | hub-place-97, b6c9c58 |
+| | | slice after global route -2.9 ps setup, -7.1 ps hold at FF | slice-grt |
 | uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | early signoff |
 | slice cells | at most 48,000 (24,000 planned) | 29,447 at `SKEW_WINDOW` 4 | slice-window-4, e495f93 |
 | top's own cells | at most 32,000 (16,000 planned) | 21,010 | hub-synth, 0f35902 |
@@ -37,7 +39,7 @@ typical-only SRAM views, so they are estimates.
 | hold buffers | under 10% of cell area | 0.9% in the slice, before the clock tree | slice-place-window-4, e495f93 |
 | events retired per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload`, ad30348 |
 | wavefront hop | at most 4 cycles | 4 | bench `test=wavefront`, ad30348 |
-| clock insertion, skew, tap spread | 600 ps, 100 ps, 15 ps | not built | |
+| clock insertion, skew, tap spread | 600 ps, 100 ps, 15 ps | slice tree alone: 209 to 264 ps at SS, skew 55 ps; H-tree not built | slice-cts |
 | static IR drop | 3% per rail (0.75% slice, 2.25% top) | not run | |
 | mutants | 85% of 30, 70% of 20 in control | hub 96.7% and 85%, slice 96.7% and 85% | bench-mutants-1 |
 
@@ -51,7 +53,7 @@ through placement with its scan chains, the hub through placement, and the
 checks that CI runs, among them the four-state check after reset
 (`scripts/xcheck.sh`, seen to fail when reset is left out).
 
-Open: the clock trees and H-tree, routing,
+Open: the H-tree and the top's clock tree, the slice's detailed routing,
 GDS, abstracts from the routed slice, assembly, the full sign-off runs, flat
 timing and the flat clock report, the scan shift simulation, and RTL freeze
 with coverage.
@@ -70,9 +72,11 @@ folder. Only `SIGNOFF PASS` counts as signed off.
     make xcheck          # four-state Icarus run: no control output unknown after reset
     make slice-place     # slice: synthesis, floorplan, grid, placement
     make slice-abstract  # slice views for the top
+    make slice-cts slice-route slice-final   # slice clock tree, routing, fill and GDS
     make hub-place       # hub: synthesis, floorplan, grid, placement
     make hub-timing      # hub timing at SS and FF
 
-Builds go to `build/`. Run records are in `runs/`, constraints in
+CI (`.ci/run`, which calls `make test`) took about 22 minutes on a clean
+checkout. Builds go to `build/`. Run records are in `runs/`, constraints in
 `constraints/`, the flow in `flow/`, and the sign-off configuration in
 `signoff/`.
