@@ -9,6 +9,7 @@ all: slice-place hub-place
 
 include flow/lbist_slice/rules.mk
 include flow/lbist_hub/rules.mk
+include scripts/check_targets.mk
 
 # FUNCTION
 bench:

@@ -8,6 +8,7 @@ lefs = [platform + "lef/" + name for name in (
     "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeregfile_128x64.lef", "fakeram7_64x28.lef")]
+lefs += os.environ.get("EXTRA_LEFS", "").split()
 cells = [platform + "gds/asap7sc7p5t_28_%s_220121a.gds" % vt for vt in ("L", "R", "SL")]
 
 # The kit ships no layout for the register files and the log RAM, so they
@@ -36,6 +37,14 @@ for cell in layout.each_cell():
         cell.clear()
 for name in cells:
     layout.read(name)
+
+# HARD BLOCKS
+# A block's own GDS fills its cleared abstract. Its standard cells are the
+# kit's, already read, and are taken over unchanged.
+for name in os.environ.get("EXTRA_GDS", "").split():
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    layout.read(name, block_options)
 
 # TOP ONLY
 stream = pya.Layout()

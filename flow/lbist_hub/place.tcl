@@ -1,5 +1,8 @@
 set stage_input $::env(HUB_BUILD)/pdn.odb
 source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
+source $::env(HUB_ROOT)/flow/lbist_hub/flow_mode.tcl
+source $::env(HUB_ROOT)/flow/common/scan.tcl
+source $::env(HUB_ROOT)/flow/lbist_hub/scan.tcl
 
 # LIBRARY CELLS
 # LVT carries the logic. RVT is kept for hold buffers later, and SLVT is let in only for setup repair.
@@ -8,6 +11,9 @@ set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
 
 # Resets fan out to every register, and a fanout limit makes the resizer build trees for them.
 set_max_fanout 24 [current_design]
+
+# SCAN FLOPS
+swap_scan_flops scan_en
 
 # PORT BUFFERS
 # buffer_ports skips inputs under case analysis, so the two mode pins get their buffers by hand.
@@ -19,6 +25,10 @@ foreach port {test_mode scan_en} {
 
 # GLOBAL PLACEMENT
 global_placement -density 0.6 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+stitch_top_chains scan_in scan_out 4 DLLx1_ASAP7_75t_L
+global_connect
 
 # DESIGN REPAIR
 estimate_parasitics -placement

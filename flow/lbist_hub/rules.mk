@@ -2,6 +2,7 @@ HUB_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 HUB_ROOT := $(abspath $(HUB_FLOW)/../..)
 HUB_BUILD ?= $(HUB_ROOT)/build/lbist_hub
 HUB_THREADS := 4
+HUB_ROUTE_THREADS := 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 # SLICE VIEWS
@@ -55,7 +56,7 @@ $(HUB_BUILD)/floorplan.odb: $(HUB_NETLIST) $(HUB_FLOW)/floorplan.tcl $(HUB_STAGE
 $(HUB_BUILD)/pdn.odb: $(HUB_BUILD)/floorplan.odb $(HUB_FLOW)/pdn.tcl
 	$(HUB_OPENROAD) $(HUB_FLOW)/pdn.tcl > $(HUB_BUILD)/pdn.log 2>&1 || { tail -40 $(HUB_BUILD)/pdn.log; exit 1; }
 
-$(HUB_BUILD)/place.odb: $(HUB_BUILD)/pdn.odb $(HUB_FLOW)/place.tcl
+$(HUB_BUILD)/place.odb: $(HUB_BUILD)/pdn.odb $(HUB_FLOW)/place.tcl $(HUB_FLOW)/scan.tcl $(HUB_FLOW)/flow_mode.tcl $(HUB_ROOT)/flow/common/scan.tcl
 	$(HUB_OPENROAD) $(HUB_FLOW)/place.tcl > $(HUB_BUILD)/place.log 2>&1 || { tail -40 $(HUB_BUILD)/place.log; exit 1; }
 	grep '^placed:' $(HUB_BUILD)/place.log
 
@@ -82,3 +83,34 @@ hub-check-bad:
 	HUB_CHECK_INPUT=$(HUB_ROOT)/tests/cases/lbist_hub_bad_outline.def $(HUB_OPENROAD) $(HUB_FLOW)/check_outline.tcl \
 	  > $(HUB_BUILD)/check_bad.log 2>&1; test $$? -ne 0
 	grep '^FAIL' $(HUB_BUILD)/check_bad.log
+
+# CLOCK TREE, ROUTING AND FILL
+# Each stage restarts from the database of the one before.
+.PHONY: hub-cts hub-grt hub-route hub-final
+hub-cts: $(HUB_BUILD)/cts.odb
+hub-grt: $(HUB_BUILD)/grt.odb
+hub-route: $(HUB_BUILD)/route.odb
+hub-final: $(HUB_BUILD)/final.gds
+
+HUB_CLOCK_TCL := $(HUB_FLOW)/flow_mode.tcl $(HUB_FLOW)/clock_report.tcl
+
+$(HUB_BUILD)/cts.odb: $(HUB_BUILD)/place.odb $(HUB_FLOW)/cts.tcl $(HUB_FLOW)/htree.tcl $(HUB_CLOCK_TCL)
+	$(HUB_OPENROAD) $(HUB_FLOW)/cts.tcl > $(HUB_BUILD)/cts.log 2>&1 || { tail -40 $(HUB_BUILD)/cts.log; exit 1; }
+	grep '^cts:' $(HUB_BUILD)/cts.log
+
+$(HUB_BUILD)/grt.odb: $(HUB_BUILD)/cts.odb $(HUB_FLOW)/route_global.tcl $(HUB_CLOCK_TCL)
+	$(HUB_OPENROAD) $(HUB_FLOW)/route_global.tcl > $(HUB_BUILD)/grt.log 2>&1 || { tail -40 $(HUB_BUILD)/grt.log; exit 1; }
+	grep '^grt:' $(HUB_BUILD)/grt.log
+
+$(HUB_BUILD)/route.odb: $(HUB_BUILD)/grt.odb $(HUB_FLOW)/route_detail.tcl
+	openroad -no_init -no_splash -exit -threads $(HUB_ROUTE_THREADS) $(HUB_FLOW)/route_detail.tcl > $(HUB_BUILD)/route.log 2>&1 || { tail -40 $(HUB_BUILD)/route.log; exit 1; }
+
+$(HUB_BUILD)/final.odb $(HUB_BUILD)/final.def &: $(HUB_BUILD)/route.odb $(HUB_FLOW)/final.tcl
+	$(HUB_OPENROAD) $(HUB_FLOW)/final.tcl > $(HUB_BUILD)/final.log 2>&1 || { tail -40 $(HUB_BUILD)/final.log; exit 1; }
+	grep '^final:' $(HUB_BUILD)/final.log
+
+# The slice's own GDS replaces its abstract in the stream.
+$(HUB_BUILD)/final.gds: $(HUB_BUILD)/final.def $(HUB_ROOT)/flow/common/stream_gds.py $(HUB_ROOT)/build/lbist_slice/final.gds
+	cd $(HUB_ROOT) && DEF=$(HUB_BUILD)/final.def TOP=lbist_hub GDS=$@ EXTRA_LEFS=$(HUB_SLICE_LEF) \
+	  EXTRA_GDS=build/lbist_slice/final.gds klayout -b -r flow/common/stream_gds.py > $(HUB_BUILD)/stream.log 2>&1 || { tail -20 $(HUB_BUILD)/stream.log; exit 1; }
+	grep '^stream:' $(HUB_BUILD)/stream.log

@@ -16,15 +16,40 @@ if {$corner eq "tt"} {
   }
 }
 
-read_db $build/place.odb
+# The views come from the routed slice with its extracted parasitics once it
+# exists. An earlier stage serves the top's placement and tree, with
+# estimated wires, and its views are marked as estimates in the records.
+set source $::env(SLICE_ABSTRACT_SOURCE)
+read_db $build/$source.odb
 read_libraries [list $corner]
 set_repair_defaults
 
 # Without port drivers: write_timing_model would count the clock port's
 # driver into every arc.
 set ::abstract_view 1
+set ::clock_tree_built [expr {$source ne "place"}]
 read_constraints constraints/lbist_slice.func.sdc
-estimate_parasitics -placement
+if {$source eq "final"} {
+  read_spef $build/final.spef
+} elseif {$source eq "place"} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
+
+# MEAN INSERTION
+# The top balances its own registers to the tap arrival plus this figure.
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set insertion [expr {$sum / $count}]
+set file [open $build/abstract/insertion_$corner.txt w]
+puts $file [format %.1f $insertion]
+close $file
+puts [format "mean register insertion at %s: %.1f ps over %d clock pins" $corner $insertion $count]
 
 write_timing_model -library_name lbist_slice_$corner -cell_name lbist_slice $view
 if {$corner eq "ss"} {
@@ -37,21 +62,28 @@ if {$corner eq "ss"} {
 # OpenSTA at the top takes that path off every arc while the top's clocks are
 # ideal, and outputs then change long before the edge. The path is set to 0,
 # which matches the arcs, until the views come from a slice with its tree.
+# With the tree built, the path is the real insertion, which the arcs leave
+# out and the top adds back with propagated clocks, so it stays.
+if {$source eq "place"} {
+  set file [open $view r]
+  set text [read $file]
+  close $file
+  set pattern {(timing_type : (min|max)_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\(")([-0-9.]+)("\);\s+\}\s+cell_fall\(scalar\) \{\s+values\(")([-0-9.]+)}
+  set found [regexp -all -inline $pattern $text]
+  if {[llength $found] != 12} {
+    error "$view: expected a min and a max clock tree path on clk, found [expr {[llength $found] / 6}]"
+  }
+  foreach {match prefix kind rise middle fall} $found {
+    puts [format "%s clock tree path as written: rise %.1f ps, fall %.1f ps, now 0" $kind $rise $fall]
+  }
+  regsub -all $pattern $text {\10.00000\40.00000} text
+  set file [open $view w]
+  puts -nonewline $file $text
+  close $file
+}
+
 set file [open $view r]
 set text [read $file]
 close $file
-set pattern {(timing_type : (min|max)_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\(")([-0-9.]+)("\);\s+\}\s+cell_fall\(scalar\) \{\s+values\(")([-0-9.]+)}
-set found [regexp -all -inline $pattern $text]
-if {[llength $found] != 12} {
-  error "$view: expected a min and a max clock tree path on clk, found [expr {[llength $found] / 6}]"
-}
-foreach {match prefix kind rise middle fall} $found {
-  puts [format "%s clock tree path as written: rise %.1f ps, fall %.1f ps, now 0" $kind $rise $fall]
-}
-regsub -all $pattern $text {\10.00000\40.00000} text
-set file [open $view w]
-puts -nonewline $file $text
-close $file
-
 set clock_load [regexp -inline {pin\("clk"\) \{\s+direction : input;\s+clock : true;\s+capacitance : ([0-9.]+)} $text]
-puts [format "clk pin capacitance %.1f fF (the unbuffered clock net)" [lindex $clock_load 1]]
+puts [format "clk pin capacitance %.1f fF" [lindex $clock_load 1]]

@@ -17,7 +17,7 @@ set_thread_count 8
 
 # DETAILED ROUTE
 detailed_route \
-  -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+  -output_drc $reports/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 4 -verbose 1
 write_db $build/route.odb
 
 # The extraction below drops the router's patches, so the database is

@@ -94,11 +94,13 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def flow/common/stream_gds.py
 
 # ABSTRACT
 # One session a corner, each reading the constraints without port drivers.
-slice-abstract: $(SLICE_BUILD)/place.odb
+SLICE_ABSTRACT_SOURCE ?= place
+
+slice-abstract: $(SLICE_BUILD)/$(SLICE_ABSTRACT_SOURCE).odb
 	mkdir -p $(SLICE_BUILD)/abstract
-	SLICE_CORNER=ss $(SLICE_OPENROAD) flow/lbist_slice/abstract.tcl > $(SLICE_BUILD)/abstract/ss.log 2>&1 || { tail -40 $(SLICE_BUILD)/abstract/ss.log; exit 1; }
-	SLICE_CORNER=ff $(SLICE_OPENROAD) flow/lbist_slice/abstract.tcl > $(SLICE_BUILD)/abstract/ff.log 2>&1 || { tail -40 $(SLICE_BUILD)/abstract/ff.log; exit 1; }
-	SLICE_CORNER=tt $(SLICE_OPENROAD) flow/lbist_slice/abstract.tcl > $(SLICE_BUILD)/abstract/tt.log 2>&1 || { tail -40 $(SLICE_BUILD)/abstract/tt.log; exit 1; }
+	SLICE_CORNER=ss SLICE_ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(SLICE_OPENROAD) flow/lbist_slice/abstract.tcl > $(SLICE_BUILD)/abstract/ss.log 2>&1 || { tail -40 $(SLICE_BUILD)/abstract/ss.log; exit 1; }
+	SLICE_CORNER=ff SLICE_ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(SLICE_OPENROAD) flow/lbist_slice/abstract.tcl > $(SLICE_BUILD)/abstract/ff.log 2>&1 || { tail -40 $(SLICE_BUILD)/abstract/ff.log; exit 1; }
+	SLICE_CORNER=tt SLICE_ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) $(SLICE_OPENROAD) flow/lbist_slice/abstract.tcl > $(SLICE_BUILD)/abstract/tt.log 2>&1 || { tail -40 $(SLICE_BUILD)/abstract/tt.log; exit 1; }
 
 # CHECKS
 # Constraints in both modes, macros, placement and supplies, then the

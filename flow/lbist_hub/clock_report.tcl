@@ -1,0 +1,74 @@
+# Clock arrivals by corner, in ps, with propagated clocks.
+proc use_corner {corner} {
+  sta::set_cmd_scene [sta::find_scene $corner]
+}
+
+proc arrival {pin corner} {
+  use_corner $corner
+  return [expr {[get_property $pin arrival_max_rise] * 1.0}]
+}
+
+proc top_register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_property $pin cell] ref_name] ne "lbist_slice"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_top_arrival {corner} {
+  set sum 0.0
+  set pins [top_register_clock_pins]
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc tap_arrivals {corner} {
+  set arrivals {}
+  for {set index 0} {$index < 8} {incr index} {
+    lappend arrivals [arrival [get_pins u_slice$index/clk] $corner]
+  }
+  return $arrivals
+}
+
+proc mean_tap_arrival {corner} {
+  set arrivals [tap_arrivals $corner]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# The slice's abstract step writes its mean register arrival from its clk pin.
+proc slice_insertion {corner} {
+  set file [file join [file dirname $::env(HUB_SLICE_LEF)] insertion_$corner.txt]
+  set channel [open $file r]
+  set value [string trim [read $channel]]
+  close $channel
+  return $value
+}
+
+# Insertion from clk to each tap and to the slice's registers behind it,
+# the spread of the taps, and the top's own registers.
+proc report_clock_tree_summary {file stage} {
+  set channel [open $file w]
+  foreach corner {ss ff} {
+    set taps [tap_arrivals $corner]
+    set inside [slice_insertion $corner]
+    puts $channel "$stage, $corner corner, ps from the clk pin"
+    puts $channel [format "%-10s %10s %12s" slice tap registers]
+    for {set index 0} {$index < 8} {incr index} {
+      set tap [lindex $taps $index]
+      puts $channel [format "%-10s %10.1f %12.1f" u_slice$index $tap [expr {$tap + $inside}]]
+    }
+    set spread [expr {[tcl::mathop::max {*}$taps] - [tcl::mathop::min {*}$taps]}]
+    set top_arrivals [lmap pin [top_register_clock_pins] {arrival $pin $corner}]
+    puts $channel [format "tap spread %.1f ps; slice insertion %.1f ps (mean, from the slice's abstract)" $spread $inside]
+    puts $channel [format "top registers: %d, %.1f to %.1f ps, mean %.1f ps" [llength $top_arrivals] \
+      [tcl::mathop::min {*}$top_arrivals] [tcl::mathop::max {*}$top_arrivals] [mean_top_arrival $corner]]
+    puts $channel ""
+  }
+  close $channel
+  puts [exec cat $file]
+}

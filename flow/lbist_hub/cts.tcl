@@ -1,0 +1,99 @@
+set stage_input $::env(HUB_BUILD)/place.odb
+source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
+source $::env(HUB_ROOT)/flow/lbist_hub/flow_mode.tcl
+source $::env(HUB_ROOT)/flow/lbist_hub/clock_report.tcl
+set reports $::env(HUB_BUILD)/reports
+file mkdir $reports
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# H-TREE
+source $::env(HUB_ROOT)/flow/lbist_hub/htree.tcl
+foreach name $htree_net_names {
+  set_dont_touch [get_nets $name]
+}
+set_dont_touch [get_cells htree_*]
+
+# TOP TREE
+# The top's registers and its one clock gate hang on htree_top, below the
+# root. The gate's output must be listed, or its registers get no tree.
+set top_tree_nets [list htree_top]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend top_tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "cts: top tree on [join $top_tree_nets { }]"
+clock_tree_synthesis -clk_nets $top_tree_nets -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TOP LATENCY
+# The top's registers must be clocked with the slices' registers, at the tap
+# arrival plus the slice's own insertion. Delay buffers go in ahead of
+# htree_top until the top's mean register arrival at SS reaches that.
+set slice_insertion [slice_insertion ss]
+set target [expr {[mean_tap_arrival ss] + $slice_insertion}]
+set delay_cell BUFx2_ASAP7_75t_L
+set top_location [lmap value [[$block findInst htree_top] getLocation] {expr {$value / double($dbu)}}]
+set added 0
+while 1 {
+  set mean [mean_top_arrival ss]
+  puts [format "cts: top mean %.1f ps, target %.1f ps (taps plus %.1f ps in the slice)" $mean $target $slice_insertion]
+  if {$mean >= $target - 6.0 || $added >= 40} break
+  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins htree_top/A] -location $top_location \
+    -buffer_name htree_delay_$added -net_name htree_delay_$added
+  set_dont_touch [get_cells htree_delay_$added]
+  incr added
+  estimate_parasitics -placement
+}
+puts "cts: $added delay buffers ahead of htree_top"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match htree_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# PROPAGATED CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(HUB_FUNC_SDC)
+source $::env(HUB_ROOT)/flow/lbist_hub/flow_mode.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree_summary $reports/htree_cts.txt cts
+
+# SETUP REPAIR
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use {DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
+repair_timing -setup -setup_margin 10 -repair_tns 100
+set_dont_use *_ASAP7_75t_SL
+
+# HOLD REPAIR
+unset_dont_use {BUF*_ASAP7_75t_R}
+set_dont_use {BUF*_ASAP7_75t_L}
+repair_timing -hold -hold_margin 8
+unset_dont_use {BUF*_ASAP7_75t_L}
+set_dont_use {BUF*_ASAP7_75t_R}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# SUMMARY
+set ss [sta::find_scene ss]
+set ff [sta::find_scene ff]
+puts [format "cts: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF" \
+  [expr {[sta::worst_slack_scene $ss max] * 1e12}] \
+  [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}] \
+  [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
+report_clock_tree_summary $reports/clock_cts.txt cts
+report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/cts_setup.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/cts_hold.txt
+
+write_db $::env(HUB_BUILD)/cts.odb

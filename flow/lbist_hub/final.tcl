@@ -1,0 +1,41 @@
+set stage_input $::env(HUB_BUILD)/route.odb
+source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
+set ::clock_tree_built 1
+read_sdc $::env(HUB_FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(HUB_ROOT)/flow/lbist_hub/clock_report.tcl
+set reports $::env(HUB_BUILD)/reports
+
+# FILL
+# Plain fillers only. Decap cells put in after routing can break spacing to
+# the wires already there.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+write_db $::env(HUB_BUILD)/final.odb
+write_def $::env(HUB_BUILD)/final.def
+write_verilog $::env(HUB_BUILD)/final.v
+
+# EXTRACTION
+# The kit has one set of rules. The SPEF is read back for each corner, since
+# one reading leaves the fast corner's hold a few ps off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(HUB_BUILD)/final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(HUB_BUILD)/final.spef
+}
+
+# REPORTS
+set ss [sta::find_scene ss]
+set ff [sta::find_scene ff]
+puts [format "final: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps, TNS %.1f ps at FF" \
+  [expr {[sta::worst_slack_scene $ss max] * 1e12}] \
+  [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}] \
+  [expr {[sta::worst_slack_scene $ff min] * 1e12}] \
+  [expr {[sta::total_negative_slack_scene_cmd $ff min] * 1e12}]]
+report_clock_tree_summary $reports/htree_final.txt final
+report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/final_setup.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/final_hold.txt
+report_design_area

@@ -1,0 +1,56 @@
+set stage_input $::env(HUB_BUILD)/cts.odb
+source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
+set ::clock_tree_built 1
+read_sdc $::env(HUB_FUNC_SDC)
+source $::env(HUB_ROOT)/flow/lbist_hub/flow_mode.tcl
+source $::env(HUB_ROOT)/flow/lbist_hub/clock_report.tcl
+set_propagated_clock [all_clocks]
+set reports $::env(HUB_BUILD)/reports
+set block [ord::get_db_block]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
+
+# LAYERS
+# The router keeps the clock range for nets that drive other clock buffers,
+# which puts the H-tree's trunk, arms and column nets and the top tree's
+# upper levels on M6 and M7. Leaf nets, the taps' drops to the slice pins
+# among them, take the signal range.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_clock_tree_summary $reports/htree_grt.txt grt
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR ON ROUTED PARASITICS
+repair_design
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use {DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
+repair_timing -setup -setup_margin 5 -repair_tns 100
+set_dont_use *_ASAP7_75t_SL
+unset_dont_use {BUF*_ASAP7_75t_R}
+set_dont_use {BUF*_ASAP7_75t_L}
+repair_timing -hold -hold_margin 8
+unset_dont_use {BUF*_ASAP7_75t_L}
+set_dont_use {BUF*_ASAP7_75t_R}
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+set ss [sta::find_scene ss]
+set ff [sta::find_scene ff]
+puts [format "grt: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF" \
+  [expr {[sta::worst_slack_scene $ss max] * 1e12}] \
+  [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}] \
+  [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
+report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/grt_setup.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/grt_hold.txt
+write_db $::env(HUB_BUILD)/grt.odb
