@@ -3,7 +3,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test ci bench mutants early xcheck clean
+.PHONY: all test ci bench mutants early xcheck clean FORCE
+
+FORCE:
 
 all: slice-place hub-place
 

@@ -36,7 +36,7 @@ HUB_STAGE_TCL := $(HUB_FLOW)/load.tcl $(HUB_FUNC_SDC)
 
 hub-synth: $(HUB_NETLIST)
 
-$(HUB_NETLIST): $(HUB_RTL) $(HUB_FLOW)/config.mk $(HUB_FUNC_SDC) $(HUB_SLICE_LEF) $(HUB_SLICE_LIB_SS)
+$(HUB_NETLIST) : $(HUB_BUILD)/stamps/synth.sha
 	rm -rf $(HUB_ORFS)
 	mkdir -p $(HUB_BUILD)/reports
 	$(HUB_ORFS_MAKE) $(HUB_RESULTS)/1_2_yosys.v
@@ -50,13 +50,13 @@ hub-floorplan: $(HUB_BUILD)/floorplan.odb
 hub-pdn: $(HUB_BUILD)/pdn.odb
 hub-place: $(HUB_BUILD)/place.odb
 
-$(HUB_BUILD)/floorplan.odb: $(HUB_NETLIST) $(HUB_FLOW)/floorplan.tcl $(HUB_STAGE_TCL) $(HUB_SLICE_LEF)
+$(HUB_BUILD)/floorplan.odb : $(HUB_NETLIST) $(HUB_BUILD)/stamps/floorplan.sha
 	$(HUB_OPENROAD) $(HUB_FLOW)/floorplan.tcl > $(HUB_BUILD)/floorplan.log 2>&1 || { tail -40 $(HUB_BUILD)/floorplan.log; exit 1; }
 
-$(HUB_BUILD)/pdn.odb: $(HUB_BUILD)/floorplan.odb $(HUB_FLOW)/pdn.tcl
+$(HUB_BUILD)/pdn.odb : $(HUB_BUILD)/floorplan.odb $(HUB_BUILD)/stamps/pdn.sha
 	$(HUB_OPENROAD) $(HUB_FLOW)/pdn.tcl > $(HUB_BUILD)/pdn.log 2>&1 || { tail -40 $(HUB_BUILD)/pdn.log; exit 1; }
 
-$(HUB_BUILD)/place.odb: $(HUB_BUILD)/pdn.odb $(HUB_FLOW)/place.tcl $(HUB_FLOW)/scan.tcl $(HUB_FLOW)/flow_mode.tcl $(HUB_ROOT)/flow/common/scan.tcl
+$(HUB_BUILD)/place.odb : $(HUB_BUILD)/pdn.odb $(HUB_BUILD)/stamps/place.sha
 	$(HUB_OPENROAD) $(HUB_FLOW)/place.tcl > $(HUB_BUILD)/place.log 2>&1 || { tail -40 $(HUB_BUILD)/place.log; exit 1; }
 	grep '^placed:' $(HUB_BUILD)/place.log
 
@@ -94,23 +94,53 @@ hub-final: $(HUB_BUILD)/final.gds
 
 HUB_CLOCK_TCL := $(HUB_FLOW)/flow_mode.tcl $(HUB_FLOW)/clock_report.tcl
 
-$(HUB_BUILD)/cts.odb: $(HUB_BUILD)/place.odb $(HUB_FLOW)/cts.tcl $(HUB_FLOW)/htree.tcl $(HUB_CLOCK_TCL)
+$(HUB_BUILD)/cts.odb : $(HUB_BUILD)/place.odb $(HUB_BUILD)/stamps/cts.sha
 	$(HUB_OPENROAD) $(HUB_FLOW)/cts.tcl > $(HUB_BUILD)/cts.log 2>&1 || { tail -40 $(HUB_BUILD)/cts.log; exit 1; }
 	grep '^cts:' $(HUB_BUILD)/cts.log
 
-$(HUB_BUILD)/grt.odb: $(HUB_BUILD)/cts.odb $(HUB_FLOW)/route_global.tcl $(HUB_CLOCK_TCL)
+$(HUB_BUILD)/grt.odb : $(HUB_BUILD)/cts.odb $(HUB_BUILD)/stamps/grt.sha
 	$(HUB_OPENROAD) $(HUB_FLOW)/route_global.tcl > $(HUB_BUILD)/grt.log 2>&1 || { tail -40 $(HUB_BUILD)/grt.log; exit 1; }
 	grep '^grt:' $(HUB_BUILD)/grt.log
 
-$(HUB_BUILD)/route.odb: $(HUB_BUILD)/grt.odb $(HUB_FLOW)/route_detail.tcl
+$(HUB_BUILD)/route.odb : $(HUB_BUILD)/grt.odb $(HUB_BUILD)/stamps/route.sha
 	openroad -no_init -no_splash -exit -threads $(HUB_ROUTE_THREADS) $(HUB_FLOW)/route_detail.tcl > $(HUB_BUILD)/route.log 2>&1 || { tail -40 $(HUB_BUILD)/route.log; exit 1; }
 
-$(HUB_BUILD)/final.odb $(HUB_BUILD)/final.def &: $(HUB_BUILD)/route.odb $(HUB_FLOW)/final.tcl
+$(HUB_BUILD)/final.odb $(HUB_BUILD)/final.def &: $(HUB_BUILD)/route.odb $(HUB_BUILD)/stamps/final.sha
 	$(HUB_OPENROAD) $(HUB_FLOW)/final.tcl > $(HUB_BUILD)/final.log 2>&1 || { tail -40 $(HUB_BUILD)/final.log; exit 1; }
 	grep '^final:' $(HUB_BUILD)/final.log
 
 # The slice's own GDS replaces its abstract in the stream.
-$(HUB_BUILD)/final.gds: $(HUB_BUILD)/final.def $(HUB_ROOT)/flow/common/stream_gds.py $(HUB_ROOT)/build/lbist_slice/final.gds
+$(HUB_BUILD)/final.gds : $(HUB_BUILD)/final.def $(HUB_BUILD)/stamps/gds.sha
 	cd $(HUB_ROOT) && DEF=$(HUB_BUILD)/final.def TOP=lbist_hub GDS=$@ EXTRA_LEFS=$(HUB_SLICE_LEF) \
 	  EXTRA_GDS=build/lbist_slice/final.gds klayout -b -r flow/common/stream_gds.py > $(HUB_BUILD)/stream.log 2>&1 || { tail -20 $(HUB_BUILD)/stream.log; exit 1; }
 	grep '^stream:' $(HUB_BUILD)/stream.log
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates,
+# so that a fresh checkout reuses the databases of an unchanged flow.
+$(HUB_BUILD)/stamps/synth.sha: FORCE
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_RTL) $(HUB_FLOW)/config.mk $(HUB_FUNC_SDC) $(HUB_SLICE_LEF) $(HUB_SLICE_LIB_SS)
+
+$(HUB_BUILD)/stamps/floorplan.sha: FORCE
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/floorplan.tcl $(HUB_STAGE_TCL) $(HUB_SLICE_LEF)
+
+$(HUB_BUILD)/stamps/pdn.sha: FORCE
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/pdn.tcl
+
+$(HUB_BUILD)/stamps/place.sha: FORCE
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/place.tcl $(HUB_FLOW)/scan.tcl $(HUB_FLOW)/flow_mode.tcl $(HUB_ROOT)/flow/common/scan.tcl
+
+$(HUB_BUILD)/stamps/cts.sha: FORCE
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/cts.tcl $(HUB_FLOW)/htree.tcl $(HUB_CLOCK_TCL)
+
+$(HUB_BUILD)/stamps/grt.sha: FORCE
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/route_global.tcl $(HUB_CLOCK_TCL)
+
+$(HUB_BUILD)/stamps/route.sha: FORCE
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/route_detail.tcl
+
+$(HUB_BUILD)/stamps/final.sha: FORCE
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/final.tcl
+
+$(HUB_BUILD)/stamps/gds.sha: FORCE
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_ROOT)/flow/common/stream_gds.py $(HUB_ROOT)/build/lbist_slice/final.gds

@@ -30,13 +30,13 @@ export FLOW_HOME ?= /opt/orfs/flow
 # MACRO VIEWS
 slice-views: $(SLICE_VIEWS)
 
-$(SLICE_VIEWS) &: flow/views/make_views.tcl
+$(SLICE_VIEWS) &: $(SLICE_BUILD)/stamps/views.sha
 	tclsh flow/views/make_views.tcl build/views
 
 # SYNTHESIS
 slice-synth: $(SLICE_BUILD)/synth.v
 
-$(SLICE_BUILD)/synth.v: $(SLICE_RTL) flow/lbist_slice/config.mk
+$(SLICE_BUILD)/synth.v : $(SLICE_BUILD)/stamps/synth.sha
 	rm -rf $(SLICE_ORFS)
 	$(SLICE_ORFS_MAKE) $(abspath $(SLICE_RESULTS))/1_2_yosys.v
 	cp $(SLICE_RESULTS)/1_2_yosys.v $@
@@ -55,16 +55,16 @@ slice-grid: $(SLICE_BUILD)/grid.odb
 slice-global: $(SLICE_BUILD)/global.odb
 slice-place: $(SLICE_BUILD)/place.odb
 
-$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v flow/lbist_slice/floorplan.tcl $(SLICE_TCL) $(SLICE_SDC) $(SLICE_VIEWS)
+$(SLICE_BUILD)/floorplan.odb : $(SLICE_BUILD)/synth.v $(SLICE_VIEWS) $(SLICE_BUILD)/stamps/floorplan.sha
 	$(SLICE_OPENROAD) flow/lbist_slice/floorplan.tcl > $(SLICE_BUILD)/floorplan.log 2>&1 || { tail -40 $(SLICE_BUILD)/floorplan.log; exit 1; }
 
-$(SLICE_BUILD)/grid.odb: $(SLICE_BUILD)/floorplan.odb flow/lbist_slice/power_grid.tcl
+$(SLICE_BUILD)/grid.odb : $(SLICE_BUILD)/floorplan.odb $(SLICE_BUILD)/stamps/grid.sha
 	$(SLICE_OPENROAD) flow/lbist_slice/power_grid.tcl > $(SLICE_BUILD)/grid.log 2>&1 || { tail -40 $(SLICE_BUILD)/grid.log; exit 1; }
 
-$(SLICE_BUILD)/global.odb: $(SLICE_BUILD)/grid.odb flow/lbist_slice/place_global.tcl flow/lbist_slice/flow_mode.tcl
+$(SLICE_BUILD)/global.odb : $(SLICE_BUILD)/grid.odb $(SLICE_BUILD)/stamps/global.sha
 	$(SLICE_OPENROAD) flow/lbist_slice/place_global.tcl > $(SLICE_BUILD)/global.log 2>&1 || { tail -40 $(SLICE_BUILD)/global.log; exit 1; }
 
-$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/global.odb flow/lbist_slice/place_repair.tcl flow/lbist_slice/flow_mode.tcl flow/lbist_slice/report.tcl
+$(SLICE_BUILD)/place.odb : $(SLICE_BUILD)/global.odb $(SLICE_BUILD)/stamps/place.sha
 	$(SLICE_OPENROAD) flow/lbist_slice/place_repair.tcl > $(SLICE_BUILD)/place.log 2>&1 || { tail -40 $(SLICE_BUILD)/place.log; exit 1; }
 
 # CLOCK TREE, ROUTING AND FILL
@@ -75,20 +75,20 @@ slice-final: $(SLICE_BUILD)/final.gds
 
 SLICE_STAGE_TCL := flow/lbist_slice/flow_mode.tcl flow/lbist_slice/report_stage.tcl
 
-$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/lbist_slice/cts.tcl $(SLICE_STAGE_TCL)
+$(SLICE_BUILD)/cts.odb : $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/stamps/cts.sha
 	$(SLICE_OPENROAD) flow/lbist_slice/cts.tcl > $(SLICE_BUILD)/cts.log 2>&1 || { tail -40 $(SLICE_BUILD)/cts.log; exit 1; }
 
-$(SLICE_BUILD)/grt.odb: $(SLICE_BUILD)/cts.odb flow/lbist_slice/route_global.tcl $(SLICE_STAGE_TCL)
+$(SLICE_BUILD)/grt.odb : $(SLICE_BUILD)/cts.odb $(SLICE_BUILD)/stamps/grt.sha
 	$(SLICE_OPENROAD) flow/lbist_slice/route_global.tcl > $(SLICE_BUILD)/grt.log 2>&1 || { tail -40 $(SLICE_BUILD)/grt.log; exit 1; }
 
-$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/grt.odb flow/lbist_slice/route_detail.tcl $(SLICE_STAGE_TCL)
+$(SLICE_BUILD)/route.odb : $(SLICE_BUILD)/grt.odb $(SLICE_BUILD)/stamps/route.sha
 	$(SLICE_OPENROAD) flow/lbist_slice/route_detail.tcl > $(SLICE_BUILD)/route.log 2>&1 || { tail -40 $(SLICE_BUILD)/route.log; exit 1; }
 
-$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def &: $(SLICE_BUILD)/route.odb flow/lbist_slice/final.tcl $(SLICE_STAGE_TCL)
+$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def &: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/stamps/final.sha
 	$(SLICE_OPENROAD) flow/lbist_slice/final.tcl > $(SLICE_BUILD)/final.log 2>&1 || { tail -40 $(SLICE_BUILD)/final.log; exit 1; }
 
 # The GDS keeps every cell as an instance of the kit's layout.
-$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def flow/common/stream_gds.py
+$(SLICE_BUILD)/final.gds : $(SLICE_BUILD)/final.def $(SLICE_BUILD)/stamps/gds.sha
 	DEF=$(SLICE_BUILD)/final.def TOP=lbist_slice GDS=$@ klayout -b -r flow/common/stream_gds.py > $(SLICE_BUILD)/stream.log 2>&1 || { tail -20 $(SLICE_BUILD)/stream.log; exit 1; }
 	grep '^stream:' $(SLICE_BUILD)/stream.log
 
@@ -131,3 +131,39 @@ slice-report: $(SLICE_BUILD)/place.odb
 	$(SLICE_OPENROAD) flow/lbist_slice/congestion.tcl > $(SLICE_BUILD)/congestion.log 2>&1 || { tail -40 $(SLICE_BUILD)/congestion.log; exit 1; }
 	grep -B9 'GRT-0018' $(SLICE_BUILD)/congestion.log
 	DEF=$(SLICE_BUILD)/place.def PNG=$(SLICE_BUILD)/place.png klayout -b -r flow/lbist_slice/image.py
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates,
+# so that a fresh checkout reuses the databases of an unchanged flow.
+$(SLICE_BUILD)/stamps/views.sha: FORCE
+	@bash scripts/stamp.sh $@ flow/views/make_views.tcl
+
+$(SLICE_BUILD)/stamps/synth.sha: FORCE
+	@bash scripts/stamp.sh $@ $(SLICE_RTL) flow/lbist_slice/config.mk
+
+$(SLICE_BUILD)/stamps/floorplan.sha: FORCE
+	@bash scripts/stamp.sh $@ flow/lbist_slice/floorplan.tcl $(SLICE_TCL) $(SLICE_SDC)
+
+$(SLICE_BUILD)/stamps/grid.sha: FORCE
+	@bash scripts/stamp.sh $@ flow/lbist_slice/power_grid.tcl
+
+$(SLICE_BUILD)/stamps/global.sha: FORCE
+	@bash scripts/stamp.sh $@ flow/lbist_slice/place_global.tcl flow/lbist_slice/flow_mode.tcl
+
+$(SLICE_BUILD)/stamps/place.sha: FORCE
+	@bash scripts/stamp.sh $@ flow/lbist_slice/place_repair.tcl flow/lbist_slice/flow_mode.tcl flow/lbist_slice/report.tcl
+
+$(SLICE_BUILD)/stamps/cts.sha: FORCE
+	@bash scripts/stamp.sh $@ flow/lbist_slice/cts.tcl $(SLICE_STAGE_TCL)
+
+$(SLICE_BUILD)/stamps/grt.sha: FORCE
+	@bash scripts/stamp.sh $@ flow/lbist_slice/route_global.tcl $(SLICE_STAGE_TCL)
+
+$(SLICE_BUILD)/stamps/route.sha: FORCE
+	@bash scripts/stamp.sh $@ flow/lbist_slice/route_detail.tcl $(SLICE_STAGE_TCL)
+
+$(SLICE_BUILD)/stamps/final.sha: FORCE
+	@bash scripts/stamp.sh $@ flow/lbist_slice/final.tcl $(SLICE_STAGE_TCL)
+
+$(SLICE_BUILD)/stamps/gds.sha: FORCE
+	@bash scripts/stamp.sh $@ flow/common/stream_gds.py
