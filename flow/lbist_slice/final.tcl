@@ -6,7 +6,7 @@ set build build/lbist_slice
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/route.odb
+read_db $build/eco.odb
 read_libraries {ss ff}
 set_repair_defaults
 set ::clock_tree_built 1

@@ -25,7 +25,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: slice-views slice-synth slice-floorplan slice-grid slice-global slice-place slice-report \
 	slice-abstract slice-check slice-check-cases slice-ci slice-trial \
-	slice-cts slice-route slice-final
+	slice-cts slice-route slice-eco slice-final
 
 # MACRO VIEWS
 slice-views: $(SLICE_VIEWS)
@@ -71,6 +71,7 @@ $(SLICE_BUILD)/place.odb : $(SLICE_BUILD)/global.odb $(SLICE_BUILD)/stamps/place
 # Each stage restarts from the database of the one before.
 slice-cts: $(SLICE_BUILD)/cts.odb
 slice-route: $(SLICE_BUILD)/route.odb
+slice-eco: $(SLICE_BUILD)/eco.odb
 slice-final: $(SLICE_BUILD)/final.gds
 
 SLICE_STAGE_TCL := flow/lbist_slice/flow_mode.tcl flow/lbist_slice/report_stage.tcl
@@ -84,7 +85,13 @@ $(SLICE_BUILD)/grt.odb : $(SLICE_BUILD)/cts.odb $(SLICE_BUILD)/stamps/grt.sha
 $(SLICE_BUILD)/route.odb : $(SLICE_BUILD)/grt.odb $(SLICE_BUILD)/stamps/route.sha
 	$(SLICE_OPENROAD) flow/lbist_slice/route_detail.tcl > $(SLICE_BUILD)/route.log 2>&1 || { tail -40 $(SLICE_BUILD)/route.log; exit 1; }
 
-$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def &: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/stamps/final.sha
+# The last misses are repaired on the routed database, with its extracted
+# parasitics, and only the touched nets are routed again.
+$(SLICE_BUILD)/eco.odb : $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/stamps/eco.sha
+	$(SLICE_OPENROAD) flow/lbist_slice/eco.tcl > $(SLICE_BUILD)/eco.log 2>&1 || { tail -40 $(SLICE_BUILD)/eco.log; exit 1; }
+	grep '^eco:' $(SLICE_BUILD)/eco.log
+
+$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def &: $(SLICE_BUILD)/eco.odb $(SLICE_BUILD)/stamps/final.sha
 	$(SLICE_OPENROAD) flow/lbist_slice/final.tcl > $(SLICE_BUILD)/final.log 2>&1 || { tail -40 $(SLICE_BUILD)/final.log; exit 1; }
 
 # The GDS keeps every cell as an instance of the kit's layout.
@@ -161,6 +168,9 @@ $(SLICE_BUILD)/stamps/grt.sha: FORCE
 
 $(SLICE_BUILD)/stamps/route.sha: FORCE
 	@bash scripts/stamp.sh $@ flow/lbist_slice/route_detail.tcl $(SLICE_STAGE_TCL)
+
+$(SLICE_BUILD)/stamps/eco.sha: FORCE
+	@bash scripts/stamp.sh $@ flow/lbist_slice/eco.tcl flow/common/eco.tcl $(SLICE_STAGE_TCL)
 
 $(SLICE_BUILD)/stamps/final.sha: FORCE
 	@bash scripts/stamp.sh $@ flow/lbist_slice/final.tcl $(SLICE_STAGE_TCL)

@@ -1,0 +1,42 @@
+# A net's pins with their places, to find the nets that an ECO touched.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Destroys the wires of every net that is new or whose pins changed or moved.
+proc destroy_changed_wires {before} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    }
+    if {[dict exists $before $name] && [dict get $before $name] eq [lsort $pins]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+  return $count
+}
+
+proc report_eco_slack {label} {
+  set ss [sta::find_scene ss]
+  set ff [sta::find_scene ff]
+  puts [format "eco: %s: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps, TNS %.1f ps at FF" $label \
+    [expr {[sta::worst_slack_scene $ss max] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $ff min] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $ff min] * 1e12}]]
+}

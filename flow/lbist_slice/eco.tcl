@@ -1,0 +1,45 @@
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+source flow/common/eco.tcl
+source flow/lbist_slice/settings.tcl
+
+set build build/lbist_slice
+set reports $build/reports
+
+read_db $build/route.odb
+read_libraries {ss ff}
+set_repair_defaults
+set ::clock_tree_built 1
+read_constraints constraints/lbist_slice.func.sdc
+source flow/lbist_slice/flow_mode.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count 8
+
+# ROUTED PARASITICS
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/route.spef
+}
+report_eco_slack "routed"
+
+# REPAIR
+# Setup first, with SLVT, then hold with RVT buffers. Only nets whose pins
+# changed or moved lose their wires, and the router puts them back.
+set before [net_signatures]
+global_route -start_incremental
+unset_dont_use {*_ASAP7_75t_SL}
+repair_timing -setup -setup_margin 3 -repair_tns 100
+set_dont_use {*_ASAP7_75t_SL}
+unset_dont_use {BUF*_ASAP7_75t_R}
+set_dont_use {BUF*_ASAP7_75t_L}
+repair_timing -hold -hold_margin 4
+unset_dont_use {BUF*_ASAP7_75t_L}
+set_dont_use {BUF*_ASAP7_75t_R}
+detailed_placement
+check_placement -verbose
+set touched [destroy_changed_wires $before]
+global_route -end_incremental
+report_eco_slack "after repair, $touched nets rerouted"
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $build/eco.odb
