@@ -40,3 +40,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each top chain passes from the top's clock tree into a slice's tap, put in by the flow's scan stitching"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "lbist_hist_updater"
+text = ["assign next_count = (base_count == 16'hFFFF)", "else if (event2_q && reaches_limit)"]
+reason = "A histogram count saturates only after 65,534 events of one wire in one class, but a class has at most 32,767 words (PRBS_LENGTH is 15 bits), a wire fails at most once a word, and the counts are cleared at every group's clear. The interface specification, section Checking and events, states that no legal PRBS_LENGTH reaches saturation and that record bit 19 stays 0."
+
+[[coverage.exclude]]
+module = "lbist_pattern_gen"
+text = ["default: ;"]
+reason = "phase_q has two bits and all four codes are named phases (IDLE, FRAME, CLASS, GAP), so the default item of its case can't be selected."
+
+[[coverage.exclude]]
+module = "lbist_axi_slave"
+text = ["else if (!core_rst_n)"]
+reason = "OFFER_READ is entered only while the core is out of reset, and s_axi_arready is 1 in its first cycle. An AXI4-Lite master keeps ARVALID high until ARREADY, so the read address is always taken in that cycle, and neither the exit on a core reset without a take nor a second cycle in OFFER_READ can occur."
+
+[[coverage.exclude]]
+module = "lbist_wavefront"
+text = ["default:"]
+reason = "The merge mode is loaded only with BETWEEN, OWN and FORWARD, so the fourth code of its two bits never occurs and the default item of the send decision can't be selected."

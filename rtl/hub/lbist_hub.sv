@@ -110,7 +110,7 @@ module lbist_hub (
   // RESETS AND CLOCKS
   logic axi_clk;
   logic core_rst_n;
-  logic slice_rst_n;
+  logic [7:0] slice_rst_n;
   logic axi_rst_n;
 
   lbist_reset u_reset (
@@ -369,7 +369,7 @@ module lbist_hub (
 
   lbist_slice u_slice0 (
     .clk        (clk),
-    .rst_n      (slice_rst_n),
+    .rst_n      (slice_rst_n[0]),
     .link_tx    (link0_tx),
     .link_rx    (link0_rx),
     .link_group (link0_group),
@@ -383,7 +383,7 @@ module lbist_hub (
 
   lbist_slice u_slice1 (
     .clk        (clk),
-    .rst_n      (slice_rst_n),
+    .rst_n      (slice_rst_n[1]),
     .link_tx    (link1_tx),
     .link_rx    (link1_rx),
     .link_group (link1_group),
@@ -397,7 +397,7 @@ module lbist_hub (
 
   lbist_slice u_slice2 (
     .clk        (clk),
-    .rst_n      (slice_rst_n),
+    .rst_n      (slice_rst_n[2]),
     .link_tx    (link2_tx),
     .link_rx    (link2_rx),
     .link_group (link2_group),
@@ -411,7 +411,7 @@ module lbist_hub (
 
   lbist_slice u_slice3 (
     .clk        (clk),
-    .rst_n      (slice_rst_n),
+    .rst_n      (slice_rst_n[3]),
     .link_tx    (link3_tx),
     .link_rx    (link3_rx),
     .link_group (link3_group),
@@ -425,7 +425,7 @@ module lbist_hub (
 
   lbist_slice u_slice4 (
     .clk        (clk),
-    .rst_n      (slice_rst_n),
+    .rst_n      (slice_rst_n[4]),
     .link_tx    (link4_tx),
     .link_rx    (link4_rx),
     .link_group (link4_group),
@@ -439,7 +439,7 @@ module lbist_hub (
 
   lbist_slice u_slice5 (
     .clk        (clk),
-    .rst_n      (slice_rst_n),
+    .rst_n      (slice_rst_n[5]),
     .link_tx    (link5_tx),
     .link_rx    (link5_rx),
     .link_group (link5_group),
@@ -453,7 +453,7 @@ module lbist_hub (
 
   lbist_slice u_slice6 (
     .clk        (clk),
-    .rst_n      (slice_rst_n),
+    .rst_n      (slice_rst_n[6]),
     .link_tx    (link6_tx),
     .link_rx    (link6_rx),
     .link_group (link6_group),
@@ -467,7 +467,7 @@ module lbist_hub (
 
   lbist_slice u_slice7 (
     .clk        (clk),
-    .rst_n      (slice_rst_n),
+    .rst_n      (slice_rst_n[7]),
     .link_tx    (link7_tx),
     .link_rx    (link7_rx),
     .link_group (link7_group),

@@ -5,7 +5,7 @@ module lbist_reset (
   input  logic rst_n,
   input  logic s_axi_aresetn,
   output logic core_rst_n,
-  output logic slice_rst_n,
+  output logic [7:0] slice_rst_n,
   output logic axi_rst_n
 );
 
@@ -16,7 +16,18 @@ module lbist_reset (
   always_ff @(posedge clk) begin
     core_pin_q <= rst_n;
     core_rst_n <= core_pin_q;
-    slice_rst_n <= core_rst_n;
+  end
+
+  // SLICE RESETS
+  // One register a slice, so that each can sit by its slice's reset pin. The
+  // stages are separate instances because synthesis would merge eight equal
+  // registers in one module into one at the centre of the die.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+    lbist_reset_stage u_stage (
+      .clk         (clk),
+      .reset_in_n  (core_rst_n),
+      .reset_out_n (slice_rst_n[slice])
+    );
   end
 
   // AXI RESET
