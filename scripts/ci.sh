@@ -28,6 +28,8 @@ function_chain() {
   step xcheck-bad expect_failure bash scripts/xcheck.sh +skip_reset
   step bench-hub signoff run signoff/lbist_hub.toml -j 6 --only lock,design,bench --out build/signoff/ci_bench_hub
   step bench-slice signoff run signoff/lbist_slice.toml -j 6 --only lock,design,bench --out build/signoff/ci_bench_slice
+  step coverage-hub signoff run signoff/lbist_hub.toml -j 6 --only coverage --out build/signoff/ci_coverage_hub
+  step coverage-slice signoff run signoff/lbist_slice.toml -j 6 --only coverage --out build/signoff/ci_coverage_slice
   step mutants-slice signoff run signoff/lbist_slice.toml -j 6 --only mutants --out build/signoff/ci_mutants_slice
   step mutants-hub signoff run signoff/lbist_hub.toml -j 6 --only mutants --out build/signoff/ci_mutants_hub
 }

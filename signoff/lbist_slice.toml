@@ -76,3 +76,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the flow after synthesis"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "lbist_hist_updater"
+text = ["assign next_count = (base_count == 16'hFFFF)", "else if (event2_q && reaches_limit)"]
+reason = "A histogram count saturates only after 65,534 events of one wire in one class, but a class has at most 32,767 words (PRBS_LENGTH is 15 bits), a wire fails at most once a word, and the counts are cleared at every group's clear. The interface specification, section Checking and events, states that no legal PRBS_LENGTH reaches saturation and that record bit 19 stays 0."
+
+[[coverage.exclude]]
+module = "lbist_pattern_gen"
+text = ["default: ;"]
+reason = "phase_q has two bits and all four codes are named phases (IDLE, FRAME, CLASS, GAP), so the default item of its case can't be selected."

@@ -1392,6 +1392,16 @@ module lbist_hub_tb;
     u_links.add_flip(5, 0, 1, 44, 12);
     slice_write(5, CTRL, 1);
     cycles(900);
+
+    // Slice 2 hunts on a garbled link while slice 3 has long locked, so one end starts its classes
+    // only after it has seen the other's start code, some tens of cycles later. A burst on the far
+    // end's last PRBS word then keeps the picker of the earlier end busy past its own last gap,
+    // and its drain must wait for it.
+    for (int w = 0; w < WIRES; w += 2) begin
+      u_links.add_flip(2, 0, 7, 15, w);
+      u_links.add_flip(3, 0, 7, 15, w);
+    end
+    u_links.garble_training(2, 700);
     slice_write(2, CTRL, 1);
     check_status_in_class(4, 0, "dead link");
     check_status_in_class(5, 1, "looped back after a hunt");
@@ -1409,6 +1419,8 @@ module lbist_hub_tb;
     check_delays(3, "training slice 3");
     check_log(2, "training slice 2");
     check_log(3, "training slice 3");
+    check_hist(2, 126, "training slice 2 burst");
+    check_hist(3, 0, "training slice 3 burst");
     check(u_links.results[4].aligned == '0, "slice 4 with a dead link aligned no wire");
 
     // group 1
@@ -2269,7 +2281,8 @@ module lbist_hub_tb;
     top_write(MARCH_TIMEOUT, 32'h3FF);
     top_write(WF_TIMEOUT, 32'hFFFF);
 
-    // slice reset values and widths
+    // slice reset values and widths, responses stalled
+    u_axi.stall_percent = 60;
     for (int s = 0; s < SLICES; s += 7) begin
       expect_slice(s, MODE, 0, "MODE reset");
       expect_slice(s, PRBS_LENGTH, 1024, "PRBS_LENGTH reset");
@@ -2298,6 +2311,10 @@ module lbist_hub_tb;
     expect_slice(4, 'h030, 0, "slice unmapped 0x030");
     expect_slice(4, 'h140, 0, "slice unmapped 0x140");
     expect_slice(4, 'h005, 0, "slice unmapped 0x005");
+    expect_slice(4, 'h018, 0, "slice unmapped 0x018");
+    expect_slice(4, 'h01F, 0, "slice unmapped 0x01F");
+    axi_sync();
+    u_axi.stall_percent = 0;
 
     // address bits 1:0
     expect_top(HUB_ID | 16'h3, 32'hFF, "HUB_ID read at byte address 3");

@@ -217,7 +217,9 @@ module lbist_hub_tb_links
   endfunction
 
   // Inverting frame words 16 to 63 keeps the marks but kills every delay, so the receive side
-  // must hunt for a new anchor.
+  // must hunt for a new anchor. The stretch is counted in the far end's send time, because a wire
+  // with a longer delay would otherwise see clean words that an earlier wire saw inverted, and a
+  // window across the end of the stretch would align the late wires alone.
   function automatic void garble_training(int r, longint cycles);
     garble_until[r] = now + cycles;
   endfunction
@@ -569,7 +571,7 @@ module lbist_hub_tb_links
               end
           end
         end
-        if (from >= 0 && now < garble_until[r] && frame_history[from][index] >= 16)
+        if (from >= 0 && now - d < garble_until[r] && frame_history[from][index] >= 16)
           delivered = ~delivered;
         if (from >= 0 && vote_now[r] && code_history[from][index] >= 1 && code_history[from][index] <= 3)
           delivered &= ~vote_mask[r][code_history[from][index] - 1];
