@@ -141,6 +141,26 @@ The top's own registers hang on a tree from the root, balanced to the tap
 arrival plus the slice's internal insertion, so that paths between the top and
 a slice see the same clock as paths between slices.
 
+As built (``flow/lbist_hub/htree.tcl``), every stage is a BUFx12f on the
+spine's centre line, placed on the nearest free site and fixed:
+
+- a trunk buffer at the west edge and a repeater halfway to the die centre;
+- the root at the die centre;
+- in each half, a repeater halfway along the arm and the half buffer at the
+  midpoint between the half's two columns;
+- a column buffer under each column of slices;
+- one tap a slice, a row above or below its column buffer, driving the
+  slice's ``clk`` pin.
+
+The tree's nets carry a rule of double width and spacing on M6 and M7, and
+the router gives every net that drives a clock buffer the range M6 to M7.
+The taps' drops to the slice pins are leaf nets, which the router routes in
+the signal range. ``htree_top``, a buffer beside the root, feeds the top's
+own tree, which the tree builder makes below it. Delay buffers ahead of it
+bring the top's mean register arrival at SS to the mean tap arrival plus the
+slice's mean insertion, which the slice's abstract step records for each
+corner.
+
 .. list-table:: Clock targets and estimates
    :header-rows: 1
 
@@ -315,3 +335,12 @@ slice, and eight chains at the top that thread the slices' chains. Every
 clock gate has its test enable on ``scan_en``, except the divider's, which
 ``test_mode`` holds open. A lockup latch sits wherever a chain passes from one
 clock branch to another.
+
+Top chain c runs from ``scan_in[c]`` on the west edge eastward through about
+490 of the top's flops near the column of ``u_slice<c>``, then through a
+lockup latch on the top's tree, the slice's four chains in order, a lockup
+latch on the slice's tap, and 16 more top flops back to ``scan_out[c]``. The
+top flops are dealt to the chains in four bands of equal count west to east,
+each cut into a north half (the top-row slice) and a south half. The last
+top flops keep the slice's scan output, which leaves the slice late, off the
+long wire to the west edge.

@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 puts "cts: top tree on [join $top_tree_nets { }]"
 clock_tree_synthesis -clk_nets $top_tree_nets -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -99,10 +99,16 @@ if {abs($arm_west - $arm_east) > 0.2} {
 # SINKS OFF THE PORT NET
 # Everything that clk reaches now goes either to a slice tap or to the top's
 # own tree, which starts at the root.
+# The lockup latch at each slice's scan exit is clocked with the slice, so it
+# goes on that slice's tap.
 set top_sinks {}
+set tap_sinks {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} continue
-  if {[[$iterm getInst] getName] ni [lmap index {0 1 2 3 4 5 6 7} {string cat u_slice $index}]} {
+  set name [[$iterm getInst] getName]
+  if {[regexp {^scan_lockup_out_(\d)$} $name -> index]} {
+    dict lappend tap_sinks $index $iterm
+  } elseif {![regexp {^u_slice\d$} $name]} {
     lappend top_sinks $iterm
   }
   $iterm disconnect
@@ -154,6 +160,11 @@ for {set index 0} {$index < 8} {incr index} {
   set tap_net [tree_net htree_tap_$index]
   drive $tap [dict get $column_nets $column] $tap_net
   [[$block findInst u_slice$index] findITerm clk] connect $tap_net
+  if {[dict exists $tap_sinks $index]} {
+    foreach iterm [dict get $tap_sinks $index] {
+      $iterm connect $tap_net
+    }
+  }
 }
 
 # TOP TREE ROOT

@@ -27,7 +27,7 @@ foreach port {test_mode scan_en} {
 global_placement -density 0.6 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
-stitch_top_chains scan_in scan_out 4 DLLx1_ASAP7_75t_L
+stitch_top_chains scan_in scan_out 4 DLLx1_ASAP7_75t_L 16
 global_connect
 
 # DESIGN REPAIR

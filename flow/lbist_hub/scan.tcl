@@ -1,9 +1,13 @@
-# Chain c takes a share of the top's own flops near spine column c, a lockup
-# latch and then the four chains of the slice above or below that column,
-# from scan_in[c] to scan_out[c]. The top's flops sit on the top tree and the
-# slice's on their own H-tree tap, so the latch, clocked with the last top
-# flop, holds the shifted bit for half a cycle across the two branches.
-proc stitch_top_chains {scan_in scan_out slice_chains latch_master} {
+# Chain c runs from scan_in[c] east through a share of the top's own flops
+# near spine column c, through the four chains of the slice above or below
+# that column, and back through the share's last few flops to scan_out[c].
+# The top's flops sit on the top tree and the slice's on their own H-tree
+# tap, so a lockup latch, clocked with the launching side, holds the shifted
+# bit for half a cycle at each crossing. The few flops after the slice keep
+# the slice's slow scan output off the long wire to the west edge, which the
+# functional mode times at 1 GHz with the port's 500 ps budget.
+proc stitch_top_chains {scan_in scan_out slice_chains latch_master tail_flops} {
+  global latch_cell
   set db [ord::get_db]
   set block [ord::get_db_block]
   set latch_cell [$db findMaster $latch_master]
@@ -30,27 +34,16 @@ proc stitch_top_chains {scan_in scan_out slice_chains latch_master} {
 
   for {set chain 0} {$chain < 8} {incr chain} {
     set flops [lsort -integer -index 1 [dict get $groups $chain]]
+    set split [expr {[llength $flops] - $tail_flops}]
+    set outbound [lrange $flops 0 [expr {$split - 1}]]
+    set homebound [lreverse [lrange $flops $split end]]
     set source [[$block findBTerm "$scan_in\[$chain\]"] getNet]
-    foreach entry $flops {
-      set inst [lindex $entry 0]
-      [$inst findITerm SI] connect $source
-      set source [[$inst findITerm QN] getNet]
-    }
+    set source [thread_flops $source $outbound]
 
-    # LOCKUP LATCH
-    set last [lindex $flops end 0]
-    set latch [odb::dbInst_create $block $latch_cell scan_lockup_$chain]
-    [$latch findITerm D] connect $source
-    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-    set latch_net [odb::dbNet_create $block scan_lockup_${chain}_q]
-    [$latch findITerm Q] connect $latch_net
-    set location [$last getLocation]
-    $latch setLocation [lindex $location 0] [lindex $location 1]
-    $latch setPlacementStatus PLACED
-    set source $latch_net
-
-    # SLICE CHAINS
+    # INTO THE SLICE
     set slice [$block findInst u_slice$chain]
+    set last [lindex $outbound end 0]
+    set source [lockup_latch scan_lockup_in_$chain $source [[$last findITerm CLK] getNet] $last]
     for {set index 0} {$index < $slice_chains} {incr index} {
       set pin [$slice findITerm "scan_in\[$index\]"]
       set old [$pin getNet]
@@ -60,11 +53,41 @@ proc stitch_top_chains {scan_in scan_out slice_chains latch_master} {
       set source [[$slice findITerm "scan_out\[$index\]"] getNet]
     }
 
+    # OUT OF THE SLICE
+    # This latch goes on the slice's tap when the H-tree is built.
+    set first [lindex $homebound 0 0]
+    set source [lockup_latch scan_lockup_out_$chain $source [[$slice findITerm clk] getNet] $first]
+    set source [thread_flops $source $homebound]
+
     set port [$block findBTerm "$scan_out\[$chain\]"]
     set old [$port getNet]
     $port disconnect
     $port connect $source
     remove_dangling_drivers $old
-    puts "scan: chain $chain has [llength $flops] top flops, a lockup latch and the $slice_chains chains of u_slice$chain"
+    puts "scan: chain $chain has [llength $outbound] top flops, u_slice$chain's $slice_chains chains and [llength $homebound] more top flops"
   }
+}
+
+proc thread_flops {source flops} {
+  foreach entry $flops {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $source
+    set source [[$inst findITerm QN] getNet]
+  }
+  return $source
+}
+
+# A latch, open while its clock is low, beside the instance near.
+proc lockup_latch {name source clock near} {
+  global latch_cell
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block $latch_cell $name]
+  [$latch findITerm D] connect $source
+  [$latch findITerm CLK] connect $clock
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $output
+  set location [$near getLocation]
+  $latch setLocation [lindex $location 0] [lindex $location 1]
+  $latch setPlacementStatus PLACED
+  return $output
 }
