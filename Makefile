@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test ci bench mutants early xcheck clean FORCE
+.PHONY: all test ci bench mutants early xcheck clean signoff FORCE
 
 FORCE:
 
@@ -12,6 +12,7 @@ all: slice-place hub-place
 include flow/lbist_slice/rules.mk
 include flow/lbist_hub/rules.mk
 include scripts/check_targets.mk
+include scripts/scan_shift.mk
 
 # FUNCTION
 bench:
@@ -37,3 +38,9 @@ test ci:
 
 clean:
 	rm -rf build/*
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off runs of both levels
+# and the project's own checks. It takes hours and runs outside CI.
+signoff:
+	bash scripts/signoff.sh
