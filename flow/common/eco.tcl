@@ -40,3 +40,27 @@ proc report_eco_slack {label} {
     [expr {[sta::worst_slack_scene $ff min] * 1e12}] \
     [expr {[sta::total_negative_slack_scene_cmd $ff min] * 1e12}]]
 }
+
+# Destroys the wires of the signal nets that the router's report names, so
+# that the next detailed route starts them afresh.
+proc destroy_marked_wires {report} {
+  set block [ord::get_db_block]
+  set channel [open $report r]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+  close $channel
+  set count 0
+  foreach token $names {
+    set name [string range $token 4 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "router report names net $name, which the database lacks"
+    }
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}

@@ -11,7 +11,7 @@ proc arrival {pin corner} {
 proc top_register_clock_pins {} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
-    if {[get_property [get_property $pin cell] ref_name] ne "lbist_slice"} {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "lbist_slice"} {
       lappend pins $pin
     }
   }
@@ -62,11 +62,11 @@ proc report_clock_tree_summary {file stage} {
       set tap [lindex $taps $index]
       puts $channel [format "%-10s %10.1f %12.1f" u_slice$index $tap [expr {$tap + $inside}]]
     }
-    set spread [expr {[tcl::mathop::max {*}$taps] - [tcl::mathop::min {*}$taps]}]
+    set spread [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
     set top_arrivals [lmap pin [top_register_clock_pins] {arrival $pin $corner}]
     puts $channel [format "tap spread %.1f ps; slice insertion %.1f ps (mean, from the slice's abstract)" $spread $inside]
     puts $channel [format "top registers: %d, %.1f to %.1f ps, mean %.1f ps" [llength $top_arrivals] \
-      [tcl::mathop::min {*}$top_arrivals] [tcl::mathop::max {*}$top_arrivals] [mean_top_arrival $corner]]
+      [tcl::mathfunc::min {*}$top_arrivals] [tcl::mathfunc::max {*}$top_arrivals] [mean_top_arrival $corner]]
     puts $channel ""
   }
   close $channel

@@ -38,19 +38,31 @@ estimate_parasitics -placement
 # htree_top until the top's mean register arrival at SS reaches that.
 set slice_insertion [slice_insertion ss]
 set target [expr {[mean_tap_arrival ss] + $slice_insertion}]
-set delay_cell BUFx2_ASAP7_75t_L
-set top_location [lmap value [[$block findInst htree_top] getLocation] {expr {$value / double($dbu)}}]
+set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set top_root_pin [[$block findInst htree_top] findITerm A]
+set top_location [[$block findInst htree_top] getLocation]
 set added 0
+unset_dont_touch [get_cells htree_top]
+unset_dont_touch [get_nets htree_root]
 while 1 {
   set mean [mean_top_arrival ss]
   puts [format "cts: top mean %.1f ps, target %.1f ps (taps plus %.1f ps in the slice)" $mean $target $slice_insertion]
   if {$mean >= $target - 6.0 || $added >= 40} break
-  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins htree_top/A] -location $top_location \
-    -buffer_name htree_delay_$added -net_name htree_delay_$added
+  set delay [odb::dbInst_create $block $delay_cell htree_delay_$added]
+  set delay_net [tree_net htree_delay_$added]
+  set upstream [$top_root_pin getNet]
+  $top_root_pin disconnect
+  drive $delay $upstream $delay_net
+  $top_root_pin connect $delay_net
+  $delay setLocation {*}$top_location
+  $delay setPlacementStatus PLACED
   set_dont_touch [get_cells htree_delay_$added]
+  set_dont_touch [get_nets htree_delay_$added]
   incr added
   estimate_parasitics -placement
 }
+set_dont_touch [get_cells htree_top]
+set_dont_touch [get_nets htree_root]
 puts "cts: $added delay buffers ahead of htree_top"
 detailed_placement
 foreach inst [$block getInsts] {

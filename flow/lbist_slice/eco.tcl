@@ -40,6 +40,12 @@ set touched [destroy_changed_wires $before]
 global_route -end_incremental
 report_eco_slack "after repair, $touched nets rerouted"
 
+# ROUTER MARKERS
+# Detailed routing stops after a fixed number of passes, and the few markers
+# left at the register files' pin edges are routed again from scratch.
+set marked [destroy_marked_wires $reports/route_drc.rpt]
+puts "eco: $marked nets with router markers rerouted"
+
 # DETAILED ROUTE
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
 write_db $build/eco.odb

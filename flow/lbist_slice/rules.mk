@@ -4,7 +4,7 @@ SLICE_THREADS := 8
 SLICE_ORFS    ?= $(SLICE_BUILD)/orfs
 SLICE_RESULTS  = $(SLICE_ORFS)/results/asap7/lbist_slice/base
 SLICE_RTL     := $(wildcard rtl/common/*.sv rtl/slice/*.sv)
-SLICE_TCL     := $(wildcard flow/common/*.tcl) flow/lbist_slice/settings.tcl
+SLICE_TCL     := $(addprefix flow/common/,checks.tcl libraries.tcl pins.tcl scan.tcl) flow/lbist_slice/settings.tcl
 SLICE_SDC     := constraints/lbist_slice.func.sdc constraints/lbist_slice.shift.sdc
 SLICE_VIEWS   := $(foreach corner,ss ff ir,$(foreach macro,fakeregfile_128x64 fakeram7_64x28,build/views/$(corner)/$(macro).lib))
 
