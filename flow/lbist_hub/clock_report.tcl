@@ -1,16 +1,15 @@
-# Clock arrivals by corner, in ps, with propagated clocks.
-proc use_corner {corner} {
-  sta::set_cmd_scene [sta::find_scene $corner]
-}
-
+# Clock arrivals in ps, with propagated clocks. With both corners loaded, a
+# pin's latest arrival is the SS one and its earliest the FF one, so SS is
+# read late and FF early.
 proc arrival {pin corner} {
-  use_corner $corner
-  return [expr {[get_property $pin arrival_max_rise] * 1.0}]
+  set property [expr {$corner eq "ss" ? "arrival_max_rise" : "arrival_min_rise"}]
+  return [expr {[get_property $pin $property] * 1.0}]
 }
 
-proc top_register_clock_pins {} {
+proc top_register_clock_pins {{clock ""}} {
   set pins {}
-  foreach pin [all_registers -clock_pins] {
+  set registers [expr {$clock eq "" ? [all_registers -clock_pins] : [all_registers -clock $clock -clock_pins]}]
+  foreach pin $registers {
     if {[get_property [get_cells -of_objects $pin] ref_name] ne "lbist_slice"} {
       lappend pins $pin
     }
@@ -18,9 +17,9 @@ proc top_register_clock_pins {} {
   return $pins
 }
 
-proc mean_top_arrival {corner} {
+proc mean_top_arrival {corner {clock ""}} {
   set sum 0.0
-  set pins [top_register_clock_pins]
+  set pins [top_register_clock_pins $clock]
   foreach pin $pins {
     set sum [expr {$sum + [arrival $pin $corner]}]
   }

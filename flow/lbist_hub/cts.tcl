@@ -32,41 +32,69 @@ clock_tree_synthesis -clk_nets $top_tree_nets -root_buf BUFx12f_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Inserts delay buffers ahead of an input pin of the tree until the mean
+# arrival that the script gives reaches the target, at SS.
+proc delay_until {name inst_name term_name measure target} {
+  global block
+  set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set inst [$block findInst $inst_name]
+  set pin [$inst findITerm $term_name]
+  set added 0
+  while 1 {
+    set mean [eval $measure]
+    puts [format "cts: %s mean %.1f ps, target %.1f ps" $name $mean $target]
+    if {$mean >= $target - 6.0 || $added >= 40} break
+    set delay [odb::dbInst_create $block $delay_cell ${name}_delay_$added]
+    set delay_net [tree_net ${name}_delay_$added]
+    set upstream [$pin getNet]
+    $pin disconnect
+    drive $delay $upstream $delay_net
+    $pin connect $delay_net
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    incr added
+    estimate_parasitics -placement
+  }
+  puts "cts: $added delay buffers ahead of $inst_name/$term_name"
+  return $added
+}
+
+# GATED BRANCH
+# The tree builder does not balance the clock gate's branch against the
+# registers' own tree, so whichever arrives earlier at SS is delayed to the
+# other.
+set gate [lindex [get_cells -hierarchical -filter "ref_name =~ ICG*"] 0]
+set gate_name [get_full_name $gate]
+set register_root [[[$block findNet htree_top_regs] getFirstOutput] getInst]
+set core_mean [mean_top_arrival ss clk]
+set gated_mean [mean_top_arrival ss axi_clk]
+puts [format "cts: clk registers %.1f ps, axi_clk registers %.1f ps at SS" $core_mean $gated_mean]
+unset_dont_touch [get_cells htree_top]
+if {$gated_mean > $core_mean} {
+  delay_until registers [$register_root getName] A {mean_top_arrival ss clk} $gated_mean
+} else {
+  delay_until gate $gate_name CLK {mean_top_arrival ss axi_clk} $core_mean
+}
+
 # TOP LATENCY
 # The top's registers must be clocked with the slices' registers, at the tap
 # arrival plus the slice's own insertion. Delay buffers go in ahead of
 # htree_top until the top's mean register arrival at SS reaches that.
 set slice_insertion [slice_insertion ss]
 set target [expr {[mean_tap_arrival ss] + $slice_insertion}]
-set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set top_root_pin [[$block findInst htree_top] findITerm A]
-set top_location [[$block findInst htree_top] getLocation]
-set added 0
-unset_dont_touch [get_cells htree_top]
+puts [format "cts: taps %.1f ps, slice insertion %.1f ps" [mean_tap_arrival ss] $slice_insertion]
 unset_dont_touch [get_nets htree_root]
-while 1 {
-  set mean [mean_top_arrival ss]
-  puts [format "cts: top mean %.1f ps, target %.1f ps (taps plus %.1f ps in the slice)" $mean $target $slice_insertion]
-  if {$mean >= $target - 6.0 || $added >= 40} break
-  set delay [odb::dbInst_create $block $delay_cell htree_delay_$added]
-  set delay_net [tree_net htree_delay_$added]
-  set upstream [$top_root_pin getNet]
-  $top_root_pin disconnect
-  drive $delay $upstream $delay_net
-  $top_root_pin connect $delay_net
-  $delay setLocation {*}$top_location
-  $delay setPlacementStatus PLACED
-  set_dont_touch [get_cells htree_delay_$added]
-  set_dont_touch [get_nets htree_delay_$added]
-  incr added
-  estimate_parasitics -placement
-}
+delay_until top htree_top A {mean_top_arrival ss} $target
 set_dont_touch [get_cells htree_top]
 set_dont_touch [get_nets htree_root]
-puts "cts: $added delay buffers ahead of htree_top"
+foreach inst [$block getInsts] {
+  if {[string match *_delay_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match htree_* [$inst getName]]} {
+  if {[string match htree_* [$inst getName]] || [string match *_delay_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -85,13 +113,6 @@ set_dont_use {DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL SDF*_ASAP7_7
 repair_timing -setup -setup_margin 10 -repair_tns 100
 set_dont_use *_ASAP7_75t_SL
 
-# HOLD REPAIR
-unset_dont_use {BUF*_ASAP7_75t_R}
-set_dont_use {BUF*_ASAP7_75t_L}
-repair_timing -hold -hold_margin 8
-unset_dont_use {BUF*_ASAP7_75t_L}
-set_dont_use {BUF*_ASAP7_75t_R}
-
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -100,7 +121,7 @@ estimate_parasitics -placement
 # SUMMARY
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
-puts [format "cts: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF" \
+puts [format "cts: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF before its repair" \
   [expr {[sta::worst_slack_scene $ss max] * 1e12}] \
   [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}] \
   [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
@@ -108,4 +129,4 @@ report_clock_tree_summary $reports/clock_cts.txt cts
 report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/cts_setup.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/cts_hold.txt
 
-write_db $::env(HUB_BUILD)/cts.odb
+write_db $::env(HUB_BUILD)/cts_tree.odb

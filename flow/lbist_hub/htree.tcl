@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set htree_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set latch_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -8,10 +9,13 @@ proc um {value} {
 
 # Places a fixed buffer on the legal site nearest to (x, y) in um, stepping
 # east past taps and earlier tree buffers.
-proc place_tree_buffer {name x y} {
+proc place_tree_buffer {name x y {master ""}} {
   global block htree_buffer dbu
-  set inst [odb::dbInst_create $block $htree_buffer $name]
-  set width [$htree_buffer getWidth]
+  if {$master eq ""} {
+    set master $htree_buffer
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set width [$master getWidth]
   set target_y [expr {round($y * $dbu)}]
   set best ""
   foreach row [$block getRows] {
@@ -160,9 +164,17 @@ for {set index 0} {$index < 8} {incr index} {
   set tap_net [tree_net htree_tap_$index]
   drive $tap [dict get $column_nets $column] $tap_net
   [[$block findInst u_slice$index] findITerm clk] connect $tap_net
+
+  # The latch sits at the slice's chain end, tens of um away, so it gets a
+  # small buffer of its own beside the column buffer. On the tap net its
+  # wire would load one tap more than another.
   if {[dict exists $tap_sinks $index]} {
+    set latch_y [expr {$index < 4 ? $y + $tap_offset : $y - $tap_offset}]
+    set latch_buffer [place_tree_buffer htree_latch_$index [lindex $columns $column] $latch_y $latch_buffer_master]
+    set latch_net [tree_net htree_latch_$index]
+    drive $latch_buffer [dict get $column_nets $column] $latch_net
     foreach iterm [dict get $tap_sinks $index] {
-      $iterm connect $tap_net
+      $iterm connect $latch_net
     }
   }
 }

@@ -13,8 +13,13 @@ foreach vt {L R SL} {
 }
 read_lef $::env(HUB_SLICE_LEF)
 
-define_corners ss ff
-foreach {corner tag} {ss SS ff FF} {
+# A stage may load one corner alone, as hold repair does (see hold.tcl).
+if {![info exists corners]} {
+  set corners {ss ff}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [string toupper $corner]
   foreach vt {LVT RVT SLVT} {
     read_liberty -corner $corner $nldm/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $nldm/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
@@ -23,8 +28,9 @@ foreach {corner tag} {ss SS ff FF} {
     read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
 }
-read_liberty -corner ss $::env(HUB_SLICE_LIB_SS)
-read_liberty -corner ff $::env(HUB_SLICE_LIB_FF)
+foreach corner $corners {
+  read_liberty -corner $corner $::env(HUB_SLICE_LIB_[string toupper $corner])
+}
 
 # DESIGN
 if {[file extension $stage_input] eq ".odb"} {

@@ -34,12 +34,6 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use {DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set_dont_use *_ASAP7_75t_SL
-unset_dont_use {BUF*_ASAP7_75t_R}
-set_dont_use {BUF*_ASAP7_75t_L}
-repair_timing -hold -hold_margin 8
-unset_dont_use {BUF*_ASAP7_75t_L}
-set_dont_use {BUF*_ASAP7_75t_R}
-
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
@@ -47,10 +41,10 @@ check_placement -verbose
 estimate_parasitics -global_routing
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
-puts [format "grt: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF" \
+puts [format "grt: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF before its repair" \
   [expr {[sta::worst_slack_scene $ss max] * 1e12}] \
   [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}] \
   [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
 report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/grt_setup.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/grt_hold.txt
-write_db $::env(HUB_BUILD)/grt.odb
+write_db $::env(HUB_BUILD)/grt_setup.odb

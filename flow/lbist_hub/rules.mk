@@ -94,13 +94,24 @@ hub-final: $(HUB_BUILD)/final.gds
 
 HUB_CLOCK_TCL := $(HUB_FLOW)/flow_mode.tcl $(HUB_FLOW)/clock_report.tcl
 
-$(HUB_BUILD)/cts.odb : $(HUB_BUILD)/place.odb $(HUB_BUILD)/stamps/cts.sha
+$(HUB_BUILD)/cts_tree.odb : $(HUB_BUILD)/place.odb $(HUB_BUILD)/stamps/cts.sha
 	$(HUB_OPENROAD) $(HUB_FLOW)/cts.tcl > $(HUB_BUILD)/cts.log 2>&1 || { tail -40 $(HUB_BUILD)/cts.log; exit 1; }
 	grep '^cts:' $(HUB_BUILD)/cts.log
 
-$(HUB_BUILD)/grt.odb : $(HUB_BUILD)/cts.odb $(HUB_BUILD)/stamps/grt.sha
+# Hold is repaired with FF alone, after each stage's setup repair.
+$(HUB_BUILD)/cts.odb : $(HUB_BUILD)/cts_tree.odb $(HUB_BUILD)/stamps/hold.sha
+	HUB_HOLD_INPUT=cts_tree HUB_HOLD_OUTPUT=cts HUB_HOLD_PARASITICS=placement \
+	  $(HUB_OPENROAD) $(HUB_FLOW)/hold.tcl > $(HUB_BUILD)/cts_hold.log 2>&1 || { tail -40 $(HUB_BUILD)/cts_hold.log; exit 1; }
+	grep '^hold:' $(HUB_BUILD)/cts_hold.log
+
+$(HUB_BUILD)/grt_setup.odb : $(HUB_BUILD)/cts.odb $(HUB_BUILD)/stamps/grt.sha
 	$(HUB_OPENROAD) $(HUB_FLOW)/route_global.tcl > $(HUB_BUILD)/grt.log 2>&1 || { tail -40 $(HUB_BUILD)/grt.log; exit 1; }
 	grep '^grt:' $(HUB_BUILD)/grt.log
+
+$(HUB_BUILD)/grt.odb : $(HUB_BUILD)/grt_setup.odb $(HUB_BUILD)/stamps/hold.sha
+	HUB_HOLD_INPUT=grt_setup HUB_HOLD_OUTPUT=grt HUB_HOLD_PARASITICS=global_routing \
+	  $(HUB_OPENROAD) $(HUB_FLOW)/hold.tcl > $(HUB_BUILD)/grt_hold.log 2>&1 || { tail -40 $(HUB_BUILD)/grt_hold.log; exit 1; }
+	grep '^hold:' $(HUB_BUILD)/grt_hold.log
 
 $(HUB_BUILD)/route.odb : $(HUB_BUILD)/grt.odb $(HUB_BUILD)/stamps/route.sha
 	openroad -no_init -no_splash -exit -threads $(HUB_ROUTE_THREADS) $(HUB_FLOW)/route_detail.tcl > $(HUB_BUILD)/route.log 2>&1 || { tail -40 $(HUB_BUILD)/route.log; exit 1; }
@@ -132,6 +143,9 @@ $(HUB_BUILD)/stamps/place.sha: FORCE
 
 $(HUB_BUILD)/stamps/cts.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/cts.tcl $(HUB_FLOW)/htree.tcl $(HUB_CLOCK_TCL)
+
+$(HUB_BUILD)/stamps/hold.sha: FORCE
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/hold.tcl $(HUB_FLOW)/flow_mode.tcl $(HUB_FLOW)/load.tcl
 
 $(HUB_BUILD)/stamps/grt.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/route_global.tcl $(HUB_CLOCK_TCL)
