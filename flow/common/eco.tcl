@@ -64,3 +64,60 @@ proc destroy_marked_wires {report} {
   }
   return $count
 }
+
+proc instance_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc lock_unchanged {masters} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+proc unlock_all {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# The router can stop on a pin with no access point (DRT-1231) on a net that
+# the ECO did not touch. That net's wires are destroyed and the route is run
+# again, as often as it names a new pin. The pin is read from the stage's
+# log, since the error itself carries only its code.
+proc route_with_retries {report log} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 6} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -droute_end_iter 10 -verbose 1} message]} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]]
+    if {![llength $pins]} {
+      error $message
+    }
+    set pin [lindex $pins end]
+    set split [string last / $pin]
+    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+    if {$inst eq "NULL"} {
+      error "no instance for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: router stopped on $pin; its instance's nets are routed again"
+  }
+  error "detailed route still stops after $attempt attempts"
+}

@@ -1,6 +1,5 @@
-# Clock arrivals in ps, with propagated clocks. With both corners loaded, a
-# pin's latest arrival is the SS one and its earliest the FF one, so SS is
-# read late and FF early.
+# Clock arrivals in ps, with propagated clocks, in a session with one corner
+# loaded: SS is read late and FF early.
 proc arrival {pin corner} {
   set property [expr {$corner eq "ss" ? "arrival_max_rise" : "arrival_min_rise"}]
   return [expr {[get_property $pin $property] * 1.0}]
@@ -51,8 +50,9 @@ proc slice_insertion {corner} {
 # Insertion from clk to each tap and to the slice's registers behind it,
 # the spread of the taps, and the top's own registers.
 proc report_clock_tree_summary {file stage} {
+  global corners
   set channel [open $file w]
-  foreach corner {ss ff} {
+  foreach corner $corners {
     set taps [tap_arrivals $corner]
     set inside [slice_insertion $corner]
     puts $channel "$stage, $corner corner, ps from the clk pin"

@@ -1,3 +1,7 @@
+# SS alone: with FF loaded as well, the divided clock's latency mixes the two
+# corners, and the AXI branch could not be balanced against the core
+# registers. Hold is repaired afterwards with FF alone.
+set corners ss
 set stage_input $::env(HUB_BUILD)/place.odb
 source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
 source $::env(HUB_ROOT)/flow/lbist_hub/flow_mode.tcl
@@ -105,7 +109,7 @@ read_sdc $::env(HUB_FUNC_SDC)
 source $::env(HUB_ROOT)/flow/lbist_hub/flow_mode.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_tree_summary $reports/htree_cts.txt cts
+report_clock_tree_summary $reports/htree_cts_ss.txt cts
 
 # SETUP REPAIR
 unset_dont_use *_ASAP7_75t_SL
@@ -120,13 +124,10 @@ estimate_parasitics -placement
 
 # SUMMARY
 set ss [sta::find_scene ss]
-set ff [sta::find_scene ff]
-puts [format "cts: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF before its repair" \
+puts [format "cts: setup WNS %.1f ps, TNS %.1f ps at SS" \
   [expr {[sta::worst_slack_scene $ss max] * 1e12}] \
-  [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}] \
-  [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
-report_clock_tree_summary $reports/clock_cts.txt cts
-report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/cts_setup.txt
-report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/cts_hold.txt
+  [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}]]
+report_clock_tree_summary $reports/clock_cts_ss.txt cts
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/cts_setup.txt
 
 write_db $::env(HUB_BUILD)/cts_tree.odb

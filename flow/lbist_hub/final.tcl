@@ -1,3 +1,6 @@
+# SS alone for the reports, since the divided clock's latency mixes corners
+# in a session with both. Sign-off times FF in a session of its own.
+set corners ss
 set stage_input $::env(HUB_BUILD)/route.odb
 source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
 set ::clock_tree_built 1
@@ -18,24 +21,17 @@ write_def $::env(HUB_BUILD)/final.def
 write_verilog $::env(HUB_BUILD)/final.v
 
 # EXTRACTION
-# The kit has one set of rules. The SPEF is read back for each corner, since
-# one reading leaves the fast corner's hold a few ps off.
+# The kit has one set of rules.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(HUB_BUILD)/final.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(HUB_BUILD)/final.spef
-}
+read_spef $::env(HUB_BUILD)/final.spef
 
 # REPORTS
 set ss [sta::find_scene ss]
-set ff [sta::find_scene ff]
-puts [format "final: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps, TNS %.1f ps at FF" \
+puts [format "final: setup WNS %.1f ps, TNS %.1f ps at SS" \
   [expr {[sta::worst_slack_scene $ss max] * 1e12}] \
-  [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}] \
-  [expr {[sta::worst_slack_scene $ff min] * 1e12}] \
-  [expr {[sta::total_negative_slack_scene_cmd $ff min] * 1e12}]]
-report_clock_tree_summary $reports/htree_final.txt final
-report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/final_setup.txt
-report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/final_hold.txt
+  [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}]]
+report_clock_tree_summary $reports/htree_final_ss.txt final
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/final_setup.txt
 report_design_area

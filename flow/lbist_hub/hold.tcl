@@ -1,14 +1,15 @@
 # With SS and FF loaded together, the divided clock axi_clk takes its SS
 # latency at FF as well, which showed 200 ps hold misses toward the AXI
-# registers that do not exist. Hold is therefore repaired in a session of
-# its own with FF alone, as sign-off times each corner, and setup is
-# repaired before it in the stage's own session with both corners.
+# registers that do not exist. Each stage therefore repairs setup in a
+# session with SS alone and hold in this one with FF alone, as sign-off
+# times each corner on its own.
 set corners ff
 set stage_input $::env(HUB_BUILD)/$::env(HUB_HOLD_INPUT).odb
 source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(HUB_FUNC_SDC)
 source $::env(HUB_ROOT)/flow/lbist_hub/flow_mode.tcl
+source $::env(HUB_ROOT)/flow/lbist_hub/clock_report.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M6-M7
 set routed [expr {$::env(HUB_HOLD_PARASITICS) eq "global_routing"}]
@@ -42,5 +43,7 @@ puts [format "hold: after, WNS %.1f ps, TNS %.1f ps at FF" \
   [expr {[sta::worst_slack_scene $ff min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $ff min] * 1e12}]]
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 \
   > $::env(HUB_BUILD)/reports/$::env(HUB_HOLD_OUTPUT)_hold.txt
+
+report_clock_tree_summary $::env(HUB_BUILD)/reports/htree_$::env(HUB_HOLD_OUTPUT)_ff.txt $::env(HUB_HOLD_OUTPUT)
 
 write_db $::env(HUB_BUILD)/$::env(HUB_HOLD_OUTPUT).odb

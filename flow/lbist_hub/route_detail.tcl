@@ -1,3 +1,4 @@
+set corners ss
 set stage_input $::env(HUB_BUILD)/grt.odb
 source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
 set ::clock_tree_built 1

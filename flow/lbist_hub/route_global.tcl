@@ -1,3 +1,5 @@
+# SS alone, as in the tree stage; hold follows with FF alone.
+set corners ss
 set stage_input $::env(HUB_BUILD)/cts.odb
 source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
 set ::clock_tree_built 1
@@ -24,7 +26,7 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_clock_tree_summary $reports/htree_grt.txt grt
+report_clock_tree_summary $reports/htree_grt_ss.txt grt
 report_worst_slack -max
 report_worst_slack -min
 
@@ -40,11 +42,8 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_re
 check_placement -verbose
 estimate_parasitics -global_routing
 set ss [sta::find_scene ss]
-set ff [sta::find_scene ff]
-puts [format "grt: setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF before its repair" \
+puts [format "grt: setup WNS %.1f ps, TNS %.1f ps at SS" \
   [expr {[sta::worst_slack_scene $ss max] * 1e12}] \
-  [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}] \
-  [expr {[sta::worst_slack_scene $ff min] * 1e12}]]
-report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/grt_setup.txt
-report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/grt_hold.txt
+  [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}]]
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/grt_setup.txt
 write_db $::env(HUB_BUILD)/grt_setup.odb

@@ -25,6 +25,7 @@ report_eco_slack "routed"
 # Setup first, with SLVT, then hold with RVT buffers. Only nets whose pins
 # changed or moved lose their wires, and the router puts them back.
 set before [net_signatures]
+set masters [instance_masters]
 global_route -start_incremental
 unset_dont_use {*_ASAP7_75t_SL}
 repair_timing -setup -setup_margin 3 -repair_tns 100
@@ -34,7 +35,12 @@ set_dont_use {BUF*_ASAP7_75t_L}
 repair_timing -hold -hold_margin 4
 unset_dont_use {BUF*_ASAP7_75t_L}
 set_dont_use {BUF*_ASAP7_75t_R}
+
+# Cells that repair left alone are locked, so that legalization moves only
+# new and resized ones and the routed pins around them keep their access.
+lock_unchanged $masters
 detailed_placement
+unlock_all
 check_placement -verbose
 set touched [destroy_changed_wires $before]
 global_route -end_incremental
@@ -47,5 +53,5 @@ set marked [destroy_marked_wires $reports/route_drc.rpt]
 puts "eco: $marked nets with router markers rerouted"
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 10 -verbose 1
+route_with_retries $reports/eco_drc.rpt $build/eco.log
 write_db $build/eco.odb
