@@ -107,7 +107,11 @@ proc route_with_retries {report log} {
     }
     set pin [lindex $pins end]
     set split [string last / $pin]
-    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
     if {$inst eq "NULL"} {
       error "no instance for pin $pin"
     }

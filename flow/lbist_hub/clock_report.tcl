@@ -9,11 +9,18 @@ proc top_register_clock_pins {{clock ""}} {
   set pins {}
   set registers [expr {$clock eq "" ? [all_registers -clock_pins] : [all_registers -clock $clock -clock_pins]}]
   foreach pin $registers {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "lbist_slice"} {
-      lappend pins $pin
-    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "lbist_slice"} continue
+    if {[string match scan_lockup_out_* [get_full_name $cell]]} continue
+    lappend pins $pin
   }
   return $pins
+}
+
+# The scan exit latches are clocked from the slices' columns, not the top's
+# tree, and are reported apart.
+proc lockup_exit_pins {} {
+  return [get_pins scan_lockup_out_*/CLK]
 }
 
 proc mean_top_arrival {corner {clock ""}} {
@@ -66,6 +73,9 @@ proc report_clock_tree_summary {file stage} {
     puts $channel [format "tap spread %.1f ps; slice insertion %.1f ps (mean, from the slice's abstract)" $spread $inside]
     puts $channel [format "top registers: %d, %.1f to %.1f ps, mean %.1f ps" [llength $top_arrivals] \
       [tcl::mathfunc::min {*}$top_arrivals] [tcl::mathfunc::max {*}$top_arrivals] [mean_top_arrival $corner]]
+    set latch_arrivals [lmap pin [lockup_exit_pins] {arrival $pin $corner}]
+    puts $channel [format "scan exit latches on the columns: %d, %.1f to %.1f ps" [llength $latch_arrivals] \
+      [tcl::mathfunc::min {*}$latch_arrivals] [tcl::mathfunc::max {*}$latch_arrivals]]
     puts $channel ""
   }
   close $channel

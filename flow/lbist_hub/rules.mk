@@ -36,14 +36,20 @@ HUB_STAGE_TCL := $(HUB_FLOW)/load.tcl $(HUB_FUNC_SDC)
 
 hub-synth: $(HUB_NETLIST)
 
-$(HUB_NETLIST) : $(HUB_BUILD)/stamps/synth.sha
+# The netlist is replaced only when synthesis gives a different one, so that a
+# new slice view with the same pins leaves the floorplan standing.
+$(HUB_NETLIST) : $(HUB_BUILD)/synth.run
+	@:
+
+$(HUB_BUILD)/synth.run : $(HUB_BUILD)/stamps/synth.sha
 	rm -rf $(HUB_ORFS)
 	mkdir -p $(HUB_BUILD)/reports
 	$(HUB_ORFS_MAKE) $(HUB_RESULTS)/1_2_yosys.v
-	cp $(HUB_RESULTS)/1_2_yosys.v $@
+	cmp -s $(HUB_RESULTS)/1_2_yosys.v $(HUB_NETLIST) || cp $(HUB_RESULTS)/1_2_yosys.v $(HUB_NETLIST)
 	cp $(HUB_ORFS)/reports/asap7/lbist_hub/base/synth_stat.txt $(HUB_BUILD)/reports/synth_stat.txt
 	$(HUB_OPENROAD) $(HUB_FLOW)/synth_report.tcl > $(HUB_BUILD)/reports/synth_units.txt 2>&1 || { tail -30 $(HUB_BUILD)/reports/synth_units.txt; exit 1; }
 	cat $(HUB_BUILD)/reports/synth_units.txt
+	touch $@
 
 # LAYOUT STAGES
 hub-floorplan: $(HUB_BUILD)/floorplan.odb
@@ -139,10 +145,12 @@ $(HUB_BUILD)/stamps/pdn.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/pdn.tcl
 
 $(HUB_BUILD)/stamps/place.sha: FORCE
-	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/place.tcl $(HUB_FLOW)/scan.tcl $(HUB_FLOW)/flow_mode.tcl $(HUB_ROOT)/flow/common/scan.tcl
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/place.tcl $(HUB_FLOW)/scan.tcl $(HUB_FLOW)/flow_mode.tcl $(HUB_ROOT)/flow/common/scan.tcl \
+	  $(HUB_SLICE_LIB_SS) $(HUB_SLICE_LIB_FF)
 
 $(HUB_BUILD)/stamps/cts.sha: FORCE
-	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/cts.tcl $(HUB_FLOW)/htree.tcl $(HUB_CLOCK_TCL)
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/cts.tcl $(HUB_FLOW)/htree.tcl $(HUB_CLOCK_TCL) \
+	  $(HUB_SLICE_LIB_SS) $(HUB_SLICE_LIB_FF) $(HUB_SLICE_ABSTRACT)/insertion_ss.txt $(HUB_SLICE_ABSTRACT)/insertion_ff.txt
 
 $(HUB_BUILD)/stamps/hold.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/hold.tcl $(HUB_FLOW)/flow_mode.tcl $(HUB_FLOW)/load.tcl
