@@ -43,7 +43,11 @@ if {[llength $typical_only]} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off views are written without driving cells, because
+# write_timing_model would otherwise count the driver into every arc.
+if {![info exists ::abstract_view] || !$::abstract_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # PORT BUDGETS

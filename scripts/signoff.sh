@@ -34,6 +34,7 @@ step slice-signoff signoff run signoff/lbist_slice.toml -j "$jobs"
 
 # HUB
 step hub-layout make hub-final
+step hub-handoff make hub-handoff
 step hub-signoff signoff run signoff/lbist_hub.toml -j "$jobs"
 
 # OWN CHECKS
