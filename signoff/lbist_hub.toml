@@ -15,6 +15,13 @@ sdc = ["constraints/lbist_hub.func.sdc"]
 name = "shift"
 sdc = ["constraints/lbist_hub.shift.sdc"]
 
+# POWER
+# Bumps every 50 um on each rail, on the M9 straps. The points are printed by
+# scripts/bump_sources.tcl from the hub's grid and pasted here.
+[power]
+sources.VDD = [["M9", 33.080, 25.000], ["M9", 33.080, 75.000], ["M9", 33.080, 125.000], ["M9", 33.080, 175.000], ["M9", 33.080, 225.000], ["M9", 83.080, 25.000], ["M9", 83.080, 75.000], ["M9", 83.080, 125.000], ["M9", 83.080, 175.000], ["M9", 83.080, 225.000], ["M9", 133.080, 25.000], ["M9", 133.080, 75.000], ["M9", 133.080, 125.000], ["M9", 133.080, 175.000], ["M9", 133.080, 225.000], ["M9", 183.080, 25.000], ["M9", 183.080, 75.000], ["M9", 183.080, 125.000], ["M9", 183.080, 175.000], ["M9", 183.080, 225.000], ["M9", 233.080, 25.000], ["M9", 233.080, 75.000], ["M9", 233.080, 125.000], ["M9", 233.080, 175.000], ["M9", 233.080, 225.000], ["M9", 283.080, 25.000], ["M9", 283.080, 75.000], ["M9", 283.080, 125.000], ["M9", 283.080, 175.000], ["M9", 283.080, 225.000], ["M9", 333.080, 25.000], ["M9", 333.080, 75.000], ["M9", 333.080, 125.000], ["M9", 333.080, 175.000], ["M9", 333.080, 225.000], ["M9", 383.080, 25.000], ["M9", 383.080, 75.000], ["M9", 383.080, 125.000], ["M9", 383.080, 175.000], ["M9", 383.080, 225.000], ["M9", 433.080, 25.000], ["M9", 433.080, 75.000], ["M9", 433.080, 125.000], ["M9", 433.080, 175.000], ["M9", 433.080, 225.000]]
+sources.VSS = [["M9", 56.080, 50.000], ["M9", 56.080, 100.000], ["M9", 56.080, 150.000], ["M9", 56.080, 200.000], ["M9", 106.080, 50.000], ["M9", 106.080, 100.000], ["M9", 106.080, 150.000], ["M9", 106.080, 200.000], ["M9", 156.080, 50.000], ["M9", 156.080, 100.000], ["M9", 156.080, 150.000], ["M9", 156.080, 200.000], ["M9", 206.080, 50.000], ["M9", 206.080, 100.000], ["M9", 206.080, 150.000], ["M9", 206.080, 200.000], ["M9", 256.080, 50.000], ["M9", 256.080, 100.000], ["M9", 256.080, 150.000], ["M9", 256.080, 200.000], ["M9", 306.080, 50.000], ["M9", 306.080, 100.000], ["M9", 306.080, 150.000], ["M9", 306.080, 200.000], ["M9", 356.080, 50.000], ["M9", 356.080, 100.000], ["M9", 356.080, 150.000], ["M9", 356.080, 200.000], ["M9", 406.080, 50.000], ["M9", 406.080, 100.000], ["M9", 406.080, 150.000], ["M9", 406.080, 200.000], ["M9", 431.080, 50.000], ["M9", 431.080, 100.000], ["M9", 431.080, 150.000], ["M9", 431.080, 200.000]]
+
 # MACROS
 [[macro]]
 name = "lbist_slice"
