@@ -178,3 +178,10 @@ hub-handoff: $(HUB_BUILD)/final.odb $(HUB_BUILD)/final.gds
 	    || { tail -30 $(HUB_BUILD)/handoff_$$corner.log; exit 1; }; \
 	done
 	ls $(HUB_BUILD)/handoff
+
+# PICTURE OF THE ASSEMBLED HUB
+# M5 to M7 over the outlines, so the slices' top layer, the spine's routing
+# and the H-tree's M6 and M7 show.
+hub-image-final: $(HUB_BUILD)/final.gds
+	cd $(HUB_ROOT) && GDS=$< PNG=$(HUB_BUILD)/reports/final.png SHOW_LAYERS="50 60 70 235" \
+	  klayout -b -r flow/lbist_slice/image_final.py

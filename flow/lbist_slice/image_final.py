@@ -1,9 +1,11 @@
 import os
 import pya
 
-# Routing on M3 to M5 over the cell and macro outlines. M1, M2, vias and cell
-# internals are hidden, since they hide the routing at this scale.
-shown = {(30, 0), (40, 0), (50, 0), (235, 0)}
+# Routing on M3 to M5 over the cell and macro outlines by default. M1, M2,
+# vias and cell internals are hidden, since they hide the routing at this
+# scale. SHOW_LAYERS takes other GDS layer numbers, datatype 0.
+numbers = os.environ.get("SHOW_LAYERS", "30 40 50 235").split()
+shown = {(int(number), 0) for number in numbers}
 
 view = pya.LayoutView()
 view.load_layout(os.environ["GDS"], True)

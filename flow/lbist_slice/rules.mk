@@ -177,3 +177,7 @@ $(SLICE_BUILD)/stamps/final.sha: FORCE
 
 $(SLICE_BUILD)/stamps/gds.sha: FORCE
 	@bash scripts/stamp.sh $@ flow/common/stream_gds.py
+
+# PICTURE OF THE ROUTED SLICE
+slice-image-final: $(SLICE_BUILD)/final.gds
+	GDS=$< PNG=$(SLICE_BUILD)/reports/final.png klayout -b -r flow/lbist_slice/image_final.py
