@@ -13,6 +13,7 @@ include flow/lbist_slice/rules.mk
 include flow/lbist_hub/rules.mk
 include scripts/check_targets.mk
 include scripts/scan_shift.mk
+include scripts/flat.mk
 
 # FUNCTION
 bench:
