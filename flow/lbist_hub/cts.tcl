@@ -21,9 +21,9 @@ foreach name $htree_net_names {
 set_dont_touch [get_cells htree_*]
 
 # TOP TREE
-# The top's registers and its one clock gate hang on htree_top, below the
+# The top's registers and its one clock gate hang on htree_top_net, below the
 # root. The gate's output must be listed, or its registers get no tree.
-set top_tree_nets [list htree_top]
+set top_tree_nets [list htree_top_net]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend top_tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -69,7 +69,7 @@ proc delay_until {name inst_name term_name measure target} {
 # other.
 set gate [lindex [get_cells -hierarchical -filter "ref_name =~ ICG*"] 0]
 set gate_name [get_full_name $gate]
-set register_root [[[$block findNet htree_top_regs] getFirstOutput] getInst]
+set register_root [[[$block findNet htree_top_net_regs] getFirstOutput] getInst]
 set core_mean [mean_top_arrival ss clk]
 set gated_mean [mean_top_arrival ss axi_clk]
 puts [format "cts: clk registers %.1f ps, axi_clk registers %.1f ps at SS" $core_mean $gated_mean]
@@ -87,10 +87,10 @@ if {$gated_mean > $core_mean} {
 set slice_insertion [slice_insertion ss]
 set target [expr {[mean_tap_arrival ss] + $slice_insertion}]
 puts [format "cts: taps %.1f ps, slice insertion %.1f ps" [mean_tap_arrival ss] $slice_insertion]
-unset_dont_touch [get_nets htree_root]
+unset_dont_touch [get_nets htree_root_net]
 delay_until top htree_top A {mean_top_arrival ss} $target
 set_dont_touch [get_cells htree_top]
-set_dont_touch [get_nets htree_root]
+set_dont_touch [get_nets htree_root_net]
 foreach inst [$block getInsts] {
   if {[string match *_delay_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]

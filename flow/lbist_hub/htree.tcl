@@ -57,9 +57,11 @@ proc place_tree_buffer {name x y {master ""}} {
   return $inst
 }
 
+# A net never takes its driver's name: OpenSTA would read the SPEF's node
+# htree_root:2 as a pin of the instance htree_root and lose the wire.
 proc tree_net {name} {
   global block
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -192,7 +194,7 @@ puts "htree: [llength $top_sinks] top sinks moved to htree_top"
 # The tree's nets carry twice the M6 and M7 width, which halves their
 # resistance over the 230 um trunk and 120 um arms.
 set htree_nets [lmap net [$block getNets] {
-  if {[string match htree_* [$net getName]] && [$net getName] ne "htree_top"} { set net } else continue
+  if {[string match htree_* [$net getName]] && [$net getName] ne "htree_top_net"} { set net } else continue
 }]
 lappend htree_nets $clock_net
 create_ndr -name htree -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}

@@ -42,8 +42,12 @@ proc stitch_top_chains {scan_in scan_out slice_chains latch_master tail_flops} {
 
     # INTO THE SLICE
     set slice [$block findInst u_slice$chain]
+    # The latch stands at the slice's pin: its own path into the slice has
+    # half a cycle in the functional mode, where the slice's scan input is
+    # timed at 1 GHz, and the long wire goes ahead of it.
     set last [lindex $outbound end 0]
-    set source [lockup_latch scan_lockup_in_$chain $source [[$last findITerm CLK] getNet] $last]
+    lassign [[$slice findITerm "scan_in\[0\]"] getAvgXY] found pin_x pin_y
+    set source [lockup_latch scan_lockup_in_$chain $source [[$last findITerm CLK] getNet] [list $pin_x $pin_y]]
     for {set index 0} {$index < $slice_chains} {incr index} {
       set pin [$slice findITerm "scan_in\[$index\]"]
       set old [$pin getNet]
@@ -56,7 +60,7 @@ proc stitch_top_chains {scan_in scan_out slice_chains latch_master tail_flops} {
     # OUT OF THE SLICE
     # This latch goes on the slice's tap when the H-tree is built.
     set first [lindex $homebound 0 0]
-    set source [lockup_latch scan_lockup_out_$chain $source [[$slice findITerm clk] getNet] $first]
+    set source [lockup_latch scan_lockup_out_$chain $source [[$slice findITerm clk] getNet] [$first getLocation]]
     set source [thread_flops $source $homebound]
 
     set port [$block findBTerm "$scan_out\[$chain\]"]
@@ -77,8 +81,8 @@ proc thread_flops {source flops} {
   return $source
 }
 
-# A latch, open while its clock is low, beside the instance near.
-proc lockup_latch {name source clock near} {
+# A latch, open while its clock is low, at a location in database units.
+proc lockup_latch {name source clock location} {
   global latch_cell
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block $latch_cell $name]
@@ -86,7 +90,6 @@ proc lockup_latch {name source clock near} {
   [$latch findITerm CLK] connect $clock
   set output [odb::dbNet_create $block ${name}_q]
   [$latch findITerm Q] connect $output
-  set location [$near getLocation]
   $latch setLocation [lindex $location 0] [lindex $location 1]
   $latch setPlacementStatus PLACED
   return $output

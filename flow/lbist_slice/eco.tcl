@@ -38,8 +38,12 @@ set_dont_use {BUF*_ASAP7_75t_R}
 
 # Cells that repair left alone are locked, so that legalization moves only
 # new and resized ones and the routed pins around them keep their access.
+# New cells also keep a site clear on each side: hold buffers abutting the
+# picker's scan flops left their SI pins with no access point (DRT-1231).
 lock_unchanged $masters
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 unlock_all
 check_placement -verbose
 set touched [destroy_changed_wires $before]
