@@ -12,7 +12,7 @@ set reports $::env(HUB_BUILD)/reports
 # FILL
 # Plain fillers only. Decap cells put in after routing can break spacing to
 # the wires already there.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

@@ -12,6 +12,9 @@ source $::env(HUB_ROOT)/flow/lbist_hub/flow_mode.tcl
 source $::env(HUB_ROOT)/flow/lbist_hub/clock_report.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
 set routed [expr {$::env(HUB_HOLD_PARASITICS) eq "global_routing"}]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
@@ -34,7 +37,8 @@ repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 if {$routed} {
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(HUB_BUILD)/reports/$::env(HUB_HOLD_OUTPUT)_congestion.rpt
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -6,7 +6,7 @@ set build build/lbist_slice
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/eco.odb
+read_db $build/$::env(SLICE_FINAL_FROM).odb
 read_libraries {ss ff}
 set_repair_defaults
 set ::clock_tree_built 1
@@ -15,7 +15,7 @@ read_constraints constraints/lbist_slice.func.sdc
 # FILL
 # Plain fillers only. Decap cells put in after routing can break spacing to
 # the wires already there.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}

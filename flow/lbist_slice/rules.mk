@@ -91,8 +91,11 @@ $(SLICE_BUILD)/eco.odb : $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/stamps/eco.sha
 	$(SLICE_OPENROAD) flow/lbist_slice/eco.tcl > $(SLICE_BUILD)/eco.log 2>&1 || { tail -40 $(SLICE_BUILD)/eco.log; exit 1; }
 	grep '^eco:' $(SLICE_BUILD)/eco.log
 
-$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def &: $(SLICE_BUILD)/eco.odb $(SLICE_BUILD)/stamps/final.sha
-	$(SLICE_OPENROAD) flow/lbist_slice/final.tcl > $(SLICE_BUILD)/final.log 2>&1 || { tail -40 $(SLICE_BUILD)/final.log; exit 1; }
+# SLICE_FINAL_FROM=route takes the routed database without the ECO.
+SLICE_FINAL_FROM ?= eco
+
+$(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def &: $(SLICE_BUILD)/$(SLICE_FINAL_FROM).odb $(SLICE_BUILD)/stamps/final.sha
+	SLICE_FINAL_FROM=$(SLICE_FINAL_FROM) $(SLICE_OPENROAD) flow/lbist_slice/final.tcl > $(SLICE_BUILD)/final.log 2>&1 || { tail -40 $(SLICE_BUILD)/final.log; exit 1; }
 
 # The GDS keeps every cell as an instance of the kit's layout.
 $(SLICE_BUILD)/final.gds : $(SLICE_BUILD)/final.def $(SLICE_BUILD)/stamps/gds.sha
