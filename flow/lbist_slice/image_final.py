@@ -6,6 +6,7 @@ import pya
 # scale. SHOW_LAYERS takes other GDS layer numbers, datatype 0.
 numbers = os.environ.get("SHOW_LAYERS", "30 40 50 235").split()
 shown = {(int(number), 0) for number in numbers}
+colors = {30: 0x40c040, 40: 0xe04040, 50: 0x4080ff, 60: 0xe0c020, 70: 0xc040e0}
 
 view = pya.LayoutView()
 view.load_layout(os.environ["GDS"], True)
@@ -15,9 +16,13 @@ layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()
     props.visible = (props.source_layer, props.source_datatype) in shown
+    if props.visible and props.source_layer in colors:
+        props.fill_color = colors[props.source_layer]
+        props.frame_color = colors[props.source_layer]
     view.set_layer_properties(layer, props)
     layer.next()
 
-view.set_config("background-color", "#ffffff")
+view.set_config("background-color", "#000000")
 view.zoom_fit()
-view.save_image(os.environ["PNG"], 1400, 1400)
+size = int(os.environ.get("IMAGE_SIZE", "1400"))
+view.save_image(os.environ["PNG"], size, size)

@@ -183,4 +183,4 @@ $(SLICE_BUILD)/stamps/gds.sha: FORCE
 
 # PICTURE OF THE ROUTED SLICE
 slice-image-final: $(SLICE_BUILD)/final.gds
-	GDS=$< PNG=$(SLICE_BUILD)/reports/final.png klayout -b -r flow/lbist_slice/image_final.py
+	GDS=$< PNG=$(SLICE_BUILD)/reports/final.png SHOW_LAYERS="30 40 50" klayout -b -r flow/lbist_slice/image_final.py
