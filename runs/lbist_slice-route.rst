@@ -92,21 +92,70 @@ first.
 Detailed route
 --------------
 
-Detailed routing runs on M2 to M5 with 8 threads. The first pass left 11,484
-markers, almost all on M2 and M3, and took 12 minutes. The second pass cut
-them to 2,002 in 17 minutes and the third only to 1,815 in 12::
+Detailed routing runs on M2 to M5 with 8 threads. In the first session the
+run was stopped in its fourth pass at 1,815 markers. Run again from the same
+global route, it went on to converge::
 
-   Viol/Layer     M2    V2    M3    V3    M4    V4    M5
-   eolKeepOut    687     0    68     0   134     0     6
-   EOL           164     0    23     0    28     0     2
-   Short          95     2    38     0    72     0     1
-   Metal Spacing  38     0   212     0    55     0     2
+   pass        0       1      2     3    4    5    6    7   ...  last
+   markers 11,484  2,002  1,815   154   20   19   19    5        0
 
-We stopped it at the end of the session, in the fourth pass, so no
-``route.odb`` exists. Wire length after the first pass was 204,451 um with
-356,446 vias. The markers that remain are mostly end-of-line rules on M2, so
-the next attempt should weigh a higher M2 adjustment against the overflow
-that it brings at the register files' pin edges.
+The first three passes took 50 minutes and the whole route 84 minutes
+(``route.log``: cpu 7:57:09, elapsed 1:23:59, peak 12.0 GB). The last markers
+sat at the register files' M4 pin edges and in the M3 and M4 gaps next to
+the supply straps between the banks. Wire length is 203,647 um with 351,974
+vias.
+
+Read with the extracted parasitics of the routed slice, timing fell well
+below the global route's estimate::
+
+   eco: routed: setup WNS -37.8 ps, TNS -1527.3 ps at SS; hold WNS -9.1 ps, TNS -88.0 ps at FF
+
+The worst setup path is the checker's ``alive_q[441]`` to ``history_q[73]``
+again, now with 165 ps on one AND4x1 driving 13 fF of routed wire.
+
+ECO
+---
+
+``make slice-eco`` reads the routed slice and its SPEF, repairs setup (SLVT
+allowed) and hold (RVT buffers) and routes again only the nets whose pins
+changed or moved. Before the wires are rerouted the repair gives::
+
+   eco: after repair, 177 nets rerouted: setup WNS 4.9 ps, TNS 0.0 ps at SS; hold WNS 4.1 ps, TNS 0.0 ps at FF
+
+The first two attempts stopped in the router's third pass with DRT-1231 on
+``u_picker/wire_fail[37]`` and then ``wire_fail[5]``: an SI pin with no
+access point. Both flops had a new hold buffer beside them. We now lock
+every cell that the repair left alone while the new ones are legalized, and
+give the new ones a free site on each side. The script also reroutes the
+nets of a pin that the router names in DRT-1231 and tries again.
+
+With the cells locked and the sites kept clear, the third attempt stopped in
+the same way on ``wire_fail[37]``, whose neighbours had not moved: the
+router cannot reach that pin once the rest of the slice is routed, although
+it reached it in the full route. We stopped there. The final slice of this
+pass (``make slice-final SLICE_FINAL_FROM=route``) is therefore the routed
+database without the ECO, and sign-off sees its misses (setup -37.8 ps at
+SS, hold -9.1 ps at FF). Two ways remain open: running ``pin_access`` again
+before the ECO's route, and more margin in the global-route repair, so that
+the routed slice needs no ECO.
+
+Final stage
+-----------
+
+Fill needs fillers of every Vt whose cells sit in the rows: with the L
+fillers alone, ``filler_placement`` stopped with DPL-0050 (no fillers for
+the RVT implant of the hold buffers). With all three it placed 141,953
+fillers. The final stage writes ``final.odb``, ``final.def``, ``final.v``
+and ``final.spef``, and KLayout streams ``final.gds`` with the kit's cell
+layouts; the register files and the log RAM are black boxes.
+
+.. image:: images/lbist_slice-route.png
+   :width: 60%
+
+The picture shows M3 (green), M4 (red) and M5 (blue) with the supply
+straps, over the two register files and the log RAM on the spine edge
+(black). M4 is densest over the updaters between the banks, where most of
+the slice's wires meet.
 
 Results
 -------
@@ -120,64 +169,44 @@ Results
      - hold WNS (ps)
      - hold TNS (ps)
      - RVT / SLVT cells
-     - utilization
-   * - placement (before)
+   * - placement
      - +63.7
      - 0
      - +4.9
      - 0
      - 482 / 0
-     - 52%
    * - clock tree
      - +40.6
      - 0
      - +1.5
      - 0
      - 1,385 / 0
-     - 54%
-   * - global route, before repair
-     - -46.0
-     - not read
-     - -16.8
-     - -221
-     - 1,385 / 0
-     - 54%
    * - global route, after repair
      - -2.9
      - -35.7
      - -7.1
      - -66.9
      - 1,473 / 4
-     - 54%
-   * - detailed route, third pass (stopped)
-     - not read
-     - not read
-     - not read
-     - not read
+   * - detailed route, extracted
+     - -37.8
+     - -1,527.3
+     - -9.1
+     - -88.0
      - 1,473 / 4
-     - 54%
+   * - ECO repair, before its reroute (never routed)
+     - +4.9
+     - 0
+     - +4.1
+     - 0
+     - not read
 
-The detailed route's 1,815 router markers after its third pass are the only
-figure from that stage.
+The final slice is the detailed route row. Its first full sign-off run is
+recorded in ``runs/lbist_slice-signoff-1.rst``.
 
 Not checked
 -----------
 
-- Detailed routing did not finish, so there is no ``route.odb``, ``final.odb``
-  or ``final.gds``, and the fill stage, the GDS stream of the routed slice and
-  the sign-off run (``signoff run signoff/lbist_slice.toml``) were not run.
-  The stream script was tried on the placed DEF only (cells found, the
-  register files and the log RAM kept as empty black boxes).
-- Hold at FF after global routing still misses by up to 7.1 ps, and setup at
-  SS by 2.9 ps. Neither was closed before detailed routing was started.
-- Clock slew at TT, which sign-off holds to 60 ps, was not read. It was
-  read at SS after global routing only (69 ps at a register file pin, flops
-  under 60 ps, on the earlier macro hookup).
-- ``final.tcl``, the extraction at the end of ``route_detail.tcl`` and the
-  picture script for the routed GDS (``image_final.py``) have not run yet.
-  The picture, ``runs/images/lbist_slice-route.png``, shows the database
-  after global routing (cells, macros, pins and M5 straps), since no routed
-  layout exists.
-- The shift mode was not timed on its own. The flow times both modes in one.
-- The insertion of about 240 ps at SS exceeds the slice's 150 to 200 ps share,
-  and was not traded against depth any further.
+- The ECO's result was never routed, so its figures rest on the routed
+  parasitics of the nets it did not touch and estimates for the rest.
+- Whether ``pin_access`` before the ECO's route avoids DRT-1231 was not
+  tried.

@@ -24,3 +24,8 @@ slice-cts-cluster-60,lbist_slice,cts,37.7,0,3.0,,,4755,30037,sink clusters of 30
 slice-cts,lbist_slice,cts,40.6,0,1.5,,,4848,30626,LVT tree with the tool's clustering; macro clock pins on own BUFx12f off the register tree; 903 RVT hold buffers
 slice-grt,lbist_slice,grt,-2.9,-35.7,-7.1,0,,4857,30733,after repair on routed parasitics: 5 resizes for setup and 88 RVT hold buffers by endpoint; adjustments M2 0.30 M3 0.25 M4 0.15 M5 0.10
 slice-route-stopped,lbist_slice,route,,,,,1815,4857,30733,detailed route stopped in its fourth pass: 11484 then 2002 then 1815 router markers; no route.odb
+slice-route,lbist_slice,route,-37.8,-1527.3,-9.1,0,0,4159,30733,detailed route converged after its eighth pass (84 min on 8 threads); extracted timing
+slice-eco-drt1231,lbist_slice,eco,4.9,0,4.1,,,,,ECO repair before reroute; the reroute stopped three times on DRT-1231 at u_picker wire_fail SI pins; not kept
+slice-final-1,lbist_slice,final,-37.8,-1527.3,-9.1,0,0,4159,30733,routed slice without the ECO; fill with all three Vt fillers; GDS and views for the top
+hub-cts-htree,lbist_hub,cts,-24.2,-129.7,3.9,,,,,H-tree tap spread 1.3 ps at SS; AXI branch balanced; top mean 513.5 ps against 510.2 ps target; hold repaired with FF alone
+hub-grt,lbist_hub,grt,0.0,0,4.6,0,,,,global route with no overflow; tap spread 0.5 ps at SS
