@@ -36,6 +36,7 @@ function_chain() {
 
 layout_chain() {
   step slice-place make slice-ci
+  step scan-shift-slice make scan-shift-slice SCAN_SLICE_DB=build/lbist_slice/place.odb
   step slice-abstract make slice-abstract
   step early-slice signoff run signoff/lbist_slice.toml -j 4 --early build/lbist_slice/place.odb --out build/signoff/ci_early_slice
   step hub-synth make hub-synth

@@ -12,71 +12,76 @@ fabric's north-south mesh link.
 
 ![Placed hub: eight slices around the top-logic spine and corridor](runs/images/lbist_hub-place.png)
 
-**Status: not signed off.** Both levels are placed at 1.0 GHz at the slow
-corner, and the bench and mutants checks pass at both levels. The slice has a
-clock tree and a global route; its detailed routing did not converge yet, and
-the hub's H-tree, routing, GDS and the full sign-off runs are not built.
-Every open item is listed in `signoff/pending`.
+**Status: not signed off.** The first full pass has run through both
+levels. The slice is routed, streamed to GDS and signed off as OPEN: 24
+checks pass, and slack (setup -37.8 ps at SS, hold -9.1 ps at FF),
+electrical, structure and gate-level simulation stay open. The hub is
+placed around the slices, clocked by the scripted H-tree (tap spread under
+1.5 ps), routed with three router markers left at its north pins, and
+assembled with the slice GDS. Every open item is listed in
+`signoff/pending`, with its figure and cause.
+
+## RTL freeze
+
+The RTL is frozen (record `runs/rtl-freeze.rst`): `SKEW_WINDOW` is 4, the
+slice outline is 97.20 um x 97.20 um at 51.5% utilization, and the die that
+follows is 456.84 um x 228.42 um (104,351.4 um2). After the freeze an RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures name the run in `runs/runs.csv` and the commit at which it was made.
-Placed figures use ideal clocks and placement parasitics, and rest on
-typical-only SRAM views, so they are estimates.
+Figures name the run in `runs/runs.csv`. Figures before routing use
+estimated parasitics, and every figure rests on typical-only SRAM views, so
+they are estimates until sign-off passes.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 1.0 GHz | slice placed WNS +63.7 ps, TNS 0 | slice-place-window-4, e495f93 |
-| | | hub placed WNS +10.5 ps, TNS 0; hold at FF -4.7 ps before hold repair | hub-place-97, b6c9c58 |
-| | | slice after global route -2.9 ps setup, -7.1 ps hold at FF | slice-grt |
-| uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | early signoff |
-| slice cells | at most 48,000 (24,000 planned) | 29,447 at `SKEW_WINDOW` 4 | slice-window-4, e495f93 |
-| top's own cells | at most 32,000 (16,000 planned) | 21,010 | hub-synth, 0f35902 |
-| slice utilization | 52% | 51.5% (97.20 um square slice) | slice-place-window-4, e495f93 |
-| outline | 2:1 | 456.84 x 228.42 um | hub-place-97, b6c9c58 |
-| channels between slices | at most 12 um | 10.0 um; corridor 40.0 um, spine 26.0 um | hub-place-97, b6c9c58 |
-| SLVT share | at most 25% of cells | slice 0%, hub 30 of 24,533 cells | slice-place-window-4, hub-place-97 |
-| hold buffers | under 10% of cell area | 0.9% in the slice, before the clock tree | slice-place-window-4, e495f93 |
-| events retired per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload`, ad30348 |
-| wavefront hop | at most 4 cycles | 4 | bench `test=wavefront`, ad30348 |
-| clock insertion, skew, tap spread | 600 ps, 100 ps, 15 ps | slice tree alone: 209 to 264 ps at SS, skew 55 ps; H-tree not built | slice-cts |
-| static IR drop | 3% per rail (0.75% slice, 2.25% top) | not run | |
-| mutants | 85% of 30, 70% of 20 in control | hub 96.7% and 85%, slice 96.7% and 85% | bench-mutants-1 |
-
-## What is closed and what is open
-
-Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
-the review table (`doc/design_review.rst`), the RTL of both levels at full
-size, the self-checking bench with its reference model (twelve runs, all
-passing under `signoff`), constraints by mode for both levels, the slice
-through placement with its scan chains, the hub through placement, and the
-checks that CI runs, among them the four-state check after reset
-(`scripts/xcheck.sh`, seen to fail when reset is left out).
-
-Open: the H-tree and the top's clock tree, the slice's detailed routing,
-GDS, abstracts from the routed slice, assembly, the full sign-off runs, flat
-timing and the flat clock report, the scan shift simulation, and RTL freeze
-with coverage.
+| clock, SS 0.63 V 100 C | 1.0 GHz | slice, routed and extracted: setup -37.8 ps, TNS -1,527 ps | slice-final-1, slice sign-off |
+| | | hub after global route: setup met at SS; placed +11.6 ps | hub-grt |
+| hold, FF | met | slice -9.1 ps (FF); hub +4.6 ps after global route | slice-final-1, hub-grt |
+| uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | slice sign-off (sdc) |
+| slice cells | at most 48,000 (24,000 planned) | 29,444 synthesized | slice sign-off (size) |
+| top's own cells | at most 32,000 (16,000 planned) | 21,010 synthesized | hub-synth |
+| slice utilization | 52% | 51.5% placed; 53.8% final | slice-place-window-4, slice sign-off |
+| outline | 2:1 | 456.84 x 228.42 um | hub-place-97 |
+| channels between slices | at most 12 um | 10.0 um; corridor 40.0 um, spine 26.0 um | hub-place-97 |
+| SLVT share | at most 25% of cells | slice 4 of 30,733 cells; hub HUB_SLVT | slice-final-1, HUB_RUN |
+| hold buffers | under 10% of cell area | slice 2.6%; hub HUB_HOLD | slice-final-1, HUB_RUN |
+| clock insertion | at most 600 ps | FLAT_INSERTION | FLAT_RUN |
+| clock skew | 100 ps | slice alone 84 ps at SS; FLAT_SKEW | slice sign-off (clocks), FLAT_RUN |
+| tap spread across slices | at most 15 ps | 0.5 ps at SS, 0.8 ps at FF after global route | hub-grt |
+| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.51%; hub HUB_IR | slice sign-off (ir), HUB_RUN |
+| events retired per 1,000 cycles | at least 2,000 | 2,000 | slice sign-off (goals) |
+| wavefront hop | at most 4 cycles | 4 | slice sign-off (goals) |
+| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | slice sign-off, coverage-1 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 17 of 20 at both levels | slice sign-off, coverage-1 |
+| scan shift | every chain | slice: 4 chains of 1,097 pass; hub: HUB_SCAN | scan-shift runs |
+| DRC, LVS | clean | slice: no marker, LVS clean; hub: HUB_DRC | slice sign-off, HUB_RUN |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
 and OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
-Verilator and Icarus Verilog, with the ASAP7 kit in the flow's platform
-folder. Only `SIGNOFF PASS` counts as signed off.
+OpenSTA (`sta`), KLayout, Verilator and Icarus Verilog, with the ASAP7 kit in
+the flow's platform folder. Only `SIGNOFF PASS` counts as signed off.
 
 ## Use
 
-    make test            # what CI runs: bench, mutants, slice to placement, early checks
+    make test            # what CI runs: bench, coverage, mutants, slice to placement, early checks
+    make signoff         # both levels from a clean checkout to GDS, sign-off runs and own checks (hours)
     make bench           # signoff's design and bench checks at both levels
     make xcheck          # four-state Icarus run: no control output unknown after reset
     make slice-place     # slice: synthesis, floorplan, grid, placement
-    make slice-abstract  # slice views for the top
-    make slice-cts slice-route slice-final   # slice clock tree, routing, fill and GDS
-    make hub-place       # hub: synthesis, floorplan, grid, placement
-    make hub-timing      # hub timing at SS and FF
+    make slice-cts slice-route slice-eco slice-final   # slice tree, routing, ECO, fill and GDS
+    make slice-abstract SLICE_ABSTRACT_SOURCE=final    # slice LEF and SS, TT, FF views for the top
+    make hub-place hub-cts hub-grt hub-route hub-final # hub through GDS with the slices assembled
+    make hub-handoff     # hub GDS, LEF, netlist, SPEF, SDC and SS, TT, FF views
+    make flat-timing flat-clock     # flat timing and clock report over both levels
+    make scan-shift-slice scan-shift-hub             # scan shift through every chain
+    make check-targets   # SLVT share, hold buffers, utilization, channels, outline, pin sides
 
-CI (`.ci/run`, which calls `make test`) took about 22 minutes on a clean
-checkout. Builds go to `build/`. Run records are in `runs/`, constraints in
-`constraints/`, the flow in `flow/`, and the sign-off configuration in
-`signoff/`.
+A stage is redone when the content of its inputs changes. CI (`.ci/run`,
+which calls `make test`) took 20 minutes on a clean checkout at the last
+landing that was measured, before the coverage steps joined it. Builds go to
+`build/`. Run records are in `runs/`, constraints in `constraints/`, the flow
+in `flow/`, and the sign-off configuration and the open items in `signoff/`.
