@@ -29,3 +29,5 @@ slice-eco-drt1231,lbist_slice,eco,4.9,0,4.1,,,,,ECO repair before reroute; the r
 slice-final-1,lbist_slice,final,-37.8,-1527.3,-9.1,0,0,4159,30733,routed slice without the ECO; fill with all three Vt fillers; GDS and views for the top
 hub-cts-htree,lbist_hub,cts,-24.2,-129.7,3.9,,,,,H-tree tap spread 1.3 ps at SS; AXI branch balanced; top mean 513.5 ps against 510.2 ps target; hold repaired with FF alone
 hub-grt,lbist_hub,grt,0.0,0,4.6,0,,,,global route with no overflow; tap spread 0.5 ps at SS
+hub-route,lbist_hub,route,,,,,3,,,detailed route on 8 threads in 105 min: 14702 markers after the first pass; 3 M5 spacing markers left at the north wavefront pins
+hub-final-1,lbist_hub,final,-31.1,-976.3,,,3,,,routed hub filled and extracted (SS alone); slices assembled from their GDS; placed and routed against views of the globally routed slice

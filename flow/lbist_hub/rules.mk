@@ -183,5 +183,5 @@ hub-handoff: $(HUB_BUILD)/final.odb $(HUB_BUILD)/final.gds
 # M5 to M7 over the outlines, so the slices' top layer, the spine's routing
 # and the H-tree's M6 and M7 show.
 hub-image-final: $(HUB_BUILD)/final.gds
-	cd $(HUB_ROOT) && GDS=$< PNG=$(HUB_BUILD)/reports/final.png SHOW_LAYERS="50 60 70" \
+	cd $(HUB_ROOT) && GDS=$< PNG=$(HUB_BUILD)/reports/final.png SHOW_LAYERS="50 60 70" IMAGE_SIZE=1200x620 \
 	  klayout -b -r flow/lbist_slice/image_final.py

@@ -24,5 +24,5 @@ while not layer.at_end():
 
 view.set_config("background-color", "#000000")
 view.zoom_fit()
-size = int(os.environ.get("IMAGE_SIZE", "1400"))
-view.save_image(os.environ["PNG"], size, size)
+width, _, height = os.environ.get("IMAGE_SIZE", "1400").partition("x")
+view.save_image(os.environ["PNG"], int(width), int(height or width))

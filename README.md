@@ -10,7 +10,7 @@ reticle's tile SRAMs, a 1,280-bit defect summary, the wavefront merge that
 carries the summaries across the wafer, and one register stage of the
 fabric's north-south mesh link.
 
-![Placed hub: eight slices around the top-logic spine and corridor](runs/images/lbist_hub-place.png)
+![Routed hub, M5 (blue), M6 (yellow) and M7 (magenta): eight slices around the spine and the mesh corridor](runs/images/lbist_hub-final.png)
 
 **Status: not signed off.** The first full pass has run through both
 levels. The slice is routed, streamed to GDS and signed off as OPEN: 24
