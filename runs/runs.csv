@@ -31,3 +31,5 @@ hub-cts-htree,lbist_hub,cts,-24.2,-129.7,3.9,,,,,H-tree tap spread 1.3 ps at SS;
 hub-grt,lbist_hub,grt,0.0,0,4.6,0,,,,global route with no overflow; tap spread 0.5 ps at SS
 hub-route,lbist_hub,route,,,,,3,,,detailed route on 8 threads in 105 min: 14702 markers after the first pass; 3 M5 spacing markers left at the north wavefront pins
 hub-final-1,lbist_hub,final,-31.1,-976.3,,,3,,,routed hub filled and extracted (SS alone); slices assembled from their GDS; placed and routed against views of the globally routed slice
+hub-signoff-1-stopped,lbist_hub,signoff,-27.7,-712.8,-1.9,,3,,,first full hub sign-off run stopped at the end of the session after slack electrical and structure
+flat-clock-ss-1,flat,clock,,,,,,,,insertion 491.8 ps; skew 95.4 ps; tap spread 8.3 ps at SS on the final netlists with extracted parasitics

@@ -18,8 +18,11 @@ checks pass, and slack (setup -37.8 ps at SS, hold -9.1 ps at FF),
 electrical, structure and gate-level simulation stay open. The hub is
 placed around the slices, clocked by the scripted H-tree (tap spread under
 1.5 ps), routed with three router markers left at its north pins, and
-assembled with the slice GDS. Every open item is listed in
-`signoff/pending`, with its figure and cause.
+assembled with the slice GDS. Its first full sign-off run was stopped at the
+end of the session after slack, electrical and structure had failed and
+lock, size, design, parasitics, placement, corners and crossings had
+passed. Every open item is listed in `signoff/pending`, with its figure and
+cause.
 
 ## RTL freeze
 
@@ -37,26 +40,26 @@ they are estimates until sign-off passes.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, SS 0.63 V 100 C | 1.0 GHz | slice, routed and extracted: setup -37.8 ps, TNS -1,527 ps | slice-final-1, slice sign-off |
-| | | hub after global route: setup met at SS; placed +11.6 ps | hub-grt |
-| hold, FF | met | slice -9.1 ps (FF); hub +4.6 ps after global route | slice-final-1, hub-grt |
+| | | hub, routed and extracted: setup -27.7 ps (tile_cmd_ready to the March tag timers) | hub sign-off, partial |
+| hold, FF | met | slice -9.1 ps; hub -1.9 ps on two wavefront input registers | slice sign-off, hub sign-off, partial |
 | uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | slice sign-off (sdc) |
 | slice cells | at most 48,000 (24,000 planned) | 29,444 synthesized | slice sign-off (size) |
 | top's own cells | at most 32,000 (16,000 planned) | 21,010 synthesized | hub-synth |
-| slice utilization | 52% | 51.5% placed; 53.8% final | slice-place-window-4, slice sign-off |
-| outline | 2:1 | 456.84 x 228.42 um | hub-place-97 |
-| channels between slices | at most 12 um | 10.0 um; corridor 40.0 um, spine 26.0 um | hub-place-97 |
-| SLVT share | at most 25% of cells | slice 4 of 30,733 cells; hub HUB_SLVT | slice-final-1, HUB_RUN |
-| hold buffers | under 10% of cell area | slice 2.6%; hub HUB_HOLD | slice-final-1, HUB_RUN |
-| clock insertion | at most 600 ps | FLAT_INSERTION | FLAT_RUN |
-| clock skew | 100 ps | slice alone 84 ps at SS; FLAT_SKEW | slice sign-off (clocks), FLAT_RUN |
-| tap spread across slices | at most 15 ps | 0.5 ps at SS, 0.8 ps at FF after global route | hub-grt |
-| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.51%; hub HUB_IR | slice sign-off (ir), HUB_RUN |
+| slice utilization | 52% | 51.5% placed; 53.8% after the tree and repair | check-targets, slice sign-off |
+| outline | 2:1 | 456.84 x 228.42 um | check-targets |
+| channels between slices | at most 12 um | 10.0 um; corridor 40.0 um, spine 26.0 um | check-targets |
+| SLVT share | at most 25% of cells | slice 0.01%, hub 0.19% (52 of 27,312), flat 0.03% | check-targets on the final databases |
+| hold buffers | under 10% of cell area | slice 2.6%, hub 3.9%, flat 2.7% | check-targets on the final databases |
+| clock insertion | at most 600 ps | 491.8 ps at SS, flat over both levels with extracted parasitics | flat-clock, SS |
+| clock skew | 100 ps | 95.4 ps among all flip-flops at SS, flat; slice alone 84 ps | flat-clock, SS; slice sign-off |
+| tap spread across slices | at most 15 ps | 8.3 ps at SS, flat and extracted (0.5 ps at global route) | flat-clock, SS; hub-grt |
+| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.51%; hub not reached in this pass | slice sign-off (ir) |
 | events retired per 1,000 cycles | at least 2,000 | 2,000 | slice sign-off (goals) |
 | wavefront hop | at most 4 cycles | 4 | slice sign-off (goals) |
 | coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | slice sign-off, coverage-1 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 17 of 20 at both levels | slice sign-off, coverage-1 |
-| scan shift | every chain | slice: 4 chains of 1,097 pass; hub: HUB_SCAN | scan-shift runs |
-| DRC, LVS | clean | slice: no marker, LVS clean; hub: HUB_DRC | slice sign-off, HUB_RUN |
+| scan shift | every chain | slice final netlist: 4 chains of 1,097 pass; hub placed netlist: 8 chains of 4,890 pass | scan-shift runs |
+| DRC, LVS | clean | slice: no marker, LVS clean; hub: 3 router markers at the north pins, deck not reached | slice sign-off, hub-route |
 
 ## Tools
 
