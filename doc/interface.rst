@@ -268,6 +268,10 @@ Slice ports
      - 4 each
      - four scan chains (0 in the RTL until stitched)
 
+The slice reads ``scan_en`` but not ``test_mode``. Its clock gates take their
+test enable from ``scan_en``, which is 1 whenever ``test_mode`` is 1 in both
+modes.
+
 The slice is instantiated eight times with no parameter override. Its index
 on the ring is not a port: a request counts its hops down and a response or
 record counts its hops up (see below).
@@ -673,9 +677,11 @@ Summary record
 Top registers
 -------------
 
-Byte addresses are 16 bits, and every register is one aligned 32-bit word.
-``wstrb`` is ignored: every write is a whole word. Unmapped addresses read 0
-with OKAY, and writes to them are ignored.
+Byte addresses are 16 bits, and every register is one aligned 32-bit word, so
+bits 1:0 of ``awaddr`` and ``araddr`` are ignored. ``wstrb`` is ignored too,
+and every write writes the whole word. The slave answers with OKAY or SLVERR
+only, so bit 0 of ``bresp`` and ``rresp`` is always 0. Unmapped addresses read
+0 with OKAY, and writes to them are ignored.
 
 .. list-table:: Top register map
    :header-rows: 1
@@ -790,15 +796,15 @@ read offered together are taken write first.
 cycle after the status. An event and a write-1-to-clear of the same bit in one
 cycle leave the bit set.
 
-Address bits 1:0 are ignored. When both channels are idle the slave raises
-``awready`` and ``wready`` ahead of a transfer, and it raises ``arready`` only
-after an AXI cycle with no write offered. A transfer whose handshake falls in
-the first cycle in which the core reset is seen also gets SLVERR. If the core
-reset comes after only the address or only the data of a write was taken, the
-other half is taken after the reset ends and the write gets SLVERR. A ring
-read has no timeout. After an AXI reset alone, the core waits for the
-response of an abandoned ring read and discards it before it serves the next
-request. ``SUMMARY`` records that were never written read as 0.
+When both channels are idle the slave raises ``awready`` and ``wready`` ahead
+of a transfer, and it raises ``arready`` only after an AXI cycle with no write
+offered. A transfer whose handshake falls in the first cycle in which the
+core reset is seen also gets SLVERR. If the core reset comes after only the
+address or only the data of a write was taken, the other half is taken after
+the reset ends and the write gets SLVERR. A ring read has no timeout. After
+an AXI reset alone, the core waits for the response of an abandoned ring read
+and discards it before it serves the next request. ``SUMMARY`` records that
+were never written read as 0.
 
 Tile test bus and March C-
 --------------------------

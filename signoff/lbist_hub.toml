@@ -53,6 +53,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where each top chain passes from the top's clock tree into a slice's tap, put in by the flow's scan stitching"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "The slave answers with OKAY or SLVERR only, so bit 0 of BRESP and RRESP is always 0. The interface specification, section Top registers."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb"]
+reason = "Every register is one aligned 32-bit word, so address bits 1:0 are ignored, and WSTRB is ignored because every write writes the whole word. The interface specification, section Top registers."
+
 # COVERAGE
 [[coverage.exclude]]
 module = "lbist_hist_updater"

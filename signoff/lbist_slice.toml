@@ -77,6 +77,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the flow after synthesis"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "The slice's clock gates take their test enable from scan_en, which is 1 whenever test_mode is 1 in both modes, so nothing in the slice reads test_mode. The interface specification, section Slice ports."
+
 # COVERAGE
 [[coverage.exclude]]
 module = "lbist_hist_updater"

@@ -49,6 +49,12 @@ module lbist_axi_slave (
   logic          w_held;
   logic          cut;            // the core was reset while this write was being taken
   logic          error;
+  logic          aw_ready;
+  logic          w_ready;
+  logic          ar_ready;
+  logic          b_valid;
+  logic          r_valid;
+  logic          request_raised;
 
   logic aw_take;
   logic w_take;
@@ -68,7 +74,7 @@ module lbist_axi_slave (
   assign aw_have = aw_held || aw_take;
   assign w_have = w_held || w_take;
   assign write_complete = state == IDLE && aw_have && w_have;
-  assign core_answers = request && acknowledge;
+  assign core_answers = request_raised && acknowledge;
   assign response_done = (s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready);
 
   // NEXT STATE
@@ -122,27 +128,27 @@ module lbist_axi_slave (
       aw_held <= 1'b0;
       w_held <= 1'b0;
       cut <= 1'b0;
-      request <= 1'b0;
+      request_raised <= 1'b0;
       request_write <= 1'b0;
       error <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      aw_ready <= 1'b0;
+      w_ready <= 1'b0;
+      ar_ready <= 1'b0;
+      b_valid <= 1'b0;
+      r_valid <= 1'b0;
     end else begin
       state <= state_next;
       aw_held <= state_next == IDLE && aw_have;
       w_held <= state_next == IDLE && w_have;
       cut <= state_next == IDLE && (aw_have || w_have) && (cut || !core_rst_n);
-      request <= state_next == WAIT_CORE && (request || !acknowledge);
+      request_raised <= state_next == WAIT_CORE && (request_raised || !acknowledge);
       request_write <= write_next;
       error <= error_next;
-      s_axi_awready <= core_rst_n && state_next == IDLE && !aw_have;
-      s_axi_wready <= core_rst_n && state_next == IDLE && !w_have;
-      s_axi_arready <= core_rst_n && state_next == OFFER_READ;
-      s_axi_bvalid <= state_next == RESPOND && write_next;
-      s_axi_rvalid <= state_next == RESPOND && !write_next;
+      aw_ready <= core_rst_n && state_next == IDLE && !aw_have;
+      w_ready <= core_rst_n && state_next == IDLE && !w_have;
+      ar_ready <= core_rst_n && state_next == OFFER_READ;
+      b_valid <= state_next == RESPOND && write_next;
+      r_valid <= state_next == RESPOND && !write_next;
     end
   end
 
@@ -159,6 +165,17 @@ module lbist_axi_slave (
     else if (state != RESPOND && state_next == RESPOND)
       s_axi_rdata <= 32'd0;
   end
+
+  // RESET MASK
+  // axi_clk stops while both resets are low, so these registers can keep their power-up values
+  // until the core reset ends. The handshake outputs and the request to the core are masked with
+  // the AXI reset copy to hold them at 0 in the meantime.
+  assign s_axi_awready = aw_ready && axi_rst_n;
+  assign s_axi_wready = w_ready && axi_rst_n;
+  assign s_axi_arready = ar_ready && axi_rst_n;
+  assign s_axi_bvalid = b_valid && axi_rst_n;
+  assign s_axi_rvalid = r_valid && axi_rst_n;
+  assign request = request_raised && axi_rst_n;
 
   assign s_axi_bresp = {error, 1'b0};
   assign s_axi_rresp = {error, 1'b0};
