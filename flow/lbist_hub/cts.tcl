@@ -130,4 +130,7 @@ puts [format "cts: setup WNS %.1f ps, TNS %.1f ps at SS" \
 report_clock_tree_summary $reports/clock_cts_ss.txt cts
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/cts_setup.txt
 
+source $::env(HUB_ROOT)/flow/lbist_hub/critical_nets.tcl
+write_critical_nets $reports/cts_tree_critical_nets.txt 50
+
 write_db $::env(HUB_BUILD)/cts_tree.odb

@@ -60,6 +60,13 @@ tapcell -distance 25 \
   -halo_width_x [expr {$channel / 2}] -halo_width_y 1.08
 
 # PINS
+# A pin is as wide as its layer's wire. Pins of 32 nm on M5, whose wires are
+# 24 nm, left spacing markers beside the wavefront pins.
+proc pin_width {layer} {
+  set tech [ord::get_db_tech]
+  return [expr {[[$tech findLayer $layer] getWidth] / double([$tech getDbUnitsPerMicron])}]
+}
+
 # Each proc call spreads a group of ports evenly over one stretch of an edge, taking the layers in turn.
 proc spread_pins {ports edge layers start end} {
   global die_width die_height
@@ -72,11 +79,12 @@ proc spread_pins {ports edge layers start end} {
   foreach port $ports {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     set along [expr {$start + ($index + 0.5) * $step}]
+    set width [pin_width $layer]
     switch $edge {
-      north { set location [list $along $die_height]; set size {0.032 0.3} }
-      south { set location [list $along 0]; set size {0.032 0.3} }
-      west { set location [list 0 $along]; set size {0.3 0.032} }
-      east { set location [list $die_width $along]; set size {0.3 0.032} }
+      north { set location [list $along $die_height]; set size [list $width 0.3] }
+      south { set location [list $along 0]; set size [list $width 0.3] }
+      west { set location [list 0 $along]; set size [list 0.3 $width] }
+      east { set location [list $die_width $along]; set size [list 0.3 $width] }
     }
     place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
@@ -109,7 +117,7 @@ for {set index 0} {$index < 8} {incr index} {
     dict set taken [format %.3f $x] 1
     set y [expr {$edge eq "north" ? $die_height : 0}]
     place_pin -pin_name link${index}_[string range $name 5 end] \
-      -layer $layer -location [list $x $y] -pin_size {0.032 0.3} -force_to_die_boundary
+      -layer $layer -location [list $x $y] -pin_size [list [pin_width $layer] 0.3] -force_to_die_boundary
   }
 }
 

@@ -33,7 +33,28 @@ puts [format "hold: before, WNS %.1f ps, TNS %.1f ps at FF" \
   [expr {[sta::worst_slack_scene $ff min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $ff min] * 1e12}]]
 
 # HOLD REPAIR
-repair_timing -hold -hold_margin 5
+# Nets that the setup stage found critical at SS get no hold buffer. A
+# buffer on tile_cmd_ready's input net cost every March path 60 ps.
+set channel [open $::env(HUB_BUILD)/reports/$::env(HUB_HOLD_INPUT)_critical_nets.txt r]
+set critical_nets {}
+foreach name [split [string trim [read $channel]] \n] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "critical net $name is not in the database"
+  }
+  lappend critical_nets $net
+}
+close $channel
+foreach net $critical_nets {
+  $net setDoNotTouch 1
+}
+
+# The margin covers the 7 ps that the wavefront input registers lost between
+# global route and sign-off in the first full run.
+repair_timing -hold -hold_margin 10
+foreach net $critical_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 if {$routed} {

@@ -192,11 +192,12 @@ puts "htree: [llength $top_sinks] top sinks moved to htree_top"
 
 # DOUBLE-WIDTH RULE
 # The tree's nets carry twice the M6 and M7 width, which halves their
-# resistance over the 230 um trunk and 120 um arms.
+# resistance over the 230 um trunk and 120 um arms. The port net clk runs
+# 2 um to the first repeater and keeps the plain rule, so that its wire
+# meets the pin at the pin's own width.
 set htree_nets [lmap net [$block getNets] {
   if {[string match htree_* [$net getName]] && [$net getName] ne "htree_top_net"} { set net } else continue
 }]
-lappend htree_nets $clock_net
 create_ndr -name htree -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
 foreach net $htree_nets {
   assign_ndr -ndr htree -net [$net getName]

@@ -31,7 +31,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON ROUTED PARASITICS
-repair_design
+# Slew keeps a fifth in hand: detailed routing took 46 pins past the limit
+# from a clean global route.
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
 repair_timing -setup -setup_margin 5 -repair_tns 100
@@ -46,4 +48,7 @@ puts [format "grt: setup WNS %.1f ps, TNS %.1f ps at SS" \
   [expr {[sta::worst_slack_scene $ss max] * 1e12}] \
   [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}]]
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/grt_setup.txt
+source $::env(HUB_ROOT)/flow/lbist_hub/critical_nets.tcl
+write_critical_nets $reports/grt_setup_critical_nets.txt 50
+
 write_db $::env(HUB_BUILD)/grt_setup.odb
