@@ -97,6 +97,130 @@ package lbist_hub_model_pkg;
     return train_table[k - 16];
   endfunction
 
+  // RECEIVE SIDE TRAINING OF ONE SLICE
+  // Stepped once a cycle with the word at link_rx, and told when training begins. Times are the
+  // caller's cycle numbers. The run counters are kept in every cycle, which gives the same marks as
+  // counting from the clear once the clear is 20 cycles old. Each counter stops at 20 and is held
+  // as five bit planes across the wires, to keep the model cheap in every cycle.
+  class train_receiver;
+    int skew_window;
+    int align_window;
+    longint train_begin;
+    longint timeout_at;
+    word_t run[5];
+    longint last_mark;
+    bit active;
+    bit in_window;
+    longint anchor;
+    word_t alive[16];
+    longint decision;      // decision cycle of the lock, -1 before
+    longint window_ends[$];  // decision cycles of the windows without a survivor
+    bit gave_up;
+    bit uncertain;         // hunt start or timeout too close to call
+    word_t aligned;
+    int delay[WIRES];
+
+    function new(int skew_window_value);
+      skew_window = skew_window_value;
+      last_mark = -1000;
+      for (int b = 0; b < 5; b++)
+        run[b] = '0;
+      stop();
+    endfunction
+
+    function void stop();
+      active = 0;
+      in_window = 0;
+      decision = -1;
+      window_ends.delete();
+      gave_up = 0;
+      uncertain = 1;
+      aligned = '0;
+    endfunction
+
+    // The hunt may begin a few cycles either side of the first training word, so a mark close to
+    // that cycle leaves the anchor open.
+    function void begin_training(longint now, int align_window_value, longint timeout);
+      stop();
+      active = 1;
+      uncertain = (now - last_mark <= skew_window + 4);
+      train_begin = now;
+      align_window = align_window_value;
+      timeout_at = now + timeout;
+    endfunction
+
+    function void step(longint now, word_t rx);
+      word_t marks;
+      word_t full;
+      word_t carry;
+      bit quiet;
+
+      // runs of ones, 12 to 19 before a zero
+      full = run[4] & run[2];
+      marks = ~rx & (run[4] | (run[3] & run[2])) & ~full;
+      carry = rx & ~full;
+      for (int b = 0; b < 5; b++) begin
+        word_t sum;
+        sum = run[b] ^ carry;
+        carry = run[b] & carry;
+        run[b] = sum & rx;
+      end
+      quiet = (now - last_mark >= skew_window);
+      if (marks != '0)
+        last_mark = now;
+      if (!active)
+        return;
+
+      // hunt
+      if (now > timeout_at + 4) begin
+        active = 0;
+        gave_up = 1;
+        return;
+      end
+      if (!in_window && marks != '0 && quiet) begin
+        if (now <= train_begin + 4)
+          uncertain = 1;
+        in_window = 1;
+        anchor = now;
+        for (int d = 0; d < skew_window; d++)
+          alive[d] = '1;
+      end
+      if (!in_window)
+        return;
+
+      // window, the anchor word included
+      if (now < anchor + align_window) begin
+        for (int d = 0; d < skew_window; d++) begin
+          int position;
+          position = int'((12 + now - anchor - d) % FRAME_WORDS);
+          if (position < 13 || position > 15)
+            alive[d] &= ~(rx ^ frame_word(position, CODE_TRAIN));
+        end
+        return;
+      end
+
+      // decision
+      in_window = 0;
+      if (now >= timeout_at - 4)
+        uncertain = 1;
+      aligned = '0;
+      for (int d = 0; d < skew_window; d++)
+        aligned |= alive[d];
+      if (aligned == '0) begin
+        window_ends.push_back(now);
+        return;
+      end
+      for (int w = 0; w < WIRES; w++) begin
+        delay[w] = 0;
+        for (int d = skew_window - 1; d >= 0; d--)
+          if (alive[d][w])
+            delay[w] = d;
+      end
+      decision = now;
+      active = 0;
+    endfunction
+  endclass
+
   // PATTERN CLASSES
   function automatic int class_length(int cls, int prbs_length);
     /*verilator no_inline_task*/

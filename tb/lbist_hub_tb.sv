@@ -1391,6 +1391,18 @@ module lbist_hub_tb;
     u_links.garble_training(5, 800);
     u_links.add_flip(5, 0, 1, 44, 12);
     slice_write(5, CTRL, 1);
+
+    // Slice 6 loses its first window to a blank frame. A window of 60 words ends at word 8 of frame
+    // 1, inside the run of ones before that frame's mark, which is exactly 12 ones long on every
+    // wire. The lock must come from that mark, at word 12 + 60 of frame 1, so that frame 3 is the
+    // first locked frame.
+    for (int w = 0; w < WIRES; w++)
+      u_links.set_delay(6, w, (w * 3) % SKEW_WINDOW);
+    u_links.blank_training(6, 1);
+    slice_write(6, MODE, 1);
+    slice_write(6, PRBS_LENGTH, 16);
+    slice_write(6, ALIGN_WINDOW, 60);
+    slice_write(6, CTRL, 1);
     cycles(900);
 
     // Slice 2 hunts on a garbled link while slice 3 has long locked, so one end starts its classes
@@ -1422,6 +1434,20 @@ module lbist_hub_tb;
     check_hist(2, 126, "training slice 2 burst");
     check_hist(3, 0, "training slice 3 burst");
     check(u_links.results[4].aligned == '0, "slice 4 with a dead link aligned no wire");
+
+    wait_paused(6, 0);
+    note_record(6, 0);
+    check(u_links.lock_model[6].window_ends.size() == 1
+          && u_links.lock_model[6].window_ends[0] - u_links.train_begin[6] == FRAME_WORDS + 8,
+          "slice 6 model: the blank frame's window ends at word 8 of frame 1");
+    check(u_links.lock_model[6].decision - u_links.train_begin[6] == FRAME_WORDS + 12 + 60,
+          "slice 6 model: lock decided at word 12 + 60 of frame 1");
+    check(u_links.lock_model[6].aligned == u_links.predicted_aligned[6], "slice 6 model: every wire aligned");
+    check(u_links.pinned_locks[6] == 1 && u_links.first_code_frame[6] - u_links.train_begin[6] == 3 * FRAME_WORDS,
+          "slice 6 sends its first locked frame as frame 3");
+    check_summary(6, 0);
+    check_group_results(6, "training slice 6");
+    check_delays(6, "training slice 6");
 
     // group 1
     for (int s = 2; s <= 3; s++)
@@ -1522,8 +1548,19 @@ module lbist_hub_tb;
     top_write(MARCH_CTRL, 1);
     cycles(150);
     check(u_tile.outstanding() > 2, "reads outstanding before the reset");
+
+    // Answers are held back for the longest response delay, so that some
+    // are due when the reset begins, whatever the seed.
+    u_tile.answer = 0;
+    cycles(60);
     reset_begin = cycle;
-    core_reset(40);
+    fork
+      core_reset(40);
+      begin
+        ticks(1);
+        u_tile.answer = 1;
+      end
+    join
     taken_before = u_tile.responses_taken;
     check(u_tile.responses_in_reset > 0, "responses were offered during rst_n");
     cycles(300);

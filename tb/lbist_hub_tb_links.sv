@@ -70,6 +70,8 @@ module lbist_hub_tb_links
   word_t inject [longint];
   bit train_fails [SLICES];
   longint garble_until [SLICES];
+  int blank_frames [SLICES];
+  longint blank_until [SLICES];
   int solo_wire [SLICES][GROUPS];
   int vote_plan [SLICES][GROUPS];
   int solo_now [SLICES];
@@ -84,12 +86,18 @@ module lbist_hub_tb_links
   int predicted_delay [SLICES][WIRES];
   logic [19:0] group_record [SLICES][GROUPS];
   bit group_record_valid [SLICES][GROUPS];
+  train_receiver lock_model [SLICES];
+  longint first_code_frame [SLICES];    // word 0 of the first locked or start frame of the group
+  int pinned_locks [SLICES];
 
   initial begin
     quarter = bench_period() / 4.0;
     for (int s = 0; s < SLICES; s++) begin
       class_source[s] = new(CLASS_SEED);
       results[s] = new();
+      lock_model[s] = new(SKEW_WINDOW);
+      first_code_frame[s] = -1;
+      pinned_locks[s] = 0;
       state[s] = TX_IDLE;
       started[s] = 0;
       prbs_length_written[s] = 1024;
@@ -116,6 +124,8 @@ module lbist_hub_tb_links
         code_history[s][h] = 0;
       end
       garble_until[s] = 0;
+      blank_frames[s] = 0;
+      blank_until[s] = 0;
       for (int g = 0; g < GROUPS; g++)
         group_record_valid[s][g] = 0;
     end
@@ -222,6 +232,13 @@ module lbist_hub_tb_links
   // window across the end of the stretch would align the late wires alone.
   function automatic void garble_training(int r, longint cycles);
     garble_until[r] = now + cycles;
+  endfunction
+
+  // Zero data words in the far end's first frames of its next training leave the marks of those
+  // frames and kill every delay. Word 63 is zero as well, so the next frame's mark follows exactly
+  // 12 ones on every wire.
+  function automatic void blank_training(int r, int frames);
+    blank_frames[r] = frames;
   endfunction
 
   function automatic void expect_train_fail(int r, bit fails);
@@ -335,7 +352,14 @@ module lbist_hub_tb_links
     locked_sent[s] = 0;
     train_begin[s] = now;
     cls[s] = -1;
+    for (int r = 0; r < SLICES; r++)
+      if (source[r] == s && blank_frames[r] > 0) begin
+        blank_until[r] = now + FRAME_WORDS * blank_frames[r];
+        blank_frames[r] = 0;
+      end
     begin_receive(s, g);
+    lock_model[s].begin_training(now, align_window_group[s], train_timeout_group[s]);
+    first_code_frame[s] = -1;
   endfunction
 
   // Lock needs a mark, the align window and a vote, so a few frames past the window and any
@@ -346,6 +370,38 @@ module lbist_hub_tb_links
     if (garble_until[s] > train_begin[s])
       limit += int'((garble_until[s] - train_begin[s]) / FRAME_WORDS) + 1;
     return limit;
+  endfunction
+
+  // LOCK TIME
+  // The receive model gives the decision cycle of the lock. A frame begun after that cycle may carry
+  // the locked code, and one begun LOCK_SLACK or more cycles after it must, because the interface
+  // does not give the few cycles from the decision to the transmitter's choice of code. A start
+  // frame at or after the training timeout needs no lock.
+  localparam int LOCK_SLACK = 8;
+
+  function automatic void check_lock_time(int s);
+    longint frame_begin;
+    longint decision;
+    frame_begin = now - 15;
+    decision = lock_model[s].decision;
+    if (lock_model[s].uncertain || first_code_frame[s] >= 0)
+      return;
+    if (code[s] == CODE_TRAIN) begin
+      if (decision >= 0 && frame_begin >= decision + LOCK_SLACK)
+        tx_fail(s, $sformatf("train frame begun at cycle %0d, %0d cycles after the receive side locked", frame_begin,
+                             frame_begin - decision));
+      return;
+    end
+    first_code_frame[s] = frame_begin;
+    if (code[s] == CODE_START && frame_begin >= lock_model[s].timeout_at - 4)
+      return;
+    if (decision < 0 || frame_begin <= decision)
+      tx_fail(s, $sformatf("code %b in the frame begun at cycle %0d, before the receive side locked", code[s],
+                           frame_begin));
+    pinned_locks[s]++;
+    check(1, $sformatf("slice %0d group %0d locked at cycle %0d after %0d empty windows, code frame %0d cycles later",
+                       s, group[s], decision - train_begin[s], lock_model[s].window_ends.size(),
+                       frame_begin - decision));
   endfunction
 
   // A start frame needs the far end's locked or start code, seen since training began, or the
@@ -423,6 +479,7 @@ module lbist_hub_tb_links
         if (now - train_begin[s] > train_timeout_group[s] + 2 * FRAME_WORDS)
           tx_fail(s, "no start frame by the training timeout");
         if (k == 15) begin
+          check_lock_time(s);
           if (code[s] == CODE_TRAIN) begin
             if (locked_sent[s])
               tx_fail(s, "train frame after a locked frame");
@@ -511,6 +568,7 @@ module lbist_hub_tb_links
         solo_now[s] = -1;
         vote_now[s] = 0;
         expected_locked_frames[s] = -1;
+        lock_model[s].stop();
         prbs_length_written[s] = 1024;
         train_timeout_written[s] = 16384;
         align_window_written[s] = 64;
@@ -573,6 +631,8 @@ module lbist_hub_tb_links
         end
         if (from >= 0 && now - d < garble_until[r] && frame_history[from][index] >= 16)
           delivered = ~delivered;
+        if (from >= 0 && now - d < blank_until[r] && frame_history[from][index] >= 16)
+          delivered = '0;
         if (from >= 0 && vote_now[r] && code_history[from][index] >= 1 && code_history[from][index] <= 3)
           delivered &= ~vote_mask[r][code_history[from][index] - 1];
         delivered = ((delivered ^ always_invert[r]) & ~always_stuck0[r]) | always_stuck1[r];
@@ -582,6 +642,7 @@ module lbist_hub_tb_links
     if (solo_now[r] >= 0)
       rx &= word_t'(1) << solo_now[r];
     link_rx[r] = rx;
+    lock_model[r].step(now, rx);
     if (checking[r])
       results[r].step(mismatch, mismatch_class, lowest_cycle);
   endfunction

@@ -109,6 +109,8 @@ module lbist_hub_tb_wave
   endfunction
 
   // CYCLE
+  bit reset_acted = 0;
+
   always begin
     @(negedge clk);
     for (int p = 0; p < 4; p++) begin
@@ -129,6 +131,11 @@ module lbist_hub_tb_wave
       reset_cycles++;
     else
       reset_cycles = 0;
+
+    // Outputs are judged only once the first reset has acted, since the
+    // output registers hold their power-up values until then.
+    if (reset_cycles >= 8)
+      reset_acted = 1;
     for (int p = 0; p < 4; p++) begin
       if (reset_cycles >= 8) begin
         require(!in_ready[p], $sformatf("wf port %0d in_ready is 1 during rst_n", p));
@@ -153,7 +160,7 @@ module lbist_hub_tb_wave
       end
       if (!out_valid[p])
         showing[p] = 0;
-      if (out_valid[p] && out_ready[p]) begin
+      if (reset_acted && out_valid[p] && out_ready[p]) begin
         received[p].push_back('{data: out_data[p], first: out_first[p], last: out_last[p],
                                 shown: shown_edge[p], taken: now});
         showing[p] = 0;
