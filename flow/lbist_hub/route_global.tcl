@@ -36,7 +36,9 @@ report_worst_slack -min
 repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# The margin covers what setup lost from global route to the extracted final
+# database in the first full run (31 ps).
+repair_timing -setup -setup_margin 30 -repair_tns 100
 set_dont_use *_ASAP7_75t_SL
 global_route -start_incremental
 detailed_placement
