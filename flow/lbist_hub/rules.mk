@@ -2,7 +2,7 @@ HUB_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 HUB_ROOT := $(abspath $(HUB_FLOW)/../..)
 HUB_BUILD ?= $(HUB_ROOT)/build/lbist_hub
 HUB_THREADS := 4
-HUB_ROUTE_THREADS := 8
+HUB_ROUTE_THREADS := 10
 export FLOW_HOME ?= /opt/orfs/flow
 
 # SLICE VIEWS

@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 read_constraints constraints/lbist_slice.func.sdc
 source flow/lbist_slice/flow_mode.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_thread_count 8
+set_thread_count 6
 
 # ROUTED PARASITICS
 foreach corner {ss ff} {
@@ -21,25 +21,77 @@ foreach corner {ss ff} {
 }
 report_eco_slack "routed"
 
-# REPAIR
-# Setup first, with SLVT, then hold with RVT buffers. Only nets whose pins
-# changed or moved lose their wires, and the router puts them back.
+# Only nets whose pins changed or moved lose their wires, and the router puts
+# them back.
 set before [net_signatures]
 set masters [instance_masters]
 global_route -start_incremental
+
+# TIE CELLS
+# Synthesis leaves one tie cell a module, and a TIELO in the checker drove 258
+# buffers at 1.5 ns of slew. Each load gets a tie cell of its own.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+
+# PORT BUFFERS
+# Every switching port needs a buffer of its own. The ring inputs fan out to
+# logic, and three scan outputs share their flop with the next scan input.
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name eq "clk"} continue
+  set net [[ord::get_db_block] findNet $name]
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} continue
+  set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+  set location [[[ord::get_db_block] findBTerm $name] getBBox]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads \
+    -location [list [ord::dbu_to_microns [$location xCenter]] [ord::dbu_to_microns [$location yCenter]]] \
+    -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+}
+foreach port [get_ports -filter "direction == output"] {
+  set name [get_full_name $port]
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  if {[llength [$net getITerms]] == 1} continue
+  set location [[[ord::get_db_block] findBTerm $name] getBBox]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $port \
+    -location [list [ord::dbu_to_microns [$location xCenter]] [ord::dbu_to_microns [$location yCenter]]] \
+    -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+}
+
+# Repair must leave the port nets alone: rebuffering a port net that has
+# one load stops with RSZ-3009. The buffers themselves may be resized.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getName] ne "clk"} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+puts "eco: $port_buffers port buffers"
+
+# REPAIR
+# Setup first, with SLVT, then hold with RVT buffers. Flops and clock gates
+# keep their size: a resized scan flop can lose the access to its pins.
 unset_dont_use {*_ASAP7_75t_SL}
-repair_timing -setup -setup_margin 3 -repair_tns 100
+set_dont_use {SDFH* ICG*}
+# The margin covers the ring inputs' buffered paths, which read 11 ps at
+# repair and -45 ps once routed and extracted in the first ECO.
+repair_timing -setup -setup_margin 20 -repair_tns 100
 set_dont_use {*_ASAP7_75t_SL}
 unset_dont_use {BUF*_ASAP7_75t_R}
 set_dont_use {BUF*_ASAP7_75t_L}
-repair_timing -hold -hold_margin 4
+repair_timing -hold -hold_margin 6
 unset_dont_use {BUF*_ASAP7_75t_L}
 set_dont_use {BUF*_ASAP7_75t_R}
 
 # Cells that repair left alone are locked, so that legalization moves only
-# new and resized ones and the routed pins around them keep their access.
-# New cells also keep a site clear on each side: hold buffers abutting the
-# picker's scan flops left their SI pins with no access point (DRT-1231).
+# new and resized ones. New cells also keep a site clear on each side.
 lock_unchanged $masters
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -48,14 +100,19 @@ unlock_all
 check_placement -verbose
 set touched [destroy_changed_wires $before]
 global_route -end_incremental
-report_eco_slack "after repair, $touched nets rerouted"
-
-# ROUTER MARKERS
-# Detailed routing stops after a fixed number of passes, and the few markers
-# left at the register files' pin edges are routed again from scratch.
-set marked [destroy_marked_wires $reports/route_drc.rpt]
-puts "eco: $marked nets with router markers rerouted"
+report_eco_slack "after repair, $touched nets changed"
 
 # DETAILED ROUTE
-route_with_retries $reports/eco_drc.rpt $build/eco.log
+# Rerouting only the touched nets stopped in the router's third pass, on the
+# scan input of a picker flop that the ECO had not touched (DRT-1231), in
+# every attempt. Every signal wire is therefore routed again from the kept
+# guides, as at the route stage.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+detailed_route \
+  -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 4 -verbose 1
 write_db $build/eco.odb

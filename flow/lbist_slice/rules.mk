@@ -91,10 +91,9 @@ $(SLICE_BUILD)/eco.odb : $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/stamps/eco.sha
 	$(SLICE_OPENROAD) flow/lbist_slice/eco.tcl > $(SLICE_BUILD)/eco.log 2>&1 || { tail -40 $(SLICE_BUILD)/eco.log; exit 1; }
 	grep '^eco:' $(SLICE_BUILD)/eco.log
 
-# The final slice takes the routed database as it stands. The ECO stage's
-# reroute stops on pins the router cannot reach (DRT-1231, slice route
-# record), so it is built only on request: SLICE_FINAL_FROM=eco.
-SLICE_FINAL_FROM ?= route
+# The final slice is taken from the ECO. SLICE_FINAL_FROM=route takes the
+# routed database as it stands.
+SLICE_FINAL_FROM ?= eco
 
 $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def &: $(SLICE_BUILD)/$(SLICE_FINAL_FROM).odb $(SLICE_BUILD)/stamps/final.sha
 	SLICE_FINAL_FROM=$(SLICE_FINAL_FROM) $(SLICE_OPENROAD) flow/lbist_slice/final.tcl > $(SLICE_BUILD)/final.log 2>&1 || { tail -40 $(SLICE_BUILD)/final.log; exit 1; }
