@@ -33,3 +33,7 @@ hub-route,lbist_hub,route,,,,,3,,,detailed route on 8 threads in 105 min: 14702 
 hub-final-1,lbist_hub,final,-31.1,-976.3,,,3,,,routed hub filled and extracted (SS alone); slices assembled from their GDS; placed and routed against views of the globally routed slice
 hub-signoff-1-stopped,lbist_hub,signoff,-27.7,-712.8,-1.9,,3,,,first full hub sign-off run stopped at the end of the session after slack electrical and structure
 flat-clock-ss-1,flat,clock,,,,,,,,insertion 491.8 ps; skew 95.4 ps; tap spread 8.3 ps at SS on the final netlists with extracted parasitics
+slice-eco-1,lbist_slice,eco,-45.0,-871.5,4.3,,0,4887,31262,ties for each load; BUFx2 at 45 ports; repair at +11.2 ps; full reroute from the kept guides after DRT-1231 in the incremental one; ring_in paths through the port buffers miss; supply nets marked dont-touch by mistake
+hub-trial-grt,lbist_hub,grt,11.6,0,3.0,0,,,28360,trial of the changed hub stages on the old netlist and slice views: critical nets kept from hold repair; 30 ps setup margin at global route (+5.3 ps with 5 ps)
+hub-cts-2,lbist_hub,cts,-5.8,-25.3,-10.1,,,,,AXI reset masking in the RTL; views of slice ECO 1; 1257 setup-critical nets kept from hold repair
+hub-grt-2,lbist_hub,grt,24.7,0,4.5,0,,,28392,30 ps setup margin and 20% slew margin at global route; hold margin 10 ps

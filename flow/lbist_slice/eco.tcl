@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 read_constraints constraints/lbist_slice.func.sdc
 source flow/lbist_slice/flow_mode.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_thread_count 6
+set_thread_count 8
 
 # ROUTED PARASITICS
 foreach corner {ss ff} {
@@ -68,16 +68,23 @@ foreach port [get_ports -filter "direction == output"] {
 
 # Repair must leave the port nets alone: rebuffering a port net that has
 # one load stops with RSZ-3009. The buffers themselves may be resized.
+set port_nets {}
 foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getName] ne "clk"} {
-    [$bterm getNet] setDoNotTouch 1
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ne "clk"} {
+    lappend port_nets [$bterm getNet]
   }
+}
+foreach net $port_nets {
+  $net setDoNotTouch 1
 }
 puts "eco: $port_buffers port buffers"
 
 # REPAIR
-# Setup first, with SLVT, then hold with RVT buffers. Flops and clock gates
-# keep their size: a resized scan flop can lose the access to its pins.
+# Slew and capacitance first: the first ECO left 11 pins in the updater over
+# the slew limit. Then setup, with SLVT, and hold with RVT buffers. Flops and
+# clock gates keep their size: a resized scan flop can lose the access to its
+# pins.
+repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use {SDFH* ICG*}
 # The margin covers the ring inputs' buffered paths, which read 11 ps at
@@ -115,4 +122,10 @@ foreach net [$block getNets] {
 }
 detailed_route \
   -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 4 -verbose 1
+
+# The port nets' dont-touch marks would keep later stages from touching
+# them.
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 write_db $build/eco.odb
