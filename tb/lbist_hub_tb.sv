@@ -1554,13 +1554,12 @@ module lbist_hub_tb;
     u_tile.answer = 0;
     cycles(60);
     reset_begin = cycle;
-    fork
-      core_reset(40);
-      begin
-        ticks(1);
-        u_tile.answer = 1;
-      end
-    join
+    @(negedge clk);
+    rst_n = 1'b0;
+    ticks(1);
+    u_tile.answer = 1;
+    ticks(39);
+    rst_n = 1'b1;
     taken_before = u_tile.responses_taken;
     check(u_tile.responses_in_reset > 0, "responses were offered during rst_n");
     cycles(300);

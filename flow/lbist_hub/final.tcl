@@ -14,7 +14,23 @@ set reports $::env(HUB_BUILD)/reports
 # the wires already there.
 filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
+
+# The tree's placed buffers, taps and lockup latches are dont-touch, and
+# global_connect skips such cells (ODB-0383), which left their supply pins
+# on no net. The marks are lifted around it.
+set fixed_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend fixed_cells $inst
+  }
+}
+foreach inst $fixed_cells {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $fixed_cells {
+  $inst setDoNotTouch 1
+}
 
 write_db $::env(HUB_BUILD)/final.odb
 write_def $::env(HUB_BUILD)/final.def
