@@ -57,3 +57,69 @@ Stages
      - +24.7 ps
      - +4.5 ps
      - no overflow
+   * - route
+     - 
+     - 
+     - 10 threads, 76 minutes: 11,519 markers after the first pass, none
+       after the fourth
+   * - final
+     - -32.5 ps
+     - 
+     - two corridor outputs (``mesh_s_out[122]``, ``mesh_n_out[60]``) and
+       ``wf_w_in_data[58]``; ``tile_cmd_ready`` no longer among the worst
+
+The first final database left 33 dont-touch cells (the H-tree's buffers,
+taps and latches, and the top tree's delay buffers) off the rails, because
+``global_connect`` skips such cells::
+
+   [WARNING ODB-0383] htree_half_west is marked do not touch and will be skipped in global connections.
+
+The final stage now lifts the marks around ``global_connect``, and the
+rebuilt database has no unconnected supply pin (0 of 1,068,478).
+
+Clock
+-----
+
+Flat over both levels with extracted parasitics (``make flat-clock``), at
+SS::
+
+   insertion 500.4 ps at u_slice6/u_picker/g_half[0].u_half/pending_q[53]$_SDFF_PP0_/CLK (limit 600)
+   skew among flip-flops 102.6 ps, from 397.7 at u_slice3/... to 500.4 at u_slice6/... (limit 100)
+   tap spread 17.5 ps, earliest u_slice3 at 235.2, latest u_slice6 at 252.7 (limit 15)
+
+At FF the same run passes (334.3 ps, 81.5 ps, 12.8 ps). The hub's own
+report reads the taps of the four western slices at 262 to 264 ps and of the
+eastern ones at 246 ps after routing, against 252 and 247 ps at global
+route. The west half of the spine is the one crowded with M6 signal wires
+in the picture (AXI, March, ring head and tail), so we take it that the
+west arm of the tree lost its balance in detailed routing, and have not yet
+checked its route. The same skew shows in flat timing as hold misses of 0.9 to 3.5 ps at FF
+from the western slices' link inputs (``link6_rx[0]`` to
+``u_slice6/u_checker/rx_q[0]``, for one), whose registers now stand later
+than the mean arrival that the port budgets count from.
+
+Flat timing
+-----------
+
+``make flat-timing`` (hub and slice netlists, each copy with its SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst
+     - verdict
+   * - func, SS
+     - setup -32.1 ps, ``wf_w_in_data[58]`` to its input register; slices
+       +22.8 ps, boundaries and ring hops +31.6 ps at worst (S3 to S4)
+     - FAIL
+   * - func, FF
+     - hold -3.5 ps from ``link6_rx[0]`` into ``u_slice6``, -0.9 to -1.8 ps
+       into slices 0, 1 and 7; top +2.3 ps, inside the slices +2.3 ps
+     - FAIL
+   * - shift, SS
+     - setup +4,541 ps
+     - PASS
+   * - shift, FF
+     - hold +1.3 ps (``link6_rx[0]`` into ``u_slice6``)
+     - PASS

@@ -103,3 +103,58 @@ stopped during its reroute once these faults were known (its repair read
 +22.9 ps for setup and +6.0 ps for hold). ECO 3 carries every fix: BUFx4f at
 the input ports, buffers free to be resized, ``repair_design``, setup repair
 with a 20 ps margin, and the supply nets left alone.
+
+ECO 3 and sign-off
+------------------
+
+ECO 3's repair read +22.9 ps for setup and +6.0 ps for hold, changed 814
+nets, and its reroute (8 threads, sharing the machine with the hub's route)
+reached no marker after 34 passes. The final stage reports +12.2 ps of
+setup at SS and +2.0 ps of hold at FF.
+
+The slice's sign-off run on it (``signoff run signoff/lbist_slice.toml
+--record``, signoff 1.6d) ends::
+
+   SIGNOFF OPEN lbist_slice (not signed off): 27 passed; open: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (route)
+     - ECO 3
+   * - setup slack
+     - -37.8 ps
+     - +6.2 ps
+   * - hold slack
+     - -9.1 ps
+     - +0.6 ps (shift, FF), +2.0 ps (func, FF)
+   * - pins over the slew limit
+     - 266
+     - 2
+   * - supply pins off the rails
+     - 0
+     - 0
+   * - IR drop
+     - 0.51%
+     - 0.51%
+   * - cells placed
+     - 30,733
+     - 31,288
+   * - utilization
+     - 53.8%
+     - 54.2%
+
+Bench, gate-level runs from every start, coverage (100% of lines and
+branches), mutants (30 of 30, and 17 of 20 in control), equivalence, RTL
+comparison, crossings, clocks, DRC (no marker) and LVS pass. An earlier run
+on the same database failed coverage, because the bench's reset under March
+traffic used a fork that Verilator's coverage build could not compile
+(``__Vfork_6__sync`` not declared), and a pending row for slack that no
+longer failed. Both were mended before this run.
+
+Left open: two inputs in the picker at 0.3227 ns of slew at SS against the
+0.32 ns limit (``u_picker/g_half[0].u_half/_1896_/A2`` and ``_1400_/B``).
+The ECO's ``repair_design`` judged them with its own estimate and a 10%
+margin, which the routed net exceeds. Hold at FF is thin (+0.6 ps) against
+the 4 to 6 ps that flat timing may take from a block.

@@ -37,3 +37,9 @@ slice-eco-1,lbist_slice,eco,-45.0,-871.5,4.3,,0,4887,31262,ties for each load; B
 hub-trial-grt,lbist_hub,grt,11.6,0,3.0,0,,,28360,trial of the changed hub stages on the old netlist and slice views: critical nets kept from hold repair; 30 ps setup margin at global route (+5.3 ps with 5 ps)
 hub-cts-2,lbist_hub,cts,-5.8,-25.3,-10.1,,,,,AXI reset masking in the RTL; views of slice ECO 1; 1257 setup-critical nets kept from hold repair
 hub-grt-2,lbist_hub,grt,24.7,0,4.5,0,,,28392,30 ps setup margin and 20% slew margin at global route; hold margin 10 ps
+slice-eco-3,lbist_slice,eco,12.2,0,2.0,,0,4891,31288,BUFx4f at the ports and free to resize; repair_design; 20 ps setup margin; signal port nets only marked dont-touch; full reroute converged after 34 passes
+hub-route-2,lbist_hub,route,,,,,0,,,detailed route on 10 threads in 76 min: 11519 markers after the first pass and none after the fourth
+hub-final-2,lbist_hub,final,-32.5,-70.4,,,0,,28451,corridor outputs and one wavefront input; tree cells reconnected to the rails after global_connect had skipped them
+flat-clock-2,flat,clock,,,,,,,,SS insertion 500.4 ps skew 102.6 ps tap spread 17.5 ps (FAIL); FF 334.3 ps 81.5 ps 12.8 ps (PASS)
+flat-timing-2,flat,timing,-32.1,,-3.5,,,,,func SS setup -32.1 ps top (wf_w_in_data); func FF hold -3.5 ps link6_rx into u_slice6; shift passes
+scan-shift-2,flat,scan,,,,,,,,slice final 4 chains and hub final 8 chains with 39122 scan flops shift through

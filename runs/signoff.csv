@@ -1,15 +1,15 @@
 name,figure,value
 lbist_slice,bench_slice_events_per_kcycle,2000
 lbist_slice,bench_wavefront_hop_cycles,4
-lbist_slice,cell_area_um2,4158.62
+lbist_slice,cell_area_um2,4193
 lbist_slice,core_area_um2,9032.6
 lbist_slice,die_area_um2,9447.84
 lbist_slice,excepted_endpoints,0
 lbist_slice,exceptions,4
-lbist_slice,hold_slack_ns,-0.009055
+lbist_slice,hold_slack_ns,0.000569
 lbist_slice,period_ns,1
-lbist_slice,power_mw,12.6309
-lbist_slice,setup_slack_ns,-0.037778
+lbist_slice,power_mw,12.6429
+lbist_slice,setup_slack_ns,0.006194
 lbist_slice,synth_cells,29444
 lbist_slice,timed_endpoints,18562
-lbist_slice,wire_length_um,203647
+lbist_slice,wire_length_um,205964

@@ -12,17 +12,17 @@ fabric's north-south mesh link.
 
 ![Routed hub, M5 (blue), M6 (yellow) and M7 (magenta): eight slices around the spine and the mesh corridor](runs/images/lbist_hub-final.png)
 
-**Status: not signed off.** The first full pass has run through both
-levels. The slice is routed, streamed to GDS and signed off as OPEN: 24
-checks pass, and slack (setup -37.8 ps at SS, hold -9.1 ps at FF),
-electrical, structure and gate-level simulation stay open. The hub is
-placed around the slices, clocked by the scripted H-tree (tap spread under
-1.5 ps), routed with three router markers left at its north pins, and
-assembled with the slice GDS. Its first full sign-off run was stopped at the
-end of the session after slack, electrical and structure had failed and
-lock, size, design, parasitics, placement, corners and crossings had
-passed. Every open item is listed in `signoff/pending`, with its figure and
-cause.
+**Status: not signed off.** The second full pass has run through both
+levels. The slice's ECO (ties for each load, a buffer at each switching
+port, timing repair and a full reroute) closed its timing: the slice's
+sign-off run passes 26 checks, setup by +6.2 ps at SS and hold by +0.6 ps,
+and stays OPEN on two pins 2.7 ps over the slew limit. The hub, rebuilt from
+the AXI reset fix, routes clean, assembles with the slice GDS and passes
+grid, LVS, routing and its bench, but its sign-off run fails on slack
+(wavefront inputs and two corridor outputs), electrical, clocks and
+equivalence, and flat over both levels the western taps arrive 17 ps after
+the eastern ones. Every open item is listed in `signoff/pending`, with its
+figure and cause.
 
 ## RTL freeze
 
@@ -39,27 +39,28 @@ they are estimates until sign-off passes.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 1.0 GHz | slice, routed and extracted: setup -37.8 ps, TNS -1,527 ps | slice-final-1, slice sign-off |
-| | | hub, routed and extracted: setup -27.7 ps (tile_cmd_ready to the March tag timers) | hub sign-off, partial |
-| hold, FF | met | slice -9.1 ps; hub -1.9 ps on two wavefront input registers | slice sign-off, hub sign-off, partial |
+| clock, SS 0.63 V 100 C | 1.0 GHz | slice: setup +6.2 ps, routed and extracted | slice sign-off 2 |
+| | | hub: setup -16.1 ps at one wavefront input register, -22.0 ps at two corridor outputs | hub sign-off 2 |
+| | | flat over both levels: -32.1 ps (wf_w_in_data to its input register), slices +22.8 ps, ring hops +31.6 ps at worst | flat-timing-2 |
+| hold, FF | met | slice +0.6 ps (shift), +2.0 ps (func); hub -6.6 ps on 105 wavefront input registers; flat -3.5 ps into the western slices | slice sign-off 2, hub sign-off 2, flat-timing-2 |
 | uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | slice sign-off (sdc) |
-| slice cells | at most 48,000 (24,000 planned) | 29,444 synthesized | slice sign-off (size) |
-| top's own cells | at most 32,000 (16,000 planned) | 21,010 synthesized | hub-synth |
-| slice utilization | 52% | 51.5% placed; 53.8% after the tree and repair | check-targets, slice sign-off |
+| slice cells | at most 48,000 (24,000 planned) | 29,444 synthesized; 31,288 placed | slice sign-off (size) |
+| top's own cells | at most 32,000 (16,000 planned) | 21,010 synthesized; 28,451 placed | hub-synth, check-targets |
+| slice utilization | 52% | 51.5% placed; 54.2% final | check-targets, slice sign-off |
 | outline | 2:1 | 456.84 x 228.42 um | check-targets |
 | channels between slices | at most 12 um | 10.0 um; corridor 40.0 um, spine 26.0 um | check-targets |
-| SLVT share | at most 25% of cells | slice 0.01%, hub 0.19% (52 of 27,312), flat 0.03% | check-targets on the final databases |
-| hold buffers | under 10% of cell area | slice 2.6%, hub 3.9%, flat 2.7% | check-targets on the final databases |
-| clock insertion | at most 600 ps | 491.8 ps at SS, flat over both levels with extracted parasitics | flat-clock, SS |
-| clock skew | 100 ps | 95.4 ps among all flip-flops at SS, flat; slice alone 84 ps | flat-clock, SS; slice sign-off |
-| tap spread across slices | at most 15 ps | 8.3 ps at SS, flat and extracted (0.5 ps at global route) | flat-clock, SS; hub-grt |
-| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.51%; hub not reached in this pass | slice sign-off (ir) |
-| events retired per 1,000 cycles | at least 2,000 | 2,000 | slice sign-off (goals) |
-| wavefront hop | at most 4 cycles | 4 | slice sign-off (goals) |
-| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | slice sign-off, coverage-1 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 17 of 20 at both levels | slice sign-off, coverage-1 |
-| scan shift | every chain | slice final netlist: 4 chains of 1,097 pass; hub placed netlist: 8 chains of 4,890 pass | scan-shift runs |
-| DRC, LVS | clean | slice: no marker, LVS clean; hub: 3 router markers at the north pins, deck not reached | slice sign-off, hub-route |
+| SLVT share | at most 25% of cells | slice 0.03%, hub 0.35%, flat 0.06% | check-targets on the final databases |
+| hold buffers | under 10% of cell area | slice 2.9%, hub 5.2%, flat 3.1% | check-targets on the final databases |
+| clock insertion | at most 600 ps | 500.4 ps at SS, 334.3 ps at FF, flat with extracted parasitics | flat-clock-2 |
+| clock skew | 100 ps | 102.6 ps at SS, 81.5 ps at FF, flat; slice alone 82.1 ps | flat-clock-2, slice sign-off 2 |
+| tap spread across slices | at most 15 ps | 17.5 ps at SS, 12.8 ps at FF, flat (6.0 ps at global route) | flat-clock-2, hub-grt-2 |
+| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.51% | slice sign-off 2 |
+| events retired per 1,000 cycles | at least 2,000 | 2,000 | slice sign-off 2 (goals) |
+| wavefront hop | at most 4 cycles | 4 | slice sign-off 2 (goals) |
+| coverage | 90% of lines and branches | hub 100% and 99.5% | hub sign-off 2 |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 17 of 20 | slice sign-off 2 |
+| scan shift | every chain | slice final: 4 chains of 1,097 pass; hub final: 8 chains, 39,122 scan flops traced | scan-shift-2 |
+| DRC, LVS | clean | slice: no marker, LVS clean; hub: LVS clean | slice sign-off 2, hub sign-off 2 |
 
 ## Tools
 
@@ -84,7 +85,7 @@ the flow's platform folder. Only `SIGNOFF PASS` counts as signed off.
     make check-targets   # SLVT share, hold buffers, utilization, channels, outline, pin sides
 
 A stage is redone when the content of its inputs changes. CI (`.ci/run`,
-which calls `make test`) took 20 minutes on a clean checkout at the last
-landing that was measured, before the coverage steps joined it. Builds go to
+which calls `make test`) took 25 minutes on a clean checkout at the last
+landing (1,505 s). Builds go to
 `build/`. Run records are in `runs/`, constraints in `constraints/`, the flow
 in `flow/`, and the sign-off configuration and the open items in `signoff/`.
