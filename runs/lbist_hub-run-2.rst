@@ -123,3 +123,35 @@ Flat timing
    * - shift, FF
      - hold +1.3 ps (``link6_rx[0]`` into ``u_slice6``)
      - PASS
+
+Sign-off
+--------
+
+``signoff run signoff/lbist_hub.toml -j 6 --record`` (signoff 1.6d, 67
+minutes, most of it the DRC deck on 212 windows) ends::
+
+   SIGNOFF FAIL lbist_hub (not signed off): 21 passed; failed: equiv, rtl, ir, drc, slack, clocks, electrical; open: levels
+
+Bench, gate-level runs from every start, coverage (100% of lines, 99.5% of
+branches), mutants (29 of 30, 17 of 20 in control), structure, crossings,
+grid, LVS, routing, macros, power, corners and the constraint checks pass.
+The misses, each with its figure in ``signoff/pending``:
+
+- slack: setup -16.1 ps (``wf_w_in_data[58]``, one endpoint) and -22.0 ps
+  at two corridor outputs; hold -6.6 ps at FF on 105 wavefront input
+  registers. Their port nets were on the setup-critical list, so the hold
+  session never buffered them.
+- electrical: 70 scan inputs of corridor registers over the slew limit
+  (0.370 ns), on unbuffered chain nets along the corridor.
+- clocks: 148.9 ps of clock slew at TT on the four lockup latches at the
+  slices' scan exits.
+- ir: 3.07% (VDD) and 2.86% (VSS) against 2.25%, at the clock buffers in
+  the spine west of the corridor.
+- drc: 20 markers of M6.W.3 and M7.W.3. The tree's non-default rule is
+  exactly twice the minimum width, which the deck forbids.
+- equiv and rtl: the slices' scan inputs, which the flow wires to the top
+  chains, differ from synthesis, and ``[[inserted]]`` takes top ports only
+  (``u_slice*/scan_in*`` was refused). The rtl check also leaves 53
+  registers of the AXI slave and the March sequencer without a partner,
+  for a cause we have not found.
+- levels: the slice is OPEN.

@@ -1,4 +1,18 @@
 name,figure,value
+lbist_hub,bench_slice_events_per_kcycle,2000
+lbist_hub,bench_wavefront_hop_cycles,4
+lbist_hub,cell_area_um2,3649.71
+lbist_hub,core_area_um2,102876
+lbist_hub,die_area_um2,104351
+lbist_hub,excepted_endpoints,0
+lbist_hub,exceptions,4
+lbist_hub,hold_slack_ns,-0.006647
+lbist_hub,period_ns,1
+lbist_hub,power_mw,15.4872
+lbist_hub,setup_slack_ns,-0.021956
+lbist_hub,synth_cells,21073
+lbist_hub,timed_endpoints,22350
+lbist_hub,wire_length_um,395785
 lbist_slice,bench_slice_events_per_kcycle,2000
 lbist_slice,bench_wavefront_hop_cycles,4
 lbist_slice,cell_area_um2,4193

@@ -44,9 +44,9 @@ model = ["rtl/sim/fakeram7_64x28.sv"]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are put in by the flow after synthesis, and the top chains are wired into each slice's scan inputs, which synthesis ties to 0"
+reason = "scan flops and chains are put in by the flow after synthesis"
 
 [[allow]]
 what = "latch"

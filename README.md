@@ -13,16 +13,24 @@ fabric's north-south mesh link.
 ![Routed hub, M5 (blue), M6 (yellow) and M7 (magenta): eight slices around the spine and the mesh corridor](runs/images/lbist_hub-final.png)
 
 **Status: not signed off.** The second full pass has run through both
-levels. The slice's ECO (ties for each load, a buffer at each switching
-port, timing repair and a full reroute) closed its timing: the slice's
-sign-off run passes 26 checks, setup by +6.2 ps at SS and hold by +0.6 ps,
-and stays OPEN on two pins 2.7 ps over the slew limit. The hub, rebuilt from
-the AXI reset fix, routes clean, assembles with the slice GDS and passes
-grid, LVS, routing and its bench, but its sign-off run fails on slack
-(wavefront inputs and two corridor outputs), electrical, clocks and
-equivalence, and flat over both levels the western taps arrive 17 ps after
-the eastern ones. Every open item is listed in `signoff/pending`, with its
-figure and cause.
+levels. The slice's ECO (a tie cell for each load, a buffer at each
+switching port, timing repair and a full reroute) closed its timing: its
+sign-off run passes 27 checks, setup by +6.2 ps at SS and hold by +0.6 ps,
+and stays OPEN on two pins 2.7 ps over the slew limit. The hub, rebuilt
+after the AXI reset fix, routes with no marker, assembles with the slice
+GDS and passes 21 checks (bench, gate-level runs, coverage, mutants, grid,
+LVS, routing among them). Its sign-off run fails on slack (wavefront inputs
+and two corridor outputs), electrical, clock slew at the scan lockup
+latches, IR drop at the spine's clock buffers, 20 width markers on the
+H-tree's double-width wires, and equivalence. Flat over both levels, the
+western taps arrive 17 ps after the eastern ones. Every open item is listed
+in `signoff/pending`, with its figure and cause.
+
+One item there is the command's own: `[[inserted]]` takes top ports only,
+so the slices' scan inputs, which the flow wires to the top chains after
+synthesis, can't be listed and fail the hub's equivalence items for macro
+inputs. The scan shift simulation through every chain of the final hub
+netlist stands in for those connections.
 
 ## RTL freeze
 
@@ -54,13 +62,13 @@ they are estimates until sign-off passes.
 | clock insertion | at most 600 ps | 500.4 ps at SS, 334.3 ps at FF, flat with extracted parasitics | flat-clock-2 |
 | clock skew | 100 ps | 102.6 ps at SS, 81.5 ps at FF, flat; slice alone 82.1 ps | flat-clock-2, slice sign-off 2 |
 | tap spread across slices | at most 15 ps | 17.5 ps at SS, 12.8 ps at FF, flat (6.0 ps at global route) | flat-clock-2, hub-grt-2 |
-| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.51% | slice sign-off 2 |
+| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.51%; hub 3.07% (VDD), 2.86% (VSS) | slice sign-off 2, hub sign-off 2 |
 | events retired per 1,000 cycles | at least 2,000 | 2,000 | slice sign-off 2 (goals) |
 | wavefront hop | at most 4 cycles | 4 | slice sign-off 2 (goals) |
-| coverage | 90% of lines and branches | hub 100% and 99.5% | hub sign-off 2 |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 17 of 20 | slice sign-off 2 |
-| scan shift | every chain | slice final: 4 chains of 1,097 pass; hub final: 8 chains, 39,122 scan flops traced | scan-shift-2 |
-| DRC, LVS | clean | slice: no marker, LVS clean; hub: LVS clean | slice sign-off 2, hub sign-off 2 |
+| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | slice sign-off 2, hub sign-off 2 |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 17 of 20; hub 29 of 30 and 17 of 20 | slice sign-off 2, hub sign-off 2 |
+| scan shift | every chain | slice final: 4 chains pass; hub final: 8 chains with 39,122 scan flops pass | scan-shift-2 |
+| DRC, LVS | clean | slice: no marker, LVS clean; hub: 20 width markers on the H-tree, LVS clean | slice sign-off 2, hub sign-off 2 |
 
 ## Tools
 
