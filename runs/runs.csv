@@ -43,3 +43,5 @@ hub-final-2,lbist_hub,final,-32.5,-70.4,,,0,,28451,corridor outputs and one wave
 flat-clock-2,flat,clock,,,,,,,,SS insertion 500.4 ps skew 102.6 ps tap spread 17.5 ps (FAIL); FF 334.3 ps 81.5 ps 12.8 ps (PASS)
 flat-timing-2,flat,timing,-32.1,,-3.5,,,,,func SS setup -32.1 ps top (wf_w_in_data); func FF hold -3.5 ps link6_rx into u_slice6; shift passes
 scan-shift-2,flat,scan,,,,,,,,slice final 4 chains and hub final 8 chains with 39122 scan flops shift through
+slice-signoff-2,lbist_slice,signoff,6.2,0,0.6,,0,4193,31288,SIGNOFF OPEN: 27 checks pass; electrical open on two pins at 0.3227 ns of slew against 0.32
+hub-signoff-2,lbist_hub,signoff,-22.0,,-6.6,,20,3650,28451,SIGNOFF FAIL: 21 checks pass; slack electrical clocks ir drc equiv rtl fail; levels open
