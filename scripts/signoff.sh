@@ -28,25 +28,36 @@ step() {
 # SLICE
 # The slice is built whole, to GDS, and its views are written from the final
 # database before the top starts.
+# The slice's sign-off and its own checks run beside the top's layout, and
+# the project's checks of both levels beside the top's sign-off, which is
+# what keeps a release run inside a working day.
 step slice-layout make slice-final
 step slice-abstract make slice-abstract SLICE_ABSTRACT_SOURCE=final
-step slice-signoff signoff run signoff/lbist_slice.toml -j "$jobs"
+(
+  step slice-signoff signoff run signoff/lbist_slice.toml -j "$jobs"
+  step xcheck bash scripts/xcheck.sh
+  step scan-shift-slice make scan-shift-slice SCAN_SLICE_DB=build/lbist_slice/final.odb
+  step scan-shift-bad make scan-shift-bad SCAN_SLICE_DB=build/lbist_slice/final.odb
+) &
+slice_checks=$!
 
 # HUB
 step hub-layout make hub-final
 step hub-handoff make hub-handoff
-step hub-signoff signoff run signoff/lbist_hub.toml -j "$jobs"
+wait $slice_checks
 
-# OWN CHECKS
-step xcheck bash scripts/xcheck.sh
-step scan-shift-slice make scan-shift-slice SCAN_SLICE_DB=build/lbist_slice/final.odb
-step scan-shift-hub make scan-shift-hub SCAN_SLICE_DB=build/lbist_slice/final.odb SCAN_HUB_DB=build/lbist_hub/final.odb
-step scan-shift-bad make scan-shift-bad SCAN_SLICE_DB=build/lbist_slice/final.odb
-step flat-timing make flat-timing
-step flat-clock make flat-clock
-step flat-bad make flat-bad
-step check-targets make check-targets
-step check-targets-bad make check-targets-bad
+# OWN CHECKS OF BOTH LEVELS, BESIDE THE TOP'S SIGN-OFF
+(
+  step scan-shift-hub make scan-shift-hub SCAN_SLICE_DB=build/lbist_slice/final.odb SCAN_HUB_DB=build/lbist_hub/final.odb
+  step flat-timing make flat-timing
+  step flat-clock make flat-clock
+  step flat-bad make flat-bad
+  step check-targets make check-targets
+  step check-targets-bad make check-targets-bad
+) &
+own_checks=$!
+step hub-signoff signoff run signoff/lbist_hub.toml -j "$jobs"
+wait $own_checks
 
 # SUMMARY
 echo

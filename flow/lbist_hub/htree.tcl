@@ -190,15 +190,18 @@ foreach iterm $top_sinks {
 }
 puts "htree: [llength $top_sinks] top sinks moved to htree_top"
 
-# DOUBLE-WIDTH RULE
-# The tree's nets carry twice the M6 and M7 width, which halves their
-# resistance over the 230 um trunk and 120 um arms. The port net clk runs
+# WIDE RULE
+# The tree's nets carry three times the M6 and M7 width, which cuts their
+# resistance to a third over the 230 um trunk and 120 um arms. The kit's
+# rules M6.W.3 and M7.W.3 bar a width that is an even multiple of the
+# minimum (the second run's 64 nm broke them 20 times), so the rule takes
+# the odd multiple 96 nm, at twice the minimum spacing. The port net clk runs
 # 2 um to the first repeater and keeps the plain rule, so that its wire
 # meets the pin at the pin's own width.
 set htree_nets [lmap net [$block getNets] {
   if {[string match htree_* [$net getName]] && [$net getName] ne "htree_top_net"} { set net } else continue
 }]
-create_ndr -name htree -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+create_ndr -name htree -width {M6 0.096 M7 0.096} -spacing {M6 0.064 M7 0.064}
 foreach net $htree_nets {
   assign_ndr -ndr htree -net [$net getName]
 }

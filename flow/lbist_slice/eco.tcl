@@ -83,8 +83,10 @@ puts "eco: $port_buffers port buffers"
 # Slew and capacitance first: the first ECO left 11 pins in the updater over
 # the slew limit. Then setup, with SLVT, and hold with RVT buffers. Flops and
 # clock gates keep their size: a resized scan flop can lose the access to its
-# pins.
-repair_design -slew_margin 10 -cap_margin 10
+# pins. The margin is 20%: at 10%, two picker pins that the repair left
+# under its own estimate read 0.3227 ns against 0.32 once rerouted (slice
+# ECO record, third round).
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use {SDFH* ICG*}
 # The margin covers the ring inputs' buffered paths, which read 11 ps at
