@@ -42,11 +42,15 @@ lib = { typical = "build/views/ir/fakeram7_64x28.lib" }
 model = ["rtl/sim/fakeram7_64x28.sv"]
 
 # SCAN
+# The top chains run through the slices, so the stitching rewires each
+# slice's scan_in pins, which synthesis ties low. They are held low for the
+# comparison: a slice reads scan_in only while scan_en is 1, which the slice's
+# own equivalence run proves with its scan_in ports listed here too.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are put in by the flow after synthesis"
+reason = "scan flops and chains, and the slices' scan inputs on them, are put in by the flow after synthesis"
 
 [[allow]]
 what = "latch"

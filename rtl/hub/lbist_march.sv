@@ -59,9 +59,12 @@ module lbist_march (
   logic [TAGS-1:0] tag_pending;   // read issued, not yet answered or timed out
   logic [TAGS-1:0] tag_sent;      // its command has been taken by the tile
   logic [TAGS-1:0] tag_late;      // timed out, held until the late response
-  logic [9:0]      tag_timer [TAGS];
-  logic [31:0]     tag_address [TAGS];
-  logic [2:0]      tag_element [TAGS];
+  // Packed, so that synthesis and the RTL comparison name each bit alike: as unpacked arrays,
+  // synthesis named all eight timers' 80 bits tag_timer[0][0..79], and the comparison paired
+  // tag_timer[1][*] with the wrong registers (hub sign-off, rtl, second run).
+  logic [TAGS-1:0][9:0]  tag_timer;
+  logic [TAGS-1:0][31:0] tag_address;
+  logic [TAGS-1:0][2:0]  tag_element;
 
   // NEXT COMMAND
   logic       accept_start;
