@@ -33,6 +33,7 @@ puts [format "hold: before, WNS %.1f ps, TNS %.1f ps at FF" \
   [expr {[sta::worst_slack_scene $ff min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $ff min] * 1e12}]]
 
 # HOLD REPAIR
+source $::env(HUB_ROOT)/flow/lbist_hub/critical_nets.tcl
 # Nets that the setup stage found critical at SS get no hold buffer. A
 # buffer on tile_cmd_ready's input net cost every March path 60 ps.
 set channel [open $::env(HUB_BUILD)/reports/$::env(HUB_HOLD_INPUT)_critical_nets.txt r]
@@ -45,13 +46,66 @@ foreach name [split [string trim [read $channel]] \n] {
   lappend critical_nets $net
 }
 close $channel
+# Input port nets get no hold buffer either, unless the port feeds one
+# register pin alone (the scan inputs): a buffer there delays every load
+# behind the port's input buffer. In the second run a hold buffer on
+# wf_w_in_data[58] cost its setup path into main_data 38 ps, which then
+# failed sign-off by 16 ps.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq "clk"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] in {D SI}} continue
+  lappend critical_nets $net
+}
 foreach net $critical_nets {
   $net setDoNotTouch 1
 }
 
-# The margin covers the 7 ps that the wavefront input registers lost between
-# global route and sign-off in the first full run.
-repair_timing -hold -hold_margin 10
+# The margin covers what the wavefront input registers lost between global
+# route and sign-off: 7 ps in the first full run, 11 ps in the second.
+set hold_margin 15
+repair_timing -hold -hold_margin $hold_margin
+
+# ENDPOINT BUFFERS
+# What the repair leaves below the margin, mostly registers whose data net
+# the setup list or an input port keeps, gets buffers at the register's own
+# pin, one a round for up to four rounds, which delays that register alone.
+# Endpoints of the setup list are left out.
+set channel [open $::env(HUB_BUILD)/reports/$::env(HUB_HOLD_INPUT)_critical_nets_endpoints.txt r]
+set setup_endpoints {}
+foreach name [split [string trim [read $channel]] \n] {
+  dict set setup_endpoints $name 1
+}
+close $channel
+set endpoint_buffers 0
+for {set round 0} {$round < 4} {incr round} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[dict exists $setup_endpoints [get_full_name $pin]]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ni {D SI}} continue
+    lappend pins $pin $iterm
+  }
+  if {![llength $pins]} break
+  foreach {pin iterm} $pins {
+    set box [$iterm getBBox]
+    buffer_pin $iterm BUFx2_ASAP7_75t_R hold_end \
+      [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]
+    incr endpoint_buffers
+  }
+  # The new nets need routes before their parasitics can be estimated.
+  if {$routed} {
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+puts "hold: $endpoint_buffers buffers at register pins below the $hold_margin ps margin"
 foreach net $critical_nets {
   $net setDoNotTouch 0
 }

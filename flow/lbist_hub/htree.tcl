@@ -10,11 +10,20 @@ proc um {value} {
 # Places a fixed buffer on the legal site nearest to (x, y) in um, stepping
 # east past taps and earlier tree buffers.
 proc place_tree_buffer {name x y {master ""}} {
-  global block htree_buffer dbu
+  global block htree_buffer
   if {$master eq ""} {
     set master $htree_buffer
   }
   set inst [odb::dbInst_create $block $master $name]
+  place_fixed $inst $x $y
+  return $inst
+}
+
+# Fixes an instance on the legal site nearest to (x, y) in um, stepping east
+# past fixed instances. The detailed placer moves the other cells off it.
+proc place_fixed {inst x y} {
+  global block dbu
+  set master [$inst getMaster]
   set width [$master getWidth]
   set target_y [expr {round($y * $dbu)}]
   set best ""
@@ -54,7 +63,6 @@ proc place_tree_buffer {name x y {master ""}} {
   $inst setOrient [$row getOrient]
   $inst setLocation $left $row_y
   $inst setPlacementStatus FIRM
-  return $inst
 }
 
 # A net never takes its driver's name: OpenSTA would read the SPEF's node
@@ -121,12 +129,17 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # TRUNK
-# A repeater at the west edge and one halfway to the die centre, on M6.
+# A repeater at the west edge and one halfway to the die centre, on M6. The
+# trunk runs two M6 strap pitches north of the arms' line: on one line with
+# the western arm it took that arm's straight tracks, and the western taps
+# arrived 5 ps after the eastern ones at global route and 17 ps after them
+# once routed (second run, clock report at the final stage).
 set trunk_steps 2
+set trunk_y [expr {$centre_y + 8.64}]
 set net $clock_net
 for {set step 0} {$step < $trunk_steps} {incr step} {
   set x [expr {2.0 + $step * ($centre_x - 2.0) / $trunk_steps}]
-  set inst [place_tree_buffer htree_trunk_$step $x $centre_y]
+  set inst [place_tree_buffer htree_trunk_$step $x $trunk_y]
   set next [tree_net htree_trunk_$step]
   drive $inst $net $next
   set net $next
@@ -167,9 +180,13 @@ for {set index 0} {$index < 8} {incr index} {
   drive $tap [dict get $column_nets $column] $tap_net
   [[$block findInst u_slice$index] findITerm clk] connect $tap_net
 
-  # The latch sits at the slice's chain end, tens of um away, so it gets a
-  # small buffer of its own beside the column buffer. On the tap net its
-  # wire would load one tap more than another.
+  # The latch gets a small buffer of its own beside the column buffer: on
+  # the tap net its wire would load one tap more than another. The latch
+  # itself is fixed beside that buffer, two um from the slice's scan_out
+  # pin. Where the placer had left it, at the next flop of its chain, up to
+  # 115 um of clock wire made 149 ps of slew at its clock pin at TT (second
+  # run's sign-off, clocks); the chain's long hop is now data, which the
+  # route stage buffers.
   if {[dict exists $tap_sinks $index]} {
     set latch_y [expr {$index < 4 ? $y + $tap_offset : $y - $tap_offset}]
     set latch_buffer [place_tree_buffer htree_latch_$index [lindex $columns $column] $latch_y $latch_buffer_master]
@@ -177,6 +194,7 @@ for {set index 0} {$index < 8} {incr index} {
     drive $latch_buffer [dict get $column_nets $column] $latch_net
     foreach iterm [dict get $tap_sinks $index] {
       $iterm connect $latch_net
+      place_fixed [$iterm getInst] [lindex $columns $column] $latch_y
     }
   }
 }
@@ -196,7 +214,7 @@ puts "htree: [llength $top_sinks] top sinks moved to htree_top"
 # rules M6.W.3 and M7.W.3 bar a width that is an even multiple of the
 # minimum (the second run's 64 nm broke them 20 times), so the rule takes
 # the odd multiple 96 nm, at twice the minimum spacing. The port net clk runs
-# 2 um to the first repeater and keeps the plain rule, so that its wire
+# about 11 um to the first repeater and keeps the plain rule, so that its wire
 # meets the pin at the pin's own width.
 set htree_nets [lmap net [$block getNets] {
   if {[string match htree_* [$net getName]] && [$net getName] ne "htree_top_net"} { set net } else continue

@@ -54,6 +54,13 @@ foreach {west east count} {u_slice0 u_slice1 1 u_slice1 u_slice2 2 u_slice2 u_sl
   }
 }
 
+# M7 pairs on a 10.8 um pitch over the whole die as well. The slices' grids clear them over each
+# slice and its halo, so they stand over the spine, the corridor and the edge bands. Without them
+# the spine's M6 straps reached M8 only at the channel and corridor pairs: the second run's top
+# drop was 17 to 21 mV along the whole western spine, up to 100 um from the nearest pair, against
+# 1 to 3 mV in the eastern spine, which holds few cells (hub sign-off, ir, VDD.voltage.csv).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 7.4
+
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}

@@ -23,6 +23,34 @@ set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 
+# SCAN HOPS
+source $::env(HUB_ROOT)/flow/lbist_hub/critical_nets.tcl
+# Where a chain runs from one register to the next more than 30 um away, a
+# buffer beside the driver takes the hop. Unbuffered, 70 such SI pins in
+# the corridor read up to 0.370 ns of slew at SS in the second run's
+# sign-off, 0.05 ns more than repair_design had estimated at global route,
+# and a hop that shares a register's functional net loaded it:
+# mesh_s_out[122]'s register drove 21 fF and missed setup by 22 ps. The
+# buffers are legalised before the global route.
+set scan_hops 0
+foreach pin [concat [get_pins -hierarchical */SI] [get_pins -quiet scan_lockup_*/D]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set from [$driver getBBox]
+  set to [$iterm getBBox]
+  set hop [expr {abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])}]
+  if {[ord::dbu_to_microns $hop] <= 30} continue
+  buffer_pin $iterm BUFx4f_ASAP7_75t_L scan_hop \
+    [ord::dbu_to_microns [$from xCenter]] [ord::dbu_to_microns [$from yCenter]]
+  incr scan_hops
+}
+puts "grt: $scan_hops scan hops over 30 um buffered beside their drivers"
+detailed_placement
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
