@@ -16,8 +16,7 @@ set_thread_count 8
 
 # Puts an RVT buffer ahead of each endpoint under the hold margin at FF
 # whose setup slack can take it, for a number of rounds.
-proc repair_hold_endpoints {rounds} {
-  set margin 3
+proc repair_hold_endpoints {rounds margin} {
   set setup_floor 60
   set index 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -52,6 +51,14 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.10
 
+# TIES AND PORT BUFFERS
+# Before the global route, as in the ECO that the second pass needed after
+# routing (slice ECO record): a tie cell for each load, and a buffer at each
+# switching port. The port nets stay dont-touch through repair.
+source flow/lbist_slice/port_buffers.tcl
+puts "grt: $port_buffers port buffers"
+detailed_placement
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -61,22 +68,33 @@ report_worst_slack -min
 # REPAIR ON ROUTED PARASITICS
 # Routed clock leaves and the reset fanout come out slower than the
 # placement estimate, so setup and hold are repaired again, as after the
-# tree, and only the nets that repair touched are routed again.
-repair_design
+# tree, and only the nets that repair touched are routed again. The margins
+# are the ECO's, which closed the second pass after routing: 20% of slew
+# and capacitance, 20 ps of setup (the ring inputs' buffered paths lost
+# 56 ps from repair to the extracted database in the first ECO). Flops and
+# clock gates keep their size: a resized scan flop can lose the access to
+# its pins.
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use {*_ASAP7_75t_SL}
-repair_timing -setup -repair_tns 100
+set_dont_use {SDFH* ICG*}
+repair_timing -setup -setup_margin 20 -repair_tns 100
 set_dont_use {*_ASAP7_75t_SL}
 
 # repair_timing -hold reroutes every buffer's nets on its own here, which
 # took minutes a buffer. Each endpoint still short of hold gets one RVT
-# buffer ahead of it in a round, and the nets are routed once a round.
-repair_hold_endpoints 4
+# buffer ahead of it in a round, and the nets are routed once a round. The
+# 10 ps margin covers the 5.4 ps that hold lost from the ECO's repair to
+# sign-off in the second pass, and the extraction after global route.
+repair_hold_endpoints 4 10
 
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 write_db $build/grt.odb
 
 # REPORTS

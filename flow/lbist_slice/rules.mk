@@ -91,9 +91,11 @@ $(SLICE_BUILD)/eco.odb : $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/stamps/eco.sha
 	$(SLICE_OPENROAD) flow/lbist_slice/eco.tcl > $(SLICE_BUILD)/eco.log 2>&1 || { tail -40 $(SLICE_BUILD)/eco.log; exit 1; }
 	grep '^eco:' $(SLICE_BUILD)/eco.log
 
-# The final slice is taken from the ECO. SLICE_FINAL_FROM=route takes the
-# routed database as it stands.
-SLICE_FINAL_FROM ?= eco
+# The final slice is taken from the routed database, since the global-route
+# stage now makes the ECO's repairs ahead of routing. The ECO stage stays for
+# what a routed database still misses: SLICE_FINAL_FROM=eco takes its
+# database instead.
+SLICE_FINAL_FROM ?= route
 
 $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def &: $(SLICE_BUILD)/$(SLICE_FINAL_FROM).odb $(SLICE_BUILD)/stamps/final.sha
 	SLICE_FINAL_FROM=$(SLICE_FINAL_FROM) $(SLICE_OPENROAD) flow/lbist_slice/final.tcl > $(SLICE_BUILD)/final.log 2>&1 || { tail -40 $(SLICE_BUILD)/final.log; exit 1; }
@@ -168,13 +170,13 @@ $(SLICE_BUILD)/stamps/cts.sha: FORCE
 	@bash scripts/stamp.sh $@ flow/lbist_slice/cts.tcl $(SLICE_STAGE_TCL)
 
 $(SLICE_BUILD)/stamps/grt.sha: FORCE
-	@bash scripts/stamp.sh $@ flow/lbist_slice/route_global.tcl $(SLICE_STAGE_TCL)
+	@bash scripts/stamp.sh $@ flow/lbist_slice/route_global.tcl flow/lbist_slice/port_buffers.tcl $(SLICE_STAGE_TCL)
 
 $(SLICE_BUILD)/stamps/route.sha: FORCE
 	@bash scripts/stamp.sh $@ flow/lbist_slice/route_detail.tcl $(SLICE_STAGE_TCL)
 
 $(SLICE_BUILD)/stamps/eco.sha: FORCE
-	@bash scripts/stamp.sh $@ flow/lbist_slice/eco.tcl flow/common/eco.tcl $(SLICE_STAGE_TCL)
+	@bash scripts/stamp.sh $@ flow/lbist_slice/eco.tcl flow/lbist_slice/port_buffers.tcl flow/common/eco.tcl $(SLICE_STAGE_TCL)
 
 $(SLICE_BUILD)/stamps/final.sha: FORCE
 	@bash scripts/stamp.sh $@ flow/lbist_slice/final.tcl $(SLICE_STAGE_TCL)
