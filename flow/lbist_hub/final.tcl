@@ -1,7 +1,7 @@
 # SS alone for the reports, since the divided clock's latency mixes corners
 # in a session with both. Sign-off times FF in a session of its own.
 set corners ss
-set stage_input $::env(HUB_BUILD)/route.odb
+set stage_input $::env(HUB_BUILD)/$::env(HUB_FINAL_FROM).odb
 source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(HUB_FUNC_SDC)

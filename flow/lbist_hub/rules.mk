@@ -122,8 +122,19 @@ $(HUB_BUILD)/grt.odb : $(HUB_BUILD)/grt_setup.odb $(HUB_BUILD)/stamps/hold.sha
 $(HUB_BUILD)/route.odb : $(HUB_BUILD)/grt.odb $(HUB_BUILD)/stamps/route.sha
 	openroad -no_init -no_splash -exit -threads $(HUB_ROUTE_THREADS) $(HUB_FLOW)/route_detail.tcl > $(HUB_BUILD)/route.log 2>&1 || { tail -40 $(HUB_BUILD)/route.log; exit 1; }
 
-$(HUB_BUILD)/final.odb $(HUB_BUILD)/final.def &: $(HUB_BUILD)/route.odb $(HUB_BUILD)/stamps/final.sha
-	$(HUB_OPENROAD) $(HUB_FLOW)/final.tcl > $(HUB_BUILD)/final.log 2>&1 || { tail -40 $(HUB_BUILD)/final.log; exit 1; }
+# ECO ON THE ROUTED DATABASE
+# The last slew and hold misses, found with the routed wires extracted; only
+# the changed nets are routed again. The final stage takes its database, or
+# the route's with HUB_FINAL_FROM=route.
+.PHONY: hub-eco
+hub-eco: $(HUB_BUILD)/eco.odb
+HUB_FINAL_FROM ?= eco
+$(HUB_BUILD)/eco.odb : $(HUB_BUILD)/route.odb $(HUB_BUILD)/stamps/eco.sha
+	openroad -no_init -no_splash -exit -threads $(HUB_ROUTE_THREADS) $(HUB_FLOW)/eco.tcl > $(HUB_BUILD)/eco.log 2>&1 || { tail -40 $(HUB_BUILD)/eco.log; exit 1; }
+	grep '^eco:' $(HUB_BUILD)/eco.log
+
+$(HUB_BUILD)/final.odb $(HUB_BUILD)/final.def &: $(HUB_BUILD)/$(HUB_FINAL_FROM).odb $(HUB_BUILD)/stamps/final.sha
+	HUB_FINAL_FROM=$(HUB_FINAL_FROM) $(HUB_OPENROAD) $(HUB_FLOW)/final.tcl > $(HUB_BUILD)/final.log 2>&1 || { tail -40 $(HUB_BUILD)/final.log; exit 1; }
 	grep '^final:' $(HUB_BUILD)/final.log
 
 # The slice's own GDS replaces its abstract in the stream.
@@ -161,6 +172,8 @@ $(HUB_BUILD)/stamps/grt.sha: FORCE
 $(HUB_BUILD)/stamps/route.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/route_detail.tcl
 
+$(HUB_BUILD)/stamps/eco.sha: FORCE
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/eco.tcl $(HUB_FLOW)/critical_nets.tcl $(HUB_ROOT)/flow/common/eco.tcl $(HUB_FLOW)/load.tcl $(HUB_FLOW)/flow_mode.tcl
 $(HUB_BUILD)/stamps/final.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/final.tcl
 

@@ -25,7 +25,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: slice-views slice-synth slice-floorplan slice-grid slice-global slice-place slice-report \
 	slice-abstract slice-check slice-check-cases slice-ci slice-trial \
-	slice-cts slice-route slice-eco slice-final
+	slice-cts slice-route slice-eco slice-trim slice-final
 
 # MACRO VIEWS
 slice-views: $(SLICE_VIEWS)
@@ -91,11 +91,19 @@ $(SLICE_BUILD)/eco.odb : $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/stamps/eco.sha
 	$(SLICE_OPENROAD) flow/lbist_slice/eco.tcl > $(SLICE_BUILD)/eco.log 2>&1 || { tail -40 $(SLICE_BUILD)/eco.log; exit 1; }
 	grep '^eco:' $(SLICE_BUILD)/eco.log
 
-# The final slice is taken from the routed database, since the global-route
-# stage now makes the ECO's repairs ahead of routing. The ECO stage stays for
-# what a routed database still misses: SLICE_FINAL_FROM=eco takes its
-# database instead.
-SLICE_FINAL_FROM ?= route
+# SLEW TRIM
+# Drivers of pins close to the slew limit on the routed database take their
+# SLVT cell, which moves nothing and changes no wire.
+slice-trim: $(SLICE_BUILD)/trim.odb
+$(SLICE_BUILD)/trim.odb : $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/stamps/trim.sha
+	$(SLICE_OPENROAD) flow/lbist_slice/trim.tcl > $(SLICE_BUILD)/trim.log 2>&1 || { tail -40 $(SLICE_BUILD)/trim.log; exit 1; }
+	grep '^trim:' $(SLICE_BUILD)/trim.log
+
+# The final slice is taken from the trimmed routed database, since the
+# global-route stage now makes the ECO's repairs ahead of routing. The ECO
+# stage stays for what a routed database still misses: SLICE_FINAL_FROM=eco
+# takes its database instead, SLICE_FINAL_FROM=route the route's.
+SLICE_FINAL_FROM ?= trim
 
 $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.def &: $(SLICE_BUILD)/$(SLICE_FINAL_FROM).odb $(SLICE_BUILD)/stamps/final.sha
 	SLICE_FINAL_FROM=$(SLICE_FINAL_FROM) $(SLICE_OPENROAD) flow/lbist_slice/final.tcl > $(SLICE_BUILD)/final.log 2>&1 || { tail -40 $(SLICE_BUILD)/final.log; exit 1; }
@@ -177,6 +185,9 @@ $(SLICE_BUILD)/stamps/route.sha: FORCE
 
 $(SLICE_BUILD)/stamps/eco.sha: FORCE
 	@bash scripts/stamp.sh $@ flow/lbist_slice/eco.tcl flow/lbist_slice/port_buffers.tcl flow/common/eco.tcl $(SLICE_STAGE_TCL)
+
+$(SLICE_BUILD)/stamps/trim.sha: FORCE
+	@bash scripts/stamp.sh $@ flow/lbist_slice/trim.tcl $(SLICE_STAGE_TCL)
 
 $(SLICE_BUILD)/stamps/final.sha: FORCE
 	@bash scripts/stamp.sh $@ flow/lbist_slice/final.tcl $(SLICE_STAGE_TCL)

@@ -1,0 +1,110 @@
+# HUB ECO ON THE ROUTED DATABASE
+# The last misses of a routed hub are mended here, with the routed wires
+# extracted, and only the nets that change are routed again. The third run's
+# sign-off left one pin over the slew limit (wire4451/A, 0.355 ns at SS, at
+# the end of a 147 um corridor net) and one wavefront skid register 0.1 ps
+# short of hold at FF (wf_n_in_data[18]).
+set corners {ss ff}
+set stage_input $::env(HUB_BUILD)/route.odb
+source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
+set ::clock_tree_built 1
+read_sdc $::env(HUB_FUNC_SDC)
+source $::env(HUB_ROOT)/flow/lbist_hub/flow_mode.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M6-M7
+source $::env(HUB_ROOT)/flow/lbist_hub/critical_nets.tcl
+source $::env(HUB_ROOT)/flow/common/eco.tcl
+set block [ord::get_db_block]
+
+# ROUTED PARASITICS
+# The same extraction as the final stage's.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $::env(HUB_BUILD)/eco_routed.spef
+write_spef $spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef
+}
+set ss [sta::find_scene ss]
+set ff [sta::find_scene ff]
+
+set before [net_signatures]
+set masters [instance_masters]
+global_route -start_incremental
+
+# SLEW
+# A load pin over 0.30 ns at SS, 6% inside the 0.32 ns limit, gets a buffer
+# halfway between it and its driver. The route stage's repair had estimated
+# that net under 0.256 ns.
+set_max_transition 300 [current_design]
+set report $::env(HUB_BUILD)/reports/eco_slew.txt
+report_check_types -max_slew -violators > $report
+set slew_pins {}
+set channel [open $report r]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    dict set slew_pins $name 1
+  }
+}
+close $channel
+set slew_buffers 0
+foreach name [dict keys $slew_pins] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set from [$driver getBBox]
+  set to [$iterm getBBox]
+  buffer_pin $iterm BUFx4f_ASAP7_75t_L eco_slew \
+    [ord::dbu_to_microns [expr {([$from xCenter] + [$to xCenter]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$from yCenter] + [$to yCenter]) / 2}]]
+  incr slew_buffers
+}
+puts "eco: $slew_buffers buffers halfway along nets over 0.30 ns at SS"
+
+# HOLD
+# A register clocked by clk with less than 6 ps of hold at FF and more than
+# 50 ps of setup at SS gets an RVT buffer at its data pin. The divided clock
+# axi_clk is left out: with both corners loaded its latency mixes them. The
+# margin covers the difference to sign-off's own extraction and single-corner
+# session: the skid register that sign-off read at -0.1 ps read over 3 ps
+# here.
+set hold_pins {}
+set ends [lmap path_end [find_timing_paths -path_delay min -slack_max 6 -group_path_count 10000 -endpoint_path_count 1] {
+  $path_end pin
+}]
+foreach pin $ends {
+  if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ni {D SI}} continue
+  set clock_net [[[$iterm getInst] findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || [string match *axi_clk* [$clock_net getName]]} continue
+  if {[get_property $pin slack_max] < 50} continue
+  lappend hold_pins [get_full_name $pin] $iterm
+}
+# The paths are read whole before any edit, which would free them.
+set hold_buffers 0
+foreach {name iterm} $hold_pins {
+  set box [$iterm getBBox]
+  buffer_pin $iterm BUFx2_ASAP7_75t_R eco_hold \
+    [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]
+  puts "eco: hold buffer at $name"
+  incr hold_buffers
+}
+puts "eco: $hold_buffers hold buffers at register pins under 6 ps at FF"
+
+# PLACEMENT
+# Only the new cells move: the rest are locked around the legalisation.
+lock_unchanged $masters
+detailed_placement
+unlock_all
+check_placement -verbose
+
+# ROUTING
+# The changed nets lose their wires and are routed again from new guides.
+set touched [destroy_changed_wires $before]
+global_route -end_incremental -congestion_report_file $::env(HUB_BUILD)/reports/eco_congestion.rpt
+puts "eco: $touched nets routed again"
+detailed_route -output_drc $::env(HUB_BUILD)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $::env(HUB_BUILD)/eco.odb
