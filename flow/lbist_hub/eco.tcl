@@ -17,13 +17,10 @@ source $::env(HUB_ROOT)/flow/common/eco.tcl
 set block [ord::get_db_block]
 
 # ROUTED PARASITICS
-# The same extraction as the final stage's.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $::env(HUB_BUILD)/eco_routed.spef
-write_spef $spef
+# Extracted in a session of its own (extract_route.tcl): an extraction here
+# would drop the router's patches from the database that this stage writes.
 foreach corner {ss ff} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(HUB_BUILD)/route.spef
 }
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]

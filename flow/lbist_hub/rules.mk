@@ -124,12 +124,14 @@ $(HUB_BUILD)/route.odb : $(HUB_BUILD)/grt.odb $(HUB_BUILD)/stamps/route.sha
 
 # ECO ON THE ROUTED DATABASE
 # The last slew and hold misses, found with the routed wires extracted; only
-# the changed nets are routed again. The final stage takes its database, or
-# the route's with HUB_FINAL_FROM=route.
+# the changed nets are routed again. The final stage takes the route's
+# database, as the third run's sign-off did; HUB_FINAL_FROM=eco takes the
+# ECO's once it has run through (hub run 3 record).
 .PHONY: hub-eco
 hub-eco: $(HUB_BUILD)/eco.odb
-HUB_FINAL_FROM ?= eco
+HUB_FINAL_FROM ?= route
 $(HUB_BUILD)/eco.odb : $(HUB_BUILD)/route.odb $(HUB_BUILD)/stamps/eco.sha
+	$(HUB_OPENROAD) $(HUB_FLOW)/extract_route.tcl > $(HUB_BUILD)/extract_route.log 2>&1 || { tail -40 $(HUB_BUILD)/extract_route.log; exit 1; }
 	openroad -no_init -no_splash -exit -threads $(HUB_ROUTE_THREADS) $(HUB_FLOW)/eco.tcl > $(HUB_BUILD)/eco.log 2>&1 || { tail -40 $(HUB_BUILD)/eco.log; exit 1; }
 	grep '^eco:' $(HUB_BUILD)/eco.log
 
@@ -173,7 +175,7 @@ $(HUB_BUILD)/stamps/route.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/route_detail.tcl
 
 $(HUB_BUILD)/stamps/eco.sha: FORCE
-	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/eco.tcl $(HUB_FLOW)/critical_nets.tcl $(HUB_ROOT)/flow/common/eco.tcl $(HUB_FLOW)/load.tcl $(HUB_FLOW)/flow_mode.tcl
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/eco.tcl $(HUB_FLOW)/extract_route.tcl $(HUB_FLOW)/critical_nets.tcl $(HUB_ROOT)/flow/common/eco.tcl $(HUB_FLOW)/load.tcl $(HUB_FLOW)/flow_mode.tcl
 $(HUB_BUILD)/stamps/final.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/final.tcl
 

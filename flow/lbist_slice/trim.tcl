@@ -21,12 +21,12 @@ set ::clock_tree_built 1
 read_constraints constraints/lbist_slice.func.sdc
 source flow/lbist_slice/flow_mode.tcl
 
-# ROUTED PARASITICS, as in the final stage
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/trim_routed.spef
+# ROUTED PARASITICS
+# The route stage's SPEF: an extraction in this session would drop the
+# router's patches from the database that it writes. The first trim did
+# that, and the slice's LVS check found an M2 patch missing from the GDS.
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/trim_routed.spef
+  read_spef -corner $corner $build/route.spef
 }
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]
