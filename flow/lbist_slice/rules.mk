@@ -30,8 +30,12 @@ export FLOW_HOME ?= /opt/orfs/flow
 # MACRO VIEWS
 slice-views: $(SLICE_VIEWS)
 
+# make_views.tcl sets the copies' dates in whole seconds, which can fall
+# before the stamp's; the touch dates them after it, so that the next make
+# does not redo the views and every stage after them.
 $(SLICE_VIEWS) &: $(SLICE_BUILD)/stamps/views.sha
 	tclsh flow/views/make_views.tcl build/views
+	touch $(SLICE_VIEWS)
 
 # SYNTHESIS
 slice-synth: $(SLICE_BUILD)/synth.v
