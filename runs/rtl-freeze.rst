@@ -49,3 +49,19 @@ The bench (15 runs), design and lock checks pass at the top with the new reset
 stages (``signoff run signoff/lbist_hub.toml --only lock,design,bench``). The
 coverage check is run in CI from this commit on. Its figures are in the
 coverage record.
+
+Changes after the freeze
+------------------------
+
+Each came from a failing check, and the outline figures above stand:
+
+- ``rtl/hub/lbist_axi_slave.sv``: the AXI handshake outputs and the core
+  request are masked by the AXI reset copy. The gate-level runs from
+  all-ones start values (``gatesim``) had shown ``s_axi_bvalid`` at 1 during
+  reset, since ``axi_clk`` stops while both resets are low (hub run 2
+  record).
+- ``rtl/hub/lbist_march.sv``: the three tag arrays are packed. The hub's
+  ``rtl`` check had paired ``tag_timer[1][*]`` with the wrong registers,
+  since synthesis named the unpacked bits ``tag_timer[0][0..79]``, and
+  failed 106 registers (hub run 3 record). Behaviour is unchanged; the hub
+  bench passes.
