@@ -83,6 +83,90 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
+# LEAF BUFFERS BESIDE THEIR REGISTERS
+# Where the registers' rows are full, the legaliser can put a leaf buffer on
+# the far side of a macro. In the third pass clkbuf_leaf_237 ended 11 um west
+# of its eight u_regs registers, across bank 1's register file, and its net
+# went round the macro's top on M2 and M3 (clock slew 64.9 ps at TT against
+# 60 at sign-off). A leaf buffer more than 8 um from its registers' mean
+# goes back there, fixed for one more legalisation, so that the logic in its
+# way moves instead; a spot on a macro or off the rows is left alone.
+proc leaf_buffers_home {block limit_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$limit_um * $dbu}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set rows [$block getRows]
+  set site [[lindex $rows 0] getSite]
+  set site_width [$site getWidth]
+  set moved {}
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    set driver ""
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+      }
+    }
+    if {$driver eq "" || $sinks == 0} continue
+    set mean_x [expr {$sum_x / $sinks}]
+    set mean_y [expr {$sum_y / $sinks}]
+    set box [$driver getBBox]
+    set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($center_x - $mean_x) + abs($center_y - $mean_y)}]
+    if {$distance <= $limit} continue
+    # The row under the mean, and the site nearest to it.
+    set width [[$driver getMaster] getWidth]
+    set height [[$driver getMaster] getHeight]
+    set target ""
+    foreach row $rows {
+      set row_box [$row getBBox]
+      if {$mean_y < [$row_box yMin] || $mean_y >= [$row_box yMax]} continue
+      set x [expr {$mean_x - $width / 2}]
+      set x [expr {[$row_box xMin] + round(double($x - [$row_box xMin]) / $site_width) * $site_width}]
+      if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
+      set target [list $x [$row_box yMin] [$row getOrient]]
+      break
+    }
+    if {$target eq ""} continue
+    lassign $target x y orient
+    set on_macro 0
+    foreach macro $macros {
+      if {$x < [$macro xMax] && $x + $width > [$macro xMin] && $y < [$macro yMax] && $y + $height > [$macro yMin]} {
+        set on_macro 1
+      }
+    }
+    if {$on_macro} continue
+    $driver setOrient $orient
+    $driver setLocation $x $y
+    $driver setPlacementStatus FIRM
+    lappend moved $driver
+    puts [format "cts: %s back beside its %d registers, %.1f um" [$driver getName] $sinks [expr {double($distance) / $dbu}]]
+  }
+  return $moved
+}
+set moved [leaf_buffers_home $block 8]
+detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+puts "cts: [llength $moved] leaf buffers put back beside their registers"
+
 # PROPAGATED CONSTRAINTS
 # The port budgets now count from the mean register arrival.
 set ::clock_tree_built 1
