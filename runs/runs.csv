@@ -45,3 +45,14 @@ flat-timing-2,flat,timing,-32.1,,-3.5,,,,,func SS setup -32.1 ps top (wf_w_in_da
 scan-shift-2,flat,scan,,,,,,,,slice final 4 chains and hub final 8 chains with 39122 scan flops shift through
 slice-signoff-2,lbist_slice,signoff,6.2,0,0.6,,0,4193,31288,SIGNOFF OPEN: 27 checks pass; electrical open on two pins at 0.3227 ns of slew against 0.32
 hub-signoff-2,lbist_hub,signoff,-22.0,,-6.6,,20,3650,28451,SIGNOFF FAIL: 21 checks pass; slack electrical clocks ir drc equiv rtl fail; levels open
+slice-grt-3,lbist_slice,grt,19.6,0,-5.0,0,,,,release-2: port buffers and repairs ahead of routing; 741 hold buffers; one hold endpoint (rst_n) skipped for its setup slack
+slice-final-3,lbist_slice,final,7.8,0,0.6,0,0,4932,31783,release-2: route 44 min on 8 threads with no marker; trim swapped one AOI211x1 to SLVT; same databases bit for bit in both builds of the run
+slice-signoff-3,lbist_slice,signoff,7.2,0,2.3,,0,4233,31783,SIGNOFF FAIL (release-2): 27 checks pass; clocks fail on clock slew 64.9 ps at TT against 60 at eight u_regs registers whose leaf net runs round a register file
+slice-grt-3b,lbist_slice,grt,19.6,0,9.8,0,,,,trial of CTS leaf buffers put back beside their registers on the release-2 placement; 628 hold buffers; not routed in this record
+hub-grt-3,lbist_hub,grt,21.0,0,15.0,0,,,,release-2: no overflow; 395 scan hops buffered; taps 1.0 ps apart at SS
+hub-final-3,lbist_hub,final,-18.1,-456.7,,0,0,79548,30124,release-2: route 69 min on 10 threads with no marker after the seventh pass; taps 11.1 ps apart at SS (flow's report)
+hub-signoff-3,lbist_hub,signoff,-13.6,-293.9,-0.6,,0,3878,30124,SIGNOFF FAIL (release-2): 24 checks pass; slack electrical ir open; levels fail on the slice's FAIL; record fail until recorded again
+flat-timing-3,flat,timing,-4.9,-57.4,-8.1,,,,,release-2: func SS setup -4.9 ps top (wf_s_out_ready); func FF hold -8.1 ps and shift FF -2.8 ps at scan_in[6]; slices boundary and ring hops pass
+flat-clock-3,flat,clock,,,,,,,,release-2: SS insertion 489.3 ps skew 86.2 ps tap spread 10.6 ps; FF 324.4 ps 69.2 ps 8.1 ps (PASS)
+scan-shift-3,flat,scan,,,,,,,,release-2: slice final 4 chains and hub final 8 chains with 39122 scan flops shift through
+check-targets-3,flat,targets,,,,,,,,release-2: all 11 targets pass; the bad-input run could not make its hub SLVT case (dont-touch H-tree cells); fixed after

@@ -12,25 +12,21 @@ fabric's north-south mesh link.
 
 ![Routed hub, M5 (blue), M6 (yellow) and M7 (magenta): eight slices around the spine and the mesh corridor](runs/images/lbist_hub-final.png)
 
-**Status: not signed off.** The second full pass has run through both
-levels. The slice's ECO (a tie cell for each load, a buffer at each
-switching port, timing repair and a full reroute) closed its timing: its
-sign-off run passes 27 checks, setup by +6.2 ps at SS and hold by +0.6 ps,
-and stays OPEN on two pins 2.7 ps over the slew limit. The hub, rebuilt
-after the AXI reset fix, routes with no marker, assembles with the slice
-GDS and passes 21 checks (bench, gate-level runs, coverage, mutants, grid,
-LVS, routing among them). Its sign-off run fails on slack (wavefront inputs
-and two corridor outputs), electrical, clock slew at the scan lockup
-latches, IR drop at the spine's clock buffers, 20 width markers on the
-H-tree's double-width wires, and equivalence. Flat over both levels, the
-western taps arrive 17 ps after the eastern ones. Every open item is listed
-in `signoff/pending`, with its figure and cause.
-
-One item there is the command's own: `[[inserted]]` takes top ports only,
-so the slices' scan inputs, which the flow wires to the top chains after
-synthesis, can't be listed and fail the hub's equivalence items for macro
-inputs. The scan shift simulation through every chain of the final hub
-netlist stands in for those connections.
+**Status: not signed off.** One `make signoff` from a clean checkout
+(record `runs/release-2.rst`) has run through both levels, in 4 h 46 min,
+to GDS, both sign-off verdicts, flat timing and the flat clock report. The
+slice passes 27 checks, with setup +7.2 ps at SS and hold +2.3 ps at FF,
+and fails one: clock slew at eight registers whose leaf net runs round a
+register file (64.9 ps at TT against 60). The slice's tree now puts such a
+leaf buffer back beside its registers; that change is judged at global
+route only. The hub routes with no marker, assembles with the slice GDS and
+passes 24 checks (bench, gate-level runs, coverage, mutants, equivalence,
+clocks, DRC and LVS among them). It stays open on setup (-13.6 ps at 33
+wavefront registers), hold (-0.6 ps at two scan inputs), slew at four
+pins and IR drop (3.49% and 4.09% against 2.25%), and fails `levels`
+through the slice's verdict. Flat over both levels the clock passes
+(insertion 489.3 ps, skew 86.2 ps, tap spread 10.6 ps at SS). Every open
+item is in `signoff/pending`, with its figure and cause.
 
 ## RTL freeze
 
@@ -47,28 +43,29 @@ they are estimates until sign-off passes.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 1.0 GHz | slice: setup +6.2 ps, routed and extracted | slice sign-off 2 |
-| | | hub: setup -16.1 ps at one wavefront input register, -22.0 ps at two corridor outputs | hub sign-off 2 |
-| | | flat over both levels: -32.1 ps (wf_w_in_data to its input register), slices +22.8 ps, ring hops +31.6 ps at worst | flat-timing-2 |
-| hold, FF | met | slice +0.6 ps (shift), +2.0 ps (func); hub -6.6 ps on 105 wavefront input registers; flat -3.5 ps into the western slices | slice sign-off 2, hub sign-off 2, flat-timing-2 |
-| uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | slice sign-off (sdc) |
-| slice cells | at most 48,000 (24,000 planned) | 29,444 synthesized; 31,288 placed | slice sign-off (size) |
-| top's own cells | at most 32,000 (16,000 planned) | 21,010 synthesized; 28,451 placed | hub-synth, check-targets |
-| slice utilization | 52% | 51.5% placed; 54.2% final | check-targets, slice sign-off |
-| outline | 2:1 | 456.84 x 228.42 um | check-targets |
-| channels between slices | at most 12 um | 10.0 um; corridor 40.0 um, spine 26.0 um | check-targets |
-| SLVT share | at most 25% of cells | slice 0.03%, hub 0.35%, flat 0.06% | check-targets on the final databases |
-| hold buffers | under 10% of cell area | slice 2.9%, hub 5.2%, flat 3.1% | check-targets on the final databases |
-| clock insertion | at most 600 ps | 500.4 ps at SS, 334.3 ps at FF, flat with extracted parasitics | flat-clock-2 |
-| clock skew | 100 ps | 102.6 ps at SS, 81.5 ps at FF, flat; slice alone 82.1 ps | flat-clock-2, slice sign-off 2 |
-| tap spread across slices | at most 15 ps | 17.5 ps at SS, 12.8 ps at FF, flat (6.0 ps at global route) | flat-clock-2, hub-grt-2 |
-| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.51%; hub 3.07% (VDD), 2.86% (VSS) | slice sign-off 2, hub sign-off 2 |
-| events retired per 1,000 cycles | at least 2,000 | 2,000 | slice sign-off 2 (goals) |
-| wavefront hop | at most 4 cycles | 4 | slice sign-off 2 (goals) |
-| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | slice sign-off 2, hub sign-off 2 |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 17 of 20; hub 29 of 30 and 17 of 20 | slice sign-off 2, hub sign-off 2 |
-| scan shift | every chain | slice final: 4 chains pass; hub final: 8 chains with 39,122 scan flops pass | scan-shift-2 |
-| DRC, LVS | clean | slice: no marker, LVS clean; hub: 20 width markers on the H-tree, LVS clean | slice sign-off 2, hub sign-off 2 |
+| clock, SS 0.63 V 100 C | 1.0 GHz | slice: setup +7.2 ps, routed and extracted | slice-signoff-3 |
+| | | hub: setup -13.6 ps on 33 endpoints, 31 of them south wavefront outputs behind `wf_s_out_ready` | hub-signoff-3 |
+| | | flat over both levels: -4.9 ps at the top (the same path); slices, boundary (+11.0 ps) and ring hops (+68.8 ps) met | flat-timing-3 |
+| hold, FF | met | slice +2.3 ps; hub -0.6 ps at two scan inputs; flat -8.1 ps (func) and -2.8 ps (shift) at `scan_in[6]` | slice-signoff-3, hub-signoff-3, flat-timing-3 |
+| uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | slice-signoff-3 (sdc) |
+| slice cells | at most 48,000 (24,000 planned) | 29,444 synthesized; 31,783 placed | slice-signoff-3 (size, placement) |
+| top's own cells | at most 32,000 (16,000 planned) | 21,621 synthesized; 30,124 placed | hub-signoff-3 (size, placement) |
+| slice utilization | 52% | 51.5% placed; 54.6% final | check-targets-3 |
+| outline | 2:1 | 456.84 x 228.42 um | check-targets-3 |
+| channels between slices | at most 12 um | 10.0 um | check-targets-3 |
+| SLVT share | at most 25% of cells | slice 0.06%, hub 0.35%, flat 0.09% | check-targets-3 |
+| hold buffers | under 10% of cell area | slice 3.66%, hub 6.83%, flat 3.99% | check-targets-3 |
+| clock insertion | at most 600 ps | 489.3 ps at SS, 324.4 ps at FF, flat with extracted parasitics | flat-clock-3 |
+| clock skew | 100 ps | 86.2 ps at SS, 69.2 ps at FF, flat | flat-clock-3 |
+| tap spread across slices | at most 15 ps | 10.6 ps at SS, 8.1 ps at FF, flat (1.0 ps at global route) | flat-clock-3, hub-grt-3 |
+| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.50%; hub 3.49% (VDD), 4.09% (VSS), worst where each slice's current enters | slice-signoff-3, hub-signoff-3 |
+| power | | slice 12.65 mW; hub 117.3 mW with the eight slices (101.2 mW) | slice-signoff-3, hub-signoff-3 |
+| events retired per 1,000 cycles | at least 2,000 | 2,000 | slice-signoff-3 (goals) |
+| wavefront hop | at most 4 cycles | 4 | slice-signoff-3 (goals) |
+| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | slice-signoff-3, hub-signoff-3 |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 17 of 20; hub 29 of 30 and 17 of 20 | slice-signoff-3, hub-signoff-3 |
+| scan shift | every chain | slice final: 4 chains pass; hub final: 8 chains with 39,122 scan flops pass | scan-shift-3 |
+| DRC, LVS | clean | slice and hub: no marker, LVS clean | slice-signoff-3, hub-signoff-3 |
 
 ## Tools
 
@@ -93,7 +90,8 @@ the flow's platform folder. Only `SIGNOFF PASS` counts as signed off.
     make check-targets   # SLVT share, hold buffers, utilization, channels, outline, pin sides
 
 A stage is redone when the content of its inputs changes. CI (`.ci/run`,
-which calls `make test`) took 25 minutes on a clean checkout at the last
-landing (1,505 s). Builds go to
+which calls `make test`) took 19.5 minutes on a clean checkout of commit
+f1eec74 with an empty HOME, 14 steps passed. `make signoff` took 4 h 46 min
+on this machine (15 cores) in record `release-2`. Builds go to
 `build/`. Run records are in `runs/`, constraints in `constraints/`, the flow
 in `flow/`, and the sign-off configuration and the open items in `signoff/`.
