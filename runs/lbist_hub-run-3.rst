@@ -2,10 +2,11 @@ Hub, third full run
 ===================
 
 The hub was rebuilt from synthesis, after one RTL change that its second
-sign-off run called for, with the flow changes below. Like the second run,
-it was placed and routed against the views of the slice's first ECO
-(``HUB_SLICE_ABSTRACT=build/lbist_slice/abstract_eco1``; the LEF is the
-same as the final slice's), at 4 threads and 10 for detailed routing.
+sign-off run called for, with the flow changes below, at 4 threads and 10
+for detailed routing. It was first built in the working folder against the
+views of the slice's first ECO, then built again by ``make signoff``
+against the third-pass slice's views (record ``release-2``), whose figures
+the stages table and the sign-off section give.
 
 RTL
 ---
@@ -143,3 +144,17 @@ The capture register's clock arrives 75 ps before the top registers' mean
 The assembled hub from ``final.gds`` (M5 blue, M6 yellow, M7 magenta): the
 eight slices, the spine across the middle and the mesh corridor down the
 centre, with the M7 pairs over the whole die.
+
+Sign-off
+--------
+
+``signoff run signoff/lbist_hub.toml`` in ``make signoff`` (record
+``release-2``, which gives every item): ``SIGNOFF FAIL``, 24 checks
+passed. The second run's DRC markers on the H-tree, its clock slew at the
+lockup latches, its equivalence and RTL comparison failures are gone:
+``drc``, ``clocks``, ``equiv`` and ``rtl`` pass. Open: setup -13.6 ps on 33
+wavefront registers, hold -0.6 ps at two scan inputs, four pins over the
+slew limit, IR drop of 3.49% and 4.09%. Failed: ``levels``, through the
+slice's verdict, and ``record``, whose figures were recorded again after
+the run. The tap spread, 17.5 ps flat in the second run, is 10.6 ps at SS
+flat over both levels (``flat-clock`` passes).

@@ -1,29 +1,29 @@
 name,figure,value
 lbist_hub,bench_slice_events_per_kcycle,2000
 lbist_hub,bench_wavefront_hop_cycles,4
-lbist_hub,cell_area_um2,3649.71
+lbist_hub,cell_area_um2,3877.73
 lbist_hub,core_area_um2,102876
 lbist_hub,die_area_um2,104351
 lbist_hub,excepted_endpoints,0
 lbist_hub,exceptions,4
-lbist_hub,hold_slack_ns,-0.006647
+lbist_hub,hold_slack_ns,-0.000596
 lbist_hub,period_ns,1
-lbist_hub,power_mw,15.4872
-lbist_hub,setup_slack_ns,-0.021956
-lbist_hub,synth_cells,21073
+lbist_hub,power_mw,117.307
+lbist_hub,setup_slack_ns,-0.013628
+lbist_hub,synth_cells,21621
 lbist_hub,timed_endpoints,22350
-lbist_hub,wire_length_um,395785
+lbist_hub,wire_length_um,394702
 lbist_slice,bench_slice_events_per_kcycle,2000
 lbist_slice,bench_wavefront_hop_cycles,4
-lbist_slice,cell_area_um2,4193
+lbist_slice,cell_area_um2,4233.24
 lbist_slice,core_area_um2,9032.6
 lbist_slice,die_area_um2,9447.84
 lbist_slice,excepted_endpoints,0
 lbist_slice,exceptions,4
-lbist_slice,hold_slack_ns,0.000569
+lbist_slice,hold_slack_ns,0.002289
 lbist_slice,period_ns,1
-lbist_slice,power_mw,12.6429
-lbist_slice,setup_slack_ns,0.006194
+lbist_slice,power_mw,12.6539
+lbist_slice,setup_slack_ns,0.00721
 lbist_slice,synth_cells,29444
 lbist_slice,timed_endpoints,18562
-lbist_slice,wire_length_um,205964
+lbist_slice,wire_length_um,203521
