@@ -101,3 +101,42 @@ the cell area.
 Routed slice from ``final.gds`` (M3 green, M4 red, M5 blue): the three SRAMs
 stand along the bottom edge, and the M5 straps run upright over the whole
 core.
+
+Leaf buffers beside their registers (trial)
+-------------------------------------------
+
+The sign-off's one miss, clock slew at eight ``u_regs`` registers, came
+from the tree: the legaliser had left their leaf buffer 11.6 um west of
+them, across bank 1's register file, and the global route took the net
+round the macro on M2 and M3. A probe of the final database found eight
+leaves more than 8 um from their registers' mean, all near ``u_regs``,
+where the rows are full; an SLVT buffer on the worst leaf read 67.4 ps at
+SS, 3.0 ps better, so no trim could mend it. The CTS stage now puts such a
+buffer back at its registers' mean, fixed for one more legalisation, so
+that the logic in its way moves instead (``flow/lbist_slice/cts.tcl``,
+commit 6ec1a79).
+
+A trial from this run's ``place.odb``, in a copy of the build folder:
+
+- CTS: the eight buffers moved back (9.0 to 13.1 um); slack after the tree
+  +39.1 ps setup, -23.6 ps hold, as before.
+- Global route: 628 hold buffers in three rounds (741 before); setup
+  +19.6 ps, hold +9.8 ps at the stage's end (-5.0 before); the worst leaf's
+  guides stay beside its registers, and one leaf is still over 8 um from
+  its registers' mean.
+- Detailed route at 4 threads, not the flow's 8, beside the hub's route:
+  114 minutes, no marker after the ninth pass. At 4 threads the routing
+  differs from the flow's, so this trial is not the database that
+  ``make signoff`` would build.
+- Trim and final: one AOI211x1 to SLVT; setup -0.8 ps, hold +6.9 ps in
+  the flow's report.
+- ``signoff run signoff/lbist_slice.toml --only clocks,slack,electrical``:
+  clock slew passes (the check asks for the pending row to go, which
+  stays until a full run), electrical passes, hold +1.7 ps, and setup
+  misses by 0.8 ps at SS on 13 endpoints, ``u_checker/alive_q[441]`` to
+  ``u_checker/history_q[73]``, the path that had +7.2 ps in the release.
+
+The fix mends the clock slew. The checker's ``alive_q`` to ``history_q``
+paths sit within a few picoseconds of zero in every pass, and a move of
+the tree's leaves shifts them; the next pass wants more setup margin
+there before it is routed at the flow's thread count.
