@@ -158,3 +158,27 @@ slew limit, IR drop of 3.49% and 4.09%. Failed: ``levels``, through the
 slice's verdict, and ``record``, whose figures were recorded again after
 the run. The tap spread, 17.5 ps flat in the second run, is 10.6 ps at SS
 flat over both levels (``flat-clock`` passes).
+
+ECO stage (trial)
+-----------------
+
+The scripted ECO (``flow/lbist_hub/eco.tcl``, after
+``extract_route.tcl``) ran once through, on a copy of the release-2 hub's
+``route.odb`` against that run's slice views, at 10 threads:
+
+- 25 buffers (BUFx4f) halfway along nets whose load pins read over
+  0.30 ns at SS, and 165 RVT buffers at register pins under 6 ps of hold at
+  FF with over 50 ps of setup;
+- 375 nets routed again: markers 645 after the first pass and none after
+  the eighth, 47 minutes;
+- final stage from ``eco.odb``: setup -23.4 ps in the flow's report.
+
+``signoff run signoff/lbist_hub.toml --only slack,electrical`` on that
+final database: hold passes (+3.8 ps at FF, against -0.6 ps), but setup
+falls to -19.0 ps on 42 endpoints (-13.6 ps on 33 before), and slew is
+worse: the new buffers' own inputs read 0.485 ns (``eco_slew_0/A``), so a
+buffer halfway along a net from a weak driver moves the slow edge rather
+than mending it. The stage is not used: ``HUB_FINAL_FROM`` stays
+``route``. Its slew part needs the driver sized up or buffers at more
+than one point, and its hold part a setup bound that counts the new
+buffer's delay.
