@@ -84,6 +84,20 @@ output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# OUTLINE, FIXED AT RTL FREEZE
+# 456.84 um x 228.42 um: four slices, two 10 um channels, the 40 um corridor
+# and the margins across; half of that in height for the 2:1 rectangle.
+[[goal]]
+figure = "die_area_um2"
+min = 104350.0
+max = 104352.5
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.999
+max = 2.001
+
 # THROUGHPUT AND LATENCY
 [[goal]]
 figure = "bench_slice_events_per_kcycle"

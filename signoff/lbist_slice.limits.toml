@@ -28,6 +28,13 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
+# OUTLINE, FIXED AT RTL FREEZE
+# 97.20 um square: the scan netlist at 52% utilization, placed at 51.5%.
+[[goal]]
+figure = "die_area_um2"
+min = 9447.0
+max = 9448.7
+
 # THROUGHPUT
 [[goal]]
 figure = "bench_slice_events_per_kcycle"
