@@ -69,15 +69,16 @@ report_worst_slack -min
 # Routed clock leaves and the reset fanout come out slower than the
 # placement estimate, so setup and hold are repaired again, as after the
 # tree, and only the nets that repair touched are routed again. The margins
-# are the ECO's, which closed the second pass after routing: 20% of slew
-# and capacitance, 20 ps of setup (the ring inputs' buffered paths lost
-# 56 ps from repair to the extracted database in the first ECO). Flops and
-# clock gates keep their size: a resized scan flop can lose the access to
-# its pins.
+# are 20% of slew and capacitance, as in the ECO that closed the second
+# pass, and 45 ps of setup. The checker's alive-to-history paths read
+# +28.7 ps here and -0.8 ps at sign-off in the CTS trial route, since their
+# x1 AND gates drive 11 to 15 fF and gain 10 ps each once routed, so the
+# margin covers that 30 ps and leaves 15 ps for a rebuild. Flops and clock
+# gates keep their size: a resized scan flop can lose the access to its pins.
 repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use {SDFH* ICG*}
-repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -setup -setup_margin 45 -repair_tns 100
 set_dont_use {*_ASAP7_75t_SL}
 
 # repair_timing -hold reroutes every buffer's nets on its own here, which

@@ -117,6 +117,14 @@ $(SLICE_BUILD)/final.gds : $(SLICE_BUILD)/final.def $(SLICE_BUILD)/stamps/gds.sh
 	DEF=$(SLICE_BUILD)/final.def TOP=lbist_slice GDS=$@ klayout -b -r flow/common/stream_gds.py > $(SLICE_BUILD)/stream.log 2>&1 || { tail -20 $(SLICE_BUILD)/stream.log; exit 1; }
 	grep '^stream:' $(SLICE_BUILD)/stream.log
 
+# CLOCK LEAVES
+# Fails when a leaf net's route runs round a macro, which the second pass's
+# slew miss came from.
+.PHONY: slice-clock-leaves
+slice-clock-leaves: $(SLICE_BUILD)/final.odb
+	LEAVES_DB=$< LEAVES_REPORT=$(SLICE_BUILD)/reports/clock_leaves.txt \
+	  openroad -python -no_init -no_splash -exit flow/lbist_slice/clock_leaves.py
+
 # ABSTRACT
 # One session a corner, each reading the constraints without port drivers.
 SLICE_ABSTRACT_SOURCE ?= place
