@@ -315,6 +315,77 @@ kit's macro views carry about 5.5 mW of clock-pin internal power per bank at
 1 GHz, so the flow writes a view of each macro at build time with the same
 arcs and no internal power, and sign-off reads that view.
 
+Top grid
+~~~~~~~~
+
+Sign-off judges the drop at 0.7 V, so the top has 15.75 mV. The hub's third
+run (release-2) read 117.3 mW at sign-off, of which each slice draws
+12.65 mW and the top's own cells 16.1 mW, so the hub takes 168 mA.
+
+The bumps form a checkerboard: VDD at (25 + 50i, 25 + 50j) um and VSS half a
+pitch off each way. On the 228.42 um height five VDD rows fit (y 25 to 225)
+and four VSS rows (y 50 to 200), and with a 50 um checkerboard one rail always
+gets four rows on this height. So there are 45 VDD bumps and 36 VSS bumps,
+and a VSS bump carries 4.7 mA against 3.7 mA for a VDD bump. We size the grid
+for VSS.
+
+A bump's current spreads through the M8 and M9 mesh to the area around it,
+a 50 um square. For an orthogonal pair of layers with straps of width w on
+a pitch p a rail, the mesh acts as a sheet of R = 0.401 p / w ohms a square,
+and a point source of current I that feeds a disc of radius r, uniformly
+loaded, drops
+
+.. math::
+
+   \Delta V = \frac{I R}{2 \pi} \left( \ln \frac{r}{r_0} - \frac{1}{2} \right)
+
+from the source of radius r0 to the rim. With I = 4.7 mA, r = 30.5 um (a
+VSS bump's 2,900 um2) and r0 = 0.8 um (sign-off's 1.6 um source square),
+the bracket is 3.1:
+
+- 1.6 um straps on a 25 um pitch, as in the first three runs, give
+  R = 6.3 ohms and 14.7 mV, nearly the whole budget before any current has
+  left M8.
+- M8 and M9 carry no signals, so they can be as dense as the rules allow.
+  The widest strap is 2 um (M9.W.5), and straps 1 um or wider need 1 um of
+  space. Pairs of 1.9 um straps with 1.1 um spaces on a 6 um pitch give
+  R = 1.27 ohms and 3.0 mV.
+
+The rest of the budget is for M7 and below: the top's M5, M6 and M7 straps
+over the spine and the slice grid's M6 and M7 straps down to the slices' M5
+pins. The cuts are sized so that no via array adds more than a fraction of a
+millivolt. Each M8 and M9 crossing has a 6 by 6 array of V8 (6.3 ohms a
+cut, so 0.18 ohms), and there are over 2,000 crossings a rail.
+
+The slice grid's halo is one row (0.27 um). With the earlier 1.08 um halo,
+the top's M5 straps ended short of the spine's last row rail under the north
+slices, pdngen dropped that rail's 176 vias to M5 (PDN-0195), and the hub's
+third run read up to 20.3 mV in the spine's edge rows at sign-off.
+
+How sign-off feeds a slice matters too. Its IR step gives each slice's whole
+power to the slice instance, and the solver puts an instance's current on
+one node. Its voltage file lists each slice once, at a point near the
+slice's centre (u_slice7 at 53.7, 52.6 um). So each slice's 18 mA enters the
+top grid at a single node instead of through its M5 pins across the slice's
+area. In the hub's third run this node was the worst point of both rails.
+
+``make hub-ir-estimate`` runs the solver on the placed hub with each slice at
+its sign-off power and the top's power spread over its cells by area, and
+the bumps placed as sign-off places them. On the same placement it read:
+
+===================================  =========  =========  ============  ============
+Grid                                  VDD (mV)   VSS (mV)   VDD slices    VSS slices
+===================================  =========  =========  ============  ============
+1.6 um on 25 um, 1.08 um halo           32.4       31.1     20.1 to 26.8  18.2 to 31.1
+1.9 um on 6 um, one-row halo            11.1       12.3      9.8 to 11.1   8.8 to 12.3
+===================================  =========  =========  ============  ============
+
+The first row is the placement of release-2 (commit f1eec74), the second the
+same netlist and placement with this grid (hub run 4). Sign-off's own figures
+on the routed hub of release-2 were 24.4 mV and 28.6 mV, so the estimate is
+close on VSS and reads the spine's south rows 8 mV higher on VDD.
+With the new grid the worst point on both rails is a slice's single node.
+
 Vt and flow
 -----------
 

@@ -19,8 +19,8 @@ sdc = ["constraints/lbist_hub.shift.sdc"]
 # Bumps every 50 um on each rail, on the M9 straps. The points are printed by
 # scripts/bump_sources.tcl from the hub's grid and pasted here.
 [power]
-sources.VDD = [["M9", 33.080, 25.000], ["M9", 33.080, 75.000], ["M9", 33.080, 125.000], ["M9", 33.080, 175.000], ["M9", 33.080, 225.000], ["M9", 83.080, 25.000], ["M9", 83.080, 75.000], ["M9", 83.080, 125.000], ["M9", 83.080, 175.000], ["M9", 83.080, 225.000], ["M9", 133.080, 25.000], ["M9", 133.080, 75.000], ["M9", 133.080, 125.000], ["M9", 133.080, 175.000], ["M9", 133.080, 225.000], ["M9", 183.080, 25.000], ["M9", 183.080, 75.000], ["M9", 183.080, 125.000], ["M9", 183.080, 175.000], ["M9", 183.080, 225.000], ["M9", 233.080, 25.000], ["M9", 233.080, 75.000], ["M9", 233.080, 125.000], ["M9", 233.080, 175.000], ["M9", 233.080, 225.000], ["M9", 283.080, 25.000], ["M9", 283.080, 75.000], ["M9", 283.080, 125.000], ["M9", 283.080, 175.000], ["M9", 283.080, 225.000], ["M9", 333.080, 25.000], ["M9", 333.080, 75.000], ["M9", 333.080, 125.000], ["M9", 333.080, 175.000], ["M9", 333.080, 225.000], ["M9", 383.080, 25.000], ["M9", 383.080, 75.000], ["M9", 383.080, 125.000], ["M9", 383.080, 175.000], ["M9", 383.080, 225.000], ["M9", 433.080, 25.000], ["M9", 433.080, 75.000], ["M9", 433.080, 125.000], ["M9", 433.080, 175.000], ["M9", 433.080, 225.000]]
-sources.VSS = [["M9", 56.080, 50.000], ["M9", 56.080, 100.000], ["M9", 56.080, 150.000], ["M9", 56.080, 200.000], ["M9", 106.080, 50.000], ["M9", 106.080, 100.000], ["M9", 106.080, 150.000], ["M9", 106.080, 200.000], ["M9", 156.080, 50.000], ["M9", 156.080, 100.000], ["M9", 156.080, 150.000], ["M9", 156.080, 200.000], ["M9", 206.080, 50.000], ["M9", 206.080, 100.000], ["M9", 206.080, 150.000], ["M9", 206.080, 200.000], ["M9", 256.080, 50.000], ["M9", 256.080, 100.000], ["M9", 256.080, 150.000], ["M9", 256.080, 200.000], ["M9", 306.080, 50.000], ["M9", 306.080, 100.000], ["M9", 306.080, 150.000], ["M9", 306.080, 200.000], ["M9", 356.080, 50.000], ["M9", 356.080, 100.000], ["M9", 356.080, 150.000], ["M9", 356.080, 200.000], ["M9", 406.080, 50.000], ["M9", 406.080, 100.000], ["M9", 406.080, 150.000], ["M9", 406.080, 200.000], ["M9", 431.080, 50.000], ["M9", 431.080, 100.000], ["M9", 431.080, 150.000], ["M9", 431.080, 200.000]]
+sources.VDD = [["M9", 27.080, 25.000], ["M9", 27.080, 75.000], ["M9", 27.080, 125.000], ["M9", 27.080, 175.000], ["M9", 27.080, 225.000], ["M9", 75.080, 25.000], ["M9", 75.080, 75.000], ["M9", 75.080, 125.000], ["M9", 75.080, 175.000], ["M9", 75.080, 225.000], ["M9", 123.080, 25.000], ["M9", 123.080, 75.000], ["M9", 123.080, 125.000], ["M9", 123.080, 175.000], ["M9", 123.080, 225.000], ["M9", 177.080, 25.000], ["M9", 177.080, 75.000], ["M9", 177.080, 125.000], ["M9", 177.080, 175.000], ["M9", 177.080, 225.000], ["M9", 225.080, 25.000], ["M9", 225.080, 75.000], ["M9", 225.080, 125.000], ["M9", 225.080, 175.000], ["M9", 225.080, 225.000], ["M9", 273.080, 25.000], ["M9", 273.080, 75.000], ["M9", 273.080, 125.000], ["M9", 273.080, 175.000], ["M9", 273.080, 225.000], ["M9", 327.080, 25.000], ["M9", 327.080, 75.000], ["M9", 327.080, 125.000], ["M9", 327.080, 175.000], ["M9", 327.080, 225.000], ["M9", 375.080, 25.000], ["M9", 375.080, 75.000], ["M9", 375.080, 125.000], ["M9", 375.080, 175.000], ["M9", 375.080, 225.000], ["M9", 423.080, 25.000], ["M9", 423.080, 75.000], ["M9", 423.080, 125.000], ["M9", 423.080, 175.000], ["M9", 423.080, 225.000]]
+sources.VSS = [["M9", 48.080, 50.000], ["M9", 48.080, 100.000], ["M9", 48.080, 150.000], ["M9", 48.080, 200.000], ["M9", 102.080, 50.000], ["M9", 102.080, 100.000], ["M9", 102.080, 150.000], ["M9", 102.080, 200.000], ["M9", 150.080, 50.000], ["M9", 150.080, 100.000], ["M9", 150.080, 150.000], ["M9", 150.080, 200.000], ["M9", 198.080, 50.000], ["M9", 198.080, 100.000], ["M9", 198.080, 150.000], ["M9", 198.080, 200.000], ["M9", 252.080, 50.000], ["M9", 252.080, 100.000], ["M9", 252.080, 150.000], ["M9", 252.080, 200.000], ["M9", 300.080, 50.000], ["M9", 300.080, 100.000], ["M9", 300.080, 150.000], ["M9", 300.080, 200.000], ["M9", 348.080, 50.000], ["M9", 348.080, 100.000], ["M9", 348.080, 150.000], ["M9", 348.080, 200.000], ["M9", 402.080, 50.000], ["M9", 402.080, 100.000], ["M9", 402.080, 150.000], ["M9", 402.080, 200.000], ["M9", 450.080, 50.000], ["M9", 450.080, 100.000], ["M9", 450.080, 150.000], ["M9", 450.080, 200.000]]
 
 # MACROS
 [[macro]]

@@ -61,21 +61,29 @@ foreach {west east count} {u_slice0 u_slice1 1 u_slice1 u_slice2 2 u_slice2 u_sl
 # 1 to 3 mV in the eastern spine, which holds few cells (hub sign-off, ir, VDD.voltage.csv).
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 7.4
 
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+# M8 and M9 carry no signals, so they are a dense mesh of the widest straps the rules allow (2 um),
+# at 1.9 um in pairs on a 6 um pitch. The sizing is derived in the plan's power section: a bump's
+# current spreads through this mesh, and at the second run's 1.6 um on 25 um the mesh alone took
+# about 15 mV of the top's 15.75 mV.
+add_pdn_stripe -grid top -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # pdngen puts the M6 to M7 cuts 34 nm apart, and the rules want 45, so the cut pitch is set.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
-# The default M8 to M9 via array breaks the cut spacing, so its cuts are spread out.
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+# The default M8 to M9 via array breaks the cut spacing. A 6 by 6 array at each crossing is plenty
+# and keeps the cut count, and so the GDS and DRC time, down.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.3
 
 # SLICE GRID
 # Every slice ends its own grid on M5 straps, which are its supply pins. M6 straps cross them, and
 # M7 straps carry the current up to the main grid.
-define_pdn_grid -name slice -macro -cells lbist_slice -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+# The halo is one row. At 1.08 um it cut the top's M5 straps short of the spine's last row rail
+# under the north slices, so pdngen dropped all 176 of that rail's vias (PDN-0195) and the row
+# read 20 mV in the third run's sign-off.
+define_pdn_grid -name slice -macro -cells lbist_slice -voltage_domains CORE -halo {0.27 0.27 0.27 0.27}
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid slice -layers {M5 M6}

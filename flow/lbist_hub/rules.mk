@@ -76,6 +76,18 @@ hub-image: $(HUB_BUILD)/place.odb
 	klayout -zz -rd def=$(HUB_BUILD)/place.def -rd lef=$(HUB_SLICE_LEF) -rd image=$(HUB_BUILD)/reports/place.png \
 	  -r $(HUB_FLOW)/layout_image.py >> $(HUB_BUILD)/image.log 2>&1
 
+# GRID ESTIMATE
+# The top grid's static drop on the placed hub, at the powers of the last
+# sign-off (slice and top alone), for planning the grid (plan, power).
+HUB_IR_STAGE ?= place
+HUB_IR_SLICE_MW ?= 12.65
+HUB_IR_TOP_MW ?= 16.1
+.PHONY: hub-ir-estimate
+hub-ir-estimate: $(HUB_BUILD)/$(HUB_IR_STAGE).odb
+	HUB_IR_DB=$< HUB_IR_OUTPUT=$(HUB_BUILD)/ir_estimate HUB_IR_SLICE_MW=$(HUB_IR_SLICE_MW) HUB_IR_TOP_MW=$(HUB_IR_TOP_MW) \
+	  $(HUB_OPENROAD) $(HUB_FLOW)/ir_estimate.tcl > $(HUB_BUILD)/ir_estimate.log 2>&1 || { tail -30 $(HUB_BUILD)/ir_estimate.log; exit 1; }
+	grep '^ir:' $(HUB_BUILD)/ir_estimate.log
+
 # CHECKS
 # Both modes' constraints on the netlist, then the outline targets on the placed database.
 hub-check: $(HUB_NETLIST) $(HUB_BUILD)/place.odb
@@ -166,7 +178,7 @@ $(HUB_BUILD)/stamps/cts.sha: FORCE
 	  $(HUB_SLICE_LIB_SS) $(HUB_SLICE_LIB_FF) $(HUB_SLICE_ABSTRACT)/insertion_ss.txt $(HUB_SLICE_ABSTRACT)/insertion_ff.txt
 
 $(HUB_BUILD)/stamps/hold.sha: FORCE
-	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/hold.tcl $(HUB_FLOW)/flow_mode.tcl $(HUB_FLOW)/load.tcl $(HUB_FLOW)/critical_nets.tcl
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/hold.tcl $(HUB_FLOW)/flow_mode.tcl $(HUB_FLOW)/load.tcl $(HUB_FLOW)/critical_nets.tcl $(HUB_FLOW)/clock_report.tcl
 
 $(HUB_BUILD)/stamps/grt.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/route_global.tcl $(HUB_FLOW)/critical_nets.tcl $(HUB_CLOCK_TCL)
@@ -177,7 +189,7 @@ $(HUB_BUILD)/stamps/route.sha: FORCE
 $(HUB_BUILD)/stamps/eco.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/eco.tcl $(HUB_FLOW)/extract_route.tcl $(HUB_FLOW)/critical_nets.tcl $(HUB_ROOT)/flow/common/eco.tcl $(HUB_FLOW)/load.tcl $(HUB_FLOW)/flow_mode.tcl
 $(HUB_BUILD)/stamps/final.sha: FORCE
-	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/final.tcl
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/final.tcl $(HUB_FLOW)/clock_report.tcl
 
 $(HUB_BUILD)/stamps/gds.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_ROOT)/flow/common/stream_gds.py $(HUB_ROOT)/build/lbist_slice/final.gds
