@@ -81,3 +81,74 @@ proc report_clock_tree_summary {file stage} {
   close $channel
   puts [exec cat $file]
 }
+
+# PORT REGISTERS
+# The first register level behind each interface's ports, whose budgets count
+# from the top registers' mean arrival.
+set port_interfaces {
+  axi    {s_axi_*}
+  wf_n   {wf_n_*}
+  wf_s   {wf_s_*}
+  wf_e   {wf_e_*}
+  wf_w   {wf_w_*}
+  tile   {tile_*}
+  mesh   {mesh_*}
+  status {irq axi_clk_phase}
+}
+
+proc port_register_clock_pins {patterns} {
+  set cells {}
+  set inputs [get_ports -quiet $patterns -filter "direction == input"]
+  set outputs [get_ports -quiet $patterns -filter "direction == output"]
+  set paths {}
+  if {[llength $inputs]} {
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      lappend paths [get_property $path endpoint]
+    }
+  }
+  if {[llength $outputs]} {
+    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      lappend paths [get_property $path startpoint]
+    }
+  }
+  set registers {}
+  foreach cell [all_registers -cells] {
+    if {[get_property $cell ref_name] ne "lbist_slice"} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  foreach pin $paths {
+    if {[get_property $pin is_port]} continue
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $registers $cell]} {
+      dict set cells $cell 1
+    }
+  }
+  set pins {}
+  foreach cell [dict keys $cells] {
+    foreach pin [get_pins -of_objects [get_cells $cell] -filter "is_clock"] {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc report_port_registers {file corner} {
+  global port_interfaces
+  set channel [open $file w]
+  set mean [mean_top_arrival $corner]
+  puts $channel [format "port registers, %s corner, ps from the clk pin; top registers' mean %.1f ps" $corner $mean]
+  puts $channel [format "%-8s %9s %9s %9s %9s %9s" interface registers earliest latest mean "from mean"]
+  foreach {name patterns} $port_interfaces {
+    set arrivals [lmap pin [port_register_clock_pins $patterns] {arrival $pin $corner}]
+    if {![llength $arrivals]} {
+      puts $channel [format "%-8s %9d" $name 0]
+      continue
+    }
+    set interface_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $channel [format "%-8s %9d %9.1f %9.1f %9.1f %+9.1f" $name [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $interface_mean [expr {$interface_mean - $mean}]]
+  }
+  close $channel
+  puts [exec cat $file]
+}

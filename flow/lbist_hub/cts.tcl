@@ -128,6 +128,7 @@ puts [format "cts: setup WNS %.1f ps, TNS %.1f ps at SS" \
   [expr {[sta::worst_slack_scene $ss max] * 1e12}] \
   [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}]]
 report_clock_tree_summary $reports/clock_cts_ss.txt cts
+report_port_registers $reports/ports_cts_ss.txt ss
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/cts_setup.txt
 
 source $::env(HUB_ROOT)/flow/lbist_hub/critical_nets.tcl

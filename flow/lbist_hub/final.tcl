@@ -49,5 +49,6 @@ puts [format "final: setup WNS %.1f ps, TNS %.1f ps at SS" \
   [expr {[sta::worst_slack_scene $ss max] * 1e12}] \
   [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}]]
 report_clock_tree_summary $reports/htree_final_ss.txt final
+report_port_registers $reports/ports_final_ss.txt ss
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/final_setup.txt
 report_design_area

@@ -55,13 +55,15 @@ detailed_placement
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_tree_summary $reports/htree_grt_ss.txt grt
+report_port_registers $reports/ports_grt_ss.txt ss
 report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON ROUTED PARASITICS
-# Slew keeps a fifth in hand: detailed routing took 46 pins past the limit
-# from a clean global route.
-repair_design -slew_margin 20 -cap_margin 20
+# Slew keeps a third in hand. At a fifth, four corridor nets that run 150 um
+# north from a BUFx3 to a BUFx16f at the edge read 0.323 to 0.348 ns at
+# sign-off in the third run, against 0.32, about 1.36 times the estimate here.
+repair_design -slew_margin 35 -cap_margin 20
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
 # The margin covers what setup lost from global route to the extracted final
