@@ -1,18 +1,20 @@
-# A net's pins with their places, to find the nets that an ECO touched.
+# A net's pins with their places and cells, to find the nets that an ECO
+# touched. A resized cell keeps its place, but its pins' shapes change.
 proc net_signatures {} {
   set signatures {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]/[[[$iterm getInst] getMaster] getName]"
     }
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
 }
 
-# Destroys the wires of every net that is new or whose pins changed or moved.
+# Destroys the wires of every net that is new or whose pins changed, moved or
+# were resized.
 proc destroy_changed_wires {before} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -20,7 +22,7 @@ proc destroy_changed_wires {before} {
     set name [$net getName]
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]/[[[$iterm getInst] getMaster] getName]"
     }
     if {[dict exists $before $name] && [dict get $before $name] eq [lsort $pins]} continue
     if {[$net getWire] ne "NULL"} {

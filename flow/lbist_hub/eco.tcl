@@ -30,22 +30,52 @@ set masters [instance_masters]
 global_route -start_incremental
 
 # SLEW
-# A load pin over 0.30 ns at SS, 6% inside the 0.32 ns limit, gets a buffer
-# halfway between it and its driver. The route stage's repair had estimated
-# that net under 0.256 ns.
+# A load pin over 0.30 ns at SS, 6% inside the 0.32 ns limit, first gets a
+# stronger driver, one size at a time while the routed wire stays. A buffer
+# halfway along the net is the last resort: the third run's trial put one
+# behind a BUFx3 on a 150 um net and only moved the slow edge to the buffer's
+# input (0.485 ns).
 set_max_transition 300 [current_design]
-set report $::env(HUB_BUILD)/reports/eco_slew.txt
-report_check_types -max_slew -violators > $report
-set slew_pins {}
-set channel [open $report r]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-    dict set slew_pins $name 1
+set buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+proc slew_violators {} {
+  set report $::env(HUB_BUILD)/reports/eco_slew.txt
+  report_check_types -max_slew -violators > $report
+  set names {}
+  set channel [open $report r]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      dict set names $name 1
+    }
   }
+  close $channel
+  return [dict keys $names]
 }
-close $channel
+set resized 0
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size vt]} continue
+    set index [lsearch $buffer_sizes $size]
+    if {$index < 0 || $index == [llength $buffer_sizes] - 1} continue
+    set larger [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$index + 1}]]_ASAP7_75t_$vt]
+    if {$larger eq "NULL"} continue
+    $inst swapMaster $larger
+    puts "eco: $name driven by [$inst getName], $master to [$larger getName]"
+    incr changed
+    incr resized
+  }
+  if {!$changed} break
+}
+puts "eco: $resized driver sizes up for slew over 0.30 ns at SS"
 set slew_buffers 0
-foreach name [dict keys $slew_pins] {
+foreach name [slew_violators] {
   set pin [get_pins -quiet $name]
   if {![llength $pin] || [get_property $pin direction] ne "input"} continue
   set iterm [sta::sta_to_db_pin $pin]
@@ -53,16 +83,17 @@ foreach name [dict keys $slew_pins] {
   if {$driver eq "NULL"} continue
   set from [$driver getBBox]
   set to [$iterm getBBox]
-  buffer_pin $iterm BUFx4f_ASAP7_75t_L eco_slew \
+  buffer_pin $iterm BUFx8_ASAP7_75t_L eco_slew \
     [ord::dbu_to_microns [expr {([$from xCenter] + [$to xCenter]) / 2}]] \
     [ord::dbu_to_microns [expr {([$from yCenter] + [$to yCenter]) / 2}]]
   incr slew_buffers
 }
-puts "eco: $slew_buffers buffers halfway along nets over 0.30 ns at SS"
+puts "eco: $slew_buffers buffers halfway along nets still over 0.30 ns at SS"
 
 # HOLD
-# A register clocked by clk with less than 6 ps of hold at FF and more than
-# 50 ps of setup at SS gets an RVT buffer at its data pin. The divided clock
+# A register clocked by clk with less than 6 ps of hold at FF gets an RVT
+# buffer at its data pin, but only where its setup slack at SS covers the
+# buffer's own delay (about 30 ps at SS with the pin's load) and 20 ps more. The divided clock
 # axi_clk is left out: with both corners loaded its latency mixes them. The
 # margin covers the difference to sign-off's own extraction and single-corner
 # session: the skid register that sign-off read at -0.1 ps read over 3 ps
