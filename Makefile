@@ -45,3 +45,4 @@ clean:
 # and the project's own checks. It takes hours and runs outside CI.
 signoff:
 	bash scripts/signoff.sh
+include scripts/handoff.mk

@@ -43,7 +43,7 @@ slice_checks=$!
 
 # HUB
 step hub-layout make hub-final
-step hub-handoff make hub-handoff
+step handoff make handoff
 wait $slice_checks
 
 # OWN CHECKS OF BOTH LEVELS, BESIDE THE TOP'S SIGN-OFF

@@ -4,7 +4,7 @@ set corners [list $::env(HUB_CORNER)]
 set stage_input $::env(HUB_BUILD)/final.odb
 set stage_sdc ""
 source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
-set handoff $::env(HUB_BUILD)/handoff
+set handoff $::env(HUB_HANDOFF_OUT)
 file mkdir $handoff
 
 # VIEWS
@@ -16,9 +16,4 @@ write_timing_model -library_name lbist_hub_$corners -cell_name lbist_hub $handof
 
 if {$corners eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $handoff/lbist_hub.lef
-  foreach {from to} [list final.gds lbist_hub.gds final.v lbist_hub.v final.spef lbist_hub.spef] {
-    file copy -force $::env(HUB_BUILD)/$from $handoff/$to
-  }
-  file copy -force $::env(HUB_FUNC_SDC) $handoff/lbist_hub.func.sdc
-  file copy -force $::env(HUB_SHIFT_SDC) $handoff/lbist_hub.shift.sdc
 }

@@ -182,18 +182,6 @@ $(HUB_BUILD)/stamps/final.sha: FORCE
 $(HUB_BUILD)/stamps/gds.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_ROOT)/flow/common/stream_gds.py $(HUB_ROOT)/build/lbist_slice/final.gds
 
-# HAND-OFF VIEWS
-# GDS, LEF, netlist, SPEF and SDC of the routed hub, and one Liberty view a
-# corner, each written in a session of its own from the SDC without drivers.
-.PHONY: hub-handoff
-export HUB_SLICE_LIB_TT ?= $(HUB_SLICE_ABSTRACT)/lbist_slice_tt.lib
-hub-handoff: $(HUB_BUILD)/final.odb $(HUB_BUILD)/final.gds
-	for corner in ss tt ff; do \
-	  HUB_CORNER=$$corner $(HUB_OPENROAD) $(HUB_FLOW)/handoff.tcl > $(HUB_BUILD)/handoff_$$corner.log 2>&1 \
-	    || { tail -30 $(HUB_BUILD)/handoff_$$corner.log; exit 1; }; \
-	done
-	ls $(HUB_BUILD)/handoff
-
 # PICTURE OF THE ASSEMBLED HUB
 # M5 to M7 over the outlines, so the slices' top layer, the spine's routing
 # and the H-tree's M6 and M7 show.

@@ -2,14 +2,24 @@ source flow/common/libraries.tcl
 source flow/common/checks.tcl
 
 set build build/lbist_slice
+set out $build/abstract
+if {[info exists ::env(SLICE_ABSTRACT_FROM)]} {
+  set build $::env(SLICE_ABSTRACT_FROM)
+  set out $::env(SLICE_ABSTRACT_OUT)
+  set macro_views $::env(SLICE_MACRO_VIEWS)
+}
+file mkdir $out
 set corner $::env(SLICE_CORNER)
-set view $build/abstract/lbist_slice_$corner.lib
+set view $out/lbist_slice_$corner.lib
 
 # MACRO VIEWS AT TT
 # The slice flow keeps copies of the kit's typical macro views for ss and ff
 # only, so tt reads a copy of the kit's own here.
 if {$corner eq "tt"} {
-  set macro_views $build/abstract/views
+  set macro_views $out/views
+  if {[info exists ::env(SLICE_TT_VIEWS)]} {
+    set macro_views $::env(SLICE_TT_VIEWS)
+  }
   file mkdir $macro_views/tt
   foreach macro {fakeregfile_128x64 fakeram7_64x28} {
     file copy -force $platform/lib/NLDM/$macro.lib $macro_views/tt/$macro.lib
@@ -46,14 +56,14 @@ foreach pin [all_registers -clock_pins] {
   incr count
 }
 set insertion [expr {$sum / $count}]
-set file [open $build/abstract/insertion_$corner.txt w]
+set file [open $out/insertion_$corner.txt w]
 puts $file [format %.1f $insertion]
 close $file
 puts [format "mean register insertion at %s: %.1f ps over %d clock pins" $corner $insertion $count]
 
 write_timing_model -library_name lbist_slice_$corner -cell_name lbist_slice $view
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $build/abstract/lbist_slice.lef
+  write_abstract_lef -bloat_occupied_layers $out/lbist_slice.lef
 }
 
 # CLOCK TREE PATH

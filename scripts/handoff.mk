@@ -1,0 +1,71 @@
+# The hand-off rules run in a make of their own, which reads none of the
+# flow's rules, so that the final files are taken as they stand and no flow
+# stamp can rebuild a level.
+HANDOFF_TARGETS := handoff
+.PHONY: $(HANDOFF_TARGETS)
+
+ifndef HANDOFF_ALONE
+$(HANDOFF_TARGETS):
+	$(MAKE) --no-print-directory -f scripts/handoff.mk HANDOFF_ALONE=1 $@
+else
+
+HANDOFF_FROM     ?= build
+HANDOFF_OUT      ?= build/handoff
+HANDOFF_CORNERS  := ss tt ff
+HANDOFF_SLICE    := $(HANDOFF_OUT)/lbist_slice
+HANDOFF_HUB      := $(HANDOFF_OUT)/lbist_hub
+HANDOFF_WORK     := $(HANDOFF_OUT)/work
+HANDOFF_OPENROAD  = openroad -no_init -no_splash -exit -threads 4
+export FLOW_HOME ?= /opt/orfs/flow
+
+HANDOFF_VIEWS := \
+	$(foreach level,lbist_slice lbist_hub,\
+	  $(foreach kind,gds lef v spef,$(HANDOFF_OUT)/$(level)/$(level).$(kind)) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(level)/$(level)_$(corner).lib))
+
+handoff: $(HANDOFF_VIEWS)
+	ls -l $(HANDOFF_SLICE) $(HANDOFF_HUB)
+
+# COPIES
+$(HANDOFF_SLICE)/lbist_slice.% : $(HANDOFF_FROM)/lbist_slice/final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+# The hub's final GDS already holds the slices' own layout, which the stream
+# step merges in and handoff-check reads back.
+$(HANDOFF_HUB)/lbist_hub.% : $(HANDOFF_FROM)/lbist_hub/final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+# SLICE VIEWS
+# One session a corner, each from the SDC without port drivers. The LEF comes
+# with SS.
+$(HANDOFF_SLICE)/lbist_slice_%.lib : $(HANDOFF_FROM)/lbist_slice/final.odb $(HANDOFF_FROM)/lbist_slice/final.spef
+	mkdir -p $(HANDOFF_WORK)
+	SLICE_CORNER=$* SLICE_ABSTRACT_SOURCE=final SLICE_ABSTRACT_FROM=$(HANDOFF_FROM)/lbist_slice \
+	  SLICE_ABSTRACT_OUT=$(HANDOFF_SLICE) SLICE_MACRO_VIEWS=$(HANDOFF_FROM)/views SLICE_TT_VIEWS=$(HANDOFF_WORK)/views \
+	  $(HANDOFF_OPENROAD) flow/lbist_slice/abstract.tcl > $(HANDOFF_WORK)/lbist_slice_$*.log 2>&1 \
+	  || { tail -30 $(HANDOFF_WORK)/lbist_slice_$*.log; exit 1; }
+
+$(HANDOFF_SLICE)/lbist_slice.lef : $(HANDOFF_SLICE)/lbist_slice_ss.lib
+	test -s $@
+
+# HUB VIEWS
+# Against the slice views above, one corner a session.
+HANDOFF_HUB_ENV = HUB_BUILD=$(abspath $(HANDOFF_FROM)/lbist_hub) \
+	HUB_SLICE_LEF=$(abspath $(HANDOFF_SLICE)/lbist_slice.lef) \
+	HUB_SLICE_LIB_SS=$(abspath $(HANDOFF_SLICE)/lbist_slice_ss.lib) \
+	HUB_SLICE_LIB_TT=$(abspath $(HANDOFF_SLICE)/lbist_slice_tt.lib) \
+	HUB_SLICE_LIB_FF=$(abspath $(HANDOFF_SLICE)/lbist_slice_ff.lib)
+
+$(HANDOFF_HUB)/lbist_hub_%.lib : $(HANDOFF_FROM)/lbist_hub/final.odb $(HANDOFF_FROM)/lbist_hub/final.spef \
+	  $(HANDOFF_SLICE)/lbist_slice.lef $(HANDOFF_SLICE)/lbist_slice_%.lib
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_HUB_ENV) HUB_CORNER=$* HUB_HANDOFF_OUT=$(abspath $(HANDOFF_HUB)) \
+	  $(HANDOFF_OPENROAD) flow/lbist_hub/handoff.tcl > $(HANDOFF_WORK)/lbist_hub_$*.log 2>&1 \
+	  || { tail -30 $(HANDOFF_WORK)/lbist_hub_$*.log; exit 1; }
+
+$(HANDOFF_HUB)/lbist_hub.lef : $(HANDOFF_HUB)/lbist_hub_ss.lib
+	test -s $@
+
+endif

@@ -84,7 +84,7 @@ the flow's platform folder. Only `SIGNOFF PASS` counts as signed off.
     make slice-cts slice-route slice-eco slice-final   # slice tree, routing, ECO, fill and GDS
     make slice-abstract SLICE_ABSTRACT_SOURCE=final    # slice LEF and SS, TT, FF views for the top
     make hub-place hub-cts hub-grt hub-route hub-final # hub through GDS with the slices assembled
-    make hub-handoff     # hub GDS, LEF, netlist, SPEF, SDC and SS, TT, FF views
+    make handoff         # both levels' GDS, LEF, SS, TT, FF views, netlist, SPEF and SDCs
     make flat-timing flat-clock     # flat timing and clock report over both levels
     make scan-shift-slice scan-shift-hub             # scan shift through every chain
     make check-targets   # SLVT share, hold buffers, utilization, channels, outline, pin sides
