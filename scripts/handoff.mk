@@ -1,7 +1,7 @@
 # The hand-off rules run in a make of their own, which reads none of the
 # flow's rules, so that the final files are taken as they stand and no flow
 # stamp can rebuild a level.
-HANDOFF_TARGETS := handoff
+HANDOFF_TARGETS := handoff handoff-sdc
 .PHONY: $(HANDOFF_TARGETS)
 
 ifndef HANDOFF_ALONE
@@ -10,8 +10,10 @@ $(HANDOFF_TARGETS):
 else
 
 HANDOFF_FROM     ?= build
+HANDOFF_RUN      ?= $(HANDOFF_FROM)
 HANDOFF_OUT      ?= build/handoff
 HANDOFF_CORNERS  := ss tt ff
+HANDOFF_MODES    := func shift
 HANDOFF_SLICE    := $(HANDOFF_OUT)/lbist_slice
 HANDOFF_HUB      := $(HANDOFF_OUT)/lbist_hub
 HANDOFF_WORK     := $(HANDOFF_OUT)/work
@@ -21,7 +23,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 HANDOFF_VIEWS := \
 	$(foreach level,lbist_slice lbist_hub,\
 	  $(foreach kind,gds lef v spef,$(HANDOFF_OUT)/$(level)/$(level).$(kind)) \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(level)/$(level)_$(corner).lib))
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(level)/$(level)_$(corner).lib) \
+	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(level)/$(level).$(mode).sdc))
 
 handoff: $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_SLICE) $(HANDOFF_HUB)
@@ -67,5 +70,42 @@ $(HANDOFF_HUB)/lbist_hub_%.lib : $(HANDOFF_FROM)/lbist_hub/final.odb $(HANDOFF_F
 
 $(HANDOFF_HUB)/lbist_hub.lef : $(HANDOFF_HUB)/lbist_hub_ss.lib
 	test -s $@
+
+# SDC
+# Each level's reference registers and their clock arrivals are read at each
+# corner with the project's SDC, drivers included, and written into a copy of
+# that SDC that reads on its own.
+.SECONDEXPANSION:
+
+# The SS session picks the reference registers, and the TT and FF sessions
+# keep them.
+HANDOFF_KEPT = $(if $(filter ss,$(word 2,$(parts))),,HANDOFF_KEEP=$(patsubst %.$(word 2,$(parts)).lat,%.ss.lat,$@))
+
+$(HANDOFF_WORK)/latency/lbist_slice.%.lat : $(HANDOFF_FROM)/lbist_slice/final.odb $(HANDOFF_FROM)/lbist_slice/final.spef \
+	  $(HANDOFF_SLICE)/lbist_slice_tt.lib constraints/handoff/measure.tcl \
+	  $$(if $$(filter ss,$$(lastword $$(subst ., ,$$*))),,$(HANDOFF_WORK)/latency/lbist_slice.$$(firstword $$(subst ., ,$$*)).ss.lat)
+	mkdir -p $(@D)
+	$(eval parts := $(subst ., ,$*))
+	HANDOFF_LEVEL=lbist_slice HANDOFF_MODE=$(word 1,$(parts)) HANDOFF_CORNER=$(word 2,$(parts)) \
+	  HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_LATENCY=$@ $(HANDOFF_KEPT) \
+	  HANDOFF_MACRO_VIEWS=$(if $(filter tt,$(word 2,$(parts))),$(HANDOFF_WORK)/views,$(HANDOFF_FROM)/views) \
+	  $(HANDOFF_OPENROAD) constraints/handoff/measure.tcl > $(@:.lat=.log) 2>&1 || { tail -30 $(@:.lat=.log); exit 1; }
+
+$(HANDOFF_WORK)/latency/lbist_hub.%.lat : $(HANDOFF_FROM)/lbist_hub/final.odb $(HANDOFF_FROM)/lbist_hub/final.spef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/lbist_slice_$(corner).lib) constraints/handoff/measure.tcl \
+	  $$(if $$(filter ss,$$(lastword $$(subst ., ,$$*))),,$(HANDOFF_WORK)/latency/lbist_hub.$$(firstword $$(subst ., ,$$*)).ss.lat)
+	mkdir -p $(@D)
+	$(eval parts := $(subst ., ,$*))
+	$(HANDOFF_HUB_ENV) HANDOFF_LEVEL=lbist_hub HANDOFF_MODE=$(word 1,$(parts)) HANDOFF_CORNER=$(word 2,$(parts)) \
+	  HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_LATENCY=$@ $(HANDOFF_KEPT) \
+	  $(HANDOFF_OPENROAD) constraints/handoff/measure.tcl > $(@:.lat=.log) 2>&1 || { tail -30 $(@:.lat=.log); exit 1; }
+
+$(HANDOFF_OUT)/%.sdc : constraints/$$(notdir $$*).sdc constraints/handoff/generate.tcl \
+	  $$(foreach corner,$$(HANDOFF_CORNERS),$(HANDOFF_WORK)/latency/$$(notdir $$*).$$(corner).lat)
+	tclsh constraints/handoff/generate.tcl $(subst ., ,$(notdir $*)) $(HANDOFF_RUN) $@ $(wordlist 3,5,$^)
+
+# The committed copies beside the generator, from the same views.
+handoff-sdc: $(foreach level,lbist_slice lbist_hub,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(level)/$(level).$(mode).sdc))
+	cp $^ constraints/handoff/
 
 endif
