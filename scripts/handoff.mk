@@ -1,7 +1,7 @@
 # The hand-off rules run in a make of their own, which reads none of the
 # flow's rules, so that the final files are taken as they stand and no flow
 # stamp can rebuild a level.
-HANDOFF_TARGETS := handoff handoff-sdc
+HANDOFF_TARGETS := handoff handoff-sdc handoff-check handoff-check-bad
 .PHONY: $(HANDOFF_TARGETS)
 
 ifndef HANDOFF_ALONE
@@ -18,6 +18,7 @@ HANDOFF_SLICE    := $(HANDOFF_OUT)/lbist_slice
 HANDOFF_HUB      := $(HANDOFF_OUT)/lbist_hub
 HANDOFF_WORK     := $(HANDOFF_OUT)/work
 HANDOFF_OPENROAD  = openroad -no_init -no_splash -exit -threads 4
+HANDOFF_STA       = sta -no_init -exit -threads 4
 export FLOW_HOME ?= /opt/orfs/flow
 
 HANDOFF_VIEWS := \
@@ -107,5 +108,69 @@ $(HANDOFF_OUT)/%.sdc : constraints/$$(notdir $$*).sdc constraints/handoff/genera
 # The committed copies beside the generator, from the same views.
 handoff-sdc: $(foreach level,lbist_slice lbist_hub,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(level)/$(level).$(mode).sdc))
 	cp $^ constraints/handoff/
+
+# READ-BACK CHECK
+# Each level's views once: LEF and GDS in KLayout, then the Liberty, the
+# netlist, the SPEF and each mode's SDC in sta. It proves that the views load
+# and no more. A missing, empty or unreadable view fails it.
+HANDOFF_CHECK_FROM   ?= $(HANDOFF_OUT)
+HANDOFF_CHECK_LEVELS ?= lbist_slice lbist_hub
+HANDOFF_CHECK_LOGS   ?= $(HANDOFF_OUT)/check
+
+handoff-check:
+	mkdir -p $(HANDOFF_CHECK_LOGS)
+	status=0; \
+	for level in $(HANDOFF_CHECK_LEVELS); do \
+	  log=$(HANDOFF_CHECK_LOGS)/$$level.layout.log; \
+	  blocks=; [ $$level = lbist_hub ] && blocks=lbist_slice; \
+	  HANDOFF_LEVEL=$$level HANDOFF_DIR=$(HANDOFF_CHECK_FROM) HANDOFF_BLOCKS=$$blocks \
+	    klayout -b -r scripts/handoff_layout.py > $$log 2>&1 || status=1; \
+	  grep -q "^handoff-check layout $$level: pass$$" $$log || status=1; \
+	  grep '^FAIL\|^lef\|^gds\|^handoff-check\|rror' $$log; \
+	  for mode in $(HANDOFF_MODES); do \
+	    log=$(HANDOFF_CHECK_LOGS)/$$level.$$mode.log; \
+	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_CHECK_FROM) \
+	      $(HANDOFF_STA) scripts/handoff_check.tcl > $$log 2>&1 || status=1; \
+	    grep -q "^handoff-check $$level $$mode: pass$$" $$log || status=1; \
+	    grep '^FAIL\|^read \|^spef\|^lbist_.*pins\|^Startpoint\|^Endpoint\|slack (\|^handoff-check\|^Error' $$log; \
+	  done; \
+	done; \
+	exit $$status
+
+# BAD INPUTS
+# Scratch copies of the slice's views, each with one view spoiled: an empty
+# SPEF, a SPEF cut to its first fifth, a Liberty view cut in half and a GDS
+# cut short. The check must fail on each, for that view.
+HANDOFF_BAD := $(HANDOFF_OUT)/bad
+
+handoff-check-bad:
+	rm -rf $(HANDOFF_BAD)
+	for case in empty_spef cut_spef cut_liberty cut_gds; do \
+	  mkdir -p $(HANDOFF_BAD)/$$case/lbist_slice; \
+	  for file in $(abspath $(HANDOFF_SLICE))/*; do ln -s $$file $(HANDOFF_BAD)/$$case/lbist_slice/; done; \
+	done
+	rm $(HANDOFF_BAD)/empty_spef/lbist_slice/lbist_slice.spef
+	touch $(HANDOFF_BAD)/empty_spef/lbist_slice/lbist_slice.spef
+	rm $(HANDOFF_BAD)/cut_spef/lbist_slice/lbist_slice.spef
+	head -c $$(( $$(stat -c %s $(HANDOFF_SLICE)/lbist_slice.spef) / 5 )) $(HANDOFF_SLICE)/lbist_slice.spef \
+	  > $(HANDOFF_BAD)/cut_spef/lbist_slice/lbist_slice.spef
+	rm $(HANDOFF_BAD)/cut_liberty/lbist_slice/lbist_slice_tt.lib
+	head -c $$(( $$(stat -c %s $(HANDOFF_SLICE)/lbist_slice_tt.lib) / 2 )) $(HANDOFF_SLICE)/lbist_slice_tt.lib \
+	  > $(HANDOFF_BAD)/cut_liberty/lbist_slice/lbist_slice_tt.lib
+	rm $(HANDOFF_BAD)/cut_gds/lbist_slice/lbist_slice.gds
+	head -c 1000000 $(HANDOFF_SLICE)/lbist_slice.gds > $(HANDOFF_BAD)/cut_gds/lbist_slice/lbist_slice.gds
+	status=0; \
+	for case in empty_spef:'^FAIL parasitics' cut_spef:'^FAIL parasitics' cut_liberty:'^FAIL timing view lbist_slice_tt.lib' cut_gds:'^FAIL .*lbist_slice.gds'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  $(MAKE) --no-print-directory -f scripts/handoff.mk HANDOFF_ALONE=1 handoff-check HANDOFF_CHECK_LEVELS=lbist_slice \
+	    HANDOFF_CHECK_FROM=$(HANDOFF_BAD)/$$name HANDOFF_CHECK_LOGS=$(HANDOFF_BAD)/$$name/logs > $(HANDOFF_BAD)/$$name.log 2>&1; \
+	  result=$$?; \
+	  if [ $$result -ne 0 ] && grep -q "$$expected" $(HANDOFF_BAD)/$$name.log; then \
+	    echo "$$name: fails as it must: $$(grep -m1 "$$expected" $(HANDOFF_BAD)/$$name.log)"; \
+	  else \
+	    echo "$$name: NOT FAILED as expected (exit $$result)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 endif

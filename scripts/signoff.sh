@@ -54,6 +54,8 @@ wait $slice_checks
   step flat-bad make flat-bad
   step check-targets make check-targets
   step check-targets-bad make check-targets-bad
+  step handoff-check make handoff-check
+  step handoff-check-bad make handoff-check-bad
 ) &
 own_checks=$!
 step hub-signoff signoff run signoff/lbist_hub.toml -j "$jobs"

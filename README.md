@@ -85,6 +85,7 @@ the flow's platform folder. Only `SIGNOFF PASS` counts as signed off.
     make slice-abstract SLICE_ABSTRACT_SOURCE=final    # slice LEF and SS, TT, FF views for the top
     make hub-place hub-cts hub-grt hub-route hub-final # hub through GDS with the slices assembled
     make handoff         # both levels' GDS, LEF, SS, TT, FF views, netlist, SPEF and SDCs
+    make handoff-check   # reads each level's hand-off views back in KLayout and sta
     make flat-timing flat-clock     # flat timing and clock report over both levels
     make scan-shift-slice scan-shift-hub             # scan shift through every chain
     make check-targets   # SLVT share, hold buffers, utilization, channels, outline, pin sides
