@@ -126,6 +126,150 @@ The top's own logic is planned at about 16,000 cells, of which the summary
 (1,280 flops) and the wavefront's port and merge registers (about 1,100
 flops) are the largest parts.
 
+Planned and synthesized sizes
+-----------------------------
+
+The plan counted about 24,000 cells a slice at ``SKEW_WINDOW`` = 8 and
+16,000 for the top's own logic, so about 208,000 cells in the hub. The
+window was set to 4 after the trial syntheses. The counts below are those
+of the synthesized netlists in the ``release-2`` build (``make signoff``):
+the slice's ``synth_stat.txt`` per unit (``flow/lbist_slice/unit_stat.tcl``)
+and the hub's ``reports/synth_units.txt`` (``flow/lbist_hub/synth_report.tcl``).
+They are taken before scan, the clock trees and repair.
+
+.. list-table:: Sizes, ``release-2`` synthesis
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells
+     - synthesized flops
+   * - ``lbist_slice``, one copy (``SKEW_WINDOW`` = 4)
+     - 24,000
+     - 29,447, of which 3 macros (+23%)
+     - 4,388
+   * - ``lbist_hub``, the top's own logic
+     - 16,000
+     - 21,621 (+35%)
+     - 4,018 and the divider's clock gate
+   * - hub in all, eight slices and the top
+     - 208,000
+     - 257,197, of which 24 macros (+24%)
+     - 39,122
+
+The plan counted the slice's flops by function. Scaled to a window of 4 by
+its own rule (history and alive bits 128 x ``SKEW_WINDOW`` each, locked
+delays 128 x log2 ``SKEW_WINDOW``), that count is 2,820 flops, against 4,388
+synthesized. The plan did not count combinational cells per unit, so the
+units below are compared by flops, and by cells where the plan gave a total.
+
+.. list-table:: Slice units, ``release-2`` synthesis (``SKEW_WINDOW`` = 4)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - plan's flops
+   * - ``u_checker`` with ``u_expected`` and ``u_votes``
+     - 17,077
+     - 2,728
+     - 1,280 (history, alive bits, locked delays) and ``link_rx``'s 128
+   * - ``u_picker`` with both halves and ``u_drop_counter``
+     - 3,889
+     - 641
+     - the rest of the 640 of port, pending and sticky registers
+   * - ``u_regs``
+     - 2,426
+     - 120
+     - not counted
+   * - ``u_sequencer`` with ``u_fail_count`` and ``u_transmit``
+     - 2,540
+     - 281
+     - 400 with the ring stop
+   * - ``u_ring_stop``
+     - 550
+     - 130
+     -
+   * - ``u_log``
+     - 1,734
+     - 226
+     - 500 with the updaters
+   * - ``g_bank[0..1].u_updater``
+     - 1,224
+     - 262
+     -
+   * - slice top level
+     - 7
+     - 0
+     -
+   * - total
+     - 29,447
+     - 4,388
+     - 2,820
+
+.. list-table:: Top units, ``release-2`` synthesis
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - plan
+   * - ``u_summary``
+     - 8,301
+     - 1,365
+     - 1,280 record flops
+   * - ``u_wavefront``
+     - 6,746
+     - 1,375
+     - about 1,100 port and merge flops
+   * - ``u_march``
+     - 4,003
+     - 628
+     -
+   * - ``u_regs``
+     - 1,057
+     - 143
+     -
+   * - ``u_corridor``
+     - 640
+     - 320
+     - 320
+   * - ``u_axi``
+     - 533
+     - 95
+     -
+   * - ``u_ring``
+     - 304
+     - 79
+     -
+   * - ``u_reset``, ``u_clkdiv`` and the top level
+     - 37
+     - 14 (one of them the clock gate)
+     -
+   * - total
+     - 21,621
+     - 4,019
+     - 16,000 cells
+
+These units grew beyond the estimate:
+
+- The checker is the slice's excess. Its flops are about twice the plan's
+  count, and its combinational logic (about 14,300 cells beyond its flops)
+  was not in the plan's count, which scaled with the flops alone.
+- The picker holds 641 flops where the plan's pending and sticky registers
+  came to about 260. Each half keeps a 64-bit pointer mask and a 64-bit
+  merge register beside its 64 pending bits, and the dropped-event counter
+  keeps 115 flops of partial counts.
+- The slice's register decode (``u_regs``, 2,426 cells) was not counted.
+- At the top, the summary is 8,301 cells on its 1,365 flops, because of its
+  two read ports into the 1,280 record flops, and the wavefront has 1,375
+  flops against about 1,100 planned.
+
+The histogram pipeline and log (488 flops against 500) and the generator,
+sequencer and ring (411 flops against 400) are at the estimate. Every level
+stays within the ceilings of its limits file (48,000 cells a slice, 32,000 at
+the top).
+
 Clocking
 --------
 
