@@ -27,6 +27,16 @@ HANDOFF_VIEWS := \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(level)/$(level)_$(corner).lib) \
 	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(level)/$(level).$(mode).sdc))
 
+# A missing final file stops the views here. As a prerequisite of a pattern
+# rule it would only make that rule not apply, and make would take earlier
+# views as up to date.
+HANDOFF_FINALS := $(foreach level,lbist_slice lbist_hub,$(foreach kind,odb gds v spef,$(HANDOFF_FROM)/$(level)/final.$(kind)))
+ifneq ($(filter handoff handoff-sdc,$(MAKECMDGOALS)),)
+ifneq ($(filter-out $(wildcard $(HANDOFF_FINALS)),$(HANDOFF_FINALS)),)
+$(error missing final files: $(filter-out $(wildcard $(HANDOFF_FINALS)),$(HANDOFF_FINALS)))
+endif
+endif
+
 handoff: $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_SLICE) $(HANDOFF_HUB)
 
@@ -139,8 +149,8 @@ handoff-check:
 
 # BAD INPUTS
 # Scratch copies of the slice's views, each with one view spoiled: an empty
-# SPEF, a SPEF cut to its first fifth, a Liberty view cut in half and a GDS
-# cut short. The check must fail on each, for that view.
+# SPEF, a SPEF cut after its first 100 nets, a Liberty view cut in half and a
+# GDS cut short. The check must fail on each, for that view.
 HANDOFF_BAD := $(HANDOFF_OUT)/bad
 
 handoff-check-bad:
@@ -152,7 +162,7 @@ handoff-check-bad:
 	rm $(HANDOFF_BAD)/empty_spef/lbist_slice/lbist_slice.spef
 	touch $(HANDOFF_BAD)/empty_spef/lbist_slice/lbist_slice.spef
 	rm $(HANDOFF_BAD)/cut_spef/lbist_slice/lbist_slice.spef
-	head -c $$(( $$(stat -c %s $(HANDOFF_SLICE)/lbist_slice.spef) / 5 )) $(HANDOFF_SLICE)/lbist_slice.spef \
+	awk '{print} /^\*END/ {nets++} nets == 100 {exit}' $(HANDOFF_SLICE)/lbist_slice.spef \
 	  > $(HANDOFF_BAD)/cut_spef/lbist_slice/lbist_slice.spef
 	rm $(HANDOFF_BAD)/cut_liberty/lbist_slice/lbist_slice_tt.lib
 	head -c $$(( $$(stat -c %s $(HANDOFF_SLICE)/lbist_slice_tt.lib) / 2 )) $(HANDOFF_SLICE)/lbist_slice_tt.lib \
@@ -160,7 +170,7 @@ handoff-check-bad:
 	rm $(HANDOFF_BAD)/cut_gds/lbist_slice/lbist_slice.gds
 	head -c 1000000 $(HANDOFF_SLICE)/lbist_slice.gds > $(HANDOFF_BAD)/cut_gds/lbist_slice/lbist_slice.gds
 	status=0; \
-	for case in empty_spef:'^FAIL parasitics' cut_spef:'^FAIL parasitics' cut_liberty:'^FAIL timing view lbist_slice_tt.lib' cut_gds:'^FAIL .*lbist_slice.gds'; do \
+	for case in empty_spef:'^FAIL parasitics' cut_spef:'^FAIL parasitics: .* drivers unannotated' cut_liberty:'^FAIL timing view lbist_slice_tt.lib' cut_gds:'^FAIL .*lbist_slice.gds'; do \
 	  name=$${case%%:*}; expected=$${case#*:}; \
 	  $(MAKE) --no-print-directory -f scripts/handoff.mk HANDOFF_ALONE=1 handoff-check HANDOFF_CHECK_LEVELS=lbist_slice \
 	    HANDOFF_CHECK_FROM=$(HANDOFF_BAD)/$$name HANDOFF_CHECK_LOGS=$(HANDOFF_BAD)/$$name/logs > $(HANDOFF_BAD)/$$name.log 2>&1; \
