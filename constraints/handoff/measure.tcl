@@ -45,7 +45,7 @@ proc arrivals {pin} {
 
 # REFERENCE ARRIVALS
 # One line a clock: name, reference pin, early and late arrival there, the
-# helper's own pick at this corner with its arrivals, and the arrivals at
+# pick of at_mean_arrival at this corner with its arrivals, and the arrivals at
 # the clock's source pin.
 set file [open $::env(HANDOFF_LATENCY) w]
 foreach clock [all_clocks] {
