@@ -66,7 +66,8 @@ $(HANDOFF_SLICE)/lbist_slice.lef : $(HANDOFF_SLICE)/lbist_slice_ss.lib
 
 # HUB VIEWS
 # Against the slice views above, one corner a session.
-HANDOFF_HUB_ENV = HUB_BUILD=$(abspath $(HANDOFF_FROM)/lbist_hub) \
+HANDOFF_HUB_ENV = HUB_ROOT=$(CURDIR) HUB_FUNC_SDC=$(CURDIR)/constraints/lbist_hub.func.sdc \
+	HUB_BUILD=$(abspath $(HANDOFF_FROM)/lbist_hub) \
 	HUB_SLICE_LEF=$(abspath $(HANDOFF_SLICE)/lbist_slice.lef) \
 	HUB_SLICE_LIB_SS=$(abspath $(HANDOFF_SLICE)/lbist_slice_ss.lib) \
 	HUB_SLICE_LIB_TT=$(abspath $(HANDOFF_SLICE)/lbist_slice_tt.lib) \
