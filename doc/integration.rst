@@ -531,7 +531,11 @@ the M9 straps are its supply pins.
 The bumps stand on a 50 um pitch on each rail, VSS half a pitch off VDD in
 both directions. ``scripts/bump_sources.tcl`` prints one feed point a bump on
 the nearest M9 strap of its rail from the hub's database, and those points
-(45 for VDD, 36 for VSS) are the hub's ``power.sources`` for sign-off.
+(45 for VDD, 36 for VSS) are the hub's ``power.sources`` for sign-off. The
+VDD points stand at x = 33.08 um plus multiples of 50 um (to 433.08 um) and
+y = 25, 75, 125, 175 and 225 um. The VSS points stand at x = 56.08 um plus
+multiples of 50 um (to 406.08 um, and one column at 431.08 um, the VSS
+strap nearest to x = 450 um) and y = 50, 100, 150 and 200 um.
 
 The 3% static drop is shared as 0.75% inside the slice and 2.25% at the top,
 since the two add.
