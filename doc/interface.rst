@@ -962,6 +962,9 @@ register in at most 4 cycles: input register, decision register, merge
 register, output register. The decision between an arrival and a timeout
 takes one cycle.
 
+The parent port sends one flit a cycle while its ``out_ready`` stays 1, so a
+packet whose flits arrive one a cycle leaves the hub one a cycle.
+
 Summary
 -------
 

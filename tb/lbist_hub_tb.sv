@@ -1816,6 +1816,122 @@ module lbist_hub_tb;
     seen = port_packets(N, wave, hub, holds);
     match_streams(N, seen, streams, wf_header(KIND_END, wave, hub, '0), 1, "wave 11 closes a long packet after 23 flits");
     expect_top(WF_DROPPED, dropped_before + 7, "WF_DROPPED flits beyond 23");
+
+    stalled_parent(hub);
+  endtask
+
+  // PARENT PORT UNDER STALLS
+  // A packet that arrives one flit a cycle leaves one flit a cycle while ready stays 1. Under a
+  // ready that stalls, and drops right after a transfer, no flit is lost, repeated or reordered,
+  // and a flood port held at the opening still sends exactly one start.
+  task automatic stalled_parent(logic [7:0] hub);
+    logic [7:0] wave;
+    packet_list streams[];
+    packet_list seen;
+    neighbour_packets from_s;
+    neighbour_packets from_e;
+    longint first_taken;
+    int header;
+    int holds;
+    bit running;
+
+    // back to back on an idle parent port
+    axi_sync();
+    u_wave.clear_received(N);
+    u_wave.clear_received(W);
+    u_wave.set_ready(N, 100);
+    top_write(WF_CTRL, (N << 8) | (4'b0110 << 4));
+    wave = 8'd12;
+    u_wave.send_packet(N, one_packet_list(KIND_START, wave, 8'h10, '0), 0);
+    wait_sent(N);
+    wait_received(N, SUMMARY_BODY_FLITS + 1, 200, "own summary of wave 12");
+    cycles(10);
+    from_s = new();
+    from_s.add_neighbour_summary(wave, 8'h3A);
+    from_s.add_neighbour_summary(wave, 8'h3B);
+    u_wave.send_packet(S, from_s, 0);
+    wait_sent(S);
+    cycles(20);
+    header = -1;
+    for (int i = 0; i < u_wave.received_count(N); i++)
+      if (header < 0 && u_wave.received[N][i].first && u_wave.received[N][i].data == from_s.flit(0, 0))
+        header = i;
+    check(header >= 0 && header + SUMMARY_BODY_FLITS < u_wave.received_count(N), "forwarded packet of wave 12 arrived");
+    first_taken = u_wave.received[N][header].taken;
+    running = 1;
+    for (int i = 0; i <= SUMMARY_BODY_FLITS; i++)
+      if (u_wave.received[N][header + i].data != from_s.flit(0, i)
+          || u_wave.received[N][header + i].taken != first_taken + i)
+        running = 0;
+    check(running, "a packet sent back to back leaves the parent port one flit a cycle");
+
+    // two children back to back against a ready pattern
+    from_e = new();
+    from_e.add_neighbour_summary(wave, 8'h3C);
+    from_e.add_neighbour_summary(wave, 8'h3D);
+    u_wave.clear_ready_counts(N);
+    u_wave.set_ready_pattern(N, 32'b1101_0001_1100_1011, 16);
+    u_wave.send_packet(S, from_s, 1);
+    u_wave.send_packet(S, one_packet_list(KIND_END, wave, 8'h3A, '0), 0);
+    u_wave.send_packet(E, from_e, 0);
+    u_wave.send_packet(E, from_e, 1);
+    u_wave.send_packet(E, one_packet_list(KIND_END, wave, 8'h3C, '0), 0);
+    wait_end(N, 3000, "wave 12");
+    cycles(20);
+    u_wave.set_ready_pattern(N, '0, 0);
+    take_records();
+    streams = new[3];
+    streams[0] = new();
+    streams[0].add_summary(wave, hub, '0, records_now);
+    streams[1] = from_s;
+    streams[2] = from_e;
+    seen = port_packets(N, wave, hub, holds);
+    match_streams(N, seen, streams, wf_header(KIND_END, wave, hub, '0), 1, "wave 12 under a ready pattern");
+    check(u_wave.drops_after_take[N] > 10 && u_wave.takes_running[N] > 10 && u_wave.stalled_cycles[N] > 30,
+          $sformatf("ready pattern: %0d drops right after a transfer, %0d transfers running, %0d stalled cycles",
+                    u_wave.drops_after_take[N], u_wave.takes_running[N], u_wave.stalled_cycles[N]));
+
+    // random ready, a flood port held at the opening
+    axi_sync();
+    u_wave.clear_received(N);
+    top_write(WF_CTRL, (N << 8) | (4'b0110 << 4) | 4'b1000);
+    wave = 8'd13;
+    u_wave.hold_ready(W, 1);
+    u_wave.set_ready(N, 40);
+    u_wave.clear_ready_counts(N);
+    u_wave.send_packet(N, one_packet_list(KIND_START, wave, 8'h10, '0), 0);
+    wait_sent(N);
+    from_s = new();
+    from_s.add_neighbour_summary(wave, 8'h3E);
+    from_s.add_neighbour_summary(wave, 8'h3F);
+    from_e = new();
+    from_e.add_neighbour_summary(wave, 8'h40);
+    from_e.add_neighbour_summary(wave, 8'h41);
+    for (int k = 0; k < 2; k++) begin
+      u_wave.send_packet(S, from_s, k);
+      u_wave.send_packet(E, from_e, k);
+    end
+    u_wave.send_packet(S, one_packet_list(KIND_END, wave, 8'h3E, '0), 0);
+    u_wave.send_packet(E, one_packet_list(KIND_END, wave, 8'h40, '0), 0);
+    cycles(60);
+    check(u_wave.received_count(W) == 0, "flood port held at the opening");
+    u_wave.hold_ready(W, 0);
+    wait_end(N, 3000, "wave 13");
+    cycles(20);
+    take_records();
+    streams = new[3];
+    streams[0] = new();
+    streams[0].add_summary(wave, hub, '0, records_now);
+    streams[1] = from_s;
+    streams[2] = from_e;
+    seen = port_packets(N, wave, hub, holds);
+    match_streams(N, seen, streams, wf_header(KIND_END, wave, hub, '0), 1, "wave 13 under a random ready");
+    check(u_wave.received_count(W) == 1 && u_wave.received[W][0].data == wf_header(KIND_START, wave, hub, '0)
+          && u_wave.received[W][0].first && u_wave.received[W][0].last, "one start on the held flood port");
+    check(u_wave.drops_after_take[N] > 10 && u_wave.takes_running[N] > 10,
+          $sformatf("random ready: %0d drops right after a transfer, %0d transfers running",
+                    u_wave.drops_after_take[N], u_wave.takes_running[N]));
+    u_wave.set_ready(N, 100);
   endtask
 
   // RUN: PICKER

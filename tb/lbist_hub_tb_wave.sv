@@ -46,6 +46,15 @@ module lbist_hub_tb_wave
   longint shown_edge [4];
   bit showing [4];
 
+  // READY PATTERNS
+  bit [31:0] ready_pattern [4];    // read from bit 0, repeating
+  int pattern_length [4];          // 0 while no pattern is set
+  int pattern_step [4];
+  bit took [4];
+  int stalled_cycles [4];          // valid with ready low
+  int drops_after_take [4];        // ready low for the flit shown right after a transfer
+  int takes_running [4];           // transfers in two cycles running
+
   int reset_cycles = 0;
 
   initial begin
@@ -62,6 +71,8 @@ module lbist_hub_tb_wave
       was_waiting[p] = 0;
       showing[p] = 0;
       last_sent_edge[p] = 0;
+      pattern_length[p] = 0;
+      took[p] = 0;
     end
   end
 
@@ -108,6 +119,18 @@ module lbist_hub_tb_wave
     ready_hold[p] = hold;
   endfunction
 
+  function automatic void set_ready_pattern(int p, bit [31:0] pattern, int length);
+    ready_pattern[p] = pattern;
+    pattern_length[p] = length;
+    pattern_step[p] = 0;
+  endfunction
+
+  function automatic void clear_ready_counts(int p);
+    stalled_cycles[p] = 0;
+    drops_after_take[p] = 0;
+    takes_running[p] = 0;
+  endfunction
+
   // CYCLE
   bit reset_acted = 0;
 
@@ -122,7 +145,12 @@ module lbist_hub_tb_wave
       in_data[p] = sending[p] ? current[p].data : '0;
       in_first[p] = sending[p] && current[p].first;
       in_last[p] = sending[p] && current[p].last;
-      out_ready[p] = !ready_hold[p] && (ready_percent[p] >= 100 || $urandom_range(99) < ready_percent[p]);
+      if (pattern_length[p] > 0) begin
+        out_ready[p] = !ready_hold[p] && ready_pattern[p][pattern_step[p] % pattern_length[p]];
+        pattern_step[p]++;
+      end else begin
+        out_ready[p] = !ready_hold[p] && (ready_percent[p] >= 100 || $urandom_range(99) < ready_percent[p]);
+      end
     end
 
     #(quarter);
@@ -160,6 +188,14 @@ module lbist_hub_tb_wave
       end
       if (!out_valid[p])
         showing[p] = 0;
+      if (out_valid[p] && !out_ready[p]) begin
+        stalled_cycles[p]++;
+        if (took[p])
+          drops_after_take[p]++;
+      end
+      if (out_valid[p] && out_ready[p] && took[p])
+        takes_running[p]++;
+      took[p] = out_valid[p] && out_ready[p];
       if (reset_acted && out_valid[p] && out_ready[p]) begin
         received[p].push_back('{data: out_data[p], first: out_first[p], last: out_last[p],
                                 shown: shown_edge[p], taken: now});
