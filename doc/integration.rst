@@ -33,6 +33,9 @@ Software rules
 - A tile attached to the test bus must answer every read within 1,023 cycles.
   The hub ignores a March start for 1,024 cycles after ``rst_n`` ends.
 - Read a group's histogram and log in pause mode, before the release.
+- Change the parent port in ``WF_CTRL`` only while no wave is open or after
+  the end packet has left the hub, since the parent's output stage holds up
+  to two flits of the old parent.
 
 Slice budgets
 -------------

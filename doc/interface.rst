@@ -965,6 +965,49 @@ takes one cycle.
 The parent port sends one flit a cycle while its ``out_ready`` stays 1, so a
 packet whose flits arrive one a cycle leaves the hub one a cycle.
 
+Every wavefront output shows its flit from a register. Each port has its own
+flit register, and the parent port loads the merged stream into its own
+register and a second one in turn. ``wf_<d>_out_data``, ``_first`` and
+``_last`` therefore come through a 2:1 multiplexer after the two registers,
+whose select is itself a register, and ``wf_<d>_out_valid`` comes straight
+from a flip-flop. ``wf_<d>_out_ready`` is read only by the valid and select
+flip-flops, never by the load enable of a flit register, so a ready that
+arrives late in the cycle does not reach the 66 data bits.
+
+.. list-table:: Wavefront output stage
+   :header-rows: 1
+
+   * - register
+     - loaded from
+     - load enable
+     - reads ``out_ready``
+   * - flit register of each port
+     - the merge register (parent port) or the start flit (other ports)
+     - register empty
+     - no
+   * - second flit register
+     - the merge register
+     - register empty
+     - no
+   * - select of each port
+     - toggles at a transfer on the parent port
+     - 
+     - yes
+   * - valid flags, ``out_valid``
+     - 
+     - 
+     - yes
+
+When the shown flit transfers, the select moves to the other register at the
+same edge, so the port can send a flit in every cycle. When the stage is
+empty a flit takes one cycle from the merge register to the output, the last
+of the 4 cycles of the hop. While ``out_ready`` is low the stage holds two
+flits and the merge register a third, and the merge then waits.
+
+The stage belongs to the parent port that ``WF_CTRL`` names, so software
+changes the parent port only while no wave is open or after the end packet
+has left the hub.
+
 Summary
 -------
 

@@ -132,14 +132,7 @@ module lbist_wavefront (
   logic        merge_first;
   logic        merge_last;
   logic [63:0] merge_data;
-  logic        skid_valid;
-  logic        skid_first;
-  logic        skid_last;
-  logic [63:0] skid_data;
-
-  logic [3:0]  out_free;
-  logic        parent_free;
-  logic [63:0] start_flit;
+  logic        stream_full;
 
   // CANDIDATES AT A PACKET BOUNDARY
   logic [3:0] silent_ready;
@@ -192,7 +185,7 @@ module lbist_wavefront (
   logic [1:0] forward_port;
   logic       send_last;
 
-  assign can_load = !merge_valid || !skid_valid;
+  assign can_load = !merge_valid || !stream_full;
   assign forward_port = mode == FORWARD ? source : head_port;
 
   always_comb begin
@@ -351,63 +344,110 @@ module lbist_wavefront (
   end
 
   // OUTPUT STAGE
-  // The parent port takes the merged stream through a skid register that loads only while empty,
-  // which keeps out_ready off the merge. The other ports carry only start packets.
+  // Every port shows its flit from its own slot register. The parent port takes the merged stream
+  // into its slot and a spare register in turn, and a registered select picks the one shown, so
+  // out_ready only reaches valid and select flops and never a data enable. The other ports carry
+  // only start packets.
+  logic [3:0]       slot_valid;
+  logic [3:0]       slot_first;
+  logic [3:0]       slot_last;
+  logic [3:0][63:0] slot_data;
+  logic             spare_valid;
+  logic             spare_first;
+  logic             spare_last;
+  logic [63:0]      spare_data;
+  logic [3:0]       show_spare;     // the port shows the spare register
+  logic             write_spare;    // the next stream flit goes to the spare register
 
-  assign out_free = ~out_valid | out_ready;
-  assign parent_free = out_free[parent];
+  logic [3:0]       out_take;
+  logic             stream_load;
+  logic [3:0]       slot_next;
+  logic             spare_next;
+  logic [63:0]      start_flit;
+
+  assign out_take = out_valid & out_ready;
+  assign stream_full = slot_valid[parent] && spare_valid;
+  assign stream_load = merge_valid && !stream_full;
   assign start_flit = {KIND_START, wave, hub_id, 44'd0};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      skid_valid <= 1'b0;
-    else
-      skid_valid <= !parent_free && (skid_valid || merge_valid);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_first <= merge_first;
-      skid_last <= merge_last;
-      skid_data <= merge_data;
+  // valid flags
+  always_comb begin
+    slot_next = slot_valid & ~(out_take & ~show_spare);
+    spare_next = spare_valid && !(|(out_take & show_spare));
+    for (int port = 0; port < 4; port++) begin
+      if (parent != 2'(port) && !slot_valid[port] && start_pending[port])
+        slot_next[port] = 1'b1;
     end
+    if (stream_load && write_spare)
+      spare_next = 1'b1;
+    else if (stream_load)
+      slot_next[parent] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      slot_valid <= '0;
+      spare_valid <= 1'b0;
+      show_spare <= '0;
+      write_spare <= 1'b0;
       out_valid <= '0;
-      start_pending <= '0;
     end else begin
+      slot_valid <= slot_next;
+      spare_valid <= spare_next;
+      if (stream_load)
+        write_spare <= !write_spare;
       for (int port = 0; port < 4; port++) begin
-        if (out_free[port] && parent == 2'(port))
-          out_valid[port] <= skid_valid || merge_valid;
-        else if (out_free[port])
-          out_valid[port] <= start_pending[port];
-      end
-
-      if (open_event)
-        start_pending <= flood;
-      else begin
-        for (int port = 0; port < 4; port++) begin
-          if (parent == 2'(port) && send == SEND_CONTROL && control_kind == KIND_START)
-            start_pending[port] <= 1'b0;
-          else if (parent != 2'(port) && out_free[port])
-            start_pending[port] <= 1'b0;
+        if (parent == 2'(port)) begin
+          show_spare[port] <= show_spare[port] ^ out_take[port];
+          out_valid[port] <= slot_next[port] || spare_next;
+        end else begin
+          show_spare[port] <= 1'b0;
+          out_valid[port] <= slot_next[port];
         end
       end
     end
   end
 
+  // flit registers
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
-      if (out_free[port] && parent == 2'(port)) begin
-        out_first[port] <= skid_valid ? skid_first : merge_first;
-        out_last[port] <= skid_valid ? skid_last : merge_last;
-        out_data[port] <= skid_valid ? skid_data : merge_data;
-      end else if (out_free[port]) begin
-        out_first[port] <= 1'b1;
-        out_last[port] <= 1'b1;
-        out_data[port] <= start_flit;
+      if (!slot_valid[port] && parent == 2'(port)) begin
+        slot_first[port] <= merge_first;
+        slot_last[port] <= merge_last;
+        slot_data[port] <= merge_data;
+      end else if (!slot_valid[port]) begin
+        slot_first[port] <= 1'b1;
+        slot_last[port] <= 1'b1;
+        slot_data[port] <= start_flit;
+      end
+    end
+    if (!spare_valid) begin
+      spare_first <= merge_first;
+      spare_last <= merge_last;
+      spare_data <= merge_data;
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      out_first[port] = show_spare[port] ? spare_first : slot_first[port];
+      out_last[port] = show_spare[port] ? spare_last : slot_last[port];
+      out_data[port] = show_spare[port] ? spare_data : slot_data[port];
+    end
+  end
+
+  // start packets
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      start_pending <= '0;
+    else if (open_event)
+      start_pending <= flood;
+    else begin
+      for (int port = 0; port < 4; port++) begin
+        if (parent == 2'(port) && send == SEND_CONTROL && control_kind == KIND_START)
+          start_pending[port] <= 1'b0;
+        else if (parent != 2'(port) && !slot_valid[port])
+          start_pending[port] <= 1'b0;
       end
     end
   end
