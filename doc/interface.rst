@@ -1004,6 +1004,13 @@ empty a flit takes one cycle from the merge register to the output, the last
 of the 4 cycles of the hop. While ``out_ready`` is low the stage holds two
 flits and the merge register a third, and the merge then waits.
 
+Each input takes ``wf_<d>_in_data``, ``_first`` and ``_last`` straight into
+one of two entry registers, each loaded whenever it is empty, with only its
+load enable ahead of it. A registered select gives the older entry to the decision, and
+``wf_<d>_in_valid`` is read only by the valid and select flip-flops.
+``wf_<d>_in_ready`` comes from a flip-flop and is 1 in a cycle in which at
+least one entry is free.
+
 The stage belongs to the parent port that ``WF_CTRL`` names, so software
 changes the parent port only while no wave is open or after the end packet
 has left the hub.

@@ -1,4 +1,4 @@
-// One wavefront input: skid buffer, idle timer, packet parser and decision register.
+// One wavefront input: two-entry input register, idle timer, packet parser and decision register.
 module lbist_wf_input (
   input  logic        clk,
   input  logic        rst_n,
@@ -44,49 +44,63 @@ module lbist_wf_input (
   localparam logic [4:0] SUMMARY_FLITS = 5'd23;
 
   // INPUT REGISTER
-  logic        main_valid;
-  logic        main_first;
-  logic        main_last;
-  logic [63:0] main_data;
-  logic        skid_valid;
-  logic        skid_first;
-  logic        skid_last;
-  logic [63:0] skid_data;
-  logic        push;
-  logic        pop;
-  logic        main_load;
+  // Two entries take in_data straight from the port, each loading while it is empty, and a
+  // registered select picks the older one for the decision. in_valid and the decision's pop then
+  // reach only the valid and select flops, not the 66 data enables.
+  logic [1:0]       entry_valid;
+  logic [1:0]       entry_first;
+  logic [1:0]       entry_last;
+  logic [1:0][63:0] entry_data;
+  logic             write_select;   // entry that takes the next flit
+  logic             read_select;    // entry that holds the oldest flit
+  logic [1:0]       entry_next;
+  logic             main_valid;
+  logic             main_first;
+  logic             main_last;
+  logic [63:0]      main_data;
+  logic             push;
+  logic             pop;
 
   assign push = in_valid && in_ready;
-  assign main_load = pop || !main_valid;
+
+  always_comb begin
+    entry_next = entry_valid;
+    if (pop)
+      entry_next[read_select] = 1'b0;
+    if (push)
+      entry_next[write_select] = 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      entry_valid <= '0;
+      write_select <= 1'b0;
+      read_select <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      if (main_load) begin
-        main_valid <= skid_valid || push;
-        skid_valid <= 1'b0;
-      end else if (push) begin
-        skid_valid <= 1'b1;
-      end
-      in_ready <= !(main_valid && !pop && (skid_valid || push));
+      entry_valid <= entry_next;
+      if (push)
+        write_select <= !write_select;
+      if (pop)
+        read_select <= !read_select;
+      in_ready <= entry_next != 2'b11;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (main_load) begin
-      main_first <= skid_valid ? skid_first : in_first;
-      main_last <= skid_valid ? skid_last : in_last;
-      main_data <= skid_valid ? skid_data : in_data;
-    end
-    if (!skid_valid) begin
-      skid_first <= in_first;
-      skid_last <= in_last;
-      skid_data <= in_data;
+    for (int i = 0; i < 2; i++) begin
+      if (!entry_valid[i]) begin
+        entry_first[i] <= in_first;
+        entry_last[i] <= in_last;
+        entry_data[i] <= in_data;
+      end
     end
   end
+
+  assign main_valid = |entry_valid;
+  assign main_first = entry_first[read_select];
+  assign main_last = entry_last[read_select];
+  assign main_data = entry_data[read_select];
 
   // IDLE TIMER
   // The timer restarts while a flit waits in the input register, so it runs only while the
