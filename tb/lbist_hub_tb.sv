@@ -1823,7 +1823,8 @@ module lbist_hub_tb;
   // PARENT PORT UNDER STALLS
   // A packet that arrives one flit a cycle leaves one flit a cycle while ready stays 1. Under a
   // ready that stalls, and drops right after a transfer, no flit is lost, repeated or reordered,
-  // and a flood port held at the opening still sends exactly one start.
+  // and a flood port held at the opening still sends exactly one start. Each of the four inputs
+  // forwards packets back to back in one of the two waves, to parent n and then to parent e.
   task automatic stalled_parent(logic [7:0] hub);
     logic [7:0] wave;
     packet_list streams[];
@@ -1891,47 +1892,45 @@ module lbist_hub_tb;
           $sformatf("ready pattern: %0d drops right after a transfer, %0d transfers running, %0d stalled cycles",
                     u_wave.drops_after_take[N], u_wave.takes_running[N], u_wave.stalled_cycles[N]));
 
-    // random ready, a flood port held at the opening
+    // random ready on parent e, three children, a flood port held at the opening
     axi_sync();
-    u_wave.clear_received(N);
-    top_write(WF_CTRL, (N << 8) | (4'b0110 << 4) | 4'b1000);
+    u_wave.clear_received(E);
+    top_write(WF_CTRL, (E << 8) | (4'b1011 << 4) | 4'b1000);
     wave = 8'd13;
     u_wave.hold_ready(W, 1);
-    u_wave.set_ready(N, 40);
-    u_wave.clear_ready_counts(N);
+    u_wave.set_ready(E, 40);
+    u_wave.clear_ready_counts(E);
     u_wave.send_packet(N, one_packet_list(KIND_START, wave, 8'h10, '0), 0);
     wait_sent(N);
-    from_s = new();
-    from_s.add_neighbour_summary(wave, 8'h3E);
-    from_s.add_neighbour_summary(wave, 8'h3F);
-    from_e = new();
-    from_e.add_neighbour_summary(wave, 8'h40);
-    from_e.add_neighbour_summary(wave, 8'h41);
-    for (int k = 0; k < 2; k++) begin
-      u_wave.send_packet(S, from_s, k);
-      u_wave.send_packet(E, from_e, k);
+    streams = new[4];
+    for (int p = 0; p < 4; p++) begin
+      neighbour_packets list;
+      list = new();
+      if (p != E) begin
+        list.add_neighbour_summary(wave, 8'h40 + 8'(2 * p));
+        list.add_neighbour_summary(wave, 8'h41 + 8'(2 * p));
+        for (int k = 0; k < 2; k++)
+          u_wave.send_packet(p, list, k);
+        u_wave.send_packet(p, one_packet_list(KIND_END, wave, 8'h40 + 8'(2 * p), '0), 0);
+      end
+      streams[p] = list;
     end
-    u_wave.send_packet(S, one_packet_list(KIND_END, wave, 8'h3E, '0), 0);
-    u_wave.send_packet(E, one_packet_list(KIND_END, wave, 8'h40, '0), 0);
     cycles(60);
     check(u_wave.received_count(W) == 0, "flood port held at the opening");
     u_wave.hold_ready(W, 0);
-    wait_end(N, 3000, "wave 13");
+    wait_end(E, 3000, "wave 13");
     cycles(20);
     take_records();
-    streams = new[3];
-    streams[0] = new();
-    streams[0].add_summary(wave, hub, '0, records_now);
-    streams[1] = from_s;
-    streams[2] = from_e;
-    seen = port_packets(N, wave, hub, holds);
-    match_streams(N, seen, streams, wf_header(KIND_END, wave, hub, '0), 1, "wave 13 under a random ready");
+    streams[E].add_summary(wave, hub, '0, records_now);
+    seen = port_packets(E, wave, hub, holds);
+    match_streams(E, seen, streams, wf_header(KIND_END, wave, hub, '0), 1, "wave 13 under a random ready");
+    check_own_first(seen, streams[E], "wave 13 under a random ready");
     check(u_wave.received_count(W) == 1 && u_wave.received[W][0].data == wf_header(KIND_START, wave, hub, '0)
           && u_wave.received[W][0].first && u_wave.received[W][0].last, "one start on the held flood port");
-    check(u_wave.drops_after_take[N] > 10 && u_wave.takes_running[N] > 10,
+    check(u_wave.drops_after_take[E] > 10 && u_wave.takes_running[E] > 10,
           $sformatf("random ready: %0d drops right after a transfer, %0d transfers running",
-                    u_wave.drops_after_take[N], u_wave.takes_running[N]));
-    u_wave.set_ready(N, 100);
+                    u_wave.drops_after_take[E], u_wave.takes_running[E]));
+    u_wave.set_ready(E, 100);
   endtask
 
   // RUN: PICKER
