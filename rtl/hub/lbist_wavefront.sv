@@ -357,10 +357,10 @@ module lbist_wavefront (
   logic             spare_last;
   logic [63:0]      spare_data;
   logic [3:0]       show_spare;     // the port shows the spare register
-  logic             write_spare;    // the next stream flit goes to the spare register
 
   logic [3:0]       out_take;
   logic             stream_load;
+  logic             write_spare;    // the next stream flit goes to the spare register
   logic [3:0]       slot_next;
   logic             spare_next;
   logic [63:0]      start_flit;
@@ -368,6 +368,10 @@ module lbist_wavefront (
   assign out_take = out_valid & out_ready;
   assign stream_full = slot_valid[parent] && spare_valid;
   assign stream_load = merge_valid && !stream_full;
+
+  // An empty stage takes the next flit into the register shown, a stage of one flit into the other.
+  // The pointer follows from the stage itself, so a new parent port starts in step.
+  assign write_spare = show_spare[parent] ^ (slot_valid[parent] || spare_valid);
   assign start_flit = {KIND_START, wave, hub_id, 44'd0};
 
   // valid flags
@@ -389,13 +393,10 @@ module lbist_wavefront (
       slot_valid <= '0;
       spare_valid <= 1'b0;
       show_spare <= '0;
-      write_spare <= 1'b0;
       out_valid <= '0;
     end else begin
       slot_valid <= slot_next;
       spare_valid <= spare_next;
-      if (stream_load)
-        write_spare <= !write_spare;
       for (int port = 0; port < 4; port++) begin
         if (parent == 2'(port)) begin
           show_spare[port] <= show_spare[port] ^ out_take[port];
