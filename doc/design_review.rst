@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it. A second review of the plan
-added S1 to S6 after the interface was written. Each row gives the failing
+added S1 to S6 after the interface was written. S7 is a case that the bench
+found when the wavefront port stage was changed after release 2 (RTL freeze
+record, changes after the freeze). Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Bench runs are named as ``signoff`` names them (``test=NAME``).
 
@@ -178,3 +180,13 @@ covers it. Bench runs are named as ``signoff`` names them (``test=NAME``).
      - The log holds the cycle of the expected word used for the lowest
        failing wire.
      - ``test=log``: a mismatch on a delayed wire.
+   * - S7
+     - With the two-register parent stage, the write pointer kept its old
+       value when software moved the parent port between waves, so the next
+       wave's first flit went to the register that was not shown.
+     - high
+     - The pointer follows from the stage's own valid and select flags.
+       Software changes the parent port only while no wave is open or after
+       the end packet has left the hub.
+     - ``test=wave_cut``: the parent moves from N to E between waves, with
+       every input forwarding traffic.
