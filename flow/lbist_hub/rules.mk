@@ -10,6 +10,7 @@ HUB_SLICE_ABSTRACT ?= $(HUB_ROOT)/build/lbist_slice/abstract
 export HUB_SLICE_LEF ?= $(HUB_SLICE_ABSTRACT)/lbist_slice.lef
 export HUB_SLICE_LIB_SS ?= $(HUB_SLICE_ABSTRACT)/lbist_slice_ss.lib
 export HUB_SLICE_LIB_FF ?= $(HUB_SLICE_ABSTRACT)/lbist_slice_ff.lib
+export HUB_SLICE_LIB_TT ?= $(HUB_SLICE_ABSTRACT)/lbist_slice_tt.lib
 
 # SYNTHESIS
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no
