@@ -57,3 +57,4 @@ flat-clock-3,flat,clock,,,,,,,,release-2: SS insertion 489.3 ps skew 86.2 ps tap
 scan-shift-3,flat,scan,,,,,,,,release-2: slice final 4 chains and hub final 8 chains with 39122 scan flops shift through
 check-targets-3,flat,targets,,,,,,,,release-2: all 11 targets pass; the bad-input run could not make its hub SLVT case (dont-touch H-tree cells); fixed after
 handoff-1,both,handoff,,,,,,,,release-2 databases: views byte for byte as the run's own; stand-alone SDCs read the project SDC's worst slacks at SS and within 2.2 ps at FF; handoff-check passes; its four bad inputs fail it
+slice-run-4,lbist_slice,signoff-partial,23.0,0,1.8,,0,4924,,working build at ef983c1 scripts: grt setup margin 45 ps and leaf buffers home; slack clocks electrical pass; no leaf detour
