@@ -528,17 +528,17 @@ on a 5.4 um pitch, which are the slice's ``VDD`` and ``VSS`` pins. The
 register files carry M4 stripes over their full width, which the M5 straps
 cross. Over each slice the top lays M6 straps (0.288 um, 5.4 um pitch) across
 the slice's M5 pins with M5 to M6 vias, and M7 straps (0.544 um, 10.8 um
-pitch) up to M8. M8 and M9 (1.6 um, 25 um pitch) are the hub's main grid, and
-the M9 straps are its supply pins.
+pitch) up to M8. M8 and M9 are the hub's main grid, pairs of 1.9 um straps on
+a 6 um pitch, which the plan's power section derives from the bump current,
+and the M9 straps are its supply pins. The slice grid's halo is one row
+(0.27 um), so the top's M5 straps reach the rails of the spine's edge rows.
 
 The bumps stand on a 50 um pitch on each rail, VSS half a pitch off VDD in
-both directions. ``scripts/bump_sources.tcl`` prints one feed point a bump on
-the nearest M9 strap of its rail from the hub's database, and those points
-(45 for VDD, 36 for VSS) are the hub's ``power.sources`` for sign-off. The
-VDD points stand at x = 33.08 um plus multiples of 50 um (to 433.08 um) and
-y = 25, 75, 125, 175 and 225 um. The VSS points stand at x = 56.08 um plus
-multiples of 50 um (to 406.08 um, and one column at 431.08 um, the VSS
-strap nearest to x = 450 um) and y = 50, 100, 150 and 200 um.
+both directions: VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i,
+50 + 50j) um, 45 and 36 bumps on the 456.84 um by 228.42 um die.
+``scripts/bump_sources.tcl`` prints one feed point a bump on the nearest M9
+strap of its rail from the hub's database, and those points are the hub's
+``power.sources`` for sign-off (``signoff/lbist_hub.toml``, ``[power]``).
 
 The 3% static drop is shared as 0.75% inside the slice and 2.25% at the top,
 since the two add.
