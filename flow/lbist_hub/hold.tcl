@@ -107,37 +107,43 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "hold: $endpoint_buffers buffers at register pins below the $hold_margin ps margin"
 
-# SCAN INPUTS
-# Each scan input's first register takes more margin, at its own pin behind
-# the port buffer. In the second full run the hub read -0.6 ps at
-# scan_in[6] to main_data[51]/SI and flat timing -8.1 ps, since only the
-# flat run sees the slices' own arrivals on the other side of the budget.
-set scan_margin 30
-set scan_buffers 0
-for {set round 0} {$round < 4} {incr round} {
-  set pins {}
-  foreach path_end [find_timing_paths -from [get_ports scan_in*] -path_delay min -slack_max $scan_margin \
-                      -group_path_count 1000 -endpoint_path_count 1] {
-    set iterm [sta::sta_to_db_pin [$path_end pin]]
-    if {$iterm eq "NULL"} continue
-    lappend pins $iterm
-  }
-  if {![llength $pins]} break
-  foreach iterm $pins {
-    set box [$iterm getBBox]
-    buffer_pin $iterm BUFx2_ASAP7_75t_R hold_scan \
-      [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]
-    incr scan_buffers
-  }
-  if {$routed} {
-    global_route -end_incremental -allow_congestion
-    global_route -start_incremental
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
+# INPUT PORTS
+# Each input's first registers take more margin, at their own pins behind
+# the port buffer: a budget that counts from the mean register's early
+# arrival meets a capture clock read late. In the second full run the hub
+# read -0.6 ps at scan_in[6] to main_data[51]/SI and flat timing -8.1 ps,
+# and in the fourth hub run a wavefront input register that this stage had
+# at 15 ps read -0.4 ps at sign-off. Endpoints on the setup stage's
+# critical list get no buffer, as above.
+set port_buffers 0
+foreach {patterns margin} {{scan_in*} 30 {wf_*_in_data* wf_*_in_first wf_*_in_last wf_*_in_valid wf_*_out_ready} 25} {
+  for {set round 0} {$round < 4} {incr round} {
+    set pins {}
+    foreach path_end [find_timing_paths -from [get_ports $patterns] -path_delay min -slack_max $margin \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [$path_end pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ni {D SI}} continue
+      if {[dict exists $setup_endpoints [get_full_name $pin]]} continue
+      lappend pins $iterm
+    }
+    if {![llength $pins]} break
+    foreach iterm $pins {
+      set box [$iterm getBBox]
+      buffer_pin $iterm BUFx2_ASAP7_75t_R hold_port \
+        [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]
+      incr port_buffers
+    }
+    if {$routed} {
+      global_route -end_incremental -allow_congestion
+      global_route -start_incremental
+      estimate_parasitics -global_routing
+    } else {
+      estimate_parasitics -placement
+    }
   }
 }
-puts "hold: $scan_buffers buffers at scan inputs' first registers below the $scan_margin ps margin"
+puts "hold: $port_buffers buffers at input ports' first registers (30 ps margin for scan, 25 for the wavefront)"
 foreach net $critical_nets {
   $net setDoNotTouch 0
 }
