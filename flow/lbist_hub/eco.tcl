@@ -1,10 +1,8 @@
 # HUB ECO ON THE ROUTED DATABASE
 # The last misses of a routed hub are mended here, with the routed wires
-# extracted, and only the nets that change are routed again. The third run's
-# sign-off left one pin over the slew limit (wire4451/A, 0.355 ns at SS, at
-# the end of a 147 um corridor net) and one wavefront skid register 0.1 ps
-# short of hold at FF (wf_n_in_data[18]).
-set corners {ss ff}
+# extracted, and only the nets that change are routed again. The session
+# loads SS alone; the hold misses come from eco_hold.tcl, timed at FF alone.
+set corners ss
 set stage_input $::env(HUB_BUILD)/route.odb
 source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
 set ::clock_tree_built 1
@@ -19,11 +17,7 @@ set block [ord::get_db_block]
 # ROUTED PARASITICS
 # Extracted in a session of its own (extract_route.tcl): an extraction here
 # would drop the router's patches from the database that this stage writes.
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(HUB_BUILD)/route.spef
-}
-set ss [sta::find_scene ss]
-set ff [sta::find_scene ff]
+read_spef $::env(HUB_BUILD)/route.spef
 
 set before [net_signatures]
 set masters [instance_masters]
@@ -35,6 +29,7 @@ global_route -start_incremental
 # halfway along the net is the last resort: the third run's trial put one
 # behind a BUFx3 on a 150 um net and only moved the slow edge to the buffer's
 # input (0.485 ns).
+# The slices' pins are judged by their own views' limits and are left out.
 set_max_transition 300 [current_design]
 set buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 proc slew_violators {} {
@@ -56,6 +51,7 @@ for {set round 0} {$round < 4} {incr round} {
   foreach name [slew_violators] {
     set pin [get_pins -quiet $name]
     if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "lbist_slice"} continue
     set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
@@ -78,6 +74,7 @@ set slew_buffers 0
 foreach name [slew_violators] {
   set pin [get_pins -quiet $name]
   if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "lbist_slice"} continue
   set iterm [sta::sta_to_db_pin $pin]
   set driver [[$iterm getNet] getFirstOutput]
   if {$driver eq "NULL"} continue
@@ -91,27 +88,23 @@ foreach name [slew_violators] {
 puts "eco: $slew_buffers buffers halfway along nets still over 0.30 ns at SS"
 
 # HOLD
-# A register clocked by clk with less than 6 ps of hold at FF gets an RVT
-# buffer at its data pin, but only where its setup slack at SS covers the
-# buffer's own delay (about 30 ps at SS with the pin's load) and 20 ps more. The divided clock
-# axi_clk is left out: with both corners loaded its latency mixes them. The
-# margin covers the difference to sign-off's own extraction and single-corner
-# session: the skid register that sign-off read at -0.1 ps read over 3 ps
-# here.
+# A register pin that eco_hold.tcl found under 6 ps at FF gets an RVT buffer
+# at the pin, but only where its setup slack at SS covers the buffer's own
+# delay (about 30 ps with the pin's load) and 20 ps more.
 set hold_pins {}
-set ends [lmap path_end [find_timing_paths -path_delay min -slack_max 6 -group_path_count 10000 -endpoint_path_count 1] {
-  $path_end pin
-}]
-foreach pin $ends {
-  if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ni {D SI}} continue
-  set clock_net [[[$iterm getInst] findITerm CLK] getNet]
-  if {$clock_net eq "NULL" || [string match *axi_clk* [$clock_net getName]]} continue
+set channel [open $::env(HUB_BUILD)/reports/eco_hold_candidates.txt r]
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line eq ""} continue
+  set name [lindex $line 0]
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    error "hold candidate $name is not in the database"
+  }
   if {[get_property $pin slack_max] < 50} continue
-  lappend hold_pins [get_full_name $pin] $iterm
+  lappend hold_pins $name [sta::sta_to_db_pin $pin]
 }
-# The paths are read whole before any edit, which would free them.
+close $channel
+# The pins are read whole before any edit, which would free them.
 set hold_buffers 0
 foreach {name iterm} $hold_pins {
   set box [$iterm getBBox]

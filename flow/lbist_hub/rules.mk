@@ -145,6 +145,8 @@ hub-eco: $(HUB_BUILD)/eco.odb
 HUB_FINAL_FROM ?= route
 $(HUB_BUILD)/eco.odb : $(HUB_BUILD)/route.odb $(HUB_BUILD)/stamps/eco.sha
 	$(HUB_OPENROAD) $(HUB_FLOW)/extract_route.tcl > $(HUB_BUILD)/extract_route.log 2>&1 || { tail -40 $(HUB_BUILD)/extract_route.log; exit 1; }
+	$(HUB_OPENROAD) $(HUB_FLOW)/eco_hold.tcl > $(HUB_BUILD)/eco_hold.log 2>&1 || { tail -40 $(HUB_BUILD)/eco_hold.log; exit 1; }
+	grep '^eco:' $(HUB_BUILD)/eco_hold.log
 	openroad -no_init -no_splash -exit -threads $(HUB_ROUTE_THREADS) $(HUB_FLOW)/eco.tcl > $(HUB_BUILD)/eco.log 2>&1 || { tail -40 $(HUB_BUILD)/eco.log; exit 1; }
 	grep '^eco:' $(HUB_BUILD)/eco.log
 
@@ -188,7 +190,7 @@ $(HUB_BUILD)/stamps/route.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/route_detail.tcl
 
 $(HUB_BUILD)/stamps/eco.sha: FORCE
-	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/eco.tcl $(HUB_FLOW)/extract_route.tcl $(HUB_FLOW)/critical_nets.tcl $(HUB_ROOT)/flow/common/eco.tcl $(HUB_FLOW)/load.tcl $(HUB_FLOW)/flow_mode.tcl
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/eco.tcl $(HUB_FLOW)/eco_hold.tcl $(HUB_FLOW)/extract_route.tcl $(HUB_FLOW)/critical_nets.tcl $(HUB_ROOT)/flow/common/eco.tcl $(HUB_FLOW)/load.tcl $(HUB_FLOW)/flow_mode.tcl
 $(HUB_BUILD)/stamps/final.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/final.tcl $(HUB_FLOW)/clock_report.tcl
 

@@ -1,0 +1,27 @@
+# Lists the routed hub's hold misses for the ECO, with FF alone loaded: with
+# SS loaded too, the divided clock's latency mixes the corners, and the third
+# run's trial read 151 endpoints under 6 ps where sign-off read one.
+set corners ff
+set stage_input $::env(HUB_BUILD)/route.odb
+source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
+set ::clock_tree_built 1
+read_sdc $::env(HUB_FUNC_SDC)
+source $::env(HUB_ROOT)/flow/lbist_hub/flow_mode.tcl
+set_propagated_clock [all_clocks]
+read_spef $::env(HUB_BUILD)/route.spef
+
+# CANDIDATES
+# Register data pins under 6 ps of hold (ps in the file), which covers the difference to
+# sign-off's own extraction.
+set channel [open $::env(HUB_BUILD)/reports/eco_hold_candidates.txt w]
+set count 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 6 -group_path_count 10000 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ni {D SI}} continue
+  puts $channel [format "%s %.2f" [get_full_name $pin] [get_property $path_end slack]]
+  incr count
+}
+close $channel
+puts "eco: $count register pins under 6 ps of hold at FF"
