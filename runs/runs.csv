@@ -58,3 +58,4 @@ scan-shift-3,flat,scan,,,,,,,,release-2: slice final 4 chains and hub final 8 ch
 check-targets-3,flat,targets,,,,,,,,release-2: all 11 targets pass; the bad-input run could not make its hub SLVT case (dont-touch H-tree cells); fixed after
 handoff-1,both,handoff,,,,,,,,release-2 databases: views byte for byte as the run's own; stand-alone SDCs read the project SDC's worst slacks at SS and within 2.2 ps at FF; handoff-check passes; its four bad inputs fail it
 slice-run-4,lbist_slice,signoff-partial,23.0,0,1.8,,0,4924,,working build at ef983c1 scripts: grt setup margin 45 ps and leaf buffers home; slack clocks electrical pass; no leaf detour
+hub-run-4,lbist_hub,signoff-partial,-15.2,-107.1,-0.4,0,,,,release-2 netlist with the new grid scan-input hold and grt slew margin: IR 0.31% VDD 0.43% VSS; electrical grid routing clocks pass; setup on wavefront out_ready paths
