@@ -517,12 +517,12 @@ area. In the hub's third run this node was the worst point of both rails.
 its sign-off power and the top's power spread over its cells by area, and
 the bumps placed as sign-off places them. On the same placement it read:
 
-===================================  =========  =========  ============  ============
-Grid                                  VDD (mV)   VSS (mV)   VDD slices    VSS slices
-===================================  =========  =========  ============  ============
-1.6 um on 25 um, 1.08 um halo           32.4       31.1     20.1 to 26.8  18.2 to 31.1
-1.9 um on 6 um, one-row halo            11.1       12.3      9.8 to 11.1   8.8 to 12.3
-===================================  =========  =========  ============  ============
+=============================  ========  ========  ============  ============
+Grid                           VDD (mV)  VSS (mV)  VDD slices    VSS slices
+=============================  ========  ========  ============  ============
+1.6 um on 25 um, 1.08 um halo  32.4      31.1      20.1 to 26.8  18.2 to 31.1
+1.9 um on 6 um, one-row halo   11.1      12.3      9.8 to 11.1   8.8 to 12.3
+=============================  ========  ========  ============  ============
 
 The first row is the placement of release-2 (commit f1eec74), the second the
 same netlist and placement with this grid (hub run 4). Sign-off's own figures

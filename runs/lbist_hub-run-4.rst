@@ -29,15 +29,15 @@ Changes
 Stages
 ------
 
-======================  ===========  ===========  =========================
-stage                    setup (ps)   hold (ps)    notes
-======================  ===========  ===========  =========================
-place                        +10.9        -5.8      ideal clocks, as release-2
-tree and hold                -11.5       +14.3      3 + 5 hold buffers
-global route and hold        +21.0       +15.0      393 scan hops buffered
-detailed route                  ..          ..      2 h 10 min, no marker
-final (flow's extraction)    -21.1          ..
-======================  ===========  ===========  =========================
+=========================  ==========  =========  ==========================
+stage                      setup (ps)  hold (ps)  notes
+=========================  ==========  =========  ==========================
+place                      +10.9       -5.8       ideal clocks, as release-2
+tree and hold              -11.5       +14.3      3 + 5 hold buffers
+global route and hold      +21.0       +15.0      393 scan hops buffered
+detailed route             ..          ..         2 h 10 min, no marker
+final (flow's extraction)  -21.1       ..         SS alone
+=========================  ==========  =========  ==========================
 
 Port registers at the final stage, SS, against the top registers' mean of
 474.4 ps::
@@ -79,15 +79,15 @@ Sign-off
    VDD  Worstcase IR drop: 2.14e-03 V  Percentage drop : 0.31 %
    VSS  Worstcase IR drop: 3.01e-03 V  Percentage drop : 0.43 %
 
-=========================  =============  ==============
-figure                      release-2      this run
-=========================  =============  ==============
-IR drop VDD                 3.49%          0.31%
-IR drop VSS                 4.09%          0.43%
-pins over the slew limit    4 (0.348 ns)   0 (worst 0.285 ns)
-setup at SS                 -13.6 ps       -15.2 ps
-hold at FF                  -0.6 ps        -0.4 ps
-=========================  =============  ==============
+========================  ============  ==================
+figure                    release-2     this run
+========================  ============  ==================
+IR drop VDD               3.49%         0.31%
+IR drop VSS               4.09%         0.43%
+pins over the slew limit  4 (0.348 ns)  0 (worst 0.285 ns)
+setup at SS               -13.6 ps      -15.2 ps
+hold at FF                -0.6 ps       -0.4 ps
+========================  ============  ==================
 
 The setup misses are the wavefront's out_ready paths, which this netlist
 still has. The hold miss is a wavefront input register that the hold stage

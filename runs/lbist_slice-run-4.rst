@@ -54,17 +54,17 @@ build/signoff/slice4_timing``)::
 also had (54.3 um) and whose slew passes. On release-2's database the same
 check fails, on ``clknet_leaf_237_clk_regs`` (66.6 um for 16.3 um).
 
-=====================  ===========  ===========  ===========
-figure                  release-2    CTS trial    this pass
-=====================  ===========  ===========  ===========
-setup at SS (ps)           +7.2         -0.8        +23.0
-hold at FF (ps)            +2.3         +1.7         +1.8
-clock slew at TT (ps)      64.9         pass         pass
-electrical                 pass         pass         pass
-global-route setup (ps)   +19.6        +28.7        +45.5
-hold buffers at grt          741          628          628
-design area (um2)          4,932           ..        4,924
-=====================  ===========  ===========  ===========
+=======================  =========  =========  =========
+figure                   release-2  CTS trial  this pass
+=======================  =========  =========  =========
+setup at SS (ps)         +7.2       -0.8       +23.0
+hold at FF (ps)          +2.3       +1.7       +1.8
+clock slew at TT (ps)    64.9       pass       pass
+electrical               pass       pass       pass
+global-route setup (ps)  +19.6      +28.7      +45.5
+hold buffers at grt      741        628        628
+design area (um2)        4,932      ..         4,924
+=======================  =========  =========  =========
 
 Not run on this build: the rest of sign-off (DRC, LVS, IR and the
 function checks), which the third full run (record ``release-3``) makes
