@@ -1,5 +1,5 @@
 Slice clock tree and routing
-===========================
+============================
 
 The placed slice (``SKEW_WINDOW`` 4, 97.20 um square, +63.7 ps at SS) is
 taken through the clock tree, global and detailed routing and fill by four
