@@ -75,6 +75,8 @@ Sign-off
    PASS  routing      5 of 5 items passed, 1063 s
    PASS  clocks       16 of 16 items passed, 1467 s
    PASS  ir           2 of 2 items passed, 1482 s
+   PASS  drc          3 of 3 items passed, 3718 s
+     note: the deck ran on 212 of the die's 1058 windows; --seed draws others
 
    VDD  Worstcase IR drop: 2.14e-03 V  Percentage drop : 0.31 %
    VSS  Worstcase IR drop: 3.01e-03 V  Percentage drop : 0.43 %
@@ -89,7 +91,8 @@ setup at SS               -13.6 ps      -15.2 ps
 hold at FF                -0.6 ps       -0.4 ps
 ========================  ============  ==================
 
-The setup misses are the wavefront's out_ready paths, which this netlist
+DRC passes with the new M8 and M9 straps and their via arrays, on the
+windows that sign-off draws. The setup misses are the wavefront's out_ready paths, which this netlist
 still has. The hold miss is a wavefront input register that the hold stage
 had at 15 ps, now covered by a 25 ps margin for the wavefront inputs' first
 registers (``flow/lbist_hub/hold.tcl``, input ports). The grid's IR drop
