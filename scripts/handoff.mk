@@ -37,7 +37,13 @@ $(error missing final files: $(filter-out $(wildcard $(HANDOFF_FINALS)),$(HANDOF
 endif
 endif
 
-handoff: $(HANDOFF_VIEWS)
+# The latency files are named here as well: reached only through the SDCs'
+# pattern rule, make would not chain a second pattern rule to them, and a
+# clean build stopped with no rule for the SDCs.
+HANDOFF_LATENCIES := $(foreach level,lbist_slice lbist_hub,$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/latency/$(level).$(mode).$(corner).lat)))
+
+handoff: $(HANDOFF_LATENCIES) $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_SLICE) $(HANDOFF_HUB)
 
 # COPIES
