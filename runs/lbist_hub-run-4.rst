@@ -78,7 +78,7 @@ Sign-off
    PASS  drc          3 of 3 items passed, 3718 s
      note: the deck ran on 212 of the die's 1058 windows; --seed draws others
 
-   VDD  Worstcase IR drop: 2.14e-03 V  Percentage drop : 0.31 %
+   VDD  Worstcase IR drop: 2.14e-03 V  Percentage drop : 0.31 %   Total power : 1.61e-02 W
    VSS  Worstcase IR drop: 3.01e-03 V  Percentage drop : 0.43 %
 
 ========================  ============  ==================
@@ -95,8 +95,14 @@ DRC passes with the new M8 and M9 straps and their via arrays, on the
 windows that sign-off draws. The setup misses are the wavefront's out_ready paths, which this netlist
 still has. The hold miss is a wavefront input register that the hold stage
 had at 15 ps, now covered by a 25 ps margin for the wavefront inputs' first
-registers (``flow/lbist_hub/hold.tcl``, input ports). The grid's IR drop
-fell tenfold, well inside the top's 2.25%.
+registers (``flow/lbist_hub/hold.tcl``, input ports).
+
+The IR figures of this run leave the slices out. Run with ``--only`` in a
+folder that held no sign-off report of the slice, the IR step gave each
+slice 0 W (``ir/VDD.tcl``; total power 16.1 mW, the top's own). They show
+that the top's own cells drop little on the new grid, not the hub's drop.
+The third full run, with the slices at 12.65 mW each, read 1.51% on VDD and
+1.88% on VSS (record ``release-3``), inside the top's 2.25%.
 
 Not run here: the function checks, equivalence and LVS, which need the new
 netlist; the third full run (record ``release-3``) makes them.
