@@ -58,4 +58,10 @@ scan-shift-3,flat,scan,,,,,,,,release-2: slice final 4 chains and hub final 8 ch
 check-targets-3,flat,targets,,,,,,,,release-2: all 11 targets pass; the bad-input run could not make its hub SLVT case (dont-touch H-tree cells); fixed after
 handoff-1,both,handoff,,,,,,,,release-2 databases: views byte for byte as the run's own; stand-alone SDCs read the project SDC's worst slacks at SS and within 2.2 ps at FF; handoff-check passes; its four bad inputs fail it
 slice-run-4,lbist_slice,signoff-partial,23.0,0,1.8,,0,4924,,working build at ef983c1 scripts: grt setup margin 45 ps and leaf buffers home; slack clocks electrical pass; no leaf detour
-hub-run-4,lbist_hub,signoff-partial,-15.2,-107.1,-0.4,0,,,,release-2 netlist with the new grid scan-input hold and grt slew margin: IR 0.31% VDD 0.43% VSS; electrical grid routing clocks pass; setup on wavefront out_ready paths
+hub-run-4,lbist_hub,signoff-partial,-15.2,-107.1,-0.4,0,,,,release-2 netlist with the new grid scan-input hold and grt slew margin: IR 0.31% VDD 0.43% VSS with the slices at 0 W; electrical grid routing clocks pass; setup on wavefront out_ready paths
+slice-signoff-4,lbist_slice,signoff,23.0,0,1.8,0,0,4225,31671,release-3 at 9719c5f: SIGNOFF PASS (28 checks)
+hub-signoff-4,lbist_hub,signoff,0.0,0,3.6,0,0,3921,31360,release-3 at 9719c5f: SIGNOFF FAIL on electrical (u_corridor/_579_/A 0.3369 ns) and record (synth_cells 22482); IR 1.51% VDD 1.88% VSS; levels pass
+flat-timing-4,flat,timing,10.0,0,-3.4,,,,,release-3: func SS setup met (top +10.0 slices +23.0); func FF hold -3.4 ps at wf_s_in_data[0] to entry_data[64]; shift passes
+flat-clock-4,flat,clock,,,,,,,,release-3: SS insertion 487.8 ps skew 77.8 ps tap spread 7.4 ps; FF 321.3 ps 60.6 ps 4.8 ps (PASS)
+scan-shift-4,flat,scan,,,,,,,,release-3: slice final and hub final chains shift through (scan-shift-slice scan-shift-hub scan-shift-bad pass)
+check-targets-4,flat,targets,,,,,,,,release-3: all 11 targets pass; all 9 bad-input cases fail for their own reason

@@ -12,21 +12,19 @@ fabric's north-south mesh link.
 
 ![Routed hub, M5 (blue), M6 (yellow) and M7 (magenta): eight slices around the spine and the mesh corridor](runs/images/lbist_hub-final.png)
 
-**Status: not signed off.** One `make signoff` from a clean checkout
-(record `runs/release-2.rst`) has run through both levels, in 4 h 46 min,
-to GDS, both sign-off verdicts, flat timing and the flat clock report. The
-slice passes 27 checks, with setup +7.2 ps at SS and hold +2.3 ps at FF,
-and fails one: clock slew at eight registers whose leaf net runs round a
-register file (64.9 ps at TT against 60). The slice's tree now puts such a
-leaf buffer back beside its registers; that change is judged at global
-route only. The hub routes with no marker, assembles with the slice GDS and
-passes 24 checks (bench, gate-level runs, coverage, mutants, equivalence,
-clocks, DRC and LVS among them). It stays open on setup (-13.6 ps at 33
-wavefront registers), hold (-0.6 ps at two scan inputs), slew at four
-pins and IR drop (3.49% and 4.09% against 2.25%), and fails `levels`
-through the slice's verdict. Flat over both levels the clock passes
-(insertion 489.3 ps, skew 86.2 ps, tap spread 10.6 ps at SS). Every open
-item is in `signoff/pending`, with its figure and cause.
+**Status: `lbist_slice` signed off; `lbist_hub` not signed off.** The third
+`make signoff` from a clean checkout (record `runs/release-3.rst`, commit
+9719c5f) built both levels to GDS and gave `SIGNOFF PASS` for the slice,
+with all 28 checks passed (setup +23.0 ps at SS, hold +1.8 ps at FF). The
+hub passes 27 checks, among them slack (setup met at SS, hold +3.6 ps at FF),
+clocks, IR drop (1.51% and 1.88% against 2.25%), DRC, LVS, equivalence and
+levels, and fails two: `electrical`, one corridor pin at 0.3369 ns against
+0.32, and `record`, since the wavefront's port stage added 4% of cells.
+Flat over both levels setup is met and hold misses by 3.4 ps at one
+wavefront input; the flat clock passes (insertion 487.8 ps, skew 77.8 ps,
+tap spread 7.4 ps at SS). The run's hand-off step stopped on a make rule,
+fixed since. Every open item is in `signoff/pending`, with its figure and
+cause.
 
 ## RTL freeze
 
@@ -43,29 +41,29 @@ they are estimates until sign-off passes.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 1.0 GHz | slice: setup +7.2 ps, routed and extracted | slice-signoff-3 |
-| | | hub: setup -13.6 ps on 33 endpoints, 31 of them south wavefront outputs behind `wf_s_out_ready` | hub-signoff-3 |
-| | | flat over both levels: -4.9 ps at the top (the same path); slices, boundary (+11.0 ps) and ring hops (+68.8 ps) met | flat-timing-3 |
-| hold, FF | met | slice +2.3 ps; hub -0.6 ps at two scan inputs; flat -8.1 ps (func) and -2.8 ps (shift) at `scan_in[6]` | slice-signoff-3, hub-signoff-3, flat-timing-3 |
-| uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | slice-signoff-3 (sdc) |
-| slice cells | at most 48,000 (24,000 planned) | 29,444 synthesized; 31,783 placed | slice-signoff-3 (size, placement) |
-| top's own cells | at most 32,000 (16,000 planned) | 21,621 synthesized; 30,124 placed | hub-signoff-3 (size, placement) |
-| slice utilization | 52% | 51.5% placed; 54.6% final | check-targets-3 |
-| outline | 2:1 | 456.84 x 228.42 um | check-targets-3 |
-| channels between slices | at most 12 um | 10.0 um | check-targets-3 |
-| SLVT share | at most 25% of cells | slice 0.06%, hub 0.35%, flat 0.09% | check-targets-3 |
-| hold buffers | under 10% of cell area | slice 3.66%, hub 6.83%, flat 3.99% | check-targets-3 |
-| clock insertion | at most 600 ps | 489.3 ps at SS, 324.4 ps at FF, flat with extracted parasitics | flat-clock-3 |
-| clock skew | 100 ps | 86.2 ps at SS, 69.2 ps at FF, flat | flat-clock-3 |
-| tap spread across slices | at most 15 ps | 10.6 ps at SS, 8.1 ps at FF, flat (1.0 ps at global route) | flat-clock-3, hub-grt-3 |
-| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.50%; hub 3.49% (VDD), 4.09% (VSS), worst where each slice's current enters | slice-signoff-3, hub-signoff-3 |
-| power | | slice 12.65 mW; hub 117.3 mW with the eight slices (101.2 mW) | slice-signoff-3, hub-signoff-3 |
-| events retired per 1,000 cycles | at least 2,000 | 2,000 | slice-signoff-3 (goals) |
-| wavefront hop | at most 4 cycles | 4 | slice-signoff-3 (goals) |
-| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | slice-signoff-3, hub-signoff-3 |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 17 of 20; hub 29 of 30 and 17 of 20 | slice-signoff-3, hub-signoff-3 |
-| scan shift | every chain | slice final: 4 chains pass; hub final: 8 chains with 39,122 scan flops pass | scan-shift-3 |
-| DRC, LVS | clean | slice and hub: no marker, LVS clean | slice-signoff-3, hub-signoff-3 |
+| clock, SS 0.63 V 100 C | 1.0 GHz | slice: setup +23.0 ps, routed and extracted | slice-signoff-4 |
+| | | hub: setup met at SS | hub-signoff-4 |
+| | | flat over both levels: top +10.0 ps, slices +23.0 ps, ring hops +102.5 ps | flat-timing-4 |
+| hold, FF | met | slice +1.8 ps; hub +3.6 ps; flat -3.4 ps at `wf_s_in_data[0]` (func), shift met | slice-signoff-4, hub-signoff-4, flat-timing-4 |
+| uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | slice-signoff-4 (sdc) |
+| slice cells | at most 48,000 (24,000 planned) | 29,444 synthesized; 31,671 placed | slice-signoff-4 (size, placement) |
+| top's own cells | at most 32,000 (16,000 planned) | 22,482 synthesized; 31,360 placed | hub-signoff-4 (size, placement) |
+| slice utilization | 52% | 51.5% placed; 54.5% final | check-targets-4 |
+| outline | 2:1 | 456.84 x 228.42 um | check-targets-4 |
+| channels between slices | at most 12 um | 10.0 um | check-targets-4 |
+| SLVT share | at most 25% of cells | slice 0.14%, hub 0.90%, flat 0.22% | check-targets-4 |
+| hold buffers | under 10% of cell area | slice 3.45%, hub 7.02%, flat 3.82% | check-targets-4 |
+| clock insertion | at most 600 ps | 487.8 ps at SS, 321.3 ps at FF, flat with extracted parasitics | flat-clock-4 |
+| clock skew | 100 ps | 77.8 ps at SS, 60.6 ps at FF, flat | flat-clock-4 |
+| tap spread across slices | at most 15 ps | 7.4 ps at SS, 4.8 ps at FF, flat | flat-clock-4 |
+| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.53%; hub 1.51% (VDD), 1.88% (VSS), with each slice's current at one node | slice-signoff-4, hub-signoff-4 |
+| power | | slice 12.65 mW; hub 116.1 mW with the eight slices | slice-signoff-4, hub-signoff-4 |
+| events retired per 1,000 cycles | at least 2,000 | 2,000 | slice-signoff-4 (goals) |
+| wavefront hop | at most 4 cycles | 4 | hub-signoff-4 (goals) |
+| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | slice-signoff-4, hub-signoff-4 |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 17 of 20; hub 29 of 30 and 17 of 20 | slice-signoff-4, hub-signoff-4 |
+| scan shift | every chain | slice final: 4 chains pass; hub final: 8 chains pass | scan-shift-4 |
+| DRC, LVS | clean | slice and hub: no marker, LVS clean | slice-signoff-4, hub-signoff-4 |
 
 ## Tools
 
@@ -87,12 +85,15 @@ the flow's platform folder. Only `SIGNOFF PASS` counts as signed off.
     make handoff         # both levels' GDS, LEF, SS, TT, FF views, netlist, SPEF and SDCs
     make handoff-check   # reads each level's hand-off views back in KLayout and sta
     make flat-timing flat-clock     # flat timing and clock report over both levels
+    make hub-ir-estimate            # the top grid's static drop on the placed hub, for planning
+    make slice-clock-leaves         # fails on a slice clock leaf routed round a macro
     make scan-shift-slice scan-shift-hub             # scan shift through every chain
     make check-targets   # SLVT share, hold buffers, utilization, channels, outline, pin sides
 
 A stage is redone when the content of its inputs changes. CI (`.ci/run`,
-which calls `make test`) took 19.5 minutes on a clean checkout of commit
-f1eec74 with an empty HOME, 14 steps passed. `make signoff` took 4 h 46 min
-on this machine (15 cores) in record `release-2`. Builds go to
+which calls `make test`) took 30.5 minutes on a clean checkout of commit
+ef70057 with an empty HOME, beside a full sign-off run, 14 steps passed.
+`make signoff` took 4 h 21 min to the hub's verdict on this machine
+(15 cores) in record `release-3`, beside other runs. Builds go to
 `build/`. Run records are in `runs/`, constraints in `constraints/`, the flow
 in `flow/`, and the sign-off configuration and the open items in `signoff/`.
