@@ -113,3 +113,9 @@ Not run or not met
   ``signoff/pending``.
 - The hand-off views were not completed, so their read-back check had
   nothing to read.
+
+.. figure:: images/lbist_hub-final.png
+
+   The assembled hub of this run from its GDS: M5 (blue), M6 (yellow) and
+   M7 (magenta), made by ``flow/lbist_slice/image_final.py`` as in
+   ``make hub-image-final``.

@@ -10,7 +10,7 @@ reticle's tile SRAMs, a 1,280-bit defect summary, the wavefront merge that
 carries the summaries across the wafer, and one register stage of the
 fabric's north-south mesh link.
 
-![Routed hub, M5 (blue), M6 (yellow) and M7 (magenta): eight slices around the spine and the mesh corridor](runs/images/lbist_hub-final.png)
+![Routed hub of release-3, M5 (blue), M6 (yellow) and M7 (magenta): eight slices around the spine and the mesh corridor](runs/images/lbist_hub-final.png)
 
 **Status: `lbist_slice` signed off; `lbist_hub` not signed off.** The third
 `make signoff` from a clean checkout (record `runs/release-3.rst`, commit
