@@ -106,6 +106,39 @@ reaches only through a second pattern rule, which it will not chain in a
 clean build. The rule now names the latency files (commit a0b7359). The
 hub's views and both levels' SDCs were not written in this run.
 
+ECO on the routed hub
+---------------------
+
+The hub's scripted ECO stage (``flow/lbist_hub/eco_hold.tcl`` and
+``eco.tcl``, as at commit 441a2ee) was run on a copy of this run's routed
+hub, with the slice of this run, at 4 threads and 8 for its detailed route.
+The hold misses are listed in a session with FF alone, and the slew repair,
+the setup check and the routing run with SS alone::
+
+   eco: 178 register pins under 6 ps of hold at FF, or 25 ps behind a wavefront input
+   eco: u_corridor/_579_/A driven by u_corridor/place9947, BUFx3_ASAP7_75t_L to BUFx4f_ASAP7_75t_L
+   eco: u_corridor/_579_/A driven by u_corridor/place9947, BUFx4f_ASAP7_75t_L to BUFx6f_ASAP7_75t_L
+   eco: 2 driver sizes up for slew over 0.30 ns at SS
+   eco: 0 buffers halfway along nets still over 0.30 ns at SS
+   eco: 178 hold buffers at register pins under 6 ps at FF
+   eco: 358 nets routed again
+
+Detailed routing of the changed nets took 44 minutes and left no marker.
+The final stage read design area 79,604 um2 (77%). Flat timing on the ECO's
+database passes in both modes:
+
+=====  ======  ============================================================
+mode   corner  result
+=====  ======  ============================================================
+func   SS      pass: top +9.7 ps, slices +23.0 ps
+func   FF      pass: top +2.5 ps (``tile_rsp_valid`` to ``response_valid``)
+shift  SS      pass
+shift  FF      pass: top +7.1 ps, slices +3.9 ps
+=====  ======  ============================================================
+
+``make handoff`` on that database wrote every view of both levels, and
+``make handoff-check`` read them back and passed.
+
 Not run or not met
 ------------------
 

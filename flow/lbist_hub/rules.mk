@@ -3,6 +3,7 @@ HUB_ROOT := $(abspath $(HUB_FLOW)/../..)
 HUB_BUILD ?= $(HUB_ROOT)/build/lbist_hub
 HUB_THREADS := 4
 HUB_ROUTE_THREADS := 10
+HUB_ECO_THREADS := 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 # SLICE VIEWS
@@ -137,17 +138,19 @@ $(HUB_BUILD)/route.odb : $(HUB_BUILD)/grt.odb $(HUB_BUILD)/stamps/route.sha
 
 # ECO ON THE ROUTED DATABASE
 # The last slew and hold misses, found with the routed wires extracted; only
-# the changed nets are routed again. The final stage takes the route's
-# database, as the third run's sign-off did; HUB_FINAL_FROM=eco takes the
-# ECO's once it has run through (hub run 3 record).
+# the changed nets are routed again. The final stage takes the ECO's
+# database: on the third full run's routed hub it sized one corridor driver
+# and buffered 178 wavefront input registers, which cleared that run's slew
+# miss and its flat hold miss (record release-3, ECO section).
+# HUB_FINAL_FROM=route takes the route's database instead.
 .PHONY: hub-eco
 hub-eco: $(HUB_BUILD)/eco.odb
-HUB_FINAL_FROM ?= route
+HUB_FINAL_FROM ?= eco
 $(HUB_BUILD)/eco.odb : $(HUB_BUILD)/route.odb $(HUB_BUILD)/stamps/eco.sha
 	$(HUB_OPENROAD) $(HUB_FLOW)/extract_route.tcl > $(HUB_BUILD)/extract_route.log 2>&1 || { tail -40 $(HUB_BUILD)/extract_route.log; exit 1; }
 	$(HUB_OPENROAD) $(HUB_FLOW)/eco_hold.tcl > $(HUB_BUILD)/eco_hold.log 2>&1 || { tail -40 $(HUB_BUILD)/eco_hold.log; exit 1; }
 	grep '^eco:' $(HUB_BUILD)/eco_hold.log
-	openroad -no_init -no_splash -exit -threads $(HUB_ROUTE_THREADS) $(HUB_FLOW)/eco.tcl > $(HUB_BUILD)/eco.log 2>&1 || { tail -40 $(HUB_BUILD)/eco.log; exit 1; }
+	openroad -no_init -no_splash -exit -threads $(HUB_ECO_THREADS) $(HUB_FLOW)/eco.tcl > $(HUB_BUILD)/eco.log 2>&1 || { tail -40 $(HUB_BUILD)/eco.log; exit 1; }
 	grep '^eco:' $(HUB_BUILD)/eco.log
 
 $(HUB_BUILD)/final.odb $(HUB_BUILD)/final.def &: $(HUB_BUILD)/$(HUB_FINAL_FROM).odb $(HUB_BUILD)/stamps/final.sha
