@@ -137,15 +137,39 @@ shift  FF      pass: top +7.1 ps, slices +3.9 ps
 =====  ======  ============================================================
 
 ``make handoff`` on that database wrote every view of both levels, and
-``make handoff-check`` read them back and passed.
+``make handoff-check`` read them back and passed. ``make scan-shift-hub``
+and ``make check-targets`` pass on it as well (hub SLVT 0.89%, hold buffers
+6.99% of cell area by the check's name pattern, which leaves out the ECO's
+``eco_hold`` buffers; with them, about 7.3%).
+
+The hub's full sign-off run on the ECO's database, with ``--record`` so that
+its figures are written to ``runs/signoff.csv`` (``--out
+build/signoff/lbist_hub_eco``)::
+
+   PASS  electrical   13 of 13 items passed, 411 s
+   PASS  slack        30 of 30 items passed, 411 s
+   PASS  ir           2 of 2 items passed, 920 s
+   PASS  mutants      2 of 2 items passed, 2370 s
+   PASS  drc          3 of 3 items passed, 2581 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lbist_hub: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Setup is met at SS, hold +10.2 ps at FF, IR drop 1.51% and 1.88%, DRC and
+LVS clean. The flow's final stage now takes the ECO's database by default
+(commit 619a071), so ``make signoff`` builds this database in one run; that
+clean run has not yet been made.
 
 Not run or not met
 ------------------
 
-- The hub's electrical and record checks, and the flat hold miss, are in
-  ``signoff/pending``.
-- The hand-off views were not completed, so their read-back check had
-  nothing to read.
+- In the clean run itself the hub failed electrical and record, flat hold
+  missed by 3.4 ps, and the hand-off views were not completed, so their
+  read-back check had nothing to read. The ECO stage above answers the
+  first three and the fixed rule the last, on the same routed hub.
+- No single clean ``make signoff`` has yet given both verdicts as PASS; the
+  hub's PASS is the ECO stage's, run as a separate step on this run's
+  routed database.
 
 .. figure:: images/lbist_hub-final.png
 

@@ -65,3 +65,7 @@ flat-timing-4,flat,timing,10.0,0,-3.4,,,,,release-3: func SS setup met (top +10.
 flat-clock-4,flat,clock,,,,,,,,release-3: SS insertion 487.8 ps skew 77.8 ps tap spread 7.4 ps; FF 321.3 ps 60.6 ps 4.8 ps (PASS)
 scan-shift-4,flat,scan,,,,,,,,release-3: slice final and hub final chains shift through (scan-shift-slice scan-shift-hub scan-shift-bad pass)
 check-targets-4,flat,targets,,,,,,,,release-3: all 11 targets pass; all 9 bad-input cases fail for their own reason
+hub-signoff-5,lbist_hub,signoff,0.0,0,10.2,0,0,3934,31538,ECO stage (commit 441a2ee scripts) on release-3's routed hub: SIGNOFF PASS (28 checks; record written); IR 1.51% VDD 1.88% VSS
+flat-timing-5,flat,timing,9.7,0,2.5,,,,,release-3 slice with the ECO'd hub: all four mode and corner runs pass; top hold +2.5 ps func FF
+scan-shift-5,flat,scan,,,,,,,,ECO'd hub final with release-3 slice: 8 hub chains shift through (scan-shift-hub PASS)
+check-targets-5,flat,targets,,,,,,,,ECO'd hub: all 11 targets pass (hub SLVT 0.89%; hold area 6.99% by the check's name pattern)

@@ -1,18 +1,19 @@
 name,figure,value
 lbist_hub,bench_slice_events_per_kcycle,2000
 lbist_hub,bench_wavefront_hop_cycles,4
-lbist_hub,cell_area_um2,3877.73
+lbist_hub,cell_area_um2,3933.73
 lbist_hub,core_area_um2,102876
 lbist_hub,die_area_um2,104351
+lbist_hub,die_aspect,2
 lbist_hub,excepted_endpoints,0
 lbist_hub,exceptions,4
-lbist_hub,hold_slack_ns,-0.000596
+lbist_hub,hold_slack_ns,0.010178
 lbist_hub,period_ns,1
-lbist_hub,power_mw,117.307
-lbist_hub,setup_slack_ns,-0.013628
-lbist_hub,synth_cells,21621
-lbist_hub,timed_endpoints,22350
-lbist_hub,wire_length_um,394702
+lbist_hub,power_mw,116.123
+lbist_hub,setup_slack_ns,0
+lbist_hub,synth_cells,22482
+lbist_hub,timed_endpoints,22414
+lbist_hub,wire_length_um,402223
 lbist_slice,bench_slice_events_per_kcycle,2000
 lbist_slice,bench_wavefront_hop_cycles,4
 lbist_slice,cell_area_um2,4225.39

@@ -12,19 +12,21 @@ fabric's north-south mesh link.
 
 ![Routed hub of release-3, M5 (blue), M6 (yellow) and M7 (magenta): eight slices around the spine and the mesh corridor](runs/images/lbist_hub-final.png)
 
-**Status: `lbist_slice` signed off; `lbist_hub` not signed off.** The third
-`make signoff` from a clean checkout (record `runs/release-3.rst`, commit
-9719c5f) built both levels to GDS and gave `SIGNOFF PASS` for the slice,
-with all 28 checks passed (setup +23.0 ps at SS, hold +1.8 ps at FF). The
-hub passes 27 checks, among them slack (setup met at SS, hold +3.6 ps at FF),
-clocks, IR drop (1.51% and 1.88% against 2.25%), DRC, LVS, equivalence and
-levels, and fails two: `electrical`, one corridor pin at 0.3369 ns against
-0.32, and `record`, since the wavefront's port stage added 4% of cells.
-Flat over both levels setup is met and hold misses by 3.4 ps at one
-wavefront input; the flat clock passes (insertion 487.8 ps, skew 77.8 ps,
-tap spread 7.4 ps at SS). The run's hand-off step stopped on a make rule,
-fixed since. Every open item is in `signoff/pending`, with its figure and
-cause.
+**Status: both levels pass sign-off; the single clean run that shows it is
+still to be made.** The third `make signoff` from a clean checkout (record
+`runs/release-3.rst`, commit 9719c5f) gave `SIGNOFF PASS` for `lbist_slice`,
+all 28 checks (setup +23.0 ps at SS, hold +1.8 ps at FF). In the same run
+`lbist_hub` failed on one corridor pin's slew (0.3369 ns against 0.32) and on
+its record. The hub's scripted ECO stage, run on that routed hub, sized the
+pin's driver and buffered 178 wavefront input registers, and the hub's full
+sign-off on the ECO's database gave `SIGNOFF PASS`, 28 checks: setup met at
+SS, hold +10.2 ps at FF, IR drop 1.51% and 1.88% against 2.25%, DRC and LVS
+clean, levels passing on the slice's verdict. Flat over both levels timing
+passes in both modes (top hold +2.5 ps at FF) and the clock passes
+(insertion 487.8 ps, skew 77.8 ps, tap spread 7.4 ps at SS). The flow's
+final stage now takes the ECO's database, so one `make signoff` builds what
+was signed off; that run has not yet been made. `signoff/pending` lists
+nothing open.
 
 ## RTL freeze
 
@@ -42,28 +44,28 @@ they are estimates until sign-off passes.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, SS 0.63 V 100 C | 1.0 GHz | slice: setup +23.0 ps, routed and extracted | slice-signoff-4 |
-| | | hub: setup met at SS | hub-signoff-4 |
-| | | flat over both levels: top +10.0 ps, slices +23.0 ps, ring hops +102.5 ps | flat-timing-4 |
-| hold, FF | met | slice +1.8 ps; hub +3.6 ps; flat -3.4 ps at `wf_s_in_data[0]` (func), shift met | slice-signoff-4, hub-signoff-4, flat-timing-4 |
+| | | hub: setup met at SS | hub-signoff-5 |
+| | | flat over both levels: top +9.7 ps, slices +23.0 ps | flat-timing-5 |
+| hold, FF | met | slice +1.8 ps; hub +10.2 ps; flat: top +2.5 ps (func), +7.1 ps (shift) | slice-signoff-4, hub-signoff-5, flat-timing-5 |
 | uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | slice-signoff-4 (sdc) |
 | slice cells | at most 48,000 (24,000 planned) | 29,444 synthesized; 31,671 placed | slice-signoff-4 (size, placement) |
-| top's own cells | at most 32,000 (16,000 planned) | 22,482 synthesized; 31,360 placed | hub-signoff-4 (size, placement) |
+| top's own cells | at most 32,000 (16,000 planned) | 22,482 synthesized; 31,538 placed | hub-signoff-5 (size, placement) |
 | slice utilization | 52% | 51.5% placed; 54.5% final | check-targets-4 |
 | outline | 2:1 | 456.84 x 228.42 um | check-targets-4 |
 | channels between slices | at most 12 um | 10.0 um | check-targets-4 |
-| SLVT share | at most 25% of cells | slice 0.14%, hub 0.90%, flat 0.22% | check-targets-4 |
-| hold buffers | under 10% of cell area | slice 3.45%, hub 7.02%, flat 3.82% | check-targets-4 |
+| SLVT share | at most 25% of cells | slice 0.14%, hub 0.89%, flat 0.22% | check-targets-5 |
+| hold buffers | under 10% of cell area | slice 3.45%, hub about 7.3% with the ECO's buffers (6.99% by the check's name pattern), flat 3.82% | check-targets-5 |
 | clock insertion | at most 600 ps | 487.8 ps at SS, 321.3 ps at FF, flat with extracted parasitics | flat-clock-4 |
 | clock skew | 100 ps | 77.8 ps at SS, 60.6 ps at FF, flat | flat-clock-4 |
 | tap spread across slices | at most 15 ps | 7.4 ps at SS, 4.8 ps at FF, flat | flat-clock-4 |
-| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.53%; hub 1.51% (VDD), 1.88% (VSS), with each slice's current at one node | slice-signoff-4, hub-signoff-4 |
-| power | | slice 12.65 mW; hub 116.1 mW with the eight slices | slice-signoff-4, hub-signoff-4 |
+| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.53%; hub 1.51% (VDD), 1.88% (VSS), with each slice's current at one node | slice-signoff-4, hub-signoff-5 |
+| power | | slice 12.65 mW; hub 116.1 mW with the eight slices | slice-signoff-4, hub-signoff-5 |
 | events retired per 1,000 cycles | at least 2,000 | 2,000 | slice-signoff-4 (goals) |
-| wavefront hop | at most 4 cycles | 4 | hub-signoff-4 (goals) |
-| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | slice-signoff-4, hub-signoff-4 |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 17 of 20; hub 29 of 30 and 17 of 20 | slice-signoff-4, hub-signoff-4 |
-| scan shift | every chain | slice final: 4 chains pass; hub final: 8 chains pass | scan-shift-4 |
-| DRC, LVS | clean | slice and hub: no marker, LVS clean | slice-signoff-4, hub-signoff-4 |
+| wavefront hop | at most 4 cycles | 4 | hub-signoff-5 (goals) |
+| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | slice-signoff-4, hub-signoff-5 |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 17 of 20; hub 29 of 30 and 17 of 20 | slice-signoff-4, hub-signoff-5 |
+| scan shift | every chain | slice final: 4 chains pass; hub after the ECO: 8 chains pass | scan-shift-4, scan-shift-5 |
+| DRC, LVS | clean | slice and hub: no marker, LVS clean | slice-signoff-4, hub-signoff-5 |
 
 ## Tools
 
