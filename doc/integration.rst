@@ -8,9 +8,12 @@ the middle. The hub routes signals on M1 to M7 and uses M8 and M9 for power,
 with its supply pins on the M9 straps. The ports and registers are specified
 in the interface note, and the floorplan and clocking in the plan.
 
-Every figure below names the run that gave it (see the run table). The
-views and figures are those of the ``release-2`` build, in which neither
-level is signed off. They will change after the closure run.
+Every figure below names the run that gave it (see the run table). Most
+views and figures are still those of the ``release-2`` build, in which
+neither level was signed off. The IR drop is from ``release-3``, in which the
+slice passed sign-off and the hub passed on its ECO database (record
+``release-3``), and the hand-off views of that database read back clean.
+The rest will be written again from the clean run that signs off both.
 
 Hand-off views
 --------------
@@ -543,7 +546,7 @@ strap of its rail from the hub's database, and those points are the hub's
 The 3% static drop is shared as 0.75% inside the slice and 2.25% at the top,
 since the two add.
 
-.. list-table:: Static IR drop, ``release-2`` sign-off
+.. list-table:: Static IR drop, ``release-3`` sign-off (the hub's on its ECO database)
    :header-rows: 1
 
    * - level
@@ -553,17 +556,17 @@ since the two add.
    * - ``lbist_slice``
      - 0.75%
      - 0.35% (2.5 mV)
-     - 0.50% (3.5 mV)
-   * - ``lbist_hub``, with each slice's current fed in at its own point
+     - 0.53% (3.7 mV)
+   * - ``lbist_hub``, with each slice's current fed in at one node
      - 2.25%
-     - 3.48% (24.4 mV)
-     - 4.09% (28.6 mV)
+     - 1.51% (10.5 mV)
+     - 1.88% (13.1 mV)
 
-The top's drop is open (pending list). It is worst where sign-off feeds
-each slice's own current into the top grid, so the slices' 8 x 12.65 mW
-enter through the M6 straps over them, which want more straps or more vias
-to the slices' M5 pins. The figures rest on 1.5 mW for each register file
-and 0.6 mW for each log RAM, not on the macros' typical views.
+Both levels pass. The top's drop is still worst where sign-off feeds each
+slice's whole current into the top grid at one node, near the slice's
+centre. Release-2's grid, with M8 and M9 straps of 1.6 um on 25 um, read
+3.48% and 4.09% there. The figures rest on 1.5 mW for each register file and
+0.6 mW for each log RAM, not on the macros' typical views.
 
 What the views leave out
 ------------------------
