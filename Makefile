@@ -43,6 +43,8 @@ clean:
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off runs of both levels
 # and the project's own checks. It takes hours and runs outside CI.
+# SIGNOFF_RELEASE=1 adds each level's run under the release bars.
+SIGNOFF_RELEASE ?= 0
 signoff:
-	bash scripts/signoff.sh
+	SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) bash scripts/signoff.sh
 include scripts/handoff.mk

@@ -7,6 +7,10 @@ out=build/release
 mkdir -p $out
 rm -f $out/*.status $out/*.log
 jobs=${SIGNOFF_CORES:-8}
+# SIGNOFF_RELEASE=1 adds a run of each level under the release bars
+# (signoff run --release: nothing may be open), in a folder of its own, after
+# that level's sign-off run on the same build.
+release=${SIGNOFF_RELEASE:-0}
 
 # A step passes when its command exits 0, and a signoff run only on a verdict
 # of PASS.
@@ -35,6 +39,9 @@ step slice-layout make slice-final
 step slice-abstract make slice-abstract SLICE_ABSTRACT_SOURCE=final
 (
   step slice-signoff signoff run signoff/lbist_slice.toml -j "$jobs"
+  if [ "$release" = 1 ]; then
+    step slice-release signoff run signoff/lbist_slice.toml -j "$jobs" --release --out build/signoff/release_slice
+  fi
   step xcheck bash scripts/xcheck.sh
   step scan-shift-slice make scan-shift-slice SCAN_SLICE_DB=build/lbist_slice/final.odb
   step scan-shift-bad make scan-shift-bad SCAN_SLICE_DB=build/lbist_slice/final.odb
@@ -60,6 +67,9 @@ wait $slice_checks
 own_checks=$!
 step hub-signoff signoff run signoff/lbist_hub.toml -j "$jobs"
 wait $own_checks
+if [ "$release" = 1 ]; then
+  step hub-release signoff run signoff/lbist_hub.toml -j "$jobs" --release --out build/signoff/release_hub
+fi
 
 # SUMMARY
 echo
