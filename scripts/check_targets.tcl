@@ -64,9 +64,10 @@ set hub [load_design $hub_path [list $slice_lef]]
 # CELL COUNTS
 # Cells are the standard cells that carry logic: macros, well taps, fillers
 # and decaps are left out. Hold buffers are found by name. repair_timing -hold
-# names its buffers hold<N>, and the flow's own hold steps name theirs
-# hold_<stage>_<N> (hold_grt_<N> after the slice's global route), at any level
-# of the hierarchy.
+# names its buffers hold<N>, the flow's own hold steps name theirs
+# hold_<stage>_<N> (hold_grt_<N> after the slice's global route), and the
+# hub's ECO names its hold buffers eco_hold_<N>, at any level of the
+# hierarchy.
 proc measure {block} {
   set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
   set figures {cells 0 slvt 0 cell_area 0.0 hold_area 0.0 used_area 0.0}
@@ -85,7 +86,7 @@ proc measure {block} {
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       dict incr figures slvt
     }
-    if {[regexp {(^|/)hold(_[a-z]+_)?\d+$} [$inst getName]]} {
+    if {[regexp {(^|/)(eco_hold_|hold(_[a-z]+_)?)\d+$} [$inst getName]]} {
       dict set figures hold_area [expr {[dict get $figures hold_area] + $area}]
     }
   }

@@ -13,6 +13,7 @@ table=(
   "slvt_swap hub hub_slvt"
   "hold_buffers slice slice_hold_area flat_hold_area"
   "hold_buffers hub hub_hold_area"
+  "eco_hold_buffers hub hub_hold_area"
   "core_shrunk placed slice_utilization"
   "group_pins_south slice slice_pin_sides"
   "outline_wide hub hub_outline"
