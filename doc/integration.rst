@@ -581,12 +581,16 @@ What the views leave out
   only when it writes views from the placed slice, which has no tree. Views
   written from placement are therefore only for a top with ideal clocks, and
   none of those is handed off.
-- The hub's own view records a clock tree path of 212.9 ps early and
-  235.9 ps late (rise, SS), far below the top registers' 450 ps. The late
-  value is within 0.1 ps of the slice view's own, which suggests that the
-  H-tree is missing from it. We did not trace how ``write_timing_model``
-  derives it, so a chip that times the hub by this view must check its
-  clock arrival against the flat clock report above.
+- The hub's own view records a clock tree path that stands for the H-tree
+  alone. ``make handoff-clock-path`` prints it beside the underated clock
+  arrivals of the same database at SS. On the views of release-3's ECO
+  database (``hub-signoff-5``) the view's maximum, 239.3 ps (rise), equals
+  the latest arrival at a slice's ``clk`` pin (``u_slice6``), and its
+  minimum, 219.2 ps, equals the earliest arrival at any clock pin (the
+  lockup latch ``scan_lockup_out_4``). The top's registers arrive up to
+  466.3 ps and the slices' registers about 236 ps after their pins, and
+  neither is in the path. A chip that balances its tree to this view must
+  take the hub's insertion from the flat clock report above instead.
 - The register files and the log RAM have a typical view only, under a 10%
   derate at every corner. Every arc and figure that passes through them,
   in both levels' views and in the flat timing, is an estimate.

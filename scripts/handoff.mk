@@ -1,7 +1,7 @@
 # The hand-off rules run in a make of their own, which reads none of the
 # flow's rules, so that the final files are taken as they stand and no flow
 # stamp can rebuild a level.
-HANDOFF_TARGETS := handoff handoff-sdc handoff-check handoff-check-bad
+HANDOFF_TARGETS := handoff handoff-sdc handoff-check handoff-check-bad handoff-clock-path
 .PHONY: $(HANDOFF_TARGETS)
 
 ifndef HANDOFF_ALONE
@@ -153,6 +153,17 @@ handoff-check:
 	  done; \
 	done; \
 	exit $$status
+
+# HUB VIEW'S CLOCK TREE PATH
+# Prints the path recorded in the hub's SS view beside the underated clock
+# arrivals at the slices' clk pins and at the top's own clock pins.
+handoff-clock-path:
+	HUB_ROOT=$(CURDIR) HUB_BUILD=$(HANDOFF_FROM)/lbist_hub HUB_VIEW=$(HANDOFF_HUB)/lbist_hub_ss.lib \
+	  HUB_SLICE_LEF=$(HANDOFF_SLICE)/lbist_slice.lef HUB_SLICE_LIB_SS=$(HANDOFF_SLICE)/lbist_slice_ss.lib \
+	  HUB_FUNC_SDC=$(CURDIR)/constraints/lbist_hub.func.sdc \
+	  $(HANDOFF_OPENROAD) scripts/handoff_clock_path.tcl > $(HANDOFF_WORK)/clock_path.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/clock_path.log; exit 1; }
+	grep '^slice clk\|^top clock\|^view ' $(HANDOFF_WORK)/clock_path.log
 
 # BAD INPUTS
 # Scratch copies of the slice's views, each with one view spoiled: an empty
