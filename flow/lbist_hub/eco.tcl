@@ -122,10 +122,55 @@ detailed_placement
 unlock_all
 check_placement -verbose
 
+# DETAILED ROUTE
+# On a routed database the router can stop with DRT-1231 (a pin without
+# access point) on a net that the ECO did not touch. That net loses its wire
+# too, and the route runs again, at most three times.
+proc route_eco {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {[llength $pins] == 0} {
+      error "eco: detailed route stopped: $message"
+    }
+    set nets {}
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set instance [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $instance]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $instance]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: no instance $instance for $pin"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: no net on $pin"
+      }
+      set net [$iterm getNet]
+      dict set nets [$net getName] $net
+    }
+    foreach net [dict values $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: detailed route $attempt stopped on [expr {[llength $pins] / 2}] pins without access point: [join [dict keys $nets] {, }] lose their wires"
+  }
+  error "eco: detailed route stopped three times"
+}
+
 # ROUTING
 # The changed nets lose their wires and are routed again from new guides.
 set touched [destroy_changed_wires $before]
 global_route -end_incremental -congestion_report_file $::env(HUB_BUILD)/reports/eco_congestion.rpt
 puts "eco: $touched nets routed again"
-detailed_route -output_drc $::env(HUB_BUILD)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+route_eco -output_drc $::env(HUB_BUILD)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $::env(HUB_BUILD)/eco.odb
