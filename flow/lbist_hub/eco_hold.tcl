@@ -13,17 +13,20 @@ read_spef $::env(HUB_BUILD)/route.spef
 # CANDIDATES
 # Register data pins under 6 ps of hold (ps in the file), which covers the difference to
 # sign-off's own extraction.
-# The wavefront inputs' first registers are held to 25 ps, as in the hold
-# stage: the third full run's flat timing read -3.4 ps at FF from
-# wf_s_in_data[0], which passed here, since only the flat run sees the
-# slices' own arrivals on the other side of the port budget.
+# The wavefront inputs' first registers are held to 12 ps. The third full
+# run's flat timing read -3.4 ps at FF from wf_s_in_data[0] where the hub
+# alone read +6.3 ps, since only the flat run sees the slices' own arrivals
+# on the other side of the port budget. The hold stage keeps 25 ps there
+# before routing. Holding 25 ps here as well put 50 buffers among those
+# registers in the fourth run, all at 15.5 to 24.9 ps, and the router left
+# 72 shorts around them.
 set channel [open $::env(HUB_BUILD)/reports/eco_hold_candidates.txt w]
 set count 0
 set listed {}
 set wave_inputs [get_ports {wf_*_in_data* wf_*_in_first wf_*_in_last wf_*_in_valid wf_*_out_ready}]
 foreach path_end [concat \
     [find_timing_paths -path_delay min -slack_max 6 -group_path_count 10000 -endpoint_path_count 1] \
-    [find_timing_paths -from $wave_inputs -path_delay min -slack_max 25 -group_path_count 10000 -endpoint_path_count 1]] {
+    [find_timing_paths -from $wave_inputs -path_delay min -slack_max 12 -group_path_count 10000 -endpoint_path_count 1]] {
   set pin [$path_end pin]
   if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
   if {[dict exists $listed [get_full_name $pin]]} continue
@@ -34,4 +37,4 @@ foreach path_end [concat \
   incr count
 }
 close $channel
-puts "eco: $count register pins under 6 ps of hold at FF, or 25 ps behind a wavefront input"
+puts "eco: $count register pins under 6 ps of hold at FF, or 12 ps behind a wavefront input"
