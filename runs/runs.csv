@@ -69,3 +69,10 @@ hub-signoff-5,lbist_hub,signoff,0.0,0,10.2,0,0,3934,31538,ECO stage (commit 441a
 flat-timing-5,flat,timing,9.7,0,2.5,,,,,release-3 slice with the ECO'd hub: all four mode and corner runs pass; top hold +2.5 ps func FF
 scan-shift-5,flat,scan,,,,,,,,ECO'd hub final with release-3 slice: 8 hub chains shift through (scan-shift-hub PASS)
 check-targets-5,flat,targets,,,,,,,,ECO'd hub: all 11 targets pass (hub SLVT 0.89%; hold area 6.99% by the check's name pattern)
+slice-signoff-5,lbist_slice,signoff,23.0,0,1.8,0,0,4225,31671,release-4 (commit e1b4e9f): SIGNOFF PASS 28 checks and SIGNOFF PASS under --release; bit for bit release-3's slice
+hub-route-preview-4,lbist_hub,eco,,,,,72,,,copy of release-4's hub from release-3's identical slice: ECO with 50 hold buffers stopped on DRT-1231 then left 72 violations
+hub-final-route-4,lbist_hub,signoff,-4.4,,8.3,0,,,,copy of release-4's routed hub with HUB_FINAL_FROM=route: --only slack electrical: setup -4.4 ps at wf_w_out_data[1]; electrical passes
+hub-eco-4,lbist_hub,eco,-8.7,-8.7,,0,16,,,release-4 second pass (commit 0532f6a): ECO sized 1 driver and added no hold buffer; DRT-1231 retry left 16 Metal Spacing violations
+flat-timing-6,flat,timing,0.2,0,24.2,,,,,release-4: all four mode and corner runs pass; top setup +0.2 ps at wf_w_out_data[1]
+flat-clock-5,flat,clock,,,,,,,,release-4: SS insertion 488.5 ps skew 78.2 ps tap spread 7.6 ps (PASS)
+scan-shift-6,flat,scan,,,,,,,,release-4: slice and hub final chains shift through (scan-shift-slice scan-shift-hub scan-shift-bad pass)
