@@ -4,6 +4,8 @@
 # loads SS alone; the hold misses come from eco_hold.tcl, timed at FF alone.
 set corners ss
 set stage_input $::env(HUB_BUILD)/route.odb
+# eco_route.tcl writes eco.odb only from a clean route.
+file delete $::env(HUB_BUILD)/eco.odb
 source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(HUB_FUNC_SDC)
@@ -18,6 +20,77 @@ set block [ord::get_db_block]
 # Extracted in a session of its own (extract_route.tcl): an extraction here
 # would drop the router's patches from the database that this stage writes.
 read_spef $::env(HUB_BUILD)/route.spef
+
+# SETUP
+# An endpoint under 5 ps of setup slack at SS here gets the logic cells of
+# its worst path swapped from LVT to SLVT, cell by cell from the slowest,
+# and is timed again. The SLVT cells have the LVT cells' outline and pins
+# (the libraries' abstracts differ only in the threshold implant), so the
+# routed wires stay and no net is routed again. Flip-flops, latches, clock
+# gates, the clock tree's fixed cells and the cells that eco_hold.tcl found
+# on hold paths under 20 ps at FF keep their threshold. The fourth run's
+# hub missed sign-off by 4.4 ps at wf_w_out_data[1], which this stage read
+# as -8.7 ps at its final stage and which no stage repaired.
+set hold_cells {}
+set channel [open $::env(HUB_BUILD)/reports/eco_hold_critical_cells.txt r]
+foreach name [split [string trim [read $channel]] \n] {
+  dict set hold_cells $name 1
+}
+close $channel
+proc setup_worst_ps {} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
+}
+puts [format "eco: setup WNS %.1f ps at SS before the threshold swaps" [setup_worst_ps]]
+# The paths are read whole before a round's swaps, since a swap frees the
+# timing graph's objects that the path list holds (an STA assertion in a
+# first trial that swapped while it read).
+set swapped 0
+for {set round 0} {$round < 8} {incr round} {
+  set swaps {}
+  # The paths' pins first: a property query frees the path list (an STA
+  # assertion in a second trial that queried arrivals while it read).
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 5 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend paths [list [get_full_name [$path_end pin]] [[$path_end path] pins]]
+  }
+  foreach path $paths {
+    lassign $path endpoint pins
+    set stages {}
+    set previous {}
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      if {![llength [get_ports -quiet $name]]} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [$iterm isOutputSignal] && $previous ne ""} {
+          lappend stages [list [$iterm getInst] [expr {$arrival - $previous}]]
+        }
+      }
+      set previous $arrival
+    }
+    foreach stage [lsort -real -decreasing -index 1 $stages] {
+      set inst [lindex $stage 0]
+      if {[$inst isDoNotTouch]} continue
+      if {[dict exists $hold_cells [$inst getName]]} continue
+      if {[dict exists $swaps [$inst getName]]} break
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(\w+)_ASAP7_75t_L$} $master -> base]} continue
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $base]} continue
+      set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      if {$faster eq "NULL"} continue
+      dict set swaps [$inst getName] [list $inst $faster $endpoint]
+      break
+    }
+  }
+  if {![dict size $swaps]} break
+  dict for {name swap} $swaps {
+    lassign $swap inst faster endpoint
+    puts "eco: $name [[$inst getMaster] getName] to [$faster getName] on the path to $endpoint"
+    $inst swapMaster $faster
+    incr swapped
+  }
+}
+puts [format "eco: %d cells to SLVT on paths under 5 ps of setup at SS; setup WNS %.1f ps after" $swapped [setup_worst_ps]]
 
 set before [net_signatures]
 set masters [instance_masters]
@@ -122,55 +195,40 @@ detailed_placement
 unlock_all
 check_placement -verbose
 
-# DETAILED ROUTE
-# On a routed database the router can stop with DRT-1231 (a pin without
-# access point) on a net that the ECO did not touch. That net loses its wire
-# too, and the route runs again, at most three times.
-proc route_eco {args} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {[llength $pins] == 0} {
-      error "eco: detailed route stopped: $message"
-    }
-    set nets {}
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set instance [string range $pin 0 [expr {$slash - 1}]]
-      set inst [$block findInst $instance]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $instance]]
-      }
-      if {$inst eq "NULL"} {
-        error "eco: no instance $instance for $pin"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: no net on $pin"
-      }
-      set net [$iterm getNet]
-      dict set nets [$net getName] $net
-    }
-    foreach net [dict values $nets] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: detailed route $attempt stopped on [expr {[llength $pins] / 2}] pins without access point: [join [dict keys $nets] {, }] lose their wires"
-  }
-  error "eco: detailed route stopped three times"
-}
-
 # ROUTING
-# The changed nets lose their wires and are routed again from new guides.
+# The changed nets lose their wires and get new guides here; the detailed
+# route runs in sessions of its own (eco_route.tcl).
 set touched [destroy_changed_wires $before]
 global_route -end_incremental -congestion_report_file $::env(HUB_BUILD)/reports/eco_congestion.rpt
 puts "eco: $touched nets routed again"
-route_eco -output_drc $::env(HUB_BUILD)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-write_db $::env(HUB_BUILD)/eco.odb
+write_db $::env(HUB_BUILD)/eco_edit.odb
+
+# DETAILED ROUTE
+# On a routed database the router can stop with DRT-1231 (a pin without
+# access point) on a net that the ECO did not touch: the fourth run's did,
+# at u_summary/records[31][6]/SE. A second detailed_route in the same
+# session then routed that net, but ended with 16 spacing violations
+# between supply straps and clock trunk nets that the ECO had not touched
+# either. So each attempt is a session of its own, from the edited
+# database, with the wires of every net named so far by DRT-1231 destroyed
+# (at most three attempts). The stage fails on a route that ends with any
+# violation.
+set access_nets $::env(HUB_BUILD)/reports/eco_access_nets.txt
+file delete $access_nets
+close [open $access_nets w]
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set log $::env(HUB_BUILD)/eco_route_$attempt.log
+  set status [catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
+    $::env(HUB_ROOT)/flow/lbist_hub/eco_route.tcl > $log 2>@1} message options]
+  foreach line [split [exec cat $log] \n] {
+    if {[string match eco:* $line]} { puts $line }
+  }
+  if {!$status} break
+  set code [lindex [dict get $options -errorcode] end]
+  if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 3} {
+    error "eco: detailed route attempt $attempt failed (see [file tail $log])"
+  }
+  if {$attempt == 3} {
+    error "eco: detailed route stopped on pins without access point three times"
+  }
+}

@@ -38,3 +38,21 @@ foreach path_end [concat \
 }
 close $channel
 puts "eco: $count register pins under 6 ps of hold at FF, or 12 ps behind a wavefront input"
+
+# CELLS ON SHORT PATHS
+# The cells on each register pin's or output's worst hold path under 20 ps
+# at FF. The ECO's setup repair, which runs at SS alone, makes cells faster
+# by a change of threshold voltage and leaves these alone, so that a setup
+# fix cannot open a hold miss that only FF would show.
+set cells {}
+foreach path_end [find_timing_paths -path_delay min -slack_max 20 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    set name [get_full_name $pin]
+    if {[llength [get_ports -quiet $name]]} continue
+    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+set channel [open $::env(HUB_BUILD)/reports/eco_hold_critical_cells.txt w]
+puts $channel [join [dict keys $cells] \n]
+close $channel
+puts "eco: [dict size $cells] cells on hold paths under 20 ps at FF, kept at their threshold voltage"

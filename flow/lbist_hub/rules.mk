@@ -137,8 +137,9 @@ $(HUB_BUILD)/route.odb : $(HUB_BUILD)/grt.odb $(HUB_BUILD)/stamps/route.sha
 	openroad -no_init -no_splash -exit -threads $(HUB_ROUTE_THREADS) $(HUB_FLOW)/route_detail.tcl > $(HUB_BUILD)/route.log 2>&1 || { tail -40 $(HUB_BUILD)/route.log; exit 1; }
 
 # ECO ON THE ROUTED DATABASE
-# The last slew and hold misses, found with the routed wires extracted; only
-# the changed nets are routed again. The final stage takes the ECO's
+# The last setup, slew and hold misses, found with the routed wires
+# extracted; only the changed nets are routed again, and the stage fails on
+# a route that ends with any violation. The final stage takes the ECO's
 # database: on the third full run's routed hub it sized one corridor driver
 # and buffered 178 wavefront input registers, which cleared that run's slew
 # miss and its flat hold miss (record release-3, ECO section).
@@ -193,7 +194,7 @@ $(HUB_BUILD)/stamps/route.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/route_detail.tcl
 
 $(HUB_BUILD)/stamps/eco.sha: FORCE
-	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/eco.tcl $(HUB_FLOW)/eco_hold.tcl $(HUB_FLOW)/extract_route.tcl $(HUB_FLOW)/critical_nets.tcl $(HUB_ROOT)/flow/common/eco.tcl $(HUB_FLOW)/load.tcl $(HUB_FLOW)/flow_mode.tcl
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/eco.tcl $(HUB_FLOW)/eco_route.tcl $(HUB_FLOW)/eco_hold.tcl $(HUB_FLOW)/extract_route.tcl $(HUB_FLOW)/critical_nets.tcl $(HUB_ROOT)/flow/common/eco.tcl $(HUB_FLOW)/load.tcl $(HUB_FLOW)/flow_mode.tcl
 $(HUB_BUILD)/stamps/final.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/final.tcl $(HUB_FLOW)/clock_report.tcl
 
