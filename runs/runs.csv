@@ -76,3 +76,9 @@ hub-eco-4,lbist_hub,eco,-8.7,-8.7,,0,16,,,release-4 second pass (commit 0532f6a)
 flat-timing-6,flat,timing,0.2,0,24.2,,,,,release-4: all four mode and corner runs pass; top setup +0.2 ps at wf_w_out_data[1]
 flat-clock-5,flat,clock,,,,,,,,release-4: SS insertion 488.5 ps skew 78.2 ps tap spread 7.6 ps (PASS)
 scan-shift-6,flat,scan,,,,,,,,release-4: slice and hub final chains shift through (scan-shift-slice scan-shift-hub scan-shift-bad pass)
+slice-signoff-6,lbist_slice,signoff,23.0,0,1.8,0,0,4225,31671,release-5 first pass (commit 925bad3): SIGNOFF PASS 28 checks and under --release; same as release-4
+hub-signoff-6,lbist_hub,signoff,-4.1,-4.1,8.3,0,0,3945,31690,release-5 first pass (commit 925bad3): SIGNOFF FAIL; setup -4.1 ps at wf_w_out_data[1]; routing and drc fail only on their pending rows
+hub-eco-5,lbist_hub,eco,0.0,0,,0,0,,,copy of release-5's routed hub with commit 2d7b2e4's ECO: 3 cells to SLVT; route clean after one DRT-1231 retry in a new session
+flat-timing-7,flat,timing,0.2,0,8.3,,,,,release-5 first pass: all four mode and corner runs pass; top setup +0.2 ps func SS; top hold +8.3 ps func FF
+flat-clock-6,flat,clock,,,,,,,,release-5 first pass: SS insertion 488.5 ps skew 78.2 ps tap spread 7.6 ps; FF 322.8 61.1 5.1 (PASS)
+check-targets-6,flat,targets,,,,,,,,release-5 first pass: all 11 targets pass (hub SLVT 0.92%; hub hold area 7.59%)
