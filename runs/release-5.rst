@@ -120,7 +120,89 @@ Every stage whose inputs were unchanged by content was kept (the whole
 slice, and the hub through detailed routing); the hub's ECO, final stage
 and GDS ran again, and then every sign-off and check step of the script.
 
-The second pass was still running when this record was first written.
+It ended at 16:42 (81 minutes), with every step passed::
+
+   slice-layout       passed 0        nothing to do
+   slice-abstract     passed 56
+   slice-signoff      passed 510      SIGNOFF PASS
+   slice-release      passed 479      SIGNOFF PASS under the release bars
+   xcheck             passed 2
+   scan-shift-slice   passed 46
+   scan-shift-bad     passed 96
+   hub-layout         passed 1715     ECO, final stage and GDS
+   handoff            passed 199
+   scan-shift-hub     passed 134
+   flat-timing        passed 606      all four mode and corner runs pass
+   flat-clock         passed 204
+   flat-bad           passed 253
+   check-targets      passed 11
+   check-targets-bad  passed 134
+   handoff-check      passed 74
+   handoff-check-bad  passed 98
+   hub-signoff        passed 1264     SIGNOFF PASS
+   hub-release        passed 1278     SIGNOFF PASS under the release bars
+   signoff: 19 passed, 0 failed
+
+Verdicts::
+
+   SIGNOFF PASS lbist_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lbist_slice: 28 passed; ... (the --release run)
+   SIGNOFF PASS lbist_hub: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lbist_hub: 29 passed; ... (the --release run)
+
+``lock`` reads N/A in the clone, which has no lock folder beside it; in the
+working checkout the limits files match the lock.
+
+The ECO of the second pass did what the copy did: the same three SLVT
+swaps, one driver sized, the ``DRT-1231`` stop in the first attempt, and a
+clean route in the second::
+
+   eco: detailed route ended with 0 violations
+   final: setup WNS 0.0 ps, TNS 0.0 ps at SS
+
+Hub figures from its sign-off run (``figures`` line and report): setup
+met at SS in both modes (the worst SS path, 0.0 ps, is the borrowing path
+from ``u_slice2`` into the lockup latch ``scan_lockup_out_2``), hold
++8.3 ps at FF, TT setup +41.8 ps, IR drop 1.88% (13.1 mV, worst rail)
+against 2.25%, power 116.1 mW with the eight slices, 31,690 placed cells,
+3,944.6 um2 of cell area, 402,419 um of wire, mutants 96.7% and 85.0% in
+control. The DRC deck ran on 212 of the die's 1,058 windows, as in every
+earlier run.
+
+Flat timing over both levels with every copy's SPEF:
+
+=====  ======  ============================================================
+mode   corner  result
+=====  ======  ============================================================
+func   SS      pass: top +15.5 ps (``show_spare[3]`` to ``wf_w_out_data[1]``, was +0.2)
+func   FF      pass: top hold +8.3 ps
+shift  SS      pass: top +4,759.6 ps setup, +36.5 ps hold
+shift  FF      pass: top hold +8.3 ps
+=====  ======  ============================================================
+
+The flat clock passes: at SS insertion 488.5 ps (``u_slice6``), skew
+78.2 ps, tap spread 7.6 ps (``u_slice3`` 246.2 to ``u_slice6`` 253.8 ps);
+at FF 322.8 ps, 61.1 ps and 5.1 ps. The hub's own clock report at its
+final stage gives taps from 257.3 ps (``u_slice3``, ``u_slice4``) to
+265.2 ps (``u_slice6``), tap spread 8.0 ps, and 4,042 top registers from
+447.6 to 493.9 ps (mean 463.7 ps) at SS.
+
+The target checks pass (hub SLVT 0.93%, hub hold-buffer area 7.59%, the
+rest as in ``release-4``), and each bad case fails. Every scan chain
+shifts. The hand-off views were written and read back.
+
+The commits from 925bad3 to 2d7b2e4 change only ``flow/lbist_hub/eco.tcl``,
+``eco_hold.tcl``, ``eco_route.tcl`` (new), the ECO's stamp list and a
+comment in ``flow/lbist_hub/rules.mk``, and ``signoff/pending``; no stage
+before the ECO reads any of them, so each stage kept from the first pass
+has the inputs that a clean checkout of 2d7b2e4 gives it. That is an
+argument from the content stamps, not a run.
+
+.. figure:: images/lbist_hub-final-release-5.png
+
+   The assembled hub of the second pass from its GDS: M5 (blue), M6
+   (yellow) and M7 (magenta), made by ``flow/lbist_slice/image_final.py``
+   as in ``make hub-image-final``.
 
 Not run or not met
 ------------------
@@ -132,4 +214,5 @@ Not run or not met
   with violations (the ECO stage now does, and the final stage takes the
   ECO's database). The change was left out of this run, since it would
   have routed the hub again.
-- Release 1.0 is not cut.
+- Release 1.0 is not cut: the release is to come from one pass at one
+  commit, which this record does not show.

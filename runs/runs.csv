@@ -82,3 +82,10 @@ hub-eco-5,lbist_hub,eco,0.0,0,,0,0,,,copy of release-5's routed hub with commit 
 flat-timing-7,flat,timing,0.2,0,8.3,,,,,release-5 first pass: all four mode and corner runs pass; top setup +0.2 ps func SS; top hold +8.3 ps func FF
 flat-clock-6,flat,clock,,,,,,,,release-5 first pass: SS insertion 488.5 ps skew 78.2 ps tap spread 7.6 ps; FF 322.8 61.1 5.1 (PASS)
 check-targets-6,flat,targets,,,,,,,,release-5 first pass: all 11 targets pass (hub SLVT 0.92%; hub hold area 7.59%)
+hub-eco-6,lbist_hub,eco,0.0,0,,0,0,,,release-5 second pass (commit 2d7b2e4): 3 cells to SLVT; 1 driver sized; DRT-1231 at u_summary/records[31][6]/SE then a new session routed clean (0 violations)
+slice-signoff-7,lbist_slice,signoff,23.0,0,1.8,0,0,4225,31671,release-5 second pass (commit 2d7b2e4): SIGNOFF PASS 28 checks and under --release
+hub-signoff-7,lbist_hub,signoff,0.0,0,8.3,0,0,3945,31690,release-5 second pass (commit 2d7b2e4): SIGNOFF PASS 29 checks and under --release; IR 1.88%; worst SS setup path a lockup latch borrowing at 0.0 ps
+flat-timing-8,flat,timing,15.5,0,8.3,,,,,release-5 second pass: all four mode and corner runs pass; top setup +15.5 ps at wf_w_out_data[1] func SS; top hold +8.3 ps FF
+flat-clock-7,flat,clock,,,,,,,,release-5 second pass: SS insertion 488.5 ps skew 78.2 ps tap spread 7.6 ps; FF 322.8 61.1 5.1 (PASS)
+check-targets-7,flat,targets,,,,,,,,release-5 second pass: all 11 targets pass (hub SLVT 0.93%; hub hold area 7.59%)
+scan-shift-7,flat,scan,,,,,,,,release-5 second pass: slice 4 and hub 8 chains shift through; scan-shift-bad fails its broken chain as it should

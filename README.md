@@ -10,24 +10,23 @@ reticle's tile SRAMs, a 1,280-bit defect summary, the wavefront merge that
 carries the summaries across the wafer, and one register stage of the
 fabric's north-south mesh link.
 
-![Routed hub of release-3, M5 (blue), M6 (yellow) and M7 (magenta): eight slices around the spine and the mesh corridor](runs/images/lbist_hub-final.png)
+![Routed hub of release-5, M5 (blue), M6 (yellow) and M7 (magenta): eight slices around the spine and the mesh corridor](runs/images/lbist_hub-final-release-5.png)
 
-**Status: not signed off at the top level, and release 1.0 is not cut.**
-The fourth `make signoff` (record `runs/release-4.rst`, commits e1b4e9f to
-0532f6a, run in two passes in one clone) gave `SIGNOFF PASS` for
-`lbist_slice`, all 28 checks, both plainly and under the release bars
-(setup +23.0 ps at SS, hold +1.8 ps at FF, bit for bit release-3's slice).
-Its `lbist_hub` is not signed off: setup misses by 4.4 ps at SS at one
-wavefront output (`wf_w_out_data[1]`), and the ECO stage's detailed route,
-after a `DRT-1231` stop on one untouched pin, left 16 spacing violations
-between supply straps and clock trunk nets. Flat timing over both levels
-passes in both modes on that build, and so do the flat clock (insertion
-488.5 ps, skew 78.2 ps, tap spread 7.6 ps at SS) and scan shift. The only
-hub database that has passed sign-off is the one that the ECO stage made
-from release-3's routed hub (`hub-signoff-5`: 28 checks, hold +10.2 ps, IR
-1.51% and 1.88%). A clean rebuild no longer reaches that database, because
-the hold stage now keeps 25 ps at the wavefront inputs before routing. The
-open items are in `signoff/pending`.
+**Status: both levels pass sign-off on one build; release 1.0 is not cut.**
+The fifth `make signoff SIGNOFF_RELEASE=1` (record `runs/release-5.rst`)
+ran from an empty build folder at commit 925bad3 and then, in the same
+clone, a second pass at commit 2d7b2e4, which changed only the hub's ECO
+stage. On that build `lbist_slice` gives `SIGNOFF PASS`, 28 checks, plainly
+and under the release bars (setup +23.0 ps at SS, hold +1.8 ps at FF), and
+`lbist_hub` gives `SIGNOFF PASS`, 29 checks (setup met at SS, hold +8.3 ps
+at FF, IR drop 1.88% against 2.25%, DRC and LVS clean, router clean).
+Flat timing over both levels passes in both modes (top setup +15.5 ps at
+SS, top hold +8.3 ps at FF), and so do the flat clock (insertion 488.5 ps,
+skew 78.2 ps, tap spread 7.6 ps at SS), scan shift through every chain,
+the four-state check and the target checks. What is not yet shown is one
+pass from an empty build folder at a single commit that gives both PASS
+verdicts: the hub's setup fix was made after the first pass. The pending
+list holds nothing open.
 
 ## RTL freeze
 
@@ -45,28 +44,28 @@ they are estimates until sign-off passes.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, SS 0.63 V 100 C | 1.0 GHz | slice: setup +23.0 ps, routed and extracted | slice-signoff-5 |
-| | | hub: setup met at SS on release-3's ECO database; -4.4 ps at `wf_w_out_data[1]` in release-4 (open) | hub-signoff-5, hub-final-route-4 |
-| | | flat over both levels: top +0.2 ps, slices +23.0 ps | flat-timing-6 |
-| hold, FF | met | slice +1.8 ps; hub +10.2 ps; flat: top +2.5 ps (func), +7.1 ps (shift) | slice-signoff-4, hub-signoff-5, flat-timing-5 |
+| | | hub: setup met at SS (the worst SS path is a lockup latch's borrowing path at 0.0 ps; `wf_w_out_data[1]` -4.1 ps before the ECO's SLVT swaps) | hub-signoff-7 |
+| | | flat over both levels: top +15.5 ps, slices +23.0 ps | flat-timing-8 |
+| hold, FF | met | slice +1.8 ps; hub +8.3 ps; flat: top +8.3 ps (func and shift) | slice-signoff-7, hub-signoff-7, flat-timing-8 |
 | uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | slice-signoff-4 (sdc) |
 | slice cells | at most 48,000 (24,000 planned) | 29,444 synthesized; 31,671 placed | slice-signoff-4 (size, placement) |
-| top's own cells | at most 32,000 (16,000 planned) | 22,482 synthesized; 31,538 placed | hub-signoff-5 (size, placement) |
+| top's own cells | at most 32,000 (16,000 planned) | 22,482 synthesized; 31,690 placed | hub-signoff-7 (size, placement) |
 | slice utilization | 52% | 51.5% placed; 54.5% final | check-targets-4 |
 | outline | 2:1 | 456.84 x 228.42 um | check-targets-4 |
 | channels between slices | at most 12 um | 10.0 um | check-targets-4 |
-| SLVT share | at most 25% of cells | slice 0.14%, hub 0.89%, flat 0.22% | check-targets-5 |
-| hold buffers | under 10% of cell area | slice 3.45%, hub about 7.3% with the ECO's buffers (6.99% by the check's name pattern), flat 3.82% | check-targets-5 |
-| clock insertion | at most 600 ps | 488.5 ps at SS, flat with extracted parasitics | flat-clock-5 |
-| clock skew | 100 ps | 78.2 ps at SS, flat | flat-clock-5 |
-| tap spread across slices | at most 15 ps | 7.6 ps at SS, flat | flat-clock-5 |
-| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.53%; hub 1.51% (VDD), 1.88% (VSS), with each slice's current at one node | slice-signoff-4, hub-signoff-5 |
-| power | | slice 12.65 mW; hub 116.1 mW with the eight slices | slice-signoff-4, hub-signoff-5 |
+| SLVT share | at most 25% of cells | slice 0.14%, hub 0.93%, flat 0.22% | check-targets-7 |
+| hold buffers | under 10% of cell area | slice 3.45%, hub 7.59%, flat 3.88% | check-targets-7 |
+| clock insertion | at most 600 ps | 488.5 ps at SS, 322.8 ps at FF, flat with extracted parasitics | flat-clock-7 |
+| clock skew | 100 ps | 78.2 ps at SS, 61.1 ps at FF, flat | flat-clock-7 |
+| tap spread across slices | at most 15 ps | 7.6 ps at SS, 5.1 ps at FF, flat | flat-clock-7 |
+| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.53%; hub 1.88% (worst rail), with each slice's current at one node | slice-signoff-7, hub-signoff-7 |
+| power | | slice 12.65 mW; hub 116.1 mW with the eight slices | slice-signoff-7, hub-signoff-7 |
 | events retired per 1,000 cycles | at least 2,000 | 2,000 | slice-signoff-4 (goals) |
-| wavefront hop | at most 4 cycles | 4 | hub-signoff-5 (goals) |
-| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | slice-signoff-4, hub-signoff-5 |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 17 of 20; hub 29 of 30 and 17 of 20 | slice-signoff-4, hub-signoff-5 |
-| scan shift | every chain | slice final: 4 chains pass; hub after the ECO: 8 chains pass | scan-shift-4, scan-shift-5 |
-| DRC, LVS | clean | slice: no marker, LVS clean (release-4); hub: clean on release-3's ECO database, 16 router spacing violations in release-4 (open) | slice-signoff-5, hub-signoff-5, hub-eco-4 |
+| wavefront hop | at most 4 cycles | 4 | hub-signoff-7 (goals) |
+| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | slice-signoff-4, hub-signoff-5; coverage check passes in slice-signoff-7 and hub-signoff-7 |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 17 of 20; hub 29 of 30 and 17 of 20 | slice-signoff-4, hub-signoff-7 |
+| scan shift | every chain | slice final: 4 chains pass; hub final: 8 chains pass | scan-shift-7 |
+| DRC, LVS | clean | slice and hub: no marker, LVS clean; hub router count 0 after the ECO | slice-signoff-7, hub-signoff-7, hub-eco-6 |
 
 ## Tools
 
@@ -101,6 +100,8 @@ e1a74b7 with an empty HOME, 14 steps passed.
 `make signoff` took 4 h 21 min to the hub's verdict on this machine
 (15 cores) in record `release-3`, beside other runs; in `release-4` the
 slice took 74 minutes to GDS and the hub 2 h from synthesis to its routed
-database. Builds go to
+database. In `release-5`, on a faster machine of the same kind, the whole
+script ran in 2 h 50 min from an empty build folder, and its second pass
+(the hub's ECO onwards) in 81 minutes. Builds go to
 `build/`. Run records are in `runs/`, constraints in `constraints/`, the flow
 in `flow/`, and the sign-off configuration and the open items in `signoff/`.
