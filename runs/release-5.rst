@@ -210,9 +210,11 @@ Not run or not met
 - No single pass from an empty build folder has given both verdicts as
   PASS: the first pass here gave the hub's setup miss, and its fix was
   judged on a copy and then run as a second pass on the same build.
-- ``make hub-route`` still does not fail on a detailed route that ends
-  with violations (the ECO stage now does, and the final stage takes the
-  ECO's database). The change was left out of this run, since it would
-  have routed the hub again.
+- ``make hub-route`` did not fail on a detailed route that ends with
+  violations in this run (the ECO stage does, and the final stage takes
+  the ECO's database). The change was left out of this run, since it would
+  have routed the hub again; it was committed after the run, with the
+  ECO's count and test, and has not yet run on the hub. Neither stage's
+  failure on violations has been seen to fail on a bad input.
 - Release 1.0 is not cut: the release is to come from one pass at one
   commit, which this record does not show.

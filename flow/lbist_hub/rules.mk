@@ -135,6 +135,7 @@ $(HUB_BUILD)/grt.odb : $(HUB_BUILD)/grt_setup.odb $(HUB_BUILD)/stamps/hold.sha
 
 $(HUB_BUILD)/route.odb : $(HUB_BUILD)/grt.odb $(HUB_BUILD)/stamps/route.sha
 	openroad -no_init -no_splash -exit -threads $(HUB_ROUTE_THREADS) $(HUB_FLOW)/route_detail.tcl > $(HUB_BUILD)/route.log 2>&1 || { tail -40 $(HUB_BUILD)/route.log; exit 1; }
+	grep '^route:' $(HUB_BUILD)/route.log
 
 # ECO ON THE ROUTED DATABASE
 # The last setup, slew and hold misses, found with the routed wires
