@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test ci bench mutants early xcheck clean signoff FORCE
+.PHONY: all test ci bench mutants early xcheck route-guard clean signoff FORCE
 
 FORCE:
 
@@ -27,6 +27,11 @@ mutants:
 # Four-state simulation: no control output unknown after reset.
 xcheck:
 	bash scripts/xcheck.sh
+
+# The hub's route and ECO stages fail on a router log that ends with
+# violations or has no count (router and databases stubbed).
+route-guard:
+	bash scripts/route_guard.sh
 
 # EARLY CONSTRAINT CHECKS
 early: slice-place hub-synth

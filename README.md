@@ -81,6 +81,7 @@ the flow's platform folder. Only `SIGNOFF PASS` counts as signed off.
     make signoff SIGNOFF_RELEASE=1  # the same, with each level's run under the release bars added
     make bench           # signoff's design and bench checks at both levels
     make xcheck          # four-state Icarus run: no control output unknown after reset
+    make route-guard     # the hub's route and ECO stages fail on a router log with violations left
     make slice-place     # slice: synthesis, floorplan, grid, placement
     make slice-cts slice-route slice-eco slice-final   # slice tree, routing, ECO, fill and GDS
     make slice-abstract SLICE_ABSTRACT_SOURCE=final    # slice LEF and SS, TT, FF views for the top
