@@ -128,11 +128,14 @@ handoff-sdc: $(foreach level,lbist_slice lbist_hub,$(foreach mode,$(HANDOFF_MODE
 
 # READ-BACK CHECK
 # Each level's views once: LEF and GDS in KLayout, then the Liberty, the
-# netlist, the SPEF and each mode's SDC in sta. It proves that the views load
+# netlist, the SPEF and each mode's SDC in sta, at each corner. It proves that the views load
 # and no more. A missing, empty or unreadable view fails it.
 HANDOFF_CHECK_FROM   ?= $(HANDOFF_OUT)
 HANDOFF_CHECK_LEVELS ?= lbist_slice lbist_hub
 HANDOFF_CHECK_LOGS   ?= $(HANDOFF_OUT)/check
+# Each mode is timed at each corner, with the kit's libraries and the
+# slice's view of that corner and the one SPEF.
+HANDOFF_CHECK_CORNERS ?= ss tt ff
 
 handoff-check:
 	mkdir -p $(HANDOFF_CHECK_LOGS)
@@ -145,11 +148,13 @@ handoff-check:
 	  grep -q "^handoff-check layout $$level: pass$$" $$log || status=1; \
 	  grep '^FAIL\|^lef\|^gds\|^handoff-check\|rror' $$log; \
 	  for mode in $(HANDOFF_MODES); do \
-	    log=$(HANDOFF_CHECK_LOGS)/$$level.$$mode.log; \
-	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_CHECK_FROM) \
-	      $(HANDOFF_STA) scripts/handoff_check.tcl > $$log 2>&1 || status=1; \
-	    grep -q "^handoff-check $$level $$mode: pass$$" $$log || status=1; \
-	    grep '^FAIL\|^read \|^spef\|^lbist_.*pins\|^Startpoint\|^Endpoint\|slack (\|^handoff-check\|^Error' $$log; \
+	    for corner in $(HANDOFF_CHECK_CORNERS); do \
+	      log=$(HANDOFF_CHECK_LOGS)/$$level.$$mode.$$corner.log; \
+	      HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_CHECK_FROM) \
+	        $(HANDOFF_STA) scripts/handoff_check.tcl > $$log 2>&1 || status=1; \
+	      grep -q "^handoff-check $$level $$mode $$corner: pass$$" $$log || status=1; \
+	      grep '^FAIL\|^read \|^spef\|^lbist_.*pins\|^Startpoint\|^Endpoint\|slack (\|^handoff-check\|^Error' $$log; \
+	    done; \
 	  done; \
 	done; \
 	exit $$status
@@ -190,7 +195,7 @@ handoff-check-bad:
 	status=0; \
 	for case in empty_spef:'^FAIL parasitics' cut_spef:'^FAIL parasitics: .* drivers unannotated' cut_liberty:'^FAIL timing view lbist_slice_tt.lib' cut_gds:'^FAIL .*lbist_slice.gds'; do \
 	  name=$${case%%:*}; expected=$${case#*:}; \
-	  $(MAKE) --no-print-directory -f scripts/handoff.mk HANDOFF_ALONE=1 handoff-check HANDOFF_CHECK_LEVELS=lbist_slice \
+	  $(MAKE) --no-print-directory -f scripts/handoff.mk HANDOFF_ALONE=1 handoff-check HANDOFF_CHECK_LEVELS=lbist_slice HANDOFF_CHECK_CORNERS=ss \
 	    HANDOFF_CHECK_FROM=$(HANDOFF_BAD)/$$name HANDOFF_CHECK_LOGS=$(HANDOFF_BAD)/$$name/logs > $(HANDOFF_BAD)/$$name.log 2>&1; \
 	  result=$$?; \
 	  if [ $$result -ne 0 ] && grep -q "$$expected" $(HANDOFF_BAD)/$$name.log; then \

@@ -128,7 +128,7 @@ if {$mode eq "func"} {
 }
 
 if {$failures} {
-  puts "handoff-check $level $mode: FAIL, $failures faults"
+  puts "handoff-check $level $mode $corner: FAIL, $failures faults"
   exit 1
 }
-puts "handoff-check $level $mode: pass"
+puts "handoff-check $level $mode $corner: pass"
