@@ -8,12 +8,10 @@ the middle. The hub routes signals on M1 to M7 and uses M8 and M9 for power,
 with its supply pins on the M9 straps. The ports and registers are specified
 in the interface note, and the floorplan and clocking in the plan.
 
-Every figure below names the run that gave it (see the run table). Most
-views and figures are still those of the ``release-2`` build, in which
-neither level was signed off. The IR drop is from ``release-3``, in which the
-slice passed sign-off and the hub passed on its ECO database (record
-``release-3``), and the hand-off views of that database read back clean.
-The rest will be written again from the clean run that signs off both.
+Every figure below names the run that gave it (see the run table). The
+views and figures are those of the ``release-6`` build, one
+``make signoff SIGNOFF_RELEASE=1`` from an empty build folder (record
+``release-6``), unless a figure names another run.
 
 Hand-off views
 --------------
@@ -24,11 +22,11 @@ It reads ``final.odb``, ``final.gds``, ``final.v`` and ``final.spef`` of
 each level as they stand and never rebuilds a level, since its rules run in
 a make of their own without the flow's rules. ``HANDOFF_FROM`` names another
 build folder (``make handoff HANDOFF_FROM=/path/to/build
-HANDOFF_RUN=release-2``). Each Liberty view is written in an OpenROAD
+HANDOFF_RUN=release-6``). Each Liberty view is written in an OpenROAD
 session of its own, one corner a session, from the functional SDC without
 ``set_driving_cell``, so that no port driver is counted into the arcs.
 
-.. list-table:: Views from ``release-2`` (``make handoff`` on that build)
+.. list-table:: Views from ``release-6`` (``make handoff`` in that run)
    :header-rows: 1
 
    * - view
@@ -36,12 +34,12 @@ session of its own, one corner a session, from the functional SDC without
      - ``lbist_hub``
      - made by
    * - GDS
-     - 55.2 MB
-     - 139.6 MB, the slices' own layout merged in
+     - 55.3 MB
+     - 141.9 MB, the slices' own layout merged in
      - copy of the final stream
    * - LEF
      - 55 kB
-     - 546 kB
+     - 551 kB
      - ``write_abstract_lef -bloat_occupied_layers``, in the SS session
    * - Liberty SS, TT, FF
      - 290 kB each
@@ -49,11 +47,11 @@ session of its own, one corner a session, from the functional SDC without
      - ``write_timing_model``, one session a corner
    * - netlist
      - 11.4 MB
-     - 24.8 MB
+     - 25.0 MB
      - copy of ``final.v``
    * - SPEF
-     - 58.6 MB
-     - 62.1 MB
+     - 58.7 MB
+     - 64.4 MB
      - copy of the final extraction
    * - SDC, ``func`` and ``shift``
      - 4.0 kB, 2.6 kB
@@ -61,22 +59,20 @@ session of its own, one corner a session, from the functional SDC without
      - ``constraints/handoff/generate.tcl``
 
 The slice folder also keeps ``insertion_<corner>.txt``, the slice's mean
-register insertion from its ``clk`` pin (203.1 ps at SS, 155.1 ps at TT,
-128.0 ps at FF, ``release-2``), which the top's tree is balanced to.
+register insertion from its ``clk`` pin (202.8 ps at SS, 154.7 ps at TT,
+127.6 ps at FF, ``release-6``), which the top's tree is balanced to.
 
 The hub's ``final.gds`` already contains the slices' geometry, because the
 stream step reads the slice's own GDS over its abstract, so the hand-off
 copies it as it is. Read back, the ``lbist_slice`` cell in the hub's stream
-has 343,044 shapes and 545,289 instances, the same as the slice's own
-``final.gds`` (``release-2``). The register files and the log RAM have no
-layout in the kit, so they stay empty cells in both streams. In
-``release-2`` the slice's GDS comes from the run's first slice build and its
-database from the second, which the run record found identical bit for bit.
+has 343,644 shapes and 545,602 instances, the same as the slice's own
+``final.gds`` (``release-6``). The register files and the log RAM have no
+layout in the kit, so they stay empty cells in both streams.
 
-The views written by ``make handoff`` on ``release-2`` are the same files,
-byte for byte, as those that the run itself wrote: the slice's by
-``make slice-abstract SLICE_ABSTRACT_SOURCE=final``, which the hub was built
-against, and the hub's Liberty and LEF by its former hand-off step.
+In ``release-2`` the slice views written by ``make handoff`` were the same
+files, byte for byte, as those that ``make slice-abstract
+SLICE_ABSTRACT_SOURCE=final`` wrote for the hub's build (record
+``handoff-1``); that comparison was not repeated on ``release-6``.
 
 Stand-alone SDC
 ~~~~~~~~~~~~~~~
@@ -102,7 +98,7 @@ in which:
   table at SS, TT and FF, beside the pick that each corner's own session
   made and the arrival at the clock's source pin.
 
-The copies from ``release-2`` are committed beside the generator, and
+The copies from ``release-6`` are committed beside the generator, and
 ``make handoff-sdc`` writes them again. The delays stay tied to a register,
 because OpenSTA adds a generated clock's source latency to the ports that
 count from it. A first version with the arrival folded into plain numbers
@@ -119,7 +115,7 @@ corner)::
    read_sdc lbist_hub.func.sdc
    report_checks -path_delay min_max
 
-.. list-table:: Reference registers and their arrivals (ps, early / late, ``release-2``)
+.. list-table:: Reference registers and their arrivals (ps, early / late, ``release-6``)
    :header-rows: 1
 
    * - level, mode, clock
@@ -128,73 +124,96 @@ corner)::
      - TT
      - FF
    * - slice ``func``, ``clk``
-     - ``u_log/byte_any_q[3]``
-     - 196.9 / 230.8
-     - 147.4 / 171.8
-     - 120.2 / 139.3
+     - ``g_bank[0].u_updater/count3_q[14]``
+     - 194.8 / 232.5
+     - 145.8 / 172.5
+     - 119.3 / 140.1
    * - slice ``shift``, ``clk``
-     - ``u_checker/mismatch_cycle[11]``
-     - 202.3 / 238.1
-     - 153.0 / 179.4
-     - 126.1 / 146.8
+     - ``u_picker/wire_fail[86]``
+     - 201.7 / 236.6
+     - 152.5 / 178.4
+     - 125.2 / 145.5
    * - hub, both modes, ``clk``
-     - ``u_march/issuing``
-     - 410.8 / 472.1
-     - 319.1 / 365.5
-     - 267.5 / 305.7
+     - ``u_regs/march_select[9]``
+     - 402.4 / 463.3
+     - 312.3 / 358.2
+     - 261.6 / 298.8
    * - hub ``func``, ``axi_clk``
-     - ``u_axi/request_data[2]``
-     - 403.0 / 466.0
-     - 314.5 / 361.3
-     - 263.8 / 301.6
+     - ``u_axi/request_data[29]``
+     - 406.4 / 470.2
+     - 318.2 / 365.6
+     - 267.7 / 306.1
    * - hub ``shift``, ``axi_clk``
-     - ``u_axi/request_data[2]``
-     - 48.9 / 59.4
-     - 36.7 / 43.8
-     - 29.9 / 35.3
+     - ``u_axi/request_data[29]``
+     - 47.8 / 58.4
+     - 36.0 / 43.1
+     - 29.5 / 34.8
 
-At FF the kept register arrives up to 2.5 ps later than FF's own pick
-(hub ``clk`` 267.5 / 305.7 ps against 265.0 / 303.6 ps), so the hand-off
-SDC reads the hub's FF setup at +121.8 ps and hold at -0.4 ps, where the
-project's SDC reads +124.0 ps and -0.6 ps. At SS the two read alike.
+At TT and FF the kept register arrives up to 1.2 ps later than that
+corner's own pick (slice ``func`` at FF: 119.3 / 140.1 ps against
+119.4 / 138.0 ps), so the hand-off SDC reads the slice's ``func`` setup at
++123.2 ps at TT and +159.6 ps at FF, where the project's SDC reads
++121.9 ps and +157.4 ps. Every other worst slack in the table below reads
+alike in both forms.
 
 The hub's ``axi_clk`` in ``shift`` is an OpenSTA reading, not the clock.
 With ``test_mode`` at 1 the divider's gate has its test enable held at 1,
 and OpenSTA passes no rising edge through such a gate, so the latency up to
 the gate is missing at every AXI register. The project's SDC reads hold at
--351.6 ps at SS in ``shift`` in OpenROAD as well, where sign-off, which times
-these registers itself, reads +22.3 ps. Shift timing of the AXI registers
-must therefore be taken from sign-off, not from ``sta``.
+-342.9 ps at SS in ``shift`` in OpenROAD as well, where sign-off, which times
+these registers itself, passes hold in every mode (``hub-signoff-8``). Shift
+timing of the AXI registers must therefore be taken from sign-off, not from
+``sta``.
 
-.. list-table:: Worst slacks, project SDC in OpenROAD against hand-off SDC in ``sta`` (ps, ``release-2``)
+.. list-table:: Worst slacks, project SDC in OpenROAD against hand-off SDC in ``sta`` (ps, ``release-6``)
    :header-rows: 1
 
    * - level, mode, corner
      - project SDC, setup / hold
      - hand-off SDC, setup / hold
    * - slice ``func`` SS
-     - +7.2 / +17.9
-     - +7.2 / +17.9
-   * - slice ``shift`` SS
-     - +5,649.9 / +24.2
-     - +5,649.9 / +24.2
+     - +23.0 / +23.6
+     - +23.0 / +23.6
+   * - slice ``func`` TT
+     - +121.9 / +13.9
+     - +123.2 / +13.9
    * - slice ``func`` FF
-     - +142.6 / +5.5
-     - +143.3 / +5.9
+     - +157.4 / +3.9
+     - +159.6 / +3.9
+   * - slice ``shift`` SS
+     - +5,677.4 / +24.2
+     - +5,677.4 / +24.2
+   * - slice ``shift`` TT
+     - +5,871.7 / +14.0
+     - +5,870.5 / +14.0
+   * - slice ``shift`` FF
+     - +5,972.1 / +3.9
+     - +5,970.6 / +3.9
    * - hub ``func`` SS
-     - -13.6 / +22.3
-     - -13.6 / +22.3
-   * - hub ``shift`` SS
-     - +4,531.1 / -351.6
-     - +4,531.1 / -351.6
+     - 0.0 / +33.9
+     - 0.0 / +33.9
+   * - hub ``func`` TT
+     - +41.8 / +19.5
+     - +41.8 / +19.5
    * - hub ``func`` FF
-     - +124.0 / -0.6
-     - +121.8 / -0.4
+     - +114.8 / +8.3
+     - +114.8 / +8.3
+   * - hub ``shift`` SS
+     - +4,413.2 / -342.9
+     - +4,413.2 / -342.9
+   * - hub ``shift`` TT
+     - +4,541.8 / -277.3
+     - +4,541.8 / -277.3
+   * - hub ``shift`` FF
+     - +4,614.8 / -238.7
+     - +4,614.8 / -238.7
 
-In ``func`` the project's figures equal sign-off's (hub setup -13.6 ps at
-SS and hold -0.6 ps at FF, slice +7.2 ps and +5.5 ps). In ``shift`` the slice
-reads hold at +24.2 ps at SS where sign-off reads +17.9 ps, since OpenSTA
-leaves the registers behind the held-open clock gates untimed.
+The project's figures come from ``constraints/handoff/measure.tcl`` (one
+OpenROAD session a mode and corner), the hand-off figures from
+``make handoff-check``. The hub's setup at SS (0.0 ps, the lockup latch
+``scan_lockup_out_2`` borrowing from ``u_slice2``) and hold at FF
+(+8.3 ps) equal sign-off's. The slice's hold at FF reads +3.9 ps here and
++1.8 ps in sign-off (``slice-signoff-8``), whose reading stands.
 
 Read-back check
 ~~~~~~~~~~~~~~~
@@ -203,45 +222,50 @@ Read-back check
 the views load. KLayout (``scripts/handoff_layout.py``) reads the GDS and
 the LEF and checks the top cell's name and outline against the LEF macro,
 and for the hub the merged slice against the slice's own GDS. Then ``sta``
-(``scripts/handoff_check.tcl``), one session a mode, reads the kit's SS
-libraries, the slice's SS view for the hub, the netlist, the SPEF and the
-mode's SDC, runs ``report_checks`` for setup and hold, and reads the level's
-own SS, TT and FF views, whose cell must have the netlist's ports. A
+(``scripts/handoff_check.tcl``), one session a mode and corner (SS, TT and
+FF), reads the kit's libraries of that corner, the slice's view of that
+corner for the hub, the netlist, the SPEF and the mode's SDC, runs
+``report_checks`` for setup and hold, and in ``func`` reads the level's own
+SS, TT and FF views, whose cell must have the netlist's ports. A
 missing, empty or unreadable view, a command that fails or warns, a SPEF
 that leaves over 1% of the nets without parasitics, or a report without a
 path fails the check. ``make handoff-check-bad`` spoils one view at a time
 in a scratch copy and passes only if the check fails on each.
 
-On the ``release-2`` views (record ``handoff-1``) every view read, and the
-check passed at both levels in about 4 minutes. It passes with the hub's
-negative slacks, which are sign-off's to judge.
+On the ``release-6`` views every view read, and the check passed at both
+levels in both modes at all three corners, in about 4 minutes (record
+``release-6``; the run's own step timed SS only, and the TT and FF sessions
+were run on the same views after it, with the commit that added them). It
+passes with negative slacks too, which are sign-off's to judge: the hub's
+``shift`` hold is the OpenSTA reading described above.
 
-.. list-table:: ``make handoff-check`` on ``release-2``, SS
+.. list-table:: ``make handoff-check`` on ``release-6``; worst setup / hold (ps)
    :header-rows: 1
 
    * - level
      - LEF and GDS
      - nets without parasitics
-     - ``func`` setup / hold (ps)
-     - ``shift`` setup / hold (ps)
+     - ``func`` SS, TT, FF
+     - ``shift`` SS, TT, FF
    * - ``lbist_slice``
      - 97.200 x 97.200 um, 353 LEF pins
-     - 2 of 32,117
-     - +7.2 / +17.9
-     - +5,649.9 / +24.2
+     - 2 of 32,005
+     - +23.0 / +23.6, +123.2 / +13.9, +159.6 / +3.9
+     - +5,677.4 / +24.2, +5,870.5 / +14.0, +5,970.6 / +3.9
    * - ``lbist_hub``
-     - 456.840 x 228.420 um, 3,514 LEF pins, eight slices of 343,044
-       shapes and 545,289 instances each, as in the slice's GDS
-     - 8 of 33,296
-     - -13.6 / +22.3
-     - +4,531.1 / -351.6
+     - 456.840 x 228.420 um, 3,514 LEF pins, eight slices of 343,644
+       shapes and 545,602 instances each, as in the slice's GDS
+     - 8 of 34,862
+     - 0.0 / +33.9, +41.8 / +19.5, +114.8 / +8.3
+     - +4,413.2 / -342.9, +4,541.8 / -277.3, +4,614.8 / -238.7
 
 Every Liberty view holds its level's cell with a pin for each netlist port
 (360 pins in the slice's and 3,562 in the hub's, where each bus counts as
 well as its bits).
 
 ``make handoff-check-bad`` ran its four cases on scratch copies of the
-slice's views, and the check failed on each, for the spoiled view:
+slice's ``release-6`` views, at SS, and the check failed on each, for the
+spoiled view:
 
 .. list-table::
    :header-rows: 1
@@ -251,10 +275,10 @@ slice's views, and the check failed on each, for the spoiled view:
    * - empty SPEF
      - ``FAIL parasitics lbist_slice.spef: ... lbist_slice.spef is empty``
    * - SPEF cut after its first 100 nets
-     - ``FAIL parasitics: 32015 drivers unannotated`` (of 32,117 nets)
+     - ``FAIL parasitics: 31903 drivers unannotated`` (of 32,005 nets)
    * - TT Liberty cut in half
-     - ``FAIL timing view lbist_slice_tt.lib: Error: 1866 ... line 4780,
-       unterminated string constant``
+     - ``FAIL timing view lbist_slice_tt.lib: Error: 164 ... line 2,
+       syntax error``
    * - GDS cut to its first 1 MB
      - ``FAIL ... lbist_slice.gds can't be read: Unexpected end-of-file``
 
@@ -309,8 +333,8 @@ and final stages write ``htree_grt_ss.txt`` and ``htree_final_ss.txt``, and
 ``make flat-clock`` reports both corners over both levels with extracted
 parasitics.
 
-Flat clock report of ``release-2`` (``make flat-clock``, record
-``flat-clock-3``, derates off), arrival of the rising edge from the ``clk``
+Flat clock report of ``release-6`` (``make flat-clock``, record
+``flat-clock-8``, derates off), arrival of the rising edge from the ``clk``
 port:
 
 .. list-table:: Clock arrival per slice (ps)
@@ -322,66 +346,71 @@ port:
      - tap, FF
      - registers, FF (min / mean / max)
    * - ``u_slice0``
-     - 247.5
-     - 411.5 / 444.2 / 487.0
-     - 160.7
-     - 261.4 / 282.8 / 322.3
+     - 253.0
+     - 417.4 / 449.4 / 487.7
+     - 165.6
+     - 266.6 / 287.3 / 322.4
    * - ``u_slice1``
-     - 249.8
-     - 413.9 / 446.5 / 489.3
-     - 162.7
-     - 263.4 / 284.8 / 324.4
+     - 253.6
+     - 417.9 / 449.9 / 488.2
+     - 165.9
+     - 266.8 / 287.6 / 322.6
    * - ``u_slice2``
-     - 241.2
-     - 405.2 / 437.8 / 480.6
-     - 156.5
-     - 257.2 / 278.6 / 318.1
+     - 247.6
+     - 411.8 / 443.8 / 482.1
+     - 162.2
+     - 263.1 / 283.8 / 318.9
    * - ``u_slice3``
-     - 239.2
-     - 403.1 / 435.8 / 478.6
-     - 154.6
-     - 255.2 / 276.7 / 316.2
+     - 246.2
+     - 410.3 / 442.4 / 480.7
+     - 160.9
+     - 261.7 / 282.5 / 317.6
    * - ``u_slice4``
-     - 239.2
-     - 403.1 / 435.7 / 478.5
-     - 154.6
-     - 255.2 / 276.6 / 316.2
+     - 246.2
+     - 410.4 / 442.5 / 480.8
+     - 161.0
+     - 261.8 / 282.5 / 317.6
    * - ``u_slice5``
-     - 241.1
-     - 405.0 / 437.7 / 480.5
-     - 156.4
-     - 257.0 / 278.5 / 318.0
+     - 247.7
+     - 412.0 / 444.1 / 482.4
+     - 162.3
+     - 263.2 / 283.9 / 319.0
    * - ``u_slice6``
-     - 249.7
-     - 413.4 / 446.1 / 488.9
-     - 162.5
-     - 263.0 / 284.5 / 324.0
+     - 253.8
+     - 418.1 / 450.2 / 488.5
+     - 166.0
+     - 266.9 / 287.7 / 322.8
    * - ``u_slice7``
-     - 248.1
-     - 412.7 / 445.3 / 488.1
-     - 161.4
-     - 262.4 / 283.8 / 323.4
-   * - top registers (4,018)
+     - 252.9
+     - 417.2 / 449.2 / 487.5
+     - 165.4
+     - 266.3 / 287.1 / 322.1
+   * - top registers (4,034)
      -
-     - 427.0 / 450.0 / 472.0
+     - 426.3 / 441.6 / 470.4
      -
-     - 274.5 / 290.1 / 306.4
+     - 271.4 / 284.1 / 308.9
 
 From the report at SS (``build/flat/clock/ss/summary.txt``)::
 
    group                    pins   tap ps   min ps  mean ps   max ps  internal
-   top registers            4018             427.0    450.0    472.0
-   u_slice1 registers       4388    249.8    413.9    446.5    489.3     196.7
-   u_slice3 registers       4388    239.2    403.1    435.8    478.6     196.6
-   insertion 489.3 ps at u_slice1/u_regs/data1_q[27]$_SDFF_PP0_/CLK (limit 600)
-   skew among flip-flops 86.2 ps, from 403.1 at u_slice4/u_checker/history_q[134]$_DFF_P_/CLK to 489.3 at u_slice1/u_regs/data1_q[27]$_SDFF_PP0_/CLK (limit 100)
-   tap spread 10.6 ps, earliest u_slice3 at 239.2, latest u_slice1 at 249.8 (limit 15)
+   top registers            4034             426.3    441.6    470.4
+   u_slice3 registers       4388    246.2    410.3    442.4    480.7     196.2
+   u_slice6 registers       4388    253.8    418.1    450.2    488.5     196.4
+   insertion 488.5 ps at u_slice6/u_ring_stop/response_data_q[7]$_DFFE_PP_/CLK (limit 600)
+   skew among flip-flops 78.2 ps, from 410.3 at u_slice3/u_checker/history_q[134]$_DFF_P_/CLK to 488.5 at u_slice6/u_ring_stop/response_data_q[7]$_DFFE_PP_/CLK (limit 100)
+   tap spread 7.6 ps, earliest u_slice3 at 246.2, latest u_slice6 at 253.8 (limit 15)
 
-The taps spread 10.6 ps at SS and 8.1 ps at FF, against 15 ps. Insertion is
-489.3 ps at SS and 324.4 ps at FF, against 600 ps, and the skew among
-flip-flops 86.2 ps and 69.2 ps, against 100 ps. The western half's slices
-(0, 1, 6 and 7) are 6 to 11 ps later than the eastern half's. The top's registers spread over 45.0 ps at SS and
-31.9 ps at FF, and their mean lies 4 to 14 ps above the slices' means at SS.
+The taps spread 7.6 ps at SS and 5.1 ps at FF, against 15 ps. Insertion is
+488.5 ps at SS and 322.8 ps at FF, against 600 ps, and the skew among
+flip-flops 78.2 ps and 61.1 ps, against 100 ps. The western half's slices
+(0, 1, 6 and 7) are 5 to 8 ps later than the eastern half's. The top's
+registers spread over 44.1 ps at SS and 37.5 ps at FF, and their mean lies
+0.8 ps below to 8.6 ps above the slices' means at SS. The hub's own clock
+report at its final stage (``reports/htree_final_ss.txt``) reads its 4,042
+top clock pins (the registers and the eight entry latches) with the SDC's
+5% late derate: 447.6 to 493.9 ps, mean 463.7 ps, which is 1.05 times the
+flat report's mean of the registers.
 
 Resets and modes
 ----------------
@@ -395,8 +424,9 @@ Resets and modes
   slice in a register of its own (``u_reset/g_slice[i].u_stage``), a
   separate instance so that synthesis keeps all eight and the placer can
   put each near its slice's ``rst_n`` pin. The slice budgets 150 ps for it,
-  and the top met it with 9.8 ps (``u_slice4``) to 49.4 ps of setup slack at
-  SS (``flat-timing-3``).
+  and the top met it with 17.2 ps of setup slack at SS at ``u_slice3``, the
+  least of the reset paths among each slice's worst boundary paths
+  (``u_slice4`` to ``u_slice7``: 45.1 to 75.0 ps; ``flat-timing-9``).
 - ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``shift`` holds both at
   1 and runs ``clk`` at 100 MHz.
 
@@ -420,7 +450,8 @@ Every slice budget counts from the mean clock arrival at the slice's
 registers, as the top's do. The slice's ``func`` SDC sets them. The figures
 measured at the top are the worst slacks of the flat timing over both
 levels with each copy's SPEF (``make flat-timing``, record
-``flat-timing-3`` of ``release-2``).
+``flat-timing-9`` of ``release-6``), which lists the worst path of each
+group: each slice's boundary, each ring hop and each slice's inside.
 
 .. list-table::
    :header-rows: 1
@@ -429,20 +460,20 @@ levels with each copy's SPEF (``make flat-timing``, record
      - input max / min (ps)
      - output max / min (ps)
      - derivation
-     - measured at the top, ``flat-timing-3``
+     - measured at the top, ``flat-timing-9``
    * - ``link_rx``, ``link_tx``, ``link_group``
      - 370 / 0
      - 370 / 0
      - the top's 350 ps plus the 4 um band between the die edge and the
        slice and at most one port buffer, about 20 ps at SS
-     - hold 5.7 ps at FF (``link1_rx[93]`` into ``u_slice1``), 45.2 ps at
+     - hold 12.4 ps at FF (``link6_rx[32]`` into ``u_slice6``), 58.1 ps at
        SS; no link path among the boundary's worst setup paths
    * - ``ring_in``
      - 370 / 12
      -
      - see below
-     - ring hops: setup 78.5 ps at SS (``u_slice3`` to ``u_slice4``),
-       hold 68.8 ps at FF (ring head to ``u_slice0``)
+     - ring hops: setup 102.1 ps at SS (``u_slice3`` to ``u_slice4``),
+       hold 57.3 ps at FF (ring head to ``u_slice0``)
    * - ``ring_out``
      -
      - 700 / -60
@@ -453,12 +484,15 @@ levels with each copy's SPEF (``make flat-timing``, record
      -
      - a reset register beside the pin, about 65 ps clock to output and
        20 um with one buffer
-     - setup 9.8 ps at SS (``u_slice4``)
+     - setup 17.2 ps at SS (``u_slice3``)
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 500 / 0
      - 500 / 0
      - the top's budget for its other ports
-     - no scan path among the boundary's worst paths at SS
+     - in ``func`` the worst boundary setup path of ``u_slice0`` to
+       ``u_slice2`` runs from the slice's last chain flop into its
+       ``scan_lockup_out`` latch: 78.0 to 80.1 ps, and 0.0 ps at
+       ``u_slice2``, where the latch borrows the time
 
 One ring hop has the whole 1,000 ps cycle. The sending slice keeps 270 ps
 for its clock to output (about 65 ps at SS), the hold buffers of its own
@@ -467,8 +501,8 @@ minimum (about 100 ps) and the wire to its pin, so ``ring_out`` is given
 120 um down the east end on M6 and M7 with one repeater (about 25 ps of
 wire, about 50 ps of clock OCV between H-tree branches at SS, and 15 ps of
 tap spread). The receiving slice gets the rest less the 30 ps uncertainty,
-so ``ring_in`` is given 370 ps. The S3 to S4 hop came out with 78.5 ps to
-spare, and every other hop with more than 146 ps.
+so ``ring_in`` is given 370 ps. The S3 to S4 hop came out with 102.1 ps to
+spare, and every other hop with 127.0 ps or more (``flat-timing-9``).
 
 In ``shift`` every slice port gets 3,500 ps each way: the top's 30% of
 10 ns plus up to 500 ps of spine wiring.
@@ -482,10 +516,10 @@ H-tree root: 330 ps of uncommon path at 5% OCV early and late costs 33 ps at
 FF, and the tap spread adds up to 15 ps. ``ring_out`` therefore leaves no
 earlier than 60 ps after the mean clock (an output minimum of -60 ps), and
 ``ring_in`` may arrive as early as 60 - 33 - 15 = 12 ps. The top adds no hold
-buffer on a ring net. At FF the hops held 68.8 ps (head to ``u_slice0``) to
-147.1 ps (``u_slice3`` to ``u_slice4``), 104.2 ps from ``u_slice1`` to
-``u_slice2`` and 94.2 ps from ``u_slice5`` to ``u_slice6``
-(``flat-timing-3``).
+buffer on a ring net. At FF the hops held 57.3 ps (head to ``u_slice0``) to
+121.2 ps (``u_slice3`` to ``u_slice4``), 92.4 ps from ``u_slice1`` to
+``u_slice2`` and 83.3 ps from ``u_slice5`` to ``u_slice6``
+(``flat-timing-9``).
 
 Corridor
 ~~~~~~~~
@@ -494,13 +528,14 @@ The mesh link crosses the hub through one plain register per direction, 160
 bits each way (``u_corridor``, 320 flops), with no reset and no enable. Its
 latency is one ``clk`` cycle in each direction, the fabric owns the valid
 bits, and the registers pass data through both resets. The corridor's ports
-are budgeted 500 ps in and out, and no corridor path is among the failing
-endpoints of the hub's sign-off in ``release-2``.
+are budgeted 500 ps in and out. Hub sign-off passes setup and hold
+(``hub-signoff-8``); the ECO sized up one buffer, the driver of the
+corridor register ``u_corridor/mesh_n_out[141]``, for slew.
 
 Scan chains
 -----------
 
-Each slice has four chains of 1,097 flops (4,388 scan flops, ``release-2``),
+Each slice has four chains of 1,097 flops (4,388 scan flops, ``release-6``),
 stitched by location (``flow/common/scan.tcl``): the flops are cut into four
 vertical bands of equal count, and each band is walked up its west half and
 down its east half, so that every chain starts and ends near the spine edge.
@@ -508,7 +543,7 @@ The kit's scan flops have ``QN`` only, so the chains invert.
 
 The top has eight chains (``flow/lbist_hub/scan.tcl``). Chain c runs:
 
-#. from ``scan_in[c]`` on the west edge east through 486 or 487 of the top's
+#. from ``scan_in[c]`` on the west edge east through 488 or 489 of the top's
    flops near the column of ``u_slice<c>``;
 #. through ``scan_lockup_in_<c>`` (DLLx1, clocked with the last top flop),
    which stands at the slice's ``scan_in[0]`` pin;
@@ -518,10 +553,11 @@ The top has eight chains (``flow/lbist_hub/scan.tcl``). Chain c runs:
    ``scan_out`` pin;
 #. through 16 more top flops to ``scan_out[c]``.
 
-A top chain holds 4,890 or 4,891 flops and two latches, 39,122 scan flops in
-all. ``make scan-shift-slice scan-shift-hub`` (``scripts/scan_shift.sh``)
+A top chain holds 4,892 or 4,893 flops (489 top flops first in chains 1
+and 3, 488 in the others) and two latches, 39,138 scan flops in all
+(``release-6``). ``make scan-shift-slice scan-shift-hub`` (``scripts/scan_shift.sh``)
 traces every chain through the final netlists and shifts patterns through
-it in Verilator. Every chain shifted in ``release-2`` (``scan-shift-3``).
+it in Verilator. Every chain shifted in ``release-6`` (``scan-shift-8``).
 
 Power
 -----
@@ -546,7 +582,7 @@ strap of its rail from the hub's database, and those points are the hub's
 The 3% static drop is shared as 0.75% inside the slice and 2.25% at the top,
 since the two add.
 
-.. list-table:: Static IR drop, ``release-3`` sign-off (the hub's on its ECO database)
+.. list-table:: Static IR drop, ``release-6`` sign-off (``slice-signoff-8``, ``hub-signoff-8``)
    :header-rows: 1
 
    * - level
@@ -562,9 +598,10 @@ since the two add.
      - 1.51% (10.5 mV)
      - 1.88% (13.1 mV)
 
-Both levels pass. The top's drop is still worst where sign-off feeds each
-slice's whole current into the top grid at one node, near the slice's
-centre. Release-2's grid, with M8 and M9 straps of 1.6 um on 25 um, read
+Both levels pass, with the same figures as in ``release-3`` to
+``release-5``. The top's drop is worst where sign-off feeds each slice's
+whole current into the top grid at one node, near the slice's centre
+(``u_slice7``, at 53.9, 52.6 um on both rails). Release-2's grid, with M8 and M9 straps of 1.6 um on 25 um, read
 3.48% and 4.09% there. The figures rest on 1.5 mW for each register file and
 0.6 mW for each log RAM, not on the macros' typical views.
 
@@ -575,21 +612,21 @@ What the views leave out
   ``test_mode`` and ``scan_en`` at 0. They hold no ``shift`` arcs and no
   port drivers.
 - The slice's views come from its final, routed database, so their clock
-  tree path is the slice's real insertion (at SS 150.8 ps early and
-  235.9 ps late, rise), which the arcs leave out and a top with propagated
+  tree path is the slice's real insertion (at SS 151.2 ps early and
+  231.2 ps late, rise, ``release-6``), which the arcs leave out and a top with propagated
   clocks adds back. ``flow/lbist_slice/abstract.tcl`` sets that path to 0
   only when it writes views from the placed slice, which has no tree. Views
   written from placement are therefore only for a top with ideal clocks, and
   none of those is handed off.
 - The hub's own view records a clock tree path that stands for the H-tree
   alone. ``make handoff-clock-path`` prints it beside the underated clock
-  arrivals of the same database at SS. On the views of release-3's ECO
-  database (``hub-signoff-5``) the view's maximum, 239.3 ps (rise), equals
-  the latest arrival at a slice's ``clk`` pin (``u_slice6``), and its
-  minimum, 219.2 ps, equals the earliest arrival at any clock pin (the
-  lockup latch ``scan_lockup_out_4``). The top's registers arrive up to
-  466.3 ps and the slices' registers about 236 ps after their pins, and
-  neither is in the path. A chip that balances its tree to this view must
+  arrivals of the same database at SS. On the views of ``release-6`` the
+  view's maximum, 240.2 ps (rise), equals the latest arrival at a slice's
+  ``clk`` pin (``u_slice6``), and its minimum, 219.9 ps, equals the
+  earliest arrival at any clock pin (the lockup latch
+  ``scan_lockup_out_4``). The top's clock pins arrive up to 458.0 ps and
+  the slices' registers about 231 ps after their pins, and neither is in
+  the path. A chip that balances its tree to this view must
   take the hub's insertion from the flat clock report above instead.
 - The register files and the log RAM have a typical view only, under a 10%
   derate at every corner. Every arc and figure that passes through them,
@@ -598,15 +635,16 @@ What the views leave out
   empty cells. The LEF has no antenna values.
 - The hub's SPEF covers the top's nets only. Flat timing reads each slice
   copy's own SPEF beside it (``read_spef -path``).
-- The SDCs' latencies are those of the ``release-2`` databases. They are
+- The SDCs' latencies are those of the ``release-6`` databases. They are
   written again by ``make handoff`` on every build.
 
 What was not checked
 --------------------
 
-- The read-back check times each level at SS only. The TT and FF views are
-  parsed and their pins counted, but not timed against the netlist at their
-  corners.
+- The read-back check times each level's netlist at SS, TT and FF, with
+  the one SPEF of the final extraction at every corner. It reads the
+  level's own Liberty views and counts their pins, but times no path
+  through them.
 - No Liberty view was compared with flat timing at its corner, and the TT
   corner has no flat run at all.
 - The LEF pins were not compared with the GDS pin shapes, and the hand-off
