@@ -89,3 +89,11 @@ flat-timing-8,flat,timing,15.5,0,8.3,,,,,release-5 second pass: all four mode an
 flat-clock-7,flat,clock,,,,,,,,release-5 second pass: SS insertion 488.5 ps skew 78.2 ps tap spread 7.6 ps; FF 322.8 61.1 5.1 (PASS)
 check-targets-7,flat,targets,,,,,,,,release-5 second pass: all 11 targets pass (hub SLVT 0.93%; hub hold area 7.59%)
 scan-shift-7,flat,scan,,,,,,,,release-5 second pass: slice 4 and hub 8 chains shift through; scan-shift-bad fails its broken chain as it should
+slice-signoff-8,lbist_slice,signoff,23.0,0,1.8,0,0,4225,31671,release-6 (release 1.0; commit e359726; one pass from an empty build folder): SIGNOFF PASS 28 checks and under --release
+hub-eco-7,lbist_hub,eco,0.0,0,,0,0,,,release-6: route stage ended with 0 violations; ECO 3 cells to SLVT; 1 driver sized; DRT-1231 at u_summary/records[31][6]/SE then a new session routed clean (0 violations)
+hub-signoff-8,lbist_hub,signoff,0.0,0,8.3,0,0,3945,31690,release-6 (release 1.0; commit e359726): SIGNOFF PASS 29 checks and under --release; IR 1.88%; worst SS setup path a lockup latch borrowing at 0.0 ps
+flat-timing-9,flat,timing,15.5,0,8.3,,,,,release-6: all four mode and corner runs pass; top setup +15.5 ps at wf_w_out_data[1] func SS; top hold +8.3 ps FF
+flat-clock-8,flat,clock,,,,,,,,release-6: SS insertion 488.5 ps skew 78.2 ps tap spread 7.6 ps; FF 322.8 61.1 5.1 (PASS)
+check-targets-8,flat,targets,,,,,,,,release-6: all 11 targets pass (hub SLVT 0.93%; hub hold area 7.59%)
+scan-shift-8,flat,scan,,,,,,,,release-6: slice 4 and hub 8 chains shift through; scan-shift-bad fails its broken chain as it should
+handoff-2,both,handoff,,,,,,,,release-6: views written; handoff-check passes at SS in the run and at SS TT FF after it (commit f994eca); handoff-check-bad fails each of its 4 cases

@@ -10,23 +10,24 @@ reticle's tile SRAMs, a 1,280-bit defect summary, the wavefront merge that
 carries the summaries across the wafer, and one register stage of the
 fabric's north-south mesh link.
 
-![Routed hub of release-5, M5 (blue), M6 (yellow) and M7 (magenta): eight slices around the spine and the mesh corridor](runs/images/lbist_hub-final-release-5.png)
+![Routed hub of release 1.0 (record release-6), M5 (blue), M6 (yellow) and M7 (magenta): eight slices around the spine and the mesh corridor](runs/images/lbist_hub-final-release-6.png)
 
-**Status: both levels pass sign-off on one build; release 1.0 is not cut.**
-The fifth `make signoff SIGNOFF_RELEASE=1` (record `runs/release-5.rst`)
-ran from an empty build folder at commit 925bad3 and then, in the same
-clone, a second pass at commit 2d7b2e4, which changed only the hub's ECO
-stage. On that build `lbist_slice` gives `SIGNOFF PASS`, 28 checks, plainly
-and under the release bars (setup +23.0 ps at SS, hold +1.8 ps at FF), and
-`lbist_hub` gives `SIGNOFF PASS`, 29 checks (setup met at SS, hold +8.3 ps
-at FF, IR drop 1.88% against 2.25%, DRC and LVS clean, router clean).
-Flat timing over both levels passes in both modes (top setup +15.5 ps at
-SS, top hold +8.3 ps at FF), and so do the flat clock (insertion 488.5 ps,
-skew 78.2 ps, tap spread 7.6 ps at SS), scan shift through every chain,
-the four-state check and the target checks. What is not yet shown is one
-pass from an empty build folder at a single commit that gives both PASS
-verdicts: the hub's setup fix was made after the first pass. The pending
-list holds nothing open.
+**Status: release 1.0, commit e359726: both levels signed off.**
+One `make signoff SIGNOFF_RELEASE=1` (record `runs/release-6.rst`) ran
+from a clean clone with an empty build folder at commit e359726 in 2 h 40 min
+on this machine. `lbist_slice` gives `SIGNOFF PASS`, 28 checks, and
+`lbist_hub` gives `SIGNOFF PASS`, 29 checks, each plainly and under the
+release bars: slice setup +23.0 ps at SS and hold +1.8 ps at FF; hub setup
+met at SS, hold +8.3 ps at FF, IR drop 1.88% against 2.25%, DRC and LVS
+clean, router clean. Flat timing over both levels passes in both modes
+(top setup +15.5 ps at SS, top hold +8.3 ps at FF), and so do the flat
+clock (insertion 488.5 ps, skew 78.2 ps, tap spread 7.6 ps at SS), scan
+shift through every chain, the four-state check, the target checks and the
+hand-off views' read-back. The pending list holds nothing open. What was
+not checked is listed in the record and in the integration notes: the DRC
+deck runs on a fifth of the die's windows, the register files and log RAM
+have typical views only, so figures through them are estimates, and the TT
+corner has no flat run.
 
 ## RTL freeze
 
@@ -43,29 +44,50 @@ they are estimates until sign-off passes.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 1.0 GHz | slice: setup +23.0 ps, routed and extracted | slice-signoff-5 |
-| | | hub: setup met at SS (the worst SS path is a lockup latch's borrowing path at 0.0 ps; `wf_w_out_data[1]` -4.1 ps before the ECO's SLVT swaps) | hub-signoff-7 |
-| | | flat over both levels: top +15.5 ps, slices +23.0 ps | flat-timing-8 |
-| hold, FF | met | slice +1.8 ps; hub +8.3 ps; flat: top +8.3 ps (func and shift) | slice-signoff-7, hub-signoff-7, flat-timing-8 |
-| uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | slice-signoff-4 (sdc) |
-| slice cells | at most 48,000 (24,000 planned) | 29,444 synthesized; 31,671 placed | slice-signoff-4 (size, placement) |
-| top's own cells | at most 32,000 (16,000 planned) | 22,482 synthesized; 31,690 placed | hub-signoff-7 (size, placement) |
-| slice utilization | 52% | 51.5% placed; 54.5% final | check-targets-4 |
-| outline | 2:1 | 456.84 x 228.42 um | check-targets-4 |
-| channels between slices | at most 12 um | 10.0 um | check-targets-4 |
-| SLVT share | at most 25% of cells | slice 0.14%, hub 0.93%, flat 0.22% | check-targets-7 |
-| hold buffers | under 10% of cell area | slice 3.45%, hub 7.59%, flat 3.88% | check-targets-7 |
-| clock insertion | at most 600 ps | 488.5 ps at SS, 322.8 ps at FF, flat with extracted parasitics | flat-clock-7 |
-| clock skew | 100 ps | 78.2 ps at SS, 61.1 ps at FF, flat | flat-clock-7 |
-| tap spread across slices | at most 15 ps | 7.6 ps at SS, 5.1 ps at FF, flat | flat-clock-7 |
-| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.53%; hub 1.88% (worst rail), with each slice's current at one node | slice-signoff-7, hub-signoff-7 |
-| power | | slice 12.65 mW; hub 116.1 mW with the eight slices | slice-signoff-7, hub-signoff-7 |
-| events retired per 1,000 cycles | at least 2,000 | 2,000 | slice-signoff-4 (goals) |
-| wavefront hop | at most 4 cycles | 4 | hub-signoff-7 (goals) |
-| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | slice-signoff-4, hub-signoff-5; coverage check passes in slice-signoff-7 and hub-signoff-7 |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 17 of 20; hub 29 of 30 and 17 of 20 | slice-signoff-4, hub-signoff-7 |
-| scan shift | every chain | slice final: 4 chains pass; hub final: 8 chains pass | scan-shift-7 |
-| DRC, LVS | clean | slice and hub: no marker, LVS clean; hub router count 0 after the ECO | slice-signoff-7, hub-signoff-7, hub-eco-6 |
+| clock, SS 0.63 V 100 C | 1.0 GHz | slice: setup +23.0 ps, routed and extracted | slice-signoff-8 |
+| | | hub: setup met at SS (the worst SS path is a lockup latch's borrowing path at 0.0 ps; `wf_w_out_data[1]` +11.2 ps after the ECO's three SLVT swaps) | hub-signoff-8 |
+| | | flat over both levels: top +15.5 ps, slices +23.0 ps | flat-timing-9 |
+| hold, FF | met | slice +1.8 ps; hub +8.3 ps; flat: top +8.3 ps (func and shift) | slice-signoff-8, hub-signoff-8, flat-timing-9 |
+| uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | slice-signoff-8, hub-signoff-8 (sdc) |
+| slice cells | at most 48,000 (24,000 planned) | 29,444 synthesized; 31,671 placed | slice-signoff-8 (size, placement) |
+| top's own cells | at most 32,000 (16,000 planned) | 22,482 synthesized; 31,690 placed | hub-signoff-8 (size, placement) |
+| slice utilization | 52% | 51.5% placed; 54.5% final | check-targets-8 |
+| outline | 2:1 | 456.84 x 228.42 um | check-targets-8 |
+| channels between slices | at most 12 um | 10.0 um | check-targets-8 |
+| SLVT share | at most 25% of cells | slice 0.14%, hub 0.93%, flat 0.22% | check-targets-8 |
+| hold buffers | under 10% of cell area | slice 3.45%, hub 7.59%, flat 3.88% | check-targets-8 |
+| clock insertion | at most 600 ps | 488.5 ps at SS, 322.8 ps at FF, flat with extracted parasitics | flat-clock-8 |
+| clock skew | 100 ps | 78.2 ps at SS, 61.1 ps at FF, flat | flat-clock-8 |
+| tap spread across slices | at most 15 ps | 7.6 ps at SS, 5.1 ps at FF, flat | flat-clock-8 |
+| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.53%; hub 1.88% (worst rail), with each slice's current at one node | slice-signoff-8, hub-signoff-8 |
+| power | | slice 12.65 mW; hub 116.1 mW with the eight slices | slice-signoff-8, hub-signoff-8 |
+| events retired per 1,000 cycles | at least 2,000 | 2,000 | slice-signoff-8 (goals) |
+| wavefront hop | at most 4 cycles | 4 | hub-signoff-8 (goals) |
+| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | slice-signoff-8, hub-signoff-8 |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20; hub 29 of 30 and 17 of 20 (survivors judged in the bench's survivor notes) | slice-signoff-8, hub-signoff-8 |
+| scan shift | every chain | slice final: 4 chains pass; hub final: 8 chains pass | scan-shift-8 |
+| DRC, LVS | clean | slice and hub: no marker, LVS clean; router count 0 after the hub's route and ECO | slice-signoff-8, hub-signoff-8, hub-eco-7 |
+
+## Hand-off views
+
+After `make signoff`, `make handoff` writes each level's views from its
+final database into `build/handoff/lbist_slice` and `build/handoff/lbist_hub`,
+and `make handoff-check` reads them back at SS, TT and FF:
+
+| view | files | made by |
+|---|---|---|
+| layout | `<level>.gds` (the hub's with the slices' own layout merged in) | copy of the final stream |
+| abstract | `<level>.lef` | `write_abstract_lef`, from the final database |
+| timing | `<level>_ss.lib`, `<level>_tt.lib`, `<level>_ff.lib` | `write_timing_model`, one OpenROAD session a corner, without port drivers |
+| netlist | `<level>.v` | copy of the final netlist |
+| parasitics | `<level>.spef` | copy of the final extraction |
+| constraints | `<level>.func.sdc`, `<level>.shift.sdc` | `constraints/handoff/generate.tcl`; they read on their own in `sta`, every port delay a number with its reference register and that register's arrivals stated |
+
+The slice folder also holds its mean register insertion per corner. The
+integration notes (Integration notes: Hand-off views, Clock, Slice budgets,
+Power, What the views leave out) give the figures of release 1.0 and what
+the views do not model: the register files and the log RAM have typical
+timing only and no layout, and the Liberty views hold the `func` arcs only.
 
 ## Tools
 
@@ -102,7 +124,7 @@ e1a74b7 with an empty HOME, 14 steps passed.
 (15 cores) in record `release-3`, beside other runs; in `release-4` the
 slice took 74 minutes to GDS and the hub 2 h from synthesis to its routed
 database. In `release-5`, on a faster machine of the same kind, the whole
-script ran in 2 h 50 min from an empty build folder, and its second pass
-(the hub's ECO onwards) in 81 minutes. Builds go to
+script ran in 2 h 50 min from an empty build folder, and in `release-6`
+(release 1.0) in 2 h 40 min, with 8 threads a step. Builds go to
 `build/`. Run records are in `runs/`, constraints in `constraints/`, the flow
 in `flow/`, and the sign-off configuration and the open items in `signoff/`.
