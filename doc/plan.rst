@@ -132,12 +132,13 @@ Planned and synthesized sizes
 The plan counted about 24,000 cells a slice at ``SKEW_WINDOW`` = 8 and
 16,000 for the top's own logic, so about 208,000 cells in the hub. The
 window was set to 4 after the trial syntheses. The counts below are those
-of the synthesized netlists in the ``release-2`` build (``make signoff``):
+of the synthesized netlists in the ``release-6`` build (release 1.0,
+``make signoff``):
 the slice's ``synth_stat.txt`` per unit (``flow/lbist_slice/unit_stat.tcl``)
 and the hub's ``reports/synth_units.txt`` (``flow/lbist_hub/synth_report.tcl``).
 They are taken before scan, the clock trees and repair.
 
-.. list-table:: Sizes, ``release-2`` synthesis
+.. list-table:: Sizes, ``release-6`` synthesis
    :header-rows: 1
 
    * - level
@@ -150,12 +151,12 @@ They are taken before scan, the clock trees and repair.
      - 4,388
    * - ``lbist_hub``, the top's own logic
      - 16,000
-     - 21,621 (+35%)
-     - 4,018 and the divider's clock gate
+     - 22,482 (+41%)
+     - 4,034 and the divider's clock gate
    * - hub in all, eight slices and the top
      - 208,000
-     - 257,197, of which 24 macros (+24%)
-     - 39,122
+     - 258,058, of which 24 macros (+24%)
+     - 39,138
 
 The plan counted the slice's flops by function. Scaled to a window of 4 by
 its own rule (history and alive bits 128 x ``SKEW_WINDOW`` each, locked
@@ -163,7 +164,7 @@ delays 128 x log2 ``SKEW_WINDOW``), that count is 2,820 flops, against 4,388
 synthesized. The plan did not count combinational cells per unit, so the
 units below are compared by flops, and by cells where the plan gave a total.
 
-.. list-table:: Slice units, ``release-2`` synthesis (``SKEW_WINDOW`` = 4)
+.. list-table:: Slice units, ``release-6`` synthesis (``SKEW_WINDOW`` = 4; the same counts as ``release-2``)
    :header-rows: 1
 
    * - unit
@@ -207,7 +208,7 @@ units below are compared by flops, and by cells where the plan gave a total.
      - 4,388
      - 2,820
 
-.. list-table:: Top units, ``release-2`` synthesis
+.. list-table:: Top units, ``release-6`` synthesis
    :header-rows: 1
 
    * - unit
@@ -215,12 +216,12 @@ units below are compared by flops, and by cells where the plan gave a total.
      - flops
      - plan
    * - ``u_summary``
-     - 8,301
+     - 8,304
      - 1,365
      - 1,280 record flops
    * - ``u_wavefront``
-     - 6,746
-     - 1,375
+     - 7,604
+     - 1,391
      - about 1,100 port and merge flops
    * - ``u_march``
      - 4,003
@@ -247,8 +248,8 @@ units below are compared by flops, and by cells where the plan gave a total.
      - 14 (one of them the clock gate)
      -
    * - total
-     - 21,621
-     - 4,019
+     - 22,482
+     - 4,035
      - 16,000 cells
 
 These units grew beyond the estimate:
@@ -261,9 +262,12 @@ These units grew beyond the estimate:
   merge register beside its 64 pending bits, and the dropped-event counter
   keeps 115 flops of partial counts.
 - The slice's register decode (``u_regs``, 2,426 cells) was not counted.
-- At the top, the summary is 8,301 cells on its 1,365 flops, because of its
-  two read ports into the 1,280 record flops, and the wavefront has 1,375
-  flops against about 1,100 planned.
+- At the top, the summary is 8,304 cells on its 1,365 flops, because of its
+  two read ports into the 1,280 record flops, and the wavefront has 1,391
+  flops against about 1,100 planned. Since ``release-2`` the wavefront grew
+  by 858 cells and 16 flops with the change to its output and input stages
+  that took the neighbour's ready off the flit registers' enables (the RTL
+  freeze record).
 
 The histogram pipeline and log (488 flops against 500) and the generator,
 sequencer and ring (411 flops against 400) are at the estimate. Every level

@@ -118,8 +118,8 @@ the flow's platform folder. Only `SIGNOFF PASS` counts as signed off.
     make check-targets   # SLVT share, hold buffers, utilization, channels, outline, pin sides
 
 A stage is redone when the content of its inputs changes. CI (`.ci/run`,
-which calls `make test`) took 17.6 minutes on a clean checkout of commit
-e1a74b7 with an empty HOME, 14 steps passed.
+which calls `make test`) took 15.6 minutes on a clean clone of commit
+7539f89 with an empty HOME, 16 steps passed.
 `make signoff` took 4 h 21 min to the hub's verdict on this machine
 (15 cores) in record `release-3`, beside other runs; in `release-4` the
 slice took 74 minutes to GDS and the hub 2 h from synthesis to its routed
