@@ -130,8 +130,8 @@ covers it. Bench runs are named as ``signoff`` names them (``test=NAME``).
      - None in the limits. The project's flat clock script measures
        insertion, skew and tap spread across both levels.
      - The flat clock report at every full run (``make flat-clock``; in
-       record ``release-3`` it passed at SS and FF: insertion 487.8 ps,
-       skew 77.8 ps and tap spread 7.4 ps at SS).
+       record ``release-6``, release 1.0, it passed at SS and FF: insertion
+       488.5 ps, skew 78.2 ps and tap spread 7.6 ps at SS).
    * - S1
      - With wires 0-63 at cycle t and 64-127 at t+3, a start marker carried
        by late wires starts the timeline after early wires have delivered
