@@ -628,9 +628,13 @@ What the views leave out
   the slices' registers about 231 ps after their pins, and neither is in
   the path. A chip that balances its tree to this view must
   take the hub's insertion from the flat clock report above instead.
-- The register files and the log RAM have a typical view only, under a 10%
-  derate at every corner. Every arc and figure that passes through them,
-  in both levels' views and in the flat timing, is an estimate.
+- The register files and the log RAM have a typical view only, used at
+  every corner. The SDCs derate them by 10% instead of 5%, which sign-off
+  and the flat timing apply; whether ``write_timing_model`` keeps that
+  derate in the views' arcs was not checked. Every arc and figure that
+  passes through them, in both levels' views and in the flat timing, is an
+  estimate. Each Liberty view says so, with what else it leaves out, in its
+  library ``comment`` (``scripts/handoff_lib_comment.tcl``).
 - The GDS holds no layout of the register files or the log RAM, which are
   empty cells. The LEF has no antenna values.
 - The hub's SPEF covers the top's nets only. Flat timing reads each slice

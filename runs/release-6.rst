@@ -113,7 +113,12 @@ eight hub chains shift (``scan-shift-8``).
 The hand-off views were written and read back at SS in the run. After it,
 ``make handoff-check`` was run on the same views at SS, TT and FF (commit
 f994eca, which added the corners), and all twelve sessions passed; the
-figures are in the integration notes. ``make handoff-clock-path`` on the
+figures are in the integration notes. A second ``make handoff`` from the run's
+final files, after commit f994eca, with each Liberty view's library comment
+filled in by ``scripts/handoff_lib_comment.tcl`` (what the view leaves
+out), gave every view the same as the run's apart from that comment, and
+the same four SDCs, and ``make handoff-check`` passed on it at all three
+corners. ``make handoff-clock-path`` on the
 same views gives the hub view's clock tree path as 219.9 ps (min) and
 240.2 ps (max) at SS, the earliest clock pin and the latest slice ``clk``
 pin.

@@ -66,6 +66,7 @@ $(HANDOFF_SLICE)/lbist_slice_%.lib : $(HANDOFF_FROM)/lbist_slice/final.odb $(HAN
 	  SLICE_ABSTRACT_OUT=$(HANDOFF_SLICE) SLICE_MACRO_VIEWS=$(HANDOFF_FROM)/views SLICE_TT_VIEWS=$(HANDOFF_WORK)/views \
 	  $(HANDOFF_OPENROAD) flow/lbist_slice/abstract.tcl > $(HANDOFF_WORK)/lbist_slice_$*.log 2>&1 \
 	  || { tail -30 $(HANDOFF_WORK)/lbist_slice_$*.log; exit 1; }
+	tclsh scripts/handoff_lib_comment.tcl $@ lbist_slice $*
 
 $(HANDOFF_SLICE)/lbist_slice.lef : $(HANDOFF_SLICE)/lbist_slice_ss.lib
 	test -s $@
@@ -85,6 +86,7 @@ $(HANDOFF_HUB)/lbist_hub_%.lib : $(HANDOFF_FROM)/lbist_hub/final.odb $(HANDOFF_F
 	$(HANDOFF_HUB_ENV) HUB_CORNER=$* HUB_HANDOFF_OUT=$(abspath $(HANDOFF_HUB)) \
 	  $(HANDOFF_OPENROAD) flow/lbist_hub/handoff.tcl > $(HANDOFF_WORK)/lbist_hub_$*.log 2>&1 \
 	  || { tail -30 $(HANDOFF_WORK)/lbist_hub_$*.log; exit 1; }
+	tclsh scripts/handoff_lib_comment.tcl $@ lbist_hub $*
 
 $(HANDOFF_HUB)/lbist_hub.lef : $(HANDOFF_HUB)/lbist_hub_ss.lib
 	test -s $@
