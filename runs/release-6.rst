@@ -136,9 +136,14 @@ sessions, and documents.
 Not run or not met
 ------------------
 
-- The DRC deck ran on 212 of the die's 1,058 windows; the rest were not
-  checked by it. The router's own count and sign-off's routing check cover
-  the whole die.
+- The DRC deck ran on 212 of the hub's 1,058 windows and 36 of the
+  slice's 100 in the run. After it, ``signoff run ... --only drc --seed N``
+  on the same GDS drew other windows: seeds 2, 3 and 4 on the hub (212
+  windows each, 1,781 to 1,816 s at 4 cores) and seeds 2 and 3 on the
+  slice (36 each); every run passed. How far the draws overlap was not
+  worked out, so the windows checked are at least 212 and at most 848 of
+  the hub's 1,058, and at least 36 and at most 108 of the slice's 100.
+  The router's own count and sign-off's routing check cover the whole die.
 - The route and ECO stages' failure on violations has been seen to fail
   only on made-up router logs, with the router stubbed
   (``make route-guard``), not on a routed database with violations.

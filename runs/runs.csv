@@ -97,3 +97,4 @@ flat-clock-8,flat,clock,,,,,,,,release-6: SS insertion 488.5 ps skew 78.2 ps tap
 check-targets-8,flat,targets,,,,,,,,release-6: all 11 targets pass (hub SLVT 0.93%; hub hold area 7.59%)
 scan-shift-8,flat,scan,,,,,,,,release-6: slice 4 and hub 8 chains shift through; scan-shift-bad fails its broken chain as it should
 handoff-2,both,handoff,,,,,,,,release-6: views written; handoff-check passes at SS in the run and at SS TT FF after it (commit f994eca); handoff-check-bad fails each of its 4 cases
+drc-seeds-1,both,drc,,,,,0,,,release-6 GDS: signoff --only drc with seeds 2 3 4 on the hub (212 of 1058 windows each) and 2 3 on the slice (36 of 100 each); all pass; overlap of draws not worked out

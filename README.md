@@ -25,7 +25,8 @@ clock (insertion 488.5 ps, skew 78.2 ps, tap spread 7.6 ps at SS), scan
 shift through every chain, the four-state check, the target checks and the
 hand-off views' read-back. The pending list holds nothing open. What was
 not checked is listed in the record and in the integration notes: the DRC
-deck runs on a fifth of the die's windows, the register files and log RAM
+deck draws a fifth of the hub's windows a run (four draws, all clean, with
+their overlap not worked out), the register files and log RAM
 have typical views only, so figures through them are estimates, and the TT
 corner has no flat run.
 
