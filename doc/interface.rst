@@ -700,12 +700,13 @@ only, so bit 0 of ``bresp`` and ``rresp`` is always 0. Unmapped addresses read
      - ``IRQ_STATUS``
      - R/W1C
      - 0
-     - ``[0]`` March done, ``[1]`` wave done, ``[2]`` record received
+     - ``[0]`` March done, ``[1]`` wave done, ``[2]`` record received,
+       ``[3]`` input marked silent (added in release 1.1)
    * - 0x0008
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - same bits
+     - same bits (``[3]`` added in release 1.1)
    * - 0x0010
      - ``MARCH_CTRL``
      - W
@@ -792,9 +793,22 @@ comes back over the ring, in a few tens of cycles, with SLVERR if the slice
 refused it. The hub handles one AXI transfer at a time, and a write and a
 read offered together are taken write first.
 
-``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, from a register, one
-cycle after the status. An event and a write-1-to-clear of the same bit in one
-cycle leave the bit set.
+``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` over bits 3 to 0, from a
+register, one cycle after the status. An event and a write-1-to-clear of the
+same bit in one cycle leave the bit set. The status bits are set by these
+events:
+
+- bit 0 when the March sequence ends (``MARCH_STATUS``);
+- bit 1 when the wave is done (``WF_STATUS[9]``);
+- bit 2 when a record arrives at the ring tail (``SUMMARY``);
+- bit 3, added in release 1.1, when the wavefront marks an expected input
+  silent. This is the event that sets a bit of ``WF_STATUS[13:10]``, and
+  ``IRQ_STATUS[3]`` is set at the same clock edge as that bit. Inputs marked
+  in the same cycle or one after another all leave it set until software
+  clears it. Software that runs the wavefront can wait for ``irq`` instead of
+  polling ``WF_STATUS``.
+
+Bits 31:4 of both registers read 0, and writes to them are ignored.
 
 When both channels are idle the slave raises ``awready`` and ``wready`` ahead
 of a transfer, and it raises ``arready`` only after an AXI cycle with no write
