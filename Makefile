@@ -14,6 +14,7 @@ include flow/lbist_hub/rules.mk
 include scripts/check_targets.mk
 include scripts/scan_shift.mk
 include scripts/flat.mk
+include eco/silent_irq/rules.mk
 
 # FUNCTION
 bench:
