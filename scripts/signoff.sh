@@ -33,8 +33,8 @@ step() {
 # The slice is built whole, to GDS, and its views are written from the final
 # database before the top starts.
 # The slice's sign-off and its own checks run beside the top's layout, and
-# the project's checks of both levels beside the top's sign-off, which is
-# what keeps a release run inside a working day.
+# the project's checks beside the last sign-off runs, which is what keeps a
+# release run inside a working day.
 step slice-layout make slice-final
 step slice-abstract make slice-abstract SLICE_ABSTRACT_SOURCE=final
 (
@@ -50,10 +50,22 @@ slice_checks=$!
 
 # HUB
 step hub-layout make hub-final
-step handoff make handoff
-wait $slice_checks
 
-# OWN CHECKS OF BOTH LEVELS, BESIDE THE TOP'S SIGN-OFF
+# RELEASE 1.1
+# The silent-input interrupt is a functional ECO on release 1.0's routed hub
+# (eco/silent_irq): patched copy, its synthesis, the netlist edit, repair,
+# route, fill and GDS. It runs, and then both releases' hand-off views, beside
+# the released hub's sign-off.
+(
+  step silent-irq-layout make silent-irq
+  step handoff make handoff
+) &
+silent_layout=$!
+step hub-signoff signoff run signoff/lbist_hub.toml -j "$jobs"
+wait $slice_checks $silent_layout
+
+# OWN CHECKS OF BOTH RELEASES, BESIDE THE LAST SIGN-OFF RUNS
+silent=build/silent_irq
 (
   step scan-shift-hub make scan-shift-hub SCAN_SLICE_DB=build/lbist_slice/final.odb SCAN_HUB_DB=build/lbist_hub/final.odb
   step flat-timing make flat-timing
@@ -63,13 +75,27 @@ wait $slice_checks
   step check-targets-bad make check-targets-bad
   step handoff-check make handoff-check
   step handoff-check-bad make handoff-check-bad
+  step silent-irq-scan-shift make scan-shift-hub SCAN_BUILD=$silent/scan \
+    SCAN_SLICE_DB=build/lbist_slice/final.odb SCAN_HUB_DB=$silent/final.odb
+  step silent-irq-flat-timing make flat-timing FLAT_BUILD=$silent/flat \
+    FLAT_HUB_NETLIST=$silent/final.v FLAT_HUB_SPEF=$silent/final.spef
+  step silent-irq-flat-clock make flat-clock FLAT_BUILD=$silent/flat \
+    FLAT_HUB_NETLIST=$silent/final.v FLAT_HUB_SPEF=$silent/final.spef
+  step silent-irq-xcheck env XCHECK_SRC=$silent/src XCHECK_OUT=$silent/xcheck bash scripts/xcheck.sh
+  step silent-irq-check-targets make check-targets HUB_ODB=$silent/final.odb TARGETS_BUILD=$silent/targets
 ) &
 own_checks=$!
-step hub-signoff signoff run signoff/lbist_hub.toml -j "$jobs"
-wait $own_checks
 if [ "$release" = 1 ]; then
-  step hub-release signoff run signoff/lbist_hub.toml -j "$jobs" --release --out build/signoff/release_hub
+  step hub-release signoff run signoff/lbist_hub.toml -j "$jobs" --release --out build/signoff/release_hub &
+  hub_release=$!
 fi
+step silent-irq-signoff signoff run signoff/lbist_hub_silent_irq.toml -j "$jobs"
+if [ "$release" = 1 ]; then
+  wait $hub_release
+  step silent-irq-release signoff run signoff/lbist_hub_silent_irq.toml -j "$jobs" --release \
+    --out build/signoff/release_silent_irq
+fi
+wait $own_checks
 
 # SUMMARY
 echo
