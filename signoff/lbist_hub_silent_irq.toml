@@ -17,8 +17,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regs/irq_status[3]$_SDFF_PN0_", "u_regs/irq_enable[3]$_SDFFE_PN0P_"]
 reason = "the two new interrupt registers are sinks added to existing leaf nets of the top register tree; the tree's cells, places and other sinks are kept"
 
-# The bounds were set from the synthesis estimate (183 cells, 189 nets) and
-# from the 66 nets that the netlist edit touches, before the layout run.
+# The bounds were set before the layout run: twice the synthesis estimate
+# (183 cells) and twice the 83 nets that the netlist edit touches. A first
+# trial without tap buffers touched 66 nets (bound 132) and was not kept.
 [[goal]]
 figure = "cells_added"
 max = 366
@@ -33,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 132
+max = 166
 
 [[mode]]
 name = "func"

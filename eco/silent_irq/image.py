@@ -1,13 +1,13 @@
 import os
 import pya
 
-# The changed part of the spine: the cell outlines and M2 to M4 of the final
-# stream, with each new cell and net of the change marked on top.
+# The changed part of the spine: the cell and macro outlines of the final
+# stream, with each new cell and the guides of each new net marked on top.
 view = pya.LayoutView()
 view.load_layout(os.environ["GDS"], True)
 view.load_layer_props(os.environ["FLOW_HOME"] + "/platforms/asap7/KLayout/asap7.lyp")
 view.max_hier()
-shown = {(20, 0): 0x606060, (30, 0): 0x306030, (40, 0): 0x603030, (235, 0): 0x404040}
+shown = {(235, 0): 0x707070}
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()
