@@ -18,8 +18,9 @@ except = ["u_regs/irq_status[3]$_SDFF_PN0_", "u_regs/irq_enable[3]$_SDFFE_PN0P_"
 reason = "the two new interrupt registers are sinks added to existing leaf nets of the top register tree; the tree's cells, places and other sinks are kept"
 
 # The bounds were set before the layout run: twice the synthesis estimate
-# (183 cells) and twice the 83 nets that the netlist edit touches. A first
-# trial without tap buffers touched 66 nets (bound 132) and was not kept.
+# (183 cells) and twice the 75 nets that the netlist edit touches. Earlier
+# trials of the edit, not kept, touched 66 nets (no tap buffers) and 83 (tap
+# buffers on the repair buffers' copies), with bounds of 132 and 166.
 [[goal]]
 figure = "cells_added"
 max = 366
@@ -34,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 166
+max = 150
 
 [[mode]]
 name = "func"

@@ -64,39 +64,14 @@ proc driver_place {net} {
   return [center [$driver getInst]]
 }
 
-# The repair buffers that placement put on a net carry the same value. A new
-# gate takes the copy whose driver is nearest, so that a far net keeps its
-# load and its slew.
-proc nearest_copy {net place} {
-  set best $net
-  set best_distance [distance [driver_place $net] $place]
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![string match BUFx* [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} continue
-      lappend queue $output
-      set gap [distance [center $inst] $place]
-      if {$gap < $best_distance} {
-        set best $output
-        set best_distance $gap
-      }
-    }
-  }
-  return $best
-}
-
 # The global router follows the edit, so that the new and touched nets get
 # guides; the other nets keep their wires.
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental
 
 # NEW CELLS
-# A cell is named silent_irq_<name> and drives a net of the same name. Its
+# A cell is named silent_irq_<name> and drives silent_irq_net_<name>, since
+# a Verilog reader takes a cell and a wire of one name as a clash. Its
 # inputs are nets, or other new cells by name; registers are placed here as
 # well, with their D pin in the input list.
 set cells {}
@@ -177,11 +152,12 @@ cell reading INVx1_ASAP7_75t_L [list A [pin_net $read QN]]
 cell read_next AO21x1_ASAP7_75t_L [list A1 reading A2 read_select B $read_old]
 
 # PLACES
-# The status register sits among the four silent registers whose marks it
-# takes and its sibling bits, since the marks come late in the cycle; the
-# enable register sits by its sibling bits. Every other new cell goes to the
-# mean place of what it connects to: the nearest copy of each input net's
-# driver, the registers that take its output and the other new cells, which
+# The status register and its last gate sit among the four silent
+# registers whose marks they take, since the marks come late in the cycle,
+# and the gate that merges the marks of inputs 0 to 2 sits among those
+# three; the enable register sits by its sibling bits. Every other new cell goes to the
+# mean place of what it connects to: each input net's driver, the
+# registers that take its output and the other new cells, which
 # are settled together over a few rounds.
 proc mean {points} {
   set x 0
@@ -220,6 +196,7 @@ if {![llength $status_leaf]} {
 lassign $status_leaf arrival leaf_buffer
 set status_clock [[$leaf_buffer findITerm Y] getNet]
 dict set anchors status [center $leaf_buffer]
+dict set anchors status_next [center $leaf_buffer]
 puts [format "edit: status register on %s (clock %.1f ps at SS)" [$status_clock getName] $arrival]
 set points {}
 for {set bit 0} {$bit < 3} {incr bit} {
@@ -256,7 +233,7 @@ for {set round 0} {$round < 20} {incr round} {
       if {[dict exists $cells $source]} {
         lappend points [dict get $location $source]
       } else {
-        lappend points [driver_place [nearest_copy $source $here]]
+        lappend points [driver_place $source]
       }
     }
     if {[dict exists $sinks $name]} {
@@ -281,7 +258,7 @@ dict for {name cell} $cells {
     error "edit: no master [dict get $cell master]"
   }
   set instance_name [expr {[dict exists $register_names $name] ? [dict get $register_names $name] : "silent_irq_$name"}]
-  if {[$block findInst $instance_name] ne "NULL" || [$block findNet silent_irq_$name] ne "NULL"} {
+  if {[$block findInst $instance_name] ne "NULL" || [$block findNet silent_irq_net_$name] ne "NULL"} {
     error "edit: $instance_name is already in the database"
   }
   set inst [odb::dbInst_create $block $master $instance_name]
@@ -289,41 +266,45 @@ dict for {name cell} $cells {
   $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
   set output [expr {[$master isSequential] ? "QN" : "Y"}]
-  set net [odb::dbNet_create $block silent_irq_$name]
+  set net [odb::dbNet_create $block silent_irq_net_$name]
   [$inst findITerm $output] connect $net
   dict set cells $name instance $inst
-  dict set cells $name output silent_irq_$name
+  dict set cells $name output silent_irq_net_$name
   puts "edit: $instance_name ([dict get $cell master]) at [format {%.2f %.2f} [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] um"
 }
 # TAPS
 # A new gate more than 10 um from the driver of the net it reads takes the
-# net through a buffer of its own beside that driver, so the existing paths
-# see one more pin and no long wire: the first trial tapped the registers of
-# request_word directly and slowed their paths into u_summary by 50 ps. The
-# marks are read directly, since they come late.
+# net through a buffer of its own beside that driver, so that the existing
+# net gains one pin and no long wire. The taps are on the named nets at
+# their sources (the AXI slave's and the reset's registers at the west
+# edge), not on the repair buffers' copies across the spine: in the first
+# trial a direct tap on the request_word registers slowed their paths into
+# u_summary by 50 ps, and in the first and fourth trials the copies that
+# were tapped and routed again ran too close to the H-tree's wide M6 wires
+# at its root, which the router did not see and sign-off's routing check
+# did. The marks are read directly, since they come late.
 set tap_distance [ord::microns_to_dbu 10]
 set taps {}
 set tap_count 0
 proc tap {net place} {
   global taps tap_count tap_distance late_nets block db
-  set copy [nearest_copy $net $place]
-  if {[dict exists $late_nets [$copy getName]] || [distance [driver_place $copy] $place] <= $tap_distance} {
-    return $copy
+  if {[dict exists $late_nets [$net getName]] || [distance [driver_place $net] $place] <= $tap_distance} {
+    return $net
   }
-  if {![dict exists $taps [$copy getName]]} {
+  if {![dict exists $taps [$net getName]]} {
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] silent_irq_tap_$tap_count]
-    set output [odb::dbNet_create $block silent_irq_tap_$tap_count]
-    [$buffer findITerm A] connect $copy
+    set output [odb::dbNet_create $block silent_irq_tap_net_$tap_count]
+    [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    set driver [[$copy getFirstOutput] getInst]
+    set driver [[$net getFirstOutput] getInst]
     set box [$driver getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    dict set taps [$copy getName] [list $buffer $output]
-    puts "edit: [$buffer getName] taps [$copy getName] beside [$driver getName]"
+    dict set taps [$net getName] [list $buffer $output]
+    puts "edit: [$buffer getName] taps [$net getName] beside [$driver getName]"
     incr tap_count
   }
-  return [lindex [dict get $taps [$copy getName]] 1]
+  return [lindex [dict get $taps [$net getName]] 1]
 }
 set late_nets {}
 foreach net $marks {
@@ -345,7 +326,7 @@ dict for {name cell} $cells {
 foreach {name inst} [list irq_next $irq read_next $read_data] {
   set pin [$inst findITerm D]
   $pin disconnect
-  $pin connect [named_net silent_irq_$name]
+  $pin connect [named_net silent_irq_net_$name]
 }
 
 # SCAN AND CLOCK
@@ -392,7 +373,7 @@ foreach name {status enable} {
   set next [$next_si getInst]
   [$inst findITerm SI] connect [pin_net $previous QN]
   $next_si disconnect
-  $next_si connect [named_net silent_irq_$name]
+  $next_si connect [named_net silent_irq_net_$name]
   [$inst findITerm SE] connect [pin_net $next SE]
   set clock [expr {$name eq "status" ? $status_clock : [pin_net $previous CLK]}]
   [$inst findITerm CLK] connect $clock

@@ -87,6 +87,24 @@ proc endpoint_pin {iterm} {
   return $pin
 }
 
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
 proc report_endpoints {file} {
   global endpoints
   set channel [open $file w]
@@ -161,6 +179,114 @@ if {$corner eq "ss"} {
   }
   puts "repair: $swaps cells swapped for setup at SS"
 
+  # BUFFERS
+  # A judged pin still under 5 ps gets a strong buffer beside the driver of
+  # the longest new net on its worst path (20 um or more, by the span of its
+  # pins), one net a round. In the third
+  # trial the AO222 that merges inputs 0 to 2 drove 66 um to the status
+  # register's gate alone, with 112 ps of slew, and missed by 29 ps there.
+  set buffered {}
+  for {set round 0} {$round < 4} {incr round} {
+    set worst {}
+    dict for {name iterm} $endpoints {
+      set pin [endpoint_pin $iterm]
+      set slack [get_property $pin slack_max]
+      if {$slack >= 5} continue
+      foreach path_end [find_timing_paths -to $pin -path_delay max -group_path_count 1] {
+        foreach path_pin [[$path_end path] pins] {
+          set path_iterm [sta::sta_to_db_pin $path_pin]
+          if {$path_iterm eq "NULL" || ![$path_iterm isOutputSignal]} continue
+          set inst [$path_iterm getInst]
+          if {![string match silent_irq_* [$inst getName]]} continue
+          set net [$path_iterm getNet]
+          if {[dict exists $buffered [$net getName]]} continue
+          set load [ord::dbu_to_microns [net_span $net]]
+          if {$load < 20} continue
+          if {![llength $worst] || $load > [lindex $worst 0]} {
+            set worst [list $load $inst $net $name $slack]
+          }
+        }
+      }
+    }
+    if {![llength $worst]} break
+    lassign $worst load driver net name slack
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] silent_irq_drive_$round]
+    set output [odb::dbNet_create $block silent_irq_drive_net_$round]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set box [$driver getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    dict set buffered [$net getName] 1
+    dict set buffered [$output getName] 1
+    puts [format "repair: %s drives %s (%.1f um) on the path to %s (%.1f ps)" [$buffer getName] [$net getName] $load $name $slack]
+    estimate_parasitics -placement
+  }
+  puts "repair: [expr {[dict size $buffered] / 2}] buffers for setup at SS"
+
+  # PATH CELLS TO SLVT
+  # A judged pin still under 5 ps gets the LVT logic cells of its worst path
+  # swapped to SLVT, slowest first, one a path a round, by the hub's timing
+  # ECO's rule: flops, latches, clock gates, the tree's fixed cells and the
+  # cells that the timing ECO found on hold paths under 20 ps at FF keep
+  # their threshold, and the outline and pins stay, so no net is routed
+  # again. These cells drive nets that the change did not touch. In the
+  # fourth trial the mark of input 1 reached the status register 5.9 ps late
+  # after the sizes and the buffer, with 150 ps of LVT logic ahead of it
+  # inside lbist_wf_input.
+  set hold_cells {}
+  set channel [open $::env(HUB_BUILD)/reports/eco_hold_critical_cells.txt r]
+  foreach name [split [string trim [read $channel]] \n] {
+    dict set hold_cells $name 1
+  }
+  close $channel
+  set path_swaps 0
+  for {set round 0} {$round < 8} {incr round} {
+    set chosen {}
+    dict for {name iterm} $endpoints {
+      set pin [endpoint_pin $iterm]
+      set slack [get_property $pin slack_max]
+      if {$slack >= 5} continue
+      foreach path_end [find_timing_paths -to $pin -path_delay max -group_path_count 1] {
+        set stages {}
+        set previous {}
+        foreach path_pin [[$path_end path] pins] {
+          set arrival [expr {max([get_property $path_pin arrival_max_rise], [get_property $path_pin arrival_max_fall])}]
+          set path_iterm [sta::sta_to_db_pin $path_pin]
+          if {$path_iterm ne "NULL" && [$path_iterm isOutputSignal] && $previous ne ""} {
+            lappend stages [list [$path_iterm getInst] [expr {$arrival - $previous}]]
+          }
+          set previous $arrival
+        }
+        foreach stage [lsort -real -decreasing -index 1 $stages] {
+          set inst [lindex $stage 0]
+          if {[$inst isDoNotTouch] || [dict exists $hold_cells [$inst getName]] || [dict exists $chosen [$inst getName]]} continue
+          if {![regexp {^(\w+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} continue
+          if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $base]} continue
+          set faster [$db findMaster ${base}_ASAP7_75t_SL]
+          if {$faster eq "NULL"} continue
+          dict set chosen [$inst getName] [list $inst $faster $name $slack]
+          break
+        }
+      }
+    }
+    if {![dict size $chosen]} break
+    dict for {inst_name swap} $chosen {
+      lassign $swap inst faster name slack
+      puts [format "repair: %s %s to %s on the path to %s (%.1f ps)" $inst_name [[$inst getMaster] getName] [$faster getName] $name $slack]
+      $inst swapMaster $faster
+      incr path_swaps
+    }
+    estimate_parasitics -placement
+  }
+  puts "repair: $path_swaps cells of the paths swapped to SLVT at SS"
+
   # SLEW
   # A new or changed net over 0.30 ns at SS gets a driver one size up.
   set resized 0
@@ -220,7 +346,7 @@ if {$corner eq "ss"} {
   foreach {name iterm} $hold_pins {
     set net [$iterm getNet]
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] silent_irq_hold_$buffers]
-    set output [odb::dbNet_create $block silent_irq_hold_$buffers]
+    set output [odb::dbNet_create $block silent_irq_hold_net_$buffers]
     $iterm disconnect
     $iterm connect $output
     [$buffer findITerm A] connect $net

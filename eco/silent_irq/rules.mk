@@ -113,7 +113,8 @@ $(SILENT_BUILD)/stamps/edit.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(SILENT_ECO)/edit.tcl $(HUB_FLOW)/load.tcl $(HUB_ROOT)/flow/common/eco.tcl
 
 $(SILENT_BUILD)/stamps/repair.sha: FORCE
-	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(SILENT_ECO)/repair.tcl $(HUB_FLOW)/load.tcl $(HUB_FLOW)/flow_mode.tcl $(HUB_ROOT)/flow/common/eco.tcl
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(SILENT_ECO)/repair.tcl $(HUB_FLOW)/load.tcl $(HUB_FLOW)/flow_mode.tcl $(HUB_ROOT)/flow/common/eco.tcl \
+	  $(HUB_BUILD)/reports/eco_hold_critical_cells.txt
 
 $(SILENT_BUILD)/stamps/route.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(SILENT_ECO)/route.tcl $(SILENT_ECO)/route_attempt.tcl
