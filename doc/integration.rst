@@ -605,6 +605,52 @@ whole current into the top grid at one node, near the slice's centre
 3.48% and 4.09% there. The figures rest on 1.5 mW for each register file and
 0.6 mW for each log RAM, not on the macros' typical views.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one interrupt to the hub as a functional ECO on release
+1.0's routed hub (``eco/silent_irq``, record ``silent-irq-1``). Nothing
+else at the ports or in the registers changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bit
+     - release 1.1
+   * - ``IRQ_STATUS`` (0x0004)
+     - 3
+     - an expected wavefront input is marked silent; set at the same edge
+       as its ``WF_STATUS[13:10]`` bit, write 1 to clear
+   * - ``IRQ_ENABLE`` (0x0008)
+     - 3
+     - enables bit 3 into ``irq``
+
+Software that read bits 31:3 of these registers as 0 must now mask bit 3.
+The ECO'd hub has the same outline, pins, pin order, placement and clock
+tree as release 1.0's, with two more sinks on two leaves of the top
+register tree. Its two new registers are in top chains 0 and 1, which now
+hold 4,893 and 4,894 flops (39,140 scan flops in all). A tester's chain
+lengths must follow.
+
+``make handoff`` writes release 1.1's views into ``build/handoff/silent_irq``
+(``lbist_slice`` and ``lbist_hub``, the slice unchanged), in the same way as
+release 1.0's, and ``make handoff-check`` reads both sets back. On the first
+ECO build the 1.1 hub's views are 142.1 MB of GDS, 551 kB of LEF, 2.8 MB a
+Liberty view, 25.0 MB of netlist and 64.6 MB of SPEF, and the check passed
+on them at SS, TT and FF.
+
+Its figures against release 1.0's are in that record: setup met and hold
++8.3 ps at sign-off, IR drop 1.88%, flat timing's top setup +7.4 ps at SS
+(from +15.5 ps, on a path whose source register the ECO tapped) and the
+same flat clock.
+
+A later ECO on this hub should route again only nets that lie away from the
+H-tree's root. The tree's rule spaces its 96 nm M6 and M7 wires at 64 nm,
+the technology LEF wants 72 nm, and the router keeps to the rule. Two
+trials of this ECO left rerouted nets 64 nm from the root's wires, which
+only sign-off's routing check found.
+
 What the views leave out
 ------------------------
 
