@@ -29,8 +29,9 @@ mutants:
 xcheck:
 	bash scripts/xcheck.sh
 
-# The hub's route and ECO stages fail on a router log that ends with
-# violations or has no count (router and databases stubbed).
+# The hub's route and ECO stages and release 1.1's route fail on a router
+# log that ends with violations or has no count (router and databases
+# stubbed).
 route-guard:
 	bash scripts/route_guard.sh
 

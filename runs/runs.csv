@@ -98,3 +98,11 @@ check-targets-8,flat,targets,,,,,,,,release-6: all 11 targets pass (hub SLVT 0.9
 scan-shift-8,flat,scan,,,,,,,,release-6: slice 4 and hub 8 chains shift through; scan-shift-bad fails its broken chain as it should
 handoff-2,both,handoff,,,,,,,,release-6: views written; handoff-check passes at SS in the run and at SS TT FF after it (commit f994eca); handoff-check-bad fails each of its 4 cases
 drc-seeds-1,both,drc,,,,,0,,,release-6 GDS: signoff --only drc with seeds 2 3 4 on the hub (212 of 1058 windows each) and 2 3 on the slice (36 of 100 each); all pass; overlap of draws not worked out
+silent-irq-trial-1,lbist_hub_silent_irq,final,-52.5,-131.6,,,,,,release 1.1 ECO first trial on release-6's routed hub: direct taps; the tap on request_word[1]'s register slowed its paths into u_summary (status D +23.4 ps); not kept
+silent-irq-trial-2,lbist_hub_silent_irq,signoff,0.0,0.0,,,9,,,second trial: tap buffers on nearest copies (status D +28.5 ps); sign-off FAIL: cell and net names clashed in Yosys; 41 nets unannotated; 9 M6 spacing faults at htree_root_net; DRC LVS slack pass
+silent-irq-trial-3,lbist_hub_silent_irq,final,-29.1,-29.1,,,,,,third trial: guides on M2-M5; the router still took M6 for the mark net; status D -29.1 ps; not kept
+silent-irq-trial-4,lbist_hub_silent_irq,signoff,-5.9,-5.9,,,7,,,fourth trial: drive buffer and H-tree rule spacing raised for the route; equiv rtl frozen gatesim power ir pass; 7 M6 spacing faults at the H-tree root remain; not kept
+silent-irq-signoff-1,lbist_hub_silent_irq,signoff,0.0,0.0,8.3,,0,3948.6,31728,fifth trial kept: SIGNOFF PASS 30 checks; status D +27.1 ps; 38 cells added 0 moved 0 removed 138 nets rerouted; IR 1.88%; 116.1 mW
+silent-irq-flat-1,flat,timing,7.4,0.0,8.3,,,,,release 1.1 first build: flat timing all four runs pass (top +7.4 ps SS at request_word[1] -> u_summary); flat clock SS 488.1 78.1 7.6 ps and FF 322.5 61.0 5.1 ps (PASS)
+silent-irq-scan-1,flat,scan,,,,,,,,release 1.1 first build: 8 hub chains shift; 39140 scan flops; chains 0 and 1 at 4893 and 4894
+silent-irq-targets-1,flat,targets,,,,,,,,release 1.1 first build: all 11 targets pass (hub SLVT 0.97%; hub hold area 7.58%); xcheck on the patched RTL passes
