@@ -225,8 +225,11 @@ RTL (6 of 6 each); frozen passes 7 of 7 with the except note
 100% of lines and 99.5% of branches; mutants 29 of 30 and 17 of 20 in
 control (the released hub's survivors); DRC clean on 212 of the die's 1,058
 windows; LVS, routing, grid and levels pass. ``runs/signoff.csv`` now holds
-its figures. The run under ``--release`` on the same build is in the next
-section.
+its figures. With them committed, the run under the release bars on the
+same build (``--release --out build/signoff/release_silent_irq``) passes
+too, the record check among its checks::
+
+   SIGNOFF PASS lbist_hub_silent_irq: 31 passed; not applicable: antenna, rebuilt, faults
 
 The project's own scripts on the ECO'd hub (``make signoff`` runs each):
 

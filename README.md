@@ -37,7 +37,8 @@ Release 1.1 adds the silent-input interrupt (`IRQ_STATUS[3]` and
 and a script in `eco/silent_irq`, with its own sign-off configuration
 `signoff/lbist_hub_silent_irq.toml` (record `runs/silent-irq-1.rst`). On
 its first build, made from release 1.0's own databases, the ECO'd hub
-gives `SIGNOFF PASS`, 30 checks, and the project's checks pass on it (flat
+gives `SIGNOFF PASS`, 30 checks, and 31 under the release bars, and the
+project's checks pass on it (flat
 timing, flat clock, scan shift, the four-state check, the target checks,
 the hand-off views' read-back). It adds 38 cells, moves and removes none
 and routes 138 nets again. The one `make signoff SIGNOFF_RELEASE=1` from a
@@ -143,8 +144,9 @@ the flow's platform folder. Only `SIGNOFF PASS` counts as signed off.
     make silent-irq-image           # release 1.1: picture of the changed area
 
 A stage is redone when the content of its inputs changes. CI (`.ci/run`,
-which calls `make test`) took 15.6 minutes on a clean clone of commit
-7539f89 with an empty HOME, 16 steps passed.
+which calls `make test`) took 17.8 minutes on a clean clone of commit
+2b6e274 with an empty HOME, beside a sign-off run on the same machine; 20
+steps passed, the patched copy's bench, coverage and mutants among them.
 `make signoff` took 4 h 21 min to the hub's verdict on this machine
 (15 cores) in record `release-3`, beside other runs; in `release-4` the
 slice took 74 minutes to GDS and the hub 2 h from synthesis to its routed
