@@ -1,4 +1,6 @@
 # Silent-input interrupt: one detailed route attempt, in a session of its own.
+# It repeats the hub's own ECO route attempt (flow/lbist_hub/eco_route.tcl)
+# on this ECO's databases, since that script stays as release 1.0 has it.
 # The nets that an earlier attempt's DRT-1231 named lose their wires first
 # and get new guides. Exits with status 3 when the router stops on a pin
 # without access point, having added that pin's net to the list; fails on a
