@@ -38,12 +38,12 @@ and a script in `eco/silent_irq`, with its own sign-off configuration
 `signoff/lbist_hub_silent_irq.toml` (record `runs/silent-irq-1.rst`). On
 its first build, made from release 1.0's own databases, the ECO'd hub
 gives `SIGNOFF PASS`, 30 checks, and 31 under the release bars, and the
-project's checks pass on it (flat
-timing, flat clock, scan shift, the four-state check, the target checks,
-the hand-off views' read-back). It adds 38 cells, moves and removes none
-and routes 138 nets again. The one `make signoff SIGNOFF_RELEASE=1` from a
-clean checkout that cuts release 1.1 (about 3 h 10 min) has not been run,
-so release 1.1 has no commit yet.
+project's checks pass on it (flat timing, flat clock, scan shift, the
+four-state check, the target checks, the hand-off views' read-back). It
+adds 38 cells, moves and removes none and routes 138 nets again. The one
+`make signoff SIGNOFF_RELEASE=1` from a clean checkout that cuts release
+1.1 has not been run (about 3 h 10 min, estimated from release-6's step
+times and this build's), so release 1.1 has no commit yet.
 
 ## RTL freeze
 
