@@ -61,8 +61,11 @@ step hub-layout make hub-final
   step handoff make handoff
 ) &
 silent_layout=$!
+# The hub's levels check reads the slice's own sign-off run, which must have
+# ended first: with an up-to-date hub the two runs would start together.
+wait $slice_checks
 step hub-signoff signoff run signoff/lbist_hub.toml -j "$jobs"
-wait $slice_checks $silent_layout
+wait $silent_layout
 
 # OWN CHECKS OF BOTH RELEASES, BESIDE THE LAST SIGN-OFF RUNS
 silent=build/silent_irq
