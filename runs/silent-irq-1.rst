@@ -241,6 +241,34 @@ The project's own scripts on the ECO'd hub (``make signoff`` runs each):
   ``+skip_reset`` as on the released RTL;
 - target checks: all 11 pass (hub SLVT 0.97%, hub hold buffers 7.58%).
 
+A second pass of make signoff on the same build
+-----------------------------------------------
+
+``SIGNOFF_RELEASE=0 bash scripts/signoff.sh`` was then run on this build
+folder, where every layout stage was up to date, to try the script's new
+steps. Its step lines::
+
+   slice-layout        passed 1      (up to date)
+   slice-abstract      passed 72     views written again, the same SHA-256
+   hub-layout          passed 0
+   silent-irq-layout   passed 0
+   handoff             passed 0
+   slice-signoff       passed 636
+   xcheck, scan-shift-slice, scan-shift-bad   passed
+   hub-signoff         FAILED 1628   levels, and record on power_mw
+   scan-shift-hub, flat-timing, flat-clock, flat-bad, check-targets   passed
+   silent-irq-signoff  passed 1748   SIGNOFF PASS, 31 checks
+
+The hub's run failed for the script's order, not for the design: with the
+hub up to date, its sign-off started together with the slice's own run,
+which empties its folder first, so the levels check found no slice run
+(``no run of its own has judged this GDS``) and the power left the slices
+out (14.9 mW against the recorded 116.1). In a build from a clean checkout
+the hub's layout takes an hour and the slice's run ends long before. The
+script now waits for the slice's checks before the hub's sign-off. The
+remaining own-check steps of that pass were stopped when the session ended
+its work, after ``check-targets``.
+
 Tests and mutants
 -----------------
 
