@@ -267,7 +267,7 @@ out (14.9 mW against the recorded 116.1). In a build from a clean checkout
 the hub's layout takes an hour and the slice's run ends long before. The
 script now waits for the slice's checks before the hub's sign-off. The
 remaining own-check steps of that pass were stopped when the session ended
-its work, after ``check-targets``.
+its work, after ``check-targets-bad``.
 
 Tests and mutants
 -----------------
