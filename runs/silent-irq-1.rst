@@ -266,7 +266,13 @@ which empties its folder first, so the levels check found no slice run
 out (14.9 mW against the recorded 116.1). In a build from a clean checkout
 the hub's layout takes an hour and the slice's run ends long before. The
 script now waits for the slice's checks before the hub's sign-off. The
-remaining own-check steps of that pass were stopped when the session ended
+hub's run made again on the same files once the slice's run stood
+(``--out build/signoff/hub_recheck``) passes, levels and record among its
+checks::
+
+   SIGNOFF PASS lbist_hub: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The remaining own-check steps of that pass were stopped when the session ended
 its work, after ``check-targets-bad``.
 
 Tests and mutants
