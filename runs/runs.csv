@@ -106,3 +106,10 @@ silent-irq-signoff-1,lbist_hub_silent_irq,signoff,0.0,0.0,8.3,,0,3948.6,31728,fi
 silent-irq-flat-1,flat,timing,7.4,0.0,8.3,,,,,release 1.1 first build: flat timing all four runs pass (top +7.4 ps SS at request_word[1] -> u_summary); flat clock SS 488.1 78.1 7.6 ps and FF 322.5 61.0 5.1 ps (PASS)
 silent-irq-scan-1,flat,scan,,,,,,,,release 1.1 first build: 8 hub chains shift; 39140 scan flops; chains 0 and 1 at 4893 and 4894
 silent-irq-targets-1,flat,targets,,,,,,,,release 1.1 first build: all 11 targets pass (hub SLVT 0.97%; hub hold area 7.58%); xcheck on the patched RTL passes
+slice-signoff-9,lbist_slice,signoff,23.0,0,1.8,0,0,4225,31671,release-7 (release 1.1; commit 9c87b07; one pass from an empty build folder): SIGNOFF PASS 28 checks and under --release; equal to release-6
+hub-signoff-9,lbist_hub,signoff,0.0,0,8.3,0,0,3945,31690,release-7: SIGNOFF PASS 29 checks and under --release; equal to release-6; eco.odb same SHA-256
+silent-irq-signoff-2,lbist_hub_silent_irq,signoff,0.0,0.0,8.3,,0,3948.6,31728,release-7 (release 1.1; commit 9c87b07): SIGNOFF PASS 30 checks and under --release; cells_added 38 moved 0 removed 0 nets_rerouted 138; IR 1.88%; same layout as silent-irq-1
+silent-irq-flat-2,flat,timing,7.4,0.0,8.3,,,,,release-7: ECO'd hub flat timing all four runs pass (top +7.4 ps SS); flat clock SS 488.1 78.1 7.6 ps and FF 322.5 61.0 5.1 ps (PASS); release 1.0 flat runs equal flat-timing-9 and flat-clock-8
+silent-irq-scan-2,flat,scan,,,,,,,,release-7: ECO'd hub 8 chains shift; 39140 of 39140 scan flops chained; slice and release 1.0 hub chains also pass
+silent-irq-targets-2,flat,targets,,,,,,,,release-7: ECO'd hub all 11 targets pass (hub SLVT 0.97%; hub hold area 7.58%); xcheck on the patched RTL passes; handoff-check passes on both releases at SS TT FF
+drc-seeds-2,lbist_hub_silent_irq,drc,,,,,0,,,ECO GDS of silent-irq-1 (same layout as release-7): signoff --only drc seeds 2 and 3 (212 of 1058 windows each) pass; seed 4 stopped unfinished
