@@ -609,8 +609,11 @@ Release 1.1
 -----------
 
 Release 1.1 adds one interrupt to the hub as a functional ECO on release
-1.0's routed hub (``eco/silent_irq``, record ``silent-irq-1``). Nothing
-else at the ports or in the registers changes.
+1.0's routed hub (``eco/silent_irq``, record ``silent-irq-1``). It was
+cut at commit 9c87b07 by one ``make signoff SIGNOFF_RELEASE=1`` from an
+empty build folder (record ``release-7``), which gave the same layout and
+figures as the first build. Nothing else at the ports or in the registers
+changes.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +641,8 @@ lengths must follow.
 release 1.0's, and ``make handoff-check`` reads both sets back. On the first
 ECO build the 1.1 hub's views are 142.1 MB of GDS, 551 kB of LEF, 2.8 MB a
 Liberty view, 25.0 MB of netlist and 64.6 MB of SPEF, and the check passed
-on them at SS, TT and FF.
+on them at SS, TT and FF. ``release-7`` wrote views of the same sizes,
+and the check passed on them at all three corners.
 
 Its figures against release 1.0's are in that record: setup met and hold
 +8.3 ps at sign-off, IR drop 1.88%, flat timing's top setup +7.4 ps at SS

@@ -12,38 +12,41 @@ fabric's north-south mesh link.
 
 ![Routed hub of release 1.0 (record release-6), M5 (blue), M6 (yellow) and M7 (magenta): eight slices around the spine and the mesh corridor](runs/images/lbist_hub-final-release-6.png)
 
-**Status: release 1.0, commit e359726, is signed off at both levels.
-Release 1.1 passes sign-off on its first build but is not cut yet.**
-
-Release 1.0: one `make signoff SIGNOFF_RELEASE=1` (record `runs/release-6.rst`) ran
-from a clean clone with an empty build folder at commit e359726 in 2 h 40 min
-on this machine. `lbist_slice` gives `SIGNOFF PASS`, 28 checks, and
-`lbist_hub` gives `SIGNOFF PASS`, 29 checks, each plainly and under the
-release bars: slice setup +23.0 ps at SS and hold +1.8 ps at FF; hub setup
-met at SS, hold +8.3 ps at FF, IR drop 1.88% against 2.25%, DRC and LVS
-clean, router clean. Flat timing over both levels passes in both modes
-(top setup +15.5 ps at SS, top hold +8.3 ps at FF), and so do the flat
-clock (insertion 488.5 ps, skew 78.2 ps, tap spread 7.6 ps at SS), scan
-shift through every chain, the four-state check, the target checks and the
-hand-off views' read-back. What was
-not checked is listed in the record and in the integration notes: the DRC
-deck draws a fifth of the hub's windows a run (four draws, all clean, with
-their overlap not worked out), the register files and log RAM
-have typical views only, so figures through them are estimates, and the TT
-corner has no flat run.
+**Status: release 1.1, commit 9c87b07, is signed off at both levels
+(record `runs/release-7.rst`). Release 1.0, commit e359726, stays signed
+off and is rebuilt unchanged by the same run.**
 
 Release 1.1 adds the silent-input interrupt (`IRQ_STATUS[3]` and
 `IRQ_ENABLE[3]`) as a functional ECO on release 1.0's routed hub: a patch
 and a script in `eco/silent_irq`, with its own sign-off configuration
-`signoff/lbist_hub_silent_irq.toml` (record `runs/silent-irq-1.rst`). On
-its first build, made from release 1.0's own databases, the ECO'd hub
-gives `SIGNOFF PASS`, 30 checks, and 31 under the release bars, and the
-project's checks pass on it (flat timing, flat clock, scan shift, the
-four-state check, the target checks, the hand-off views' read-back). It
-adds 38 cells, moves and removes none and routes 138 nets again. The one
-`make signoff SIGNOFF_RELEASE=1` from a clean checkout that cuts release
-1.1 has not been run (about 3 h 10 min, estimated from release-6's step
-times and this build's), so release 1.1 has no commit yet.
+`signoff/lbist_hub_silent_irq.toml` (ECO record `runs/silent-irq-1.rst`).
+One `make signoff SIGNOFF_RELEASE=1` from a clean clone with an empty build
+folder and an empty HOME at commit 9c87b07 ran in 3 h 27 min on this
+machine (record `release-7`, partly beside a DRC draw at 4 cores).
+`lbist_slice` (28 checks), `lbist_hub` (29 checks) and the ECO'd hub
+`lbist_hub_silent_irq` (30 checks) each give `SIGNOFF PASS`, plainly and
+under the release bars, and all 27 steps of the run passed. The ECO'd hub:
+setup met at SS, hold +8.3 ps at FF, IR drop 1.88% against 2.25%, DRC and
+LVS clean, router clean; it adds 38 cells, moves and removes none and
+routes 138 nets again (goals 366, 0, 0 and 150). Flat timing over both
+levels passes in both modes (top setup +7.4 ps at SS, top hold +8.3 ps at
+FF), and so do the flat clock (insertion 488.1 ps, skew 78.1 ps, tap
+spread 7.6 ps at SS), scan shift through every chain (39,140 scan flops),
+the four-state check on the patched RTL, the target checks and the
+hand-off views' read-back of both releases.
+
+Release 1.0 (record `runs/release-6.rst`, commit e359726): `lbist_slice`
+and `lbist_hub` `SIGNOFF PASS` at 28 and 29 checks, plainly and under the
+release bars: slice setup +23.0 ps at SS and hold +1.8 ps at FF; hub setup
+met at SS, hold +8.3 ps at FF, IR drop 1.88%; flat top setup +15.5 ps and
+hold +8.3 ps; flat clock 488.5 ps, 78.2 ps and 7.6 ps at SS. `release-7`
+rebuilt it with the same figures and the same start database for the ECO.
+
+What was not checked is listed in the records and in the integration
+notes: the DRC deck draws a fifth of the hub's windows a run (for the ECO'd
+hub three draws, all clean, with their overlap not worked out), the
+register files and log RAM have typical views only, so figures through
+them are estimates, and the TT corner has no flat run.
 
 ## RTL freeze
 
@@ -58,37 +61,38 @@ Figures name the run in `runs/runs.csv`. Figures before routing use
 estimated parasitics, and every figure rests on typical-only SRAM views, so
 they are estimates until sign-off passes.
 
-The release 1.1 column gives the ECO'd hub's figures from its first build
-(runs `silent-irq-*`), with the unchanged slice; a dash means the figure
-is release 1.0's.
+The release 1.1 column gives the ECO'd hub's figures, with the unchanged
+slice; a dash means the figure is release 1.0's. Its runs named `-1` come
+from the ECO's first build and those named `-2` from `release-7`, with the
+same figures.
 
 | target | specification | release 1.0 | release 1.1 (ECO'd hub) | runs |
 |---|---|---|---|---|
 | clock, SS 0.63 V 100 C | 1.0 GHz | slice: setup +23.0 ps, routed and extracted | - | slice-signoff-8 |
-| | | hub: setup met at SS (the worst SS path is a lockup latch's borrowing path at 0.0 ps; `wf_w_out_data[1]` +11.2 ps after the ECO's three SLVT swaps) | setup met at SS (the same latch path at 0.0 ps); `irq_status[3]` +27.1 ps | hub-signoff-8, silent-irq-signoff-1 |
-| | | flat over both levels: top +15.5 ps, slices +23.0 ps | top +7.4 ps (`request_word[1]` into `u_summary`), slices +23.0 ps | flat-timing-9, silent-irq-flat-1 |
-| hold, FF | met | slice +1.8 ps; hub +8.3 ps; flat: top +8.3 ps (func and shift) | hub +8.3 ps; flat top +8.3 ps | slice-signoff-8, hub-signoff-8, flat-timing-9, silent-irq-signoff-1, silent-irq-flat-1 |
+| | | hub: setup met at SS (the worst SS path is a lockup latch's borrowing path at 0.0 ps; `wf_w_out_data[1]` +11.2 ps after the ECO's three SLVT swaps) | setup met at SS (the same latch path at 0.0 ps); `irq_status[3]` +27.1 ps | hub-signoff-8, silent-irq-signoff-1, -2 |
+| | | flat over both levels: top +15.5 ps, slices +23.0 ps | top +7.4 ps (`request_word[1]` into `u_summary`), slices +23.0 ps | flat-timing-9, silent-irq-flat-1, -2 |
+| hold, FF | met | slice +1.8 ps; hub +8.3 ps; flat: top +8.3 ps (func and shift) | hub +8.3 ps; flat top +8.3 ps | slice-signoff-8, hub-signoff-8, flat-timing-9, silent-irq-signoff-1, -2, silent-irq-flat-1, -2 |
 | uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | the same SDC | slice-signoff-8, hub-signoff-8 (sdc) |
 | slice cells | at most 48,000 (24,000 planned) | 29,444 synthesized; 31,671 placed | - | slice-signoff-8 (size, placement) |
-| top's own cells | at most 32,000 (16,000 planned) | 22,482 synthesized; 31,690 placed | 22,665 synthesized; 31,728 placed | hub-signoff-8, silent-irq-signoff-1 (size, placement) |
-| ECO: cells added, moved, removed | at most 366, 0, 0 (the ECO's own goals) | | 38, 0, 0 | silent-irq-signoff-1 (frozen, goals) |
-| ECO: nets routed again | at most 150 | | 138 | silent-irq-signoff-1 (frozen, goals) |
+| top's own cells | at most 32,000 (16,000 planned) | 22,482 synthesized; 31,690 placed | 22,665 synthesized; 31,728 placed | hub-signoff-8, silent-irq-signoff-1, -2 (size, placement) |
+| ECO: cells added, moved, removed | at most 366, 0, 0 (the ECO's own goals) | | 38, 0, 0 | silent-irq-signoff-1, -2 (frozen, goals) |
+| ECO: nets routed again | at most 150 | | 138 | silent-irq-signoff-1, -2 (frozen, goals) |
 | slice utilization | 52% | 51.5% placed; 54.5% final | - | check-targets-8 |
-| outline | 2:1 | 456.84 x 228.42 um | the same (frozen) | check-targets-8, silent-irq-targets-1 |
+| outline | 2:1 | 456.84 x 228.42 um | the same (frozen) | check-targets-8, silent-irq-targets-1, -2 |
 | channels between slices | at most 12 um | 10.0 um | - | check-targets-8 |
-| SLVT share | at most 25% of cells | slice 0.14%, hub 0.93%, flat 0.22% | hub 0.97%, flat 0.23% | check-targets-8, silent-irq-targets-1 |
-| hold buffers | under 10% of cell area | slice 3.45%, hub 7.59%, flat 3.88% | hub 7.58%, flat 3.88% | check-targets-8, silent-irq-targets-1 |
-| clock insertion | at most 600 ps | 488.5 ps at SS, 322.8 ps at FF, flat with extracted parasitics | 488.1 ps, 322.5 ps | flat-clock-8, silent-irq-flat-1 |
-| clock skew | 100 ps | 78.2 ps at SS, 61.1 ps at FF, flat | 78.1 ps, 61.0 ps | flat-clock-8, silent-irq-flat-1 |
-| tap spread across slices | at most 15 ps | 7.6 ps at SS, 5.1 ps at FF, flat | 7.6 ps, 5.1 ps | flat-clock-8, silent-irq-flat-1 |
-| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.53%; hub 1.88% (worst rail), with each slice's current at one node | hub 1.88% | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1 |
-| power | | slice 12.65 mW; hub 116.1 mW with the eight slices | hub 116.1 mW | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1 |
-| events retired per 1,000 cycles | at least 2,000 | 2,000 | 2,000 | slice-signoff-8, silent-irq-signoff-1 (goals) |
-| wavefront hop | at most 4 cycles | 4 | 4 | hub-signoff-8, silent-irq-signoff-1 (goals) |
-| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | hub 100% and 99.5% | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1 |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20; hub 29 of 30 and 17 of 20 (survivors judged in the bench's survivor notes) | hub 29 of 30 and 17 of 20, the same survivors | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1 |
-| scan shift | every chain | slice final: 4 chains pass; hub final: 8 chains pass | 8 chains pass (chains 0 and 1 one flop longer) | scan-shift-8, silent-irq-scan-1 |
-| DRC, LVS | clean | slice and hub: no marker, LVS clean; router count 0 after the hub's route and ECO | no marker, LVS clean, router count 0 | slice-signoff-8, hub-signoff-8, hub-eco-7, silent-irq-signoff-1 |
+| SLVT share | at most 25% of cells | slice 0.14%, hub 0.93%, flat 0.22% | hub 0.97%, flat 0.23% | check-targets-8, silent-irq-targets-1, -2 |
+| hold buffers | under 10% of cell area | slice 3.45%, hub 7.59%, flat 3.88% | hub 7.58%, flat 3.88% | check-targets-8, silent-irq-targets-1, -2 |
+| clock insertion | at most 600 ps | 488.5 ps at SS, 322.8 ps at FF, flat with extracted parasitics | 488.1 ps, 322.5 ps | flat-clock-8, silent-irq-flat-1, -2 |
+| clock skew | 100 ps | 78.2 ps at SS, 61.1 ps at FF, flat | 78.1 ps, 61.0 ps | flat-clock-8, silent-irq-flat-1, -2 |
+| tap spread across slices | at most 15 ps | 7.6 ps at SS, 5.1 ps at FF, flat | 7.6 ps, 5.1 ps | flat-clock-8, silent-irq-flat-1, -2 |
+| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.53%; hub 1.88% (worst rail), with each slice's current at one node | hub 1.88% | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2 |
+| power | | slice 12.65 mW; hub 116.1 mW with the eight slices | hub 116.1 mW | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2 |
+| events retired per 1,000 cycles | at least 2,000 | 2,000 | 2,000 | slice-signoff-8, silent-irq-signoff-1, -2 (goals) |
+| wavefront hop | at most 4 cycles | 4 | 4 | hub-signoff-8, silent-irq-signoff-1, -2 (goals) |
+| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | hub 100% and 99.5% | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2 |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20; hub 29 of 30 and 17 of 20 (survivors judged in the bench's survivor notes) | hub 29 of 30 and 17 of 20, the same survivors | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2 |
+| scan shift | every chain | slice final: 4 chains pass; hub final: 8 chains pass | 8 chains pass (chains 0 and 1 one flop longer) | scan-shift-8, silent-irq-scan-1, -2 |
+| DRC, LVS | clean | slice and hub: no marker, LVS clean; router count 0 after the hub's route and ECO | no marker, LVS clean, router count 0 | slice-signoff-8, hub-signoff-8, hub-eco-7, silent-irq-signoff-1, -2 |
 
 ## Hand-off views
 
@@ -152,6 +156,7 @@ steps passed, the patched copy's bench, coverage and mutants among them.
 slice took 74 minutes to GDS and the hub 2 h from synthesis to its routed
 database. In `release-5`, on a faster machine of the same kind, the whole
 script ran in 2 h 50 min from an empty build folder, and in `release-6`
-(release 1.0) in 2 h 40 min, with 8 threads a step. Builds go to
+(release 1.0) in 2 h 40 min, with 8 threads a step; `release-7` (release
+1.1, both releases and the ECO) took 3 h 27 min. Builds go to
 `build/`. Run records are in `runs/`, constraints in `constraints/`, the flow
 in `flow/`, and the sign-off configuration and the open items in `signoff/`.
