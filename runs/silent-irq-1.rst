@@ -294,7 +294,8 @@ Not run or not checked
 - This build started from release 1.0's databases as the run
   ``release-6`` left them, not from a clean checkout. The single
   ``make signoff SIGNOFF_RELEASE=1`` from a clean checkout that release 1.1
-  asks for was not run in this session, so release 1.1 is not cut.
+  needs was not part of this build. It was run later, at commit 9c87b07
+  (record ``release-7``), and gave the same layout and figures.
 - The taps slowed one existing top path by at least 8.1 ps, to +7.4 ps in
   flat timing (see above). Sign-off and flat timing pass on it.
 - The SLVT swaps on the marks' paths change eight existing cells of the
