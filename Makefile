@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test ci bench mutants early xcheck route-guard clean signoff FORCE
+.PHONY: all test ci bench mutants early xcheck route-guard clean signoff release-1.1 FORCE
 
 FORCE:
 
@@ -14,7 +14,6 @@ include flow/lbist_hub/rules.mk
 include scripts/check_targets.mk
 include scripts/scan_shift.mk
 include scripts/flat.mk
-include eco/silent_irq/rules.mk
 
 # FUNCTION
 bench:
@@ -55,3 +54,13 @@ SIGNOFF_RELEASE ?= 0
 signoff:
 	SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) bash scripts/signoff.sh
 include scripts/handoff.mk
+
+# EARLIER RELEASES
+# Release 1.0 and release 1.1 (its ECO'd hub) are rebuilt and signed off by
+# the make signoff of their own commit, in a clone under build/release-1.1.
+RELEASE_1_1_COMMIT := 9c87b07
+release-1.1:
+	rm -rf build/release-1.1
+	git clone --quiet --no-checkout . build/release-1.1
+	git -C build/release-1.1 checkout --quiet $(RELEASE_1_1_COMMIT)
+	$(MAKE) -C build/release-1.1 signoff SIGNOFF_RELEASE=$(SIGNOFF_RELEASE)

@@ -36,14 +36,6 @@ function_chain() {
   step mutants-hub signoff run signoff/lbist_hub.toml -j 6 --only mutants --out build/signoff/ci_mutants_hub
 }
 
-# Release 1.1's patched copy of the design and bench (eco/silent_irq).
-silent_irq_chain() {
-  step silent-irq-src make silent-irq-src
-  step bench-silent-irq signoff run signoff/lbist_hub_silent_irq.toml -j 4 --only lock,design,bench --out build/signoff/ci_bench_silent_irq
-  step coverage-silent-irq signoff run signoff/lbist_hub_silent_irq.toml -j 4 --only coverage --out build/signoff/ci_coverage_silent_irq
-  step mutants-silent-irq signoff run signoff/lbist_hub_silent_irq.toml -j 4 --only mutants --out build/signoff/ci_mutants_silent_irq
-}
-
 layout_chain() {
   step slice-place make slice-ci
   step scan-shift-slice make scan-shift-slice SCAN_SLICE_DB=build/lbist_slice/place.odb
@@ -61,9 +53,7 @@ function_chain &
 function_pid=$!
 layout_chain &
 layout_pid=$!
-silent_irq_chain &
-silent_irq_pid=$!
-wait $function_pid $layout_pid $silent_irq_pid
+wait $function_pid $layout_pid
 
 # A verdict line of FAIL or ERROR in any signoff log fails its step, even
 # where the exit code was 0.

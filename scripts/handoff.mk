@@ -5,16 +5,7 @@ HANDOFF_TARGETS := handoff handoff-sdc handoff-check handoff-check-bad handoff-c
 .PHONY: $(HANDOFF_TARGETS)
 
 ifndef HANDOFF_ALONE
-# The views and their read-back cover release 1.0's levels, then those of
-# release 1.1, whose hub is the silent-input interrupt ECO on release 1.0's
-# routed hub (build/silent_irq), with the same slice.
-SILENT_IRQ_HANDOFF := HANDOFF_FROM=build/silent_irq/handoff_from HANDOFF_OUT=build/handoff/silent_irq
-
-handoff handoff-check:
-	$(MAKE) --no-print-directory -f scripts/handoff.mk HANDOFF_ALONE=1 $@
-	$(MAKE) --no-print-directory -f scripts/handoff.mk HANDOFF_ALONE=1 $(SILENT_IRQ_HANDOFF) $@
-
-$(filter-out handoff handoff-check,$(HANDOFF_TARGETS)):
+$(HANDOFF_TARGETS):
 	$(MAKE) --no-print-directory -f scripts/handoff.mk HANDOFF_ALONE=1 $@
 else
 

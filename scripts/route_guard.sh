@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # The hub's two detailed-route stages, flow/lbist_hub/route_detail.tcl and
-# flow/lbist_hub/eco_route.tcl, and release 1.1's route of its ECO,
-# eco/silent_irq/route_attempt.tcl, each run on three router logs
+# flow/lbist_hub/eco_route.tcl, each run on three router logs
 # (tests/cases/route_guard), with the router and the database and constraint
 # commands stubbed (stubs.tcl). Each stage must fail on a log whose last
 # count is above zero and on one without a count, writing no routed
@@ -17,7 +16,7 @@ cd "$(dirname "$0")/.."
 root=$PWD
 cases=$root/tests/cases/route_guard
 work=$root/build/route_guard
-stages="$root/flow/lbist_hub/route_detail.tcl $root/flow/lbist_hub/eco_route.tcl $root/eco/silent_irq/route_attempt.tcl"
+stages="$root/flow/lbist_hub/route_detail.tcl $root/flow/lbist_hub/eco_route.tcl"
 rm -rf "$work"
 mkdir -p "$work"
 if [ "${1:-}" = --unguarded ]; then
@@ -45,7 +44,7 @@ check() {
   : > "$dir/build/reports/route_access_nets.txt"
   : > "$dir/root/flow/lbist_hub/load.tcl"
   local status=0
-  HUB_BUILD=$dir/build SILENT_BUILD=$dir/build HUB_ROOT=$dir/root HUB_FUNC_SDC=none HUB_SLICE_LEF=none \
+  HUB_BUILD=$dir/build HUB_ROOT=$dir/root HUB_FUNC_SDC=none HUB_SLICE_LEF=none \
     ROUTE_GUARD_LOG=$cases/$log ROUTE_GUARD_SCRIPT=$stage \
     openroad -no_init -no_splash -exit "$cases/stubs.tcl" > "$dir/out.log" 2>&1 || status=$?
   local got=pass
@@ -74,7 +73,7 @@ for stage in $stages; do
 done
 
 if [ "$failures" -gt 0 ]; then
-  echo "route guard: $failures of 9 cases wrong"
+  echo "route guard: $failures of 6 cases wrong"
   exit 1
 fi
-echo "route guard: 9 of 9 cases as expected"
+echo "route guard: 6 of 6 cases as expected"

@@ -50,25 +50,17 @@ slice_checks=$!
 
 # HUB
 step hub-layout make hub-final
-
-# RELEASE 1.1
-# The silent-input interrupt is a functional ECO on release 1.0's routed hub
-# (eco/silent_irq): patched copy, its synthesis, the netlist edit, repair,
-# route, fill and GDS. It runs, and then both releases' hand-off views, beside
-# the released hub's sign-off.
 (
-  step silent-irq-layout make silent-irq
   step handoff make handoff
 ) &
-silent_layout=$!
+handoff_views=$!
 # The hub's levels check reads the slice's own sign-off run, which must have
 # ended first: with an up-to-date hub the two runs would start together.
 wait $slice_checks
 step hub-signoff signoff run signoff/lbist_hub.toml -j "$jobs"
-wait $silent_layout
+wait $handoff_views
 
-# OWN CHECKS OF BOTH RELEASES, BESIDE THE LAST SIGN-OFF RUNS
-silent=build/silent_irq
+# OWN CHECKS, BESIDE THE RELEASE RUN
 (
   step scan-shift-hub make scan-shift-hub SCAN_SLICE_DB=build/lbist_slice/final.odb SCAN_HUB_DB=build/lbist_hub/final.odb
   step flat-timing make flat-timing
@@ -78,25 +70,10 @@ silent=build/silent_irq
   step check-targets-bad make check-targets-bad
   step handoff-check make handoff-check
   step handoff-check-bad make handoff-check-bad
-  step silent-irq-scan-shift make scan-shift-hub SCAN_BUILD=$silent/scan \
-    SCAN_SLICE_DB=build/lbist_slice/final.odb SCAN_HUB_DB=$silent/final.odb
-  step silent-irq-flat-timing make flat-timing FLAT_BUILD=$silent/flat \
-    FLAT_HUB_NETLIST=$silent/final.v FLAT_HUB_SPEF=$silent/final.spef
-  step silent-irq-flat-clock make flat-clock FLAT_BUILD=$silent/flat \
-    FLAT_HUB_NETLIST=$silent/final.v FLAT_HUB_SPEF=$silent/final.spef
-  step silent-irq-xcheck env XCHECK_SRC=$silent/src XCHECK_OUT=$silent/xcheck bash scripts/xcheck.sh
-  step silent-irq-check-targets make check-targets HUB_ODB=$silent/final.odb TARGETS_BUILD=$silent/targets
 ) &
 own_checks=$!
 if [ "$release" = 1 ]; then
-  step hub-release signoff run signoff/lbist_hub.toml -j "$jobs" --release --out build/signoff/release_hub &
-  hub_release=$!
-fi
-step silent-irq-signoff signoff run signoff/lbist_hub_silent_irq.toml -j "$jobs"
-if [ "$release" = 1 ]; then
-  wait $hub_release
-  step silent-irq-release signoff run signoff/lbist_hub_silent_irq.toml -j "$jobs" --release \
-    --out build/signoff/release_silent_irq
+  step hub-release signoff run signoff/lbist_hub.toml -j "$jobs" --release --out build/signoff/release_hub
 fi
 wait $own_checks
 

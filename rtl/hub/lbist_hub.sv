@@ -199,6 +199,7 @@ module lbist_hub (
   logic [17:0] wf_status;
   logic [15:0] wf_dropped;
   logic        wf_done;
+  logic        wf_silent;
 
   lbist_regs u_regs (
     .clk                 (clk),
@@ -236,6 +237,7 @@ module lbist_hub (
     .wf_status           (wf_status),
     .wf_dropped          (wf_dropped),
     .wf_done             (wf_done),
+    .wf_silent           (wf_silent),
     .irq                 (irq)
   );
 
@@ -349,7 +351,8 @@ module lbist_hub (
     .out_ready          (wf_out_ready),
     .status             (wf_status),
     .dropped            (wf_dropped),
-    .done_event         (wf_done)
+    .done_event         (wf_done),
+    .silent_event       (wf_silent)
   );
 
   // CORRIDOR

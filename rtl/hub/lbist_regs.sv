@@ -45,6 +45,7 @@ module lbist_regs (
   input  logic [17:0] wf_status,
   input  logic [15:0] wf_dropped,
   input  logic        wf_done,
+  input  logic        wf_silent,
 
   output logic        irq
 );
@@ -75,9 +76,9 @@ module lbist_regs (
 
   access_state_t state;
   logic          abandoned;      // the AXI reset dropped this read before its ring response
-  logic [2:0]    irq_status;
-  logic [2:0]    irq_enable;
-  logic [2:0]    irq_clear;
+  logic [3:0]    irq_status;
+  logic [3:0]    irq_enable;
+  logic [3:0]    irq_clear;
   logic [31:0]   read_data;
 
   logic       start;
@@ -159,8 +160,8 @@ module lbist_regs (
     end else if (first_page) begin
       case (word)
         HUB_ID:           read_data = {24'd0, hub_id};
-        IRQ_STATUS:       read_data = {29'd0, irq_status};
-        IRQ_ENABLE:       read_data = {29'd0, irq_enable};
+        IRQ_STATUS:       read_data = {28'd0, irq_status};
+        IRQ_ENABLE:       read_data = {28'd0, irq_enable};
         MARCH_SELECT:     read_data = {22'd0, march_select};
         MARCH_LAST:       read_data = march_last;
         MARCH_TIMEOUT:    read_data = {22'd0, march_timeout};
@@ -200,7 +201,7 @@ module lbist_regs (
           HUB_ID:
             hub_id <= request_data[7:0];
           IRQ_ENABLE:
-            irq_enable <= request_data[2:0];
+            irq_enable <= request_data[3:0];
           MARCH_SELECT:
             march_select <= request_data[9:0];
           MARCH_LAST:
@@ -229,14 +230,14 @@ module lbist_regs (
 
   // INTERRUPT
   // An event in the same cycle as its clearing write wins, so no event is lost.
-  assign irq_clear = (local_write && word == IRQ_STATUS) ? request_data[2:0] : 3'd0;
+  assign irq_clear = (local_write && word == IRQ_STATUS) ? request_data[3:0] : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       irq_status <= '0;
       irq <= 1'b0;
     end else begin
-      irq_status <= (irq_status & ~irq_clear) | {record_valid, wf_done, march_done};
+      irq_status <= (irq_status & ~irq_clear) | {wf_silent, record_valid, wf_done, march_done};
       irq <= |(irq_status & irq_enable);
     end
   end

@@ -35,7 +35,8 @@ module lbist_wavefront (
   // STATUS
   output logic [17:0]      status,
   output logic [15:0]      dropped,
-  output logic             done_event
+  output logic             done_event,
+  output logic             silent_event    // an expected input is marked silent
 );
 
   localparam logic [3:0] KIND_START = 4'd1;
@@ -68,6 +69,7 @@ module lbist_wavefront (
   logic [3:0]       silent;
   logic [3:0]       silent_pending;
   logic [3:0]       silent_sent;
+  logic [3:0]       silent_mark;
 
   for (genvar port = 0; port < 4; port++) begin : g_input
     lbist_wf_input u_input (
@@ -96,7 +98,8 @@ module lbist_wavefront (
       .ended          (ended[port]),
       .silent         (silent[port]),
       .silent_pending (silent_pending[port]),
-      .silent_sent    (silent_sent[port])
+      .silent_sent    (silent_sent[port]),
+      .silent_mark    (silent_mark[port])
     );
   end
 
@@ -468,5 +471,6 @@ module lbist_wavefront (
   end
 
   assign status = {ended, silent, wave_done, wave_open, wave};
+  assign silent_event = |silent_mark;
 
 endmodule

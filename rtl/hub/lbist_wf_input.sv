@@ -33,7 +33,8 @@ module lbist_wf_input (
   output logic        ended,
   output logic        silent,
   output logic        silent_pending,
-  input  logic        silent_sent
+  input  logic        silent_sent,
+  output logic        silent_mark     // the input is marked silent in this cycle
 );
 
   localparam logic [3:0] KIND_START = 4'd1;
@@ -201,6 +202,8 @@ module lbist_wf_input (
   end
 
   // INPUT STATE
+  assign silent_mark = rst_n && !open_event && timeout_now;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ended <= 1'b0;

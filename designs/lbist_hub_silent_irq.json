@@ -1,82 +1,0 @@
-{
-  "top": "lbist_hub",
-  "files": [
-    "build/silent_irq/src/rtl/common/lbist_clock_gate.sv",
-    "build/silent_irq/src/rtl/slice/*.sv",
-    "build/silent_irq/src/rtl/hub/*.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "more_resets": [
-    {
-      "port": "s_axi_aresetn",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "lbist_hub_tb",
-    "files": [
-      "build/silent_irq/src/model/lbist_hub_model_pkg.sv",
-      "build/silent_irq/src/tb/lbist_hub_tb_pkg.sv",
-      "build/silent_irq/src/tb/lbist_hub_tb_axi.sv",
-      "build/silent_irq/src/tb/lbist_hub_tb_links.sv",
-      "build/silent_irq/src/tb/lbist_hub_tb_tile.sv",
-      "build/silent_irq/src/tb/lbist_hub_tb_wave.sv",
-      "build/silent_irq/src/tb/lbist_hub_tb.sv"
-    ],
-    "inc": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=wavefront",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=training",
-      "+test=march",
-      "+test=wave_cut",
-      "+test=picker",
-      "+test=pause",
-      "+test=log",
-      "+test=summary",
-      "+test=regs,silent_irq"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/silent_irq/src/model/lbist_hub_model_pkg.sv",
-  "macros": [
-    "lbist_slice",
-    "fakeregfile_128x64",
-    "fakeram7_64x28"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/lbist_hub/config.mk",
-    "sdc": [
-      "constraints/lbist_hub.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_wavefront_hop_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": [
-      "Offline Test and Diagnosis of Network-on-Chips",
-      "Redefining and Testing Interconnect Faults in Mesh NoCs",
-      "Low-Area Boundary BIST Architecture for Mesh-like Network-on-Chip"
-    ]
-  }
-}
