@@ -1,7 +1,7 @@
 set_units -time ps -capacitance fF
 
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 
 # divider gate, found by its cell under lbist_clkdiv
 set divider_gates {}

@@ -1,7 +1,7 @@
 set_units -time ps -capacitance fF
 
 # CLOCK
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -51,7 +51,7 @@ set_output_delay {*}$outside -min 0 [get_ports {link_tx[*] link_group[*]}]
 # is closed inside the partition.
 set_input_delay {*}$outside -max 370 [get_ports {ring_in[*]}]
 set_input_delay {*}$outside -min 12 [get_ports {ring_in[*]}]
-set_output_delay {*}$outside -max 700 [get_ports {ring_out[*]}]
+set_output_delay {*}$outside -max 609 [get_ports {ring_out[*]}]
 set_output_delay {*}$outside -min -60 [get_ports {ring_out[*]}]
 
 # RESET

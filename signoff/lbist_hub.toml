@@ -7,6 +7,12 @@ synth = "build/lbist_hub/synth.v"
 odb = "build/lbist_hub/final.odb"
 gds = "build/lbist_hub/final.gds"
 
+# SPEED GRADE
+# Release 2.0 runs clk at 1.1 GHz; the locked limits give the longest period.
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lbist_hub.func.sdc"]

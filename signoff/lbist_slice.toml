@@ -7,6 +7,12 @@ synth = "build/lbist_slice/synth.v"
 odb = "build/lbist_slice/final.odb"
 gds = "build/lbist_slice/final.gds"
 
+# SPEED GRADE
+# Release 2.0 runs clk at 1.1 GHz; the locked limits give the longest period.
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lbist_slice.func.sdc"]
@@ -32,7 +38,7 @@ input_ns = [0.012, 0.37]
 [[timing.port]]
 name = ["ring_out*"]
 modes = ["func"]
-output_ns = [-0.06, 0.7]
+output_ns = [-0.06, 0.609]
 
 [[timing.port]]
 name = ["rst_n"]

@@ -18,9 +18,9 @@ read_constraints constraints/lbist_slice.func.sdc
 swap_scan_flops scan_en
 
 # CORE SIZE
-# A square on the outline grid that holds the scan netlist and the macros at
-# the target utilization. The tree and the repairs after placement add two to
-# three points.
+# The core is the one frozen at RTL freeze, since the hub's outline and both
+# die-area goals follow from it. Synthesis only moves the utilization, which
+# must stay in the band that the frozen side allows at 52%.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -34,11 +34,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set side [expr {ceil(sqrt($core_area) / $outline_grid) * $outline_grid}]
+set side $core_side
 set die_side [expr {$side + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $side $side $die_side $die_side]
+set synth_share [expr {($cell_area + $macro_area) / ($side * $side)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, synthesized %.1f%%" \
+  $cell_area $macro_area $side $side $die_side $die_side [expr {100 * $synth_share}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_side $die_side] \

@@ -1,5 +1,6 @@
 # FLOORPLAN
 set utilization     0.52   ;# synthesized cells, scan flops swapped in, and macros over the core
+set core_side       95.04  ;# frozen at RTL freeze, die 97.20 um square
 set outline_grid    2.16   ;# die sides and core margin on the site, row and M2-M5 track grids
 set core_margin     1.08
 set macro_halo      1.08   ;# rows are cut this far around every macro
