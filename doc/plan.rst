@@ -25,8 +25,9 @@ Levels and names
    * - levels
      - ``lbist_hub`` (top), ``lbist_slice`` (partition, eight copies)
    * - clocks
-     - ``clk`` (1.0 GHz, port ``clk``), ``axi_clk`` (500 MHz, generated in
-       the hub)
+     - ``clk`` (port ``clk``), ``axi_clk`` (``clk`` divided by 2, generated
+       in the hub); 1.1 GHz and 550 MHz from release 2.0, 1.0 GHz and
+       500 MHz before
    * - modes
      - ``func`` (``test_mode`` = 0, ``scan_en`` = 0), ``shift``
        (``test_mode`` = 1, ``scan_en`` = 1, ``clk`` at 100 MHz)
@@ -533,6 +534,119 @@ same netlist and placement with this grid (hub run 4). Sign-off's own figures
 on the routed hub of release-2 were 24.4 mV and 28.6 mV, so the estimate is
 close on VSS and reads the spine's south rows 8 mV higher on VDD.
 With the new grid the worst point on both rails is a slice's single node.
+
+Speed grade: 1.1 GHz
+--------------------
+
+Release 2.0 runs the same hub at a faster core clock. Both levels are
+implemented again, and the function is release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - release 1.x
+     - release 2.0
+   * - ``clk`` (``func``)
+     - 1.000 ns
+     - 0.909 ns
+   * - ``axi_clk`` (``func``)
+     - 2.000 ns
+     - 1.818 ns
+   * - ``clk`` (``shift``)
+     - 10 ns
+     - 10 ns
+
+Every other target stays, and the top's port budgets stay as absolute delays,
+since they are the neighbours' and the tile bus's timing. A port path inside
+the hub therefore loses all 91 ps: of 909 ps less 30 ps of uncertainty, a
+link path keeps 529 ps, a wavefront path 329 ps, a mesh or tile path 379 ps,
+and an AXI path 888 ps of its 1,818 ps.
+
+Sign-off holds each port register's clock arrival within 5% of the period
+of the mean arrival, 45.4 ps at 0.909 ns (50 ps before). The clock tree
+stage of each level reports that spread.
+
+Slice budgets at 0.909 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's budgets were split for a 1,000 ps cycle. They are split again
+for 909 ps, each part keeping the time that its own path needs, so that the
+91 ps come off the side with room to give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input max / min (ps)
+     - output max / min (ps)
+     - left inside the slice (ps)
+   * - ``link_rx``, ``link_tx``, ``link_group``
+     - 370 / 0
+     - 370 / 0
+     - 509 (was 600)
+   * - ``ring_in``
+     - 370 / 12
+     -
+     - 509, the receiver
+   * - ``ring_out``
+     -
+     - 609 / -60 (was 700 / -60)
+     - 270, the sender
+   * - ``rst_n``
+     - 150 / 0
+     -
+     - 729 (was 820)
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 500 / 0
+     - 500 / 0
+     - 379 (was 470)
+
+- Link ports keep 370 ps, the top's absolute 350 ps plus about 20 ps for the
+  band between the die edge and the slice. Both ends are registers at the
+  slice's pins, so the slice gives up the 91 ps.
+- A ring hop has one cycle from the sender's register to the receiver's. At
+  1,000 ps the sender had 270 ps, the top 100 ps and the receiver 600 ps,
+  less 30 ps of uncertainty. The sender's 270 ps holds its clock to output
+  (about 65 ps at SS), the hold buffers of its negative minimum (about
+  100 ps) and its wire to the pin, none of which shrink with the period. The
+  top's 100 ps is the S3 to S4 hop down the east end. So the sender and the
+  top keep their time, and the receiver takes the cut: ``ring_in`` stays at
+  270 + 100 = 370 ps, and ``ring_out`` becomes 909 - 30 - 270 = 609 ps, which
+  leaves the receiver 909 - 30 - 370 = 509 ps. The sender's path keeps its
+  hold buffers, so it is neither sized up nor swapped to SLVT. The minimums
+  follow from hold alone and stay as they were (see Clocking).
+- ``rst_n`` keeps 150 ps for the top's reset register beside the slice pin
+  (about 65 ps clock to output and 20 um with one buffer). The slice's reset
+  tree takes the rest.
+- The scan and test ports keep the top's 500 ps for its other ports. In
+  ``func`` the scan enable and the test mode are constant, and the scan ports
+  meet only chain ends.
+
+In ``shift`` every slice port keeps 3,500 ps each way.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The outline is frozen, so the slice floorplan takes the frozen core,
+95.04 um square, as a fixed figure and no longer derives it from synthesis.
+At 52% the core side lies on a 2.16 um grid, so the utilization of the
+placed slice may lie within half a grid step of the target, from 50.8% to
+53.2%. Release 1.0 placed at 51.5%, which leaves about 150 um2 for the
+faster clock's growth in synthesis and in placement repair together. The
+floorplan prints the synthesized share and the target check reads the
+placed one at each run.
+
+Flow at 0.909 ns
+~~~~~~~~~~~~~~~~
+
+- Every port register is placed at its pin by script after global placement
+  (``flow/common/pins.tcl``), ahead of legalization.
+- Setup repair at placement first sizes and buffers in LVT, then opens SLVT
+  for what is left, which should be paths within 10% of the period. Each
+  step prints its SLVT share against a working budget of 10% of cells per
+  level, well under the 25% bar, so that leakage and hold stay in hand.
+- Hold repair stays RVT.
 
 Vt and flow
 -----------

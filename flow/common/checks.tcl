@@ -67,3 +67,64 @@ proc check_supplies {nets} {
   }
   puts "check_power_grid: $nets connected"
 }
+
+# SLVT share of the standard cells, against the working budget of 10%
+proc report_slvt_share {label} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set worst [sta::worst_slack -max]
+  puts [format "vt: %s: %d SLVT of %d cells (%.2f%%, budget 10%%), setup WNS %.1f ps" $label $slvt $cells \
+    [expr {100.0 * $slvt / max($cells, 1)}] $worst]
+  if {$slvt > 0.10 * $cells} {
+    puts "vt: WARNING: $label: SLVT share over the 10% working budget"
+  }
+}
+
+# PATH CLASSES
+# The worst setup endpoints of a scene, grouped by the RTL units at their two
+# ends: the first level of the instance path, a slice instance, or a port
+# group. One line a class, worst first.
+proc path_unit {pin} {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    regsub {\[.*$} $name "" name
+    regsub {^(link\d|wf_[nsew]|mesh_[ns]|s_axi|tile|link|ring)_.*$} $name {\1} name
+    return "port $name"
+  }
+  set path [split $name /]
+  if {[llength $path] > 2 || [string match u_slice* [lindex $path 0]]} {
+    return [lindex $path 0]
+  }
+  return "(top)"
+}
+
+proc path_classes {scene endpoints lines} {
+  set groups {}
+  foreach path_end [find_timing_paths -path_delay max -scenes $scene -group_path_count $endpoints -endpoint_path_count 1] {
+    set key "[path_unit [get_property $path_end startpoint]] -> [path_unit [get_property $path_end endpoint]]"
+    set slack [get_property $path_end slack]
+    if {![dict exists $groups $key]} {
+      dict set groups $key [list 0 $slack [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]]]
+    }
+    dict set groups $key [lreplace [dict get $groups $key] 0 0 [expr {[lindex [dict get $groups $key] 0] + 1}]]
+  }
+  set rows {}
+  dict for {key row} $groups {
+    lassign $row count slack start end
+    lappend rows [list $slack [format "%8.1f %6d  %-34s %s -> %s" $slack $count $key $start $end]]
+  }
+  set text {}
+  foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$lines - 1}]] {
+    lappend text [lindex $row 1]
+  }
+  return [join $text \n]
+}

@@ -39,3 +39,132 @@ proc snap_to_track {track_grid axis value dbu} {
   }
   return [expr {$best / double($dbu)}]
 }
+
+# PORT REGISTERS
+# The register behind each port is the flop that the port reaches through
+# buffers and inverters, and through at most one gate (a select mux, a load
+# enable), whose other flops count too. Each register is moved to the mean of its
+# ports' pins, just inside the core, for the legalizer to settle.
+proc is_port_flop {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc port_input_flops {net depth allow_gate} {
+  set flops {}
+  if {$depth > 4} {
+    return $flops
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[is_port_flop $inst]} {
+      lappend flops $inst
+      continue
+    }
+    if {[$master isBlock] || [$master isSequential]} continue
+    set repeater [is_repeater $inst]
+    if {!$repeater && !$allow_gate} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend flops {*}[port_input_flops [$output getNet] [expr {$depth + 1}] \
+          [expr {$repeater ? $allow_gate : 0}]]
+      }
+    }
+  }
+  return $flops
+}
+
+proc port_output_flops {net depth allow_mux} {
+  if {$depth > 4} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_port_flop $inst]} {
+      return [list $inst]
+    }
+    set next_mux [expr {$allow_mux && ![is_repeater $inst]}]
+    if {![is_repeater $inst] && !$allow_mux} {
+      return {}
+    }
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+      return {}
+    }
+    set flops {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend flops {*}[port_output_flops [$input getNet] [expr {$depth + 1}] \
+          [expr {$next_mux ? 0 : $allow_mux}]]
+      }
+    }
+    return $flops
+  }
+  return {}
+}
+
+proc place_port_registers {skip_ports} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set inset 2000
+  set sums [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set name [$bterm getName]
+    set skip 0
+    foreach pattern $skip_ports {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    if {$skip || [$bterm getNet] eq "NULL"} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$bterm getIoType] eq "INPUT"} {
+      # A gate between pin and register counts only where the port reaches a
+      # few registers, never for a reset or an enable that reaches hundreds.
+      set flops [lsort -unique [port_input_flops [$bterm getNet] 0 1]]
+      if {[llength $flops] > 4} {
+        set flops [port_input_flops [$bterm getNet] 0 0]
+      }
+    } else {
+      set flops [port_output_flops [$bterm getNet] 0 1]
+    }
+    foreach inst [lsort -unique $flops] {
+      dict lappend sums [$inst getName] [list $x $y]
+    }
+  }
+
+  set moved 0
+  set distance 0.0
+  dict for {name points} $sums {
+    set inst [$block findInst $name]
+    if {[$inst isFixed]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set master [$inst getMaster]
+    set x [expr {round($sum_x / [llength $points]) - [$master getWidth] / 2}]
+    set y [expr {round($sum_y / [llength $points]) - [$master getHeight] / 2}]
+    set x [expr {max([$core xMin] + $inset, min($x, [$core xMax] - $inset - [$master getWidth]))}]
+    set y [expr {max([$core yMin] + $inset, min($y, [$core yMax] - $inset - [$master getHeight]))}]
+    set old [$inst getLocation]
+    set distance [expr {$distance + abs([lindex $old 0] - $x) + abs([lindex $old 1] - $y)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "pins: %d port registers moved to their pins, %.1f um on average" \
+    $moved [expr {$moved ? $distance / $moved / $dbu : 0.0}]]
+  return $moved
+}

@@ -3,6 +3,8 @@ source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
 source $::env(HUB_ROOT)/flow/lbist_hub/flow_mode.tcl
 source $::env(HUB_ROOT)/flow/common/scan.tcl
 source $::env(HUB_ROOT)/flow/lbist_hub/scan.tcl
+source $::env(HUB_ROOT)/flow/common/pins.tcl
+source $::env(HUB_ROOT)/flow/common/checks.tcl
 
 # LIBRARY CELLS
 # LVT carries the logic. RVT is kept for hold buffers later, and SLVT is let in only for setup repair.
@@ -26,6 +28,9 @@ foreach port {test_mode scan_en} {
 # GLOBAL PLACEMENT
 global_placement -density 0.6 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
+# PORT REGISTERS
+place_port_registers {clk scan_* test_mode link*}
+
 # SCAN CHAINS
 stitch_top_chains scan_in scan_out 4 DLLx1_ASAP7_75t_L 16
 global_connect
@@ -37,11 +42,16 @@ detailed_placement
 check_placement -verbose
 
 # SETUP REPAIR
+# Sizing and buffering in LVT first, then SLVT for what is left, within a
+# working budget of 10% of the cells. Flops and latches stay LVT.
 estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
+report_slvt_share lvt_repair
 unset_dont_use *_ASAP7_75t_SL
-set_dont_use {DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
+set_dont_use {DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
 repair_timing -setup -setup_margin 10 -repair_tns 100
 set_dont_use *_ASAP7_75t_SL
+report_slvt_share slvt_repair
 detailed_placement
 optimize_mirroring
 check_placement -verbose

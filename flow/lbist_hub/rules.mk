@@ -179,6 +179,7 @@ $(HUB_BUILD)/stamps/pdn.sha: FORCE
 
 $(HUB_BUILD)/stamps/place.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/place.tcl $(HUB_FLOW)/scan.tcl $(HUB_FLOW)/flow_mode.tcl $(HUB_ROOT)/flow/common/scan.tcl \
+	  $(HUB_ROOT)/flow/common/pins.tcl $(HUB_ROOT)/flow/common/checks.tcl \
 	  $(HUB_SLICE_LIB_SS) $(HUB_SLICE_LIB_FF)
 
 $(HUB_BUILD)/stamps/cts.sha: FORCE

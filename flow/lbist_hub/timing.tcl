@@ -1,5 +1,6 @@
 set stage_input $::env(HUB_BUILD)/place.odb
 source $::env(HUB_ROOT)/flow/lbist_hub/load.tcl
+source $::env(HUB_ROOT)/flow/common/checks.tcl
 set reports $::env(HUB_BUILD)/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -56,41 +57,8 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap
   > $reports/worst_setup_ss.txt
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $reports/worst_hold_ff.txt
 
-# Each failing endpoint is named by the RTL units at its two ends: the first level of the instance
-# path, a slice instance, or a port group.
-proc unit_of {pin} {
-  set name [get_full_name $pin]
-  if {[string first / $name] < 0} {
-    regsub {\[.*$} $name "" name
-    regsub {^(link\d|wf_[nsew]|mesh_[ns]|s_axi|tile)_.*$} $name {\1} name
-    return "port $name"
-  }
-  set path [split $name /]
-  if {[llength $path] > 2 || [string match u_slice* [lindex $path 0]]} {
-    return [lindex $path 0]
-  }
-  return "(top)"
-}
-
-set groups {}
-foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 2000 -endpoint_path_count 1] {
-  set key "[unit_of [get_property $path_end startpoint]] -> [unit_of [get_property $path_end endpoint]]"
-  set slack [get_property $path_end slack]
-  if {![dict exists $groups $key]} {
-    dict set groups $key [list 0 $slack [get_full_name [get_property $path_end startpoint]] \
-      [get_full_name [get_property $path_end endpoint]]]
-  }
-  dict set groups $key [lreplace [dict get $groups $key] 0 0 [expr {[lindex [dict get $groups $key] 0] + 1}]]
-}
-set lines {}
-dict for {key row} $groups {
-  lassign $row count slack start end
-  lappend lines [list $slack [format "%8.1f %6d  %-34s %s -> %s" $slack $count $key $start $end]]
-}
 puts $summary "\nworst 2000 setup endpoints at SS by unit (worst slack ps, endpoints, units, worst path):"
-foreach line [lrange [lsort -real -index 0 $lines] 0 24] {
-  puts $summary [lindex $line 1]
-}
+puts $summary [path_classes ss 2000 25]
 close $summary
 
 # CONGESTION

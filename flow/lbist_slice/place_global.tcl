@@ -1,6 +1,7 @@
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source flow/common/pins.tcl
 source flow/lbist_slice/settings.tcl
 
 set build build/lbist_slice
@@ -20,6 +21,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # CI needs.
 global_placement -timing_driven -routability_driven -density 0.60 \
   -timing_driven_net_reweight_overflow {30}
+
+# PORT REGISTERS
+place_port_registers {clk scan_* test_mode}
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

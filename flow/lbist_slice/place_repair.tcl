@@ -15,10 +15,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # SETUP REPAIR
-# SLVT is open here only, for the critical paths.
+# Sizing and buffering in LVT first. SLVT is then opened for what is left,
+# which should be paths within 10% of the period, and its share is held to a
+# working budget of 10% of the cells.
+repair_timing -setup -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
+report_slvt_share lvt_repair
 unset_dont_use {*_ASAP7_75t_SL}
 repair_timing -setup -repair_tns 100
 set_dont_use {*_ASAP7_75t_SL}
+report_slvt_share slvt_repair
 
 # HOLD REPAIR
 # Hold buffers are RVT: the LVT and SLVT buffers are barred for this step.

@@ -13,6 +13,11 @@ report_tns -max >> $reports/setup.txt
 report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 >> $reports/setup.txt
 
+set classes [open $reports/path_classes.txt w]
+puts $classes "worst 2000 setup endpoints at SS by unit (worst slack ps, endpoints, units, worst path):"
+puts $classes [path_classes ss 2000 25]
+close $classes
+
 report_worst_slack -min > $reports/hold.txt
 report_tns -min >> $reports/hold.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $reports/hold.txt

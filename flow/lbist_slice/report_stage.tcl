@@ -54,3 +54,48 @@ dict for {vt count} $counts {
 puts $summary [format "hold buffers %.1f um2, %.1f%% of cell area" $hold_area [expr {100 * $hold_area / $cell_area}]]
 puts $summary [format "clock buffers %.1f um2" $clock_area]
 close $summary
+
+# PORT REGISTER ARRIVALS
+# Sign-off holds the clock arrival of every register on a port path within
+# 5% of the period of the mean register arrival. With both corners loaded the
+# latest arrival is SS's and the earliest FF's.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set period [get_property [get_clocks clk] period]
+  set register_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_memory]} {
+      lappend register_pins $pin
+    }
+  }
+  set port_cells {}
+  set inputs [get_ports -filter "direction == input" {link_rx* ring_in* rst_n}]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    dict set port_cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  set outputs [get_ports -filter "direction == output" {link_tx* link_group* ring_out*}]
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set port_cells [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+  }
+  set spread [open $reports/${stage}_port_registers.txt w]
+  foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
+    set all [lmap pin $register_pins {get_property $pin $property}]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set worst 0.0
+    set worst_cell ""
+    set count 0
+    foreach cell [dict keys $port_cells] {
+      foreach pin [get_pins -quiet -of_objects [get_cells $cell] -filter "is_clock"] {
+        set offset [expr {[get_property $pin $property] - $mean}]
+        incr count
+        if {abs($offset) > abs($worst)} {
+          set worst $offset
+          set worst_cell $cell
+        }
+      }
+    }
+    puts $spread [format "%s: %d port registers, mean register arrival %.1f ps, farthest %+.1f ps (%s), bound %.1f ps" \
+      $corner $count $mean $worst $worst_cell [expr {0.05 * $period}]]
+  }
+  close $spread
+  puts [exec cat $reports/${stage}_port_registers.txt]
+}

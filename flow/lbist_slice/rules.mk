@@ -181,10 +181,10 @@ $(SLICE_BUILD)/stamps/grid.sha: FORCE
 	@bash scripts/stamp.sh $@ flow/lbist_slice/power_grid.tcl
 
 $(SLICE_BUILD)/stamps/global.sha: FORCE
-	@bash scripts/stamp.sh $@ flow/lbist_slice/place_global.tcl flow/lbist_slice/flow_mode.tcl
+	@bash scripts/stamp.sh $@ flow/lbist_slice/place_global.tcl flow/lbist_slice/flow_mode.tcl flow/common/pins.tcl
 
 $(SLICE_BUILD)/stamps/place.sha: FORCE
-	@bash scripts/stamp.sh $@ flow/lbist_slice/place_repair.tcl flow/lbist_slice/flow_mode.tcl flow/lbist_slice/report.tcl
+	@bash scripts/stamp.sh $@ flow/lbist_slice/place_repair.tcl flow/lbist_slice/flow_mode.tcl flow/lbist_slice/report.tcl flow/common/checks.tcl
 
 $(SLICE_BUILD)/stamps/cts.sha: FORCE
 	@bash scripts/stamp.sh $@ flow/lbist_slice/cts.tcl $(SLICE_STAGE_TCL)
