@@ -139,16 +139,25 @@ proc report_port_registers {file corner} {
   set mean [mean_top_arrival $corner]
   puts $channel [format "port registers, %s corner, ps from the clk pin; top registers' mean %.1f ps" $corner $mean]
   puts $channel [format "%-8s %9s %9s %9s %9s %9s" interface registers earliest latest mean "from mean"]
+  set farthest 0.0
   foreach {name patterns} $port_interfaces {
     set arrivals [lmap pin [port_register_clock_pins $patterns] {arrival $pin $corner}]
     if {![llength $arrivals]} {
       puts $channel [format "%-8s %9d" $name 0]
       continue
     }
+    foreach value $arrivals {
+      if {abs($value - $mean) > abs($farthest)} {
+        set farthest [expr {$value - $mean}]
+      }
+    }
     set interface_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     puts $channel [format "%-8s %9d %9.1f %9.1f %9.1f %+9.1f" $name [llength $arrivals] \
       [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $interface_mean [expr {$interface_mean - $mean}]]
   }
+  # Sign-off's bound on a port register's arrival is 5% of the period.
+  puts $channel [format "farthest port register from the mean: %+.1f ps, bound %.1f ps" $farthest \
+    [expr {0.05 * [get_property [get_clocks clk] period]}]]
   close $channel
   puts [exec cat $file]
 }
