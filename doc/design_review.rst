@@ -190,3 +190,73 @@ covers it. Bench runs are named as ``signoff`` names them (``test=NAME``).
        the end packet has left the hub.
      - ``test=wave_cut``: the parent moves from N to E between waves, with
        every input forwarding traffic.
+
+Speed grade review
+------------------
+
+The 1.1 GHz grade (release 2.0) was reviewed from the requirements, the plan
+with its speed-grade section, the sign-off limits and the records of
+releases 1.0 and 1.1, on the grade against its budgets across the boundaries
+between the levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R14
+     - The slice's ring budgets split a 1,000 ps hop (``ring_out`` 700 ps,
+       ``ring_in`` 370 ps). Kept at 909 ps, the sender has 179 ps, and
+       ``u_ring_stop/ring_out[18]`` needed 206.5 ps at placement, on a path
+       whose hold buffers rule out upsizing.
+     - blocking
+     - Every budgeted slice port is worked out again at 909 ps (plan, Slice
+       budgets at 0.909 ns): ``ring_out`` 609 ps, ``ring_in`` 370 ps, the
+       receiver 509 ps.
+     - Slice placed timing at 0.909 ns (``grade-place-1``), and flat timing
+       of every ring hop, S3 to S4 included, at SS and FF.
+   * - R15
+     - One spare flit register fed all four wavefront ports' output muxes,
+       with the W and E pins about 450 um apart: ``show_spare[3]`` to
+       ``wf_w_out_data[1]`` had +11.2 ps at 1.0 GHz, about -80 ps at
+       0.909 ns.
+     - serious
+     - A spare register and a select for each port, placed with its slot
+       register at the port's pins; the registered select is the only logic
+       after a port register; the hop stays at 4 cycles.
+     - Hub placed timing at 0.909 ns on every ``wf_*_out`` path
+       (``grade-place-1``); ``test=wavefront``, ``test=wave_cut`` and the
+       hop figure unchanged.
+   * - R16
+     - The AXI request word crossed from ``axi_clk`` to ``clk`` over about
+       200 um in one ``clk`` cycle (+7.4 ps at 1.0 GHz, about -84 ps at
+       0.909 ns), and the registered ``rst_n`` reached ``u_slice3`` with
+       +17.2 ps (about -74 ps).
+     - serious
+     - The request is registered on the core side beside ``u_regs`` and
+       ``u_summary``, and the core reset gets a register stage near the
+       slices, every slice leaving reset in one cycle. The bench's latencies
+       are kept.
+     - Flat timing at 0.909 ns on these paths; ``test=regs``,
+       ``test=core_reset`` and ``test=axi_reset`` unchanged.
+   * - R17
+     - The slice floorplan derived its core from synthesis, so about 80 um2
+       of growth at the faster clock would have given a 99.36 um slice and a
+       die outside both locked die-area goals.
+     - serious
+     - The floorplan takes the frozen 95.04 um core as a fixed figure, and
+       the placed utilization is watched against 50.8% to 53.2%.
+     - sign-off's goals on die area at both levels, and the target check on
+       slice utilization.
+   * - R18
+     - Sign-off holds each port register's clock arrival within 5% of the
+       period of the mean arrival: 45.4 ps at 0.909 ns against 50 ps. The
+       slice's first sign-off had passed with 49 ps.
+     - minor
+     - The bound is stated in the plan, and the clock tree stage of each
+       level reports the port registers' spread against it.
+     - sign-off's ``clocks`` check at both levels.

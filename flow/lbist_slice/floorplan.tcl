@@ -85,12 +85,13 @@ tapcell -distance 25 \
 
 # PINS
 # Link pins on the outer edge, transmit and receive of one wire side by side,
-# bit 0 at the west end, and the group select after bit 127.
-set link_pins {}
+# bit 0 at the west end. The group select comes first, nearest the ring
+# inputs: its registers load from a ring word, and at 0.909 ns the path from
+# ring_in to a select at the east end missed by 14.7 ps once routed.
+set link_pins {{link_group[0]} {link_group[1]} {link_group[2]}}
 for {set bit 0} {$bit < 128} {incr bit} {
   lappend link_pins "link_tx\[$bit\]" "link_rx\[$bit\]"
 }
-lappend link_pins {link_group[0]} {link_group[1]} {link_group[2]}
 place_edge_pins $link_pins north 2.0 [expr {$die_side - 2.0}] $pin_layer_vertical
 
 # Ring ports face each other across the channels in the middle band.

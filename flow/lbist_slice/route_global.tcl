@@ -33,7 +33,18 @@ proc repair_hold_endpoints {rounds margin} {
     puts "hold round $round: [llength $pins] endpoints"
     if {![llength $pins]} break
     foreach pin $pins {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_grt_$index
+      # An output port is no load pin, so its hold buffer goes on the port's
+      # net, after the driver, with the net's dont-touch lifted for it.
+      if {[get_property $pin is_port]} {
+        set net [[[ord::get_db_block] findBTerm [get_full_name $pin]] getNet]
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+          -buffer_name hold_grt_$index -net_name hold_grt_net_$index
+        $net setDoNotTouch $held
+      } else {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name hold_grt_$index
+      }
       incr index
     }
   }
@@ -70,15 +81,17 @@ report_worst_slack -min
 # placement estimate, so setup and hold are repaired again, as after the
 # tree, and only the nets that repair touched are routed again. The margins
 # are 20% of slew and capacitance, as in the ECO that closed the second
-# pass, and 45 ps of setup. The checker's alive-to-history paths read
+# pass, with a setup margin. The checker's alive-to-history paths read
 # +28.7 ps here and -0.8 ps at sign-off in the CTS trial route, since their
 # x1 AND gates drive 11 to 15 fF and gain 10 ps each once routed, so the
-# margin covers that 30 ps and leaves 15 ps for a rebuild. Flops and clock
-# gates keep their size: a resized scan flop can lose the access to its pins.
+# margin covers that 30 ps and leaves 15 ps for a rebuild. At 0.909 ns the
+# margin of 45 ps left the routed slice 1.5 ps short on two sequencer paths,
+# so it is 60 ps. Flops and clock gates keep their size: a resized scan flop
+# can lose the access to its pins.
 repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use {SDFH* ICG*}
-repair_timing -setup -setup_margin 45 -repair_tns 100
+repair_timing -setup -setup_margin 60 -repair_tns 100
 set_dont_use {*_ASAP7_75t_SL}
 
 # repair_timing -hold reroutes every buffer's nets on its own here, which
