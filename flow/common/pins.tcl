@@ -168,3 +168,24 @@ proc place_port_registers {skip_ports} {
     $moved [expr {$moved ? $distance / $moved / $dbu : 0.0}]]
   return $moved
 }
+
+# Registers that drive a pin of a hardened block, such as a slice's reset
+# stage, are moved beside that pin in the same way.
+proc place_block_pin_registers {pin_name} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set flops [port_output_flops [$iterm getNet] 0 0]
+    if {[llength $flops] != 1} continue
+    set flop [lindex $flops 0]
+    set box [$iterm getBBox]
+    $flop setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $flop setPlacementStatus PLACED
+    incr moved
+  }
+  puts "pins: $moved registers moved beside the blocks' $pin_name pins"
+  return $moved
+}

@@ -30,6 +30,7 @@ global_placement -density 0.6 -timing_driven -routability_driven -pad_left 1 -pa
 
 # PORT REGISTERS
 place_port_registers {clk scan_* test_mode link*}
+place_block_pin_registers rst_n
 
 # SCAN CHAINS
 stitch_top_chains scan_in scan_out 4 DLLx1_ASAP7_75t_L 16

@@ -133,6 +133,10 @@ module lbist_hub (
   );
 
   // AXI ENGINE
+  logic        axi_request;
+  logic        axi_request_write;
+  logic [13:0] axi_request_word;
+  logic [31:0] axi_request_data;
   logic        request;
   logic        request_write;
   logic [13:0] request_word;
@@ -161,13 +165,29 @@ module lbist_hub (
     .s_axi_rresp     (s_axi_rresp),
     .s_axi_rvalid    (s_axi_rvalid),
     .s_axi_rready    (s_axi_rready),
-    .request         (request),
-    .request_write   (request_write),
-    .request_word    (request_word),
-    .request_data    (request_data),
+    .request         (axi_request),
+    .request_write   (axi_request_write),
+    .request_word    (axi_request_word),
+    .request_data    (axi_request_data),
     .acknowledge     (acknowledge),
     .response_error  (response_error),
     .response_data   (response_data)
+  );
+
+  // REQUEST STAGE
+  // The request crosses about 200 um from the AXI engine at the west edge to
+  // the registers and the summary store, so it is registered on the core side.
+  lbist_request_stage u_request (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .request_in (axi_request),
+    .write_in   (axi_request_write),
+    .word_in    (axi_request_word),
+    .data_in    (axi_request_data),
+    .request    (request),
+    .write      (request_write),
+    .word       (request_word),
+    .data       (request_data)
   );
 
   // REGISTERS

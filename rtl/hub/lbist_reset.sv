@@ -19,13 +19,25 @@ module lbist_reset (
   end
 
   // SLICE RESETS
-  // One register a slice, so that each can sit by its slice's reset pin. The
-  // stages are separate instances because synthesis would merge eight equal
-  // registers in one module into one at the centre of the die.
+  // A stage for each half of the die, fed from the pin register, then one
+  // register a slice, so that each can sit by its slice's rst_n pin. Every
+  // slice still leaves reset two cycles after the pin register, in the same
+  // cycle as before. The stages are separate instances because synthesis
+  // would merge equal registers in one module into one at the centre.
+  logic [1:0] half_rst_n;
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    lbist_reset_stage u_stage (
+      .clk         (clk),
+      .reset_in_n  (core_pin_q),
+      .reset_out_n (half_rst_n[half])
+    );
+  end
+
   for (genvar slice = 0; slice < 8; slice++) begin : g_slice
     lbist_reset_stage u_stage (
       .clk         (clk),
-      .reset_in_n  (core_rst_n),
+      .reset_in_n  (half_rst_n[(slice == 0 || slice == 1 || slice == 6 || slice == 7) ? 0 : 1]),
       .reset_out_n (slice_rst_n[slice])
     );
   end

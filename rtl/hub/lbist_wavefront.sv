@@ -347,46 +347,47 @@ module lbist_wavefront (
   end
 
   // OUTPUT STAGE
-  // Every port shows its flit from its own slot register. The parent port takes the merged stream
-  // into its slot and a spare register in turn, and a registered select picks the one shown, so
-  // out_ready only reaches valid and select flops and never a data enable. The other ports carry
-  // only start packets.
+  // Every port shows its flit from its own slot register or its own spare register, so that its
+  // output multiplexer reads only registers placed at its pins. The parent port takes the merged
+  // stream into the two in turn, and a registered select picks the one shown, so out_ready only
+  // reaches valid and select flops and never a data enable. The other ports carry only start
+  // packets, in their slot registers.
   logic [3:0]       slot_valid;
   logic [3:0]       slot_first;
   logic [3:0]       slot_last;
   logic [3:0][63:0] slot_data;
-  logic             spare_valid;
-  logic             spare_first;
-  logic             spare_last;
-  logic [63:0]      spare_data;
-  logic [3:0]       show_spare;     // the port shows the spare register
+  logic [3:0]       spare_valid;
+  logic [3:0]       spare_first;
+  logic [3:0]       spare_last;
+  logic [3:0][63:0] spare_data;
+  logic [3:0]       show_spare;     // the port shows its spare register
 
   logic [3:0]       out_take;
   logic             stream_load;
-  logic             write_spare;    // the next stream flit goes to the spare register
+  logic             write_spare;    // the next stream flit goes to the parent's spare register
   logic [3:0]       slot_next;
-  logic             spare_next;
+  logic [3:0]       spare_next;
   logic [63:0]      start_flit;
 
   assign out_take = out_valid & out_ready;
-  assign stream_full = slot_valid[parent] && spare_valid;
+  assign stream_full = slot_valid[parent] && spare_valid[parent];
   assign stream_load = merge_valid && !stream_full;
 
   // An empty stage takes the next flit into the register shown, a stage of one flit into the other.
   // The pointer follows from the stage itself, so a new parent port starts in step.
-  assign write_spare = show_spare[parent] ^ (slot_valid[parent] || spare_valid);
+  assign write_spare = show_spare[parent] ^ (slot_valid[parent] || spare_valid[parent]);
   assign start_flit = {KIND_START, wave, hub_id, 44'd0};
 
   // valid flags
   always_comb begin
     slot_next = slot_valid & ~(out_take & ~show_spare);
-    spare_next = spare_valid && !(|(out_take & show_spare));
+    spare_next = spare_valid & ~(out_take & show_spare);
     for (int port = 0; port < 4; port++) begin
       if (parent != 2'(port) && !slot_valid[port] && start_pending[port])
         slot_next[port] = 1'b1;
     end
     if (stream_load && write_spare)
-      spare_next = 1'b1;
+      spare_next[parent] = 1'b1;
     else if (stream_load)
       slot_next[parent] = 1'b1;
   end
@@ -394,7 +395,7 @@ module lbist_wavefront (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      spare_valid <= 1'b0;
+      spare_valid <= '0;
       show_spare <= '0;
       out_valid <= '0;
     end else begin
@@ -403,7 +404,7 @@ module lbist_wavefront (
       for (int port = 0; port < 4; port++) begin
         if (parent == 2'(port)) begin
           show_spare[port] <= show_spare[port] ^ out_take[port];
-          out_valid[port] <= slot_next[port] || spare_next;
+          out_valid[port] <= slot_next[port] || spare_next[port];
         end else begin
           show_spare[port] <= 1'b0;
           out_valid[port] <= slot_next[port];
@@ -424,19 +425,19 @@ module lbist_wavefront (
         slot_last[port] <= 1'b1;
         slot_data[port] <= start_flit;
       end
-    end
-    if (!spare_valid) begin
-      spare_first <= merge_first;
-      spare_last <= merge_last;
-      spare_data <= merge_data;
+      if (!spare_valid[port]) begin
+        spare_first[port] <= merge_first;
+        spare_last[port] <= merge_last;
+        spare_data[port] <= merge_data;
+      end
     end
   end
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      out_first[port] = show_spare[port] ? spare_first : slot_first[port];
-      out_last[port] = show_spare[port] ? spare_last : slot_last[port];
-      out_data[port] = show_spare[port] ? spare_data : slot_data[port];
+      out_first[port] = show_spare[port] ? spare_first[port] : slot_first[port];
+      out_last[port] = show_spare[port] ? spare_last[port] : slot_last[port];
+      out_data[port] = show_spare[port] ? spare_data[port] : slot_data[port];
     end
   end
 
