@@ -31,15 +31,15 @@ lbist_hub_silent_irq,timed_endpoints,22422
 lbist_hub_silent_irq,wire_length_um,403703
 lbist_slice,bench_slice_events_per_kcycle,2000
 lbist_slice,bench_wavefront_hop_cycles,4
-lbist_slice,cell_area_um2,4225.39
+lbist_slice,cell_area_um2,4230.69
 lbist_slice,core_area_um2,9032.6
 lbist_slice,die_area_um2,9447.84
 lbist_slice,excepted_endpoints,0
 lbist_slice,exceptions,4
-lbist_slice,hold_slack_ns,0.001823
-lbist_slice,period_ns,1
-lbist_slice,power_mw,12.6537
-lbist_slice,setup_slack_ns,0.022973
+lbist_slice,hold_slack_ns,0.00445
+lbist_slice,period_ns,0.909
+lbist_slice,power_mw,13.3929
+lbist_slice,setup_slack_ns,0.039352
 lbist_slice,synth_cells,29444
 lbist_slice,timed_endpoints,18562
-lbist_slice,wire_length_um,204254
+lbist_slice,wire_length_um,208280

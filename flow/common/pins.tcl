@@ -71,8 +71,11 @@ proc port_input_flops {net depth allow_gate} {
     if {!$repeater && !$allow_gate} continue
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend flops {*}[port_input_flops [$output getNet] [expr {$depth + 1}] \
-          [expr {$repeater ? $allow_gate : 0}]]
+        set found [port_input_flops [$output getNet] [expr {$depth + 1}] [expr {$repeater ? $allow_gate : 0}]]
+        if {[llength $found]} {
+          lappend ::port_path_cells $inst
+        }
+        lappend flops {*}$found
       }
     }
   }
@@ -103,6 +106,9 @@ proc port_output_flops {net depth allow_mux} {
           [expr {$next_mux ? 0 : $allow_mux}]]
       }
     }
+    if {[llength $flops]} {
+      lappend ::port_path_cells $inst
+    }
     return $flops
   }
   return {}
@@ -126,17 +132,21 @@ proc place_port_registers {skip_ports} {
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set ::port_path_cells {}
     if {[$bterm getIoType] eq "INPUT"} {
       # A gate between pin and register counts only where the port reaches a
       # few registers, never for a reset or an enable that reaches hundreds.
       set flops [lsort -unique [port_input_flops [$bterm getNet] 0 1]]
       if {[llength $flops] > 4} {
+        set ::port_path_cells {}
         set flops [port_input_flops [$bterm getNet] 0 0]
       }
     } else {
       set flops [port_output_flops [$bterm getNet] 0 1]
     }
-    foreach inst [lsort -unique $flops] {
+    # The buffers and the gate between pin and register go with them, so that
+    # no cell of a port path is left where the placer had put it.
+    foreach inst [lsort -unique [concat $flops $::port_path_cells]] {
       dict lappend sums [$inst getName] [list $x $y]
     }
   }
@@ -164,7 +174,7 @@ proc place_port_registers {skip_ports} {
     incr moved
   }
   set dbu [$block getDbUnitsPerMicron]
-  puts [format "pins: %d port registers moved to their pins, %.1f um on average" \
+  puts [format "pins: %d port registers and path cells moved to their pins, %.1f um on average" \
     $moved [expr {$moved ? $distance / $moved / $dbu : 0.0}]]
   return $moved
 }

@@ -362,14 +362,10 @@ module lbist_wavefront (
   logic [3:0][63:0] spare_data;
   logic [3:0]       show_spare;     // the port shows its spare register
 
-  logic [3:0]       out_take;
   logic             stream_load;
   logic             write_spare;    // the next stream flit goes to the parent's spare register
-  logic [3:0]       slot_next;
-  logic [3:0]       spare_next;
   logic [63:0]      start_flit;
 
-  assign out_take = out_valid & out_ready;
   assign stream_full = slot_valid[parent] && spare_valid[parent];
   assign stream_load = merge_valid && !stream_full;
 
@@ -379,17 +375,58 @@ module lbist_wavefront (
   assign start_flit = {KIND_START, wave, hub_id, 44'd0};
 
   // valid flags
+  // Each flag's next value is worked out from registers alone for a flit that
+  // leaves and for one that stays. out_ready arrives 550 ps into the cycle, so
+  // it only selects between the two, in a cell of its own beside the port's
+  // registers.
+  logic [3:0]      slot_taken;
+  logic [3:0]      slot_kept;
+  logic [3:0]      spare_taken;
+  logic [3:0]      spare_kept;
+  logic [3:0][3:0] flags_taken;    // out_valid, show_spare, slot_valid, spare_valid
+  logic [3:0][3:0] flags_kept;
+  logic [3:0][3:0] flags_next;
+
   always_comb begin
-    slot_next = slot_valid & ~(out_take & ~show_spare);
-    spare_next = spare_valid & ~(out_take & show_spare);
+    slot_taken = slot_valid & ~(out_valid & ~show_spare);
+    spare_taken = spare_valid & ~(out_valid & show_spare);
+    slot_kept = slot_valid;
+    spare_kept = spare_valid;
     for (int port = 0; port < 4; port++) begin
-      if (parent != 2'(port) && !slot_valid[port] && start_pending[port])
-        slot_next[port] = 1'b1;
+      if (parent != 2'(port) && !slot_valid[port] && start_pending[port]) begin
+        slot_taken[port] = 1'b1;
+        slot_kept[port] = 1'b1;
+      end
     end
-    if (stream_load && write_spare)
-      spare_next[parent] = 1'b1;
-    else if (stream_load)
-      slot_next[parent] = 1'b1;
+    if (stream_load && write_spare) begin
+      spare_taken[parent] = 1'b1;
+      spare_kept[parent] = 1'b1;
+    end else if (stream_load) begin
+      slot_taken[parent] = 1'b1;
+      slot_kept[parent] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      if (parent == 2'(port)) begin
+        flags_taken[port] = {slot_taken[port] || spare_taken[port], show_spare[port] ^ out_valid[port],
+                             slot_taken[port], spare_taken[port]};
+        flags_kept[port] = {slot_kept[port] || spare_kept[port], show_spare[port], slot_kept[port], spare_kept[port]};
+      end else begin
+        flags_taken[port] = {slot_taken[port], 1'b0, slot_taken[port], spare_taken[port]};
+        flags_kept[port] = {slot_kept[port], 1'b0, slot_kept[port], spare_kept[port]};
+      end
+    end
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_ready
+    lbist_ready_select u_select (
+      .ready (out_ready[port]),
+      .taken (flags_taken[port]),
+      .kept  (flags_kept[port]),
+      .next  (flags_next[port])
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -399,16 +436,11 @@ module lbist_wavefront (
       show_spare <= '0;
       out_valid <= '0;
     end else begin
-      slot_valid <= slot_next;
-      spare_valid <= spare_next;
       for (int port = 0; port < 4; port++) begin
-        if (parent == 2'(port)) begin
-          show_spare[port] <= show_spare[port] ^ out_take[port];
-          out_valid[port] <= slot_next[port] || spare_next[port];
-        end else begin
-          show_spare[port] <= 1'b0;
-          out_valid[port] <= slot_next[port];
-        end
+        out_valid[port] <= flags_next[port][3];
+        show_spare[port] <= flags_next[port][2];
+        slot_valid[port] <= flags_next[port][1];
+        spare_valid[port] <= flags_next[port][0];
       end
     end
   end
