@@ -41,10 +41,11 @@ proc snap_to_track {track_grid axis value dbu} {
 }
 
 # PORT REGISTERS
-# The register behind each port is the flop that the port reaches through
-# buffers and inverters, and through at most one gate (a select mux, a load
-# enable), whose other flops count too. Each register is moved to the mean of its
-# ports' pins, just inside the core, for the legalizer to settle.
+# The register behind each port is a flop that the port reaches through
+# buffers and inverters and through at most a few gates, such as a select
+# mux and the gate of a synchronous reset. Each register, and every cell on
+# the path, is moved to the mean of its ports' pins, just inside the core,
+# for the legalizer to settle.
 proc is_port_flop {inst} {
   return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
@@ -53,9 +54,9 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-proc port_input_flops {net depth allow_gate} {
+proc port_input_flops {net depth gates} {
   set flops {}
-  if {$depth > 4} {
+  if {$depth > 8} {
     return $flops
   }
   foreach iterm [$net getITerms] {
@@ -68,10 +69,10 @@ proc port_input_flops {net depth allow_gate} {
     }
     if {[$master isBlock] || [$master isSequential]} continue
     set repeater [is_repeater $inst]
-    if {!$repeater && !$allow_gate} continue
+    if {!$repeater && $gates == 0} continue
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        set found [port_input_flops [$output getNet] [expr {$depth + 1}] [expr {$repeater ? $allow_gate : 0}]]
+        set found [port_input_flops [$output getNet] [expr {$depth + 1}] [expr {$repeater ? $gates : $gates - 1}]]
         if {[llength $found]} {
           lappend ::port_path_cells $inst
         }
@@ -82,8 +83,8 @@ proc port_input_flops {net depth allow_gate} {
   return $flops
 }
 
-proc port_output_flops {net depth allow_mux} {
-  if {$depth > 4} {
+proc port_output_flops {net depth gates} {
+  if {$depth > 8} {
     return {}
   }
   foreach iterm [$net getITerms] {
@@ -92,18 +93,18 @@ proc port_output_flops {net depth allow_mux} {
     if {[is_port_flop $inst]} {
       return [list $inst]
     }
-    set next_mux [expr {$allow_mux && ![is_repeater $inst]}]
-    if {![is_repeater $inst] && !$allow_mux} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
       return {}
     }
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+    set repeater [is_repeater $inst]
+    if {!$repeater && $gates == 0} {
       return {}
     }
     set flops {}
     foreach input [$inst getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend flops {*}[port_output_flops [$input getNet] [expr {$depth + 1}] \
-          [expr {$next_mux ? 0 : $allow_mux}]]
+        lappend flops {*}[port_output_flops [$input getNet] [expr {$depth + 1}] [expr {$repeater ? $gates : $gates - 1}]]
       }
     }
     if {[llength $flops]} {
@@ -111,6 +112,24 @@ proc port_output_flops {net depth allow_mux} {
     }
     return $flops
   }
+  return {}
+}
+
+# The deepest cone, up to three gates, that reaches at most six registers,
+# so that a reset or an enable that reaches hundreds moves nothing.
+proc port_flops {bterm} {
+  for {set gates 3} {$gates >= 0} {incr gates -1} {
+    set ::port_path_cells {}
+    if {[$bterm getIoType] eq "INPUT"} {
+      set flops [lsort -unique [port_input_flops [$bterm getNet] 0 $gates]]
+    } else {
+      set flops [lsort -unique [port_output_flops [$bterm getNet] 0 $gates]]
+    }
+    if {[llength $flops] <= 6} {
+      return $flops
+    }
+  }
+  set ::port_path_cells {}
   return {}
 }
 
@@ -132,20 +151,7 @@ proc place_port_registers {skip_ports} {
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set ::port_path_cells {}
-    if {[$bterm getIoType] eq "INPUT"} {
-      # A gate between pin and register counts only where the port reaches a
-      # few registers, never for a reset or an enable that reaches hundreds.
-      set flops [lsort -unique [port_input_flops [$bterm getNet] 0 1]]
-      if {[llength $flops] > 4} {
-        set ::port_path_cells {}
-        set flops [port_input_flops [$bterm getNet] 0 0]
-      }
-    } else {
-      set flops [port_output_flops [$bterm getNet] 0 1]
-    }
-    # The buffers and the gate between pin and register go with them, so that
-    # no cell of a port path is left where the placer had put it.
+    set flops [port_flops $bterm]
     foreach inst [lsort -unique [concat $flops $::port_path_cells]] {
       dict lappend sums [$inst getName] [list $x $y]
     }

@@ -1,11 +1,11 @@
 # Chain c runs from scan_in[c] east through a share of the top's own flops
 # near spine column c, through the four chains of the slice above or below
-# that column, and back through the share's last few flops to scan_out[c].
+# that column, and back west through a few flops spread toward scan_out[c].
 # The top's flops sit on the top tree and the slice's on their own H-tree
 # tap, so a lockup latch, clocked with the launching side, holds the shifted
 # bit for half a cycle at each crossing. The few flops after the slice keep
 # the slice's slow scan output off the long wire to the west edge, which the
-# functional mode times at 1 GHz with the port's 500 ps budget.
+# functional mode times with the port's 500 ps budget.
 proc stitch_top_chains {scan_in scan_out slice_chains latch_master tail_flops} {
   global latch_cell
   set db [ord::get_db]
@@ -21,7 +21,49 @@ proc stitch_top_chains {scan_in scan_out slice_chains latch_master tail_flops} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  set flops [lsort -integer -index 1 $flops]
+
+  # TAILS
+  # Each chain's last flops are spread evenly from its slice's scan output
+  # to the west edge, on the slice's side of the spine, so that the last one
+  # stands near scan_out. In the functional mode scan_out has the port's
+  # 500 ps, and at 0.909 ns a tail left in the east band missed it by 32 ps
+  # at placement.
+  set die [$block getDieArea]
+  set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set tails {}
+  set taken {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set slice [$block findInst u_slice$chain]
+    lassign [[$slice findITerm "scan_out\[0\]"] getAvgXY] found slice_x slice_y
+    set span [expr {$slice_x - [$die xMin]}]
+    set chosen {}
+    for {set index [expr {$tail_flops - 1}]} {$index >= 0} {incr index -1} {
+      set target [expr {[$die xMin] + ($index + 0.5) * $span / $tail_flops}]
+      set best ""
+      set best_distance 0
+      foreach entry $flops {
+        lassign $entry inst x y
+        if {[dict exists $taken [$inst getName]]} continue
+        if {($chain < 4) != ($y >= $centre_y)} continue
+        set distance [expr {abs($x - $target) + abs($y - $slice_y) / 4}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $entry
+          set best_distance $distance
+        }
+      }
+      dict set taken [[lindex $best 0] getName] 1
+      lappend chosen $best
+    }
+    dict set tails $chain $chosen
+  }
+  set rest {}
+  foreach entry $flops {
+    if {![dict exists $taken [[lindex $entry 0] getName]]} {
+      lappend rest $entry
+    }
+  }
+
+  set flops [lsort -integer -index 1 $rest]
   set total [llength $flops]
   set groups {}
   for {set column 0} {$column < 4} {incr column} {
@@ -33,10 +75,8 @@ proc stitch_top_chains {scan_in scan_out slice_chains latch_master tail_flops} {
   }
 
   for {set chain 0} {$chain < 8} {incr chain} {
-    set flops [lsort -integer -index 1 [dict get $groups $chain]]
-    set split [expr {[llength $flops] - $tail_flops}]
-    set outbound [lrange $flops 0 [expr {$split - 1}]]
-    set homebound [lreverse [lrange $flops $split end]]
+    set outbound [lsort -integer -index 1 [dict get $groups $chain]]
+    set homebound [dict get $tails $chain]
     set source [[$block findBTerm "$scan_in\[$chain\]"] getNet]
     set source [thread_flops $source $outbound]
 
