@@ -50,7 +50,7 @@
       "+test=pause",
       "+test=log",
       "+test=summary",
-      "+test=regs"
+      "+test=regs,silent_irq"
     ]
   },
   "spec": "doc/interface.rst",

@@ -420,13 +420,17 @@ Resets and modes
 - Both resets are synchronous to ``clk`` and active low. Assert both
   together for at least 8 cycles at power-on, so that the divider's phase is
   loaded. Either reset may then be asserted alone.
-- ``rst_n`` is registered at its pin and once more, and then once for each
-  slice in a register of its own (``u_reset/g_slice[i].u_stage``), a
-  separate instance so that synthesis keeps all eight and the placer can
-  put each near its slice's ``rst_n`` pin. The slice budgets 150 ps for it,
-  and the top met it with 17.2 ps of setup slack at SS at ``u_slice3``, the
-  least of the reset paths among each slice's worst boundary paths
-  (``u_slice4`` to ``u_slice7``: 45.1 to 75.0 ps; ``flat-timing-9``).
+- ``rst_n`` is registered at its pin and once more for the top's own logic.
+  The slices' copy leaves the pin register through a register for each half
+  of the die (``u_reset/g_half[h].u_stage``, west half S0, S1, S6 and S7)
+  and then one for each slice (``u_reset/g_slice[i].u_stage``). Each is a
+  separate instance, so that synthesis keeps them apart and the placer can
+  put each near its slices' ``rst_n`` pins. The slice budgets 150 ps for
+  it. In release 1.1 the slice registers were fed from the second register
+  with no half stage, and the top met the budget with 17.2 ps of setup slack
+  at SS at ``u_slice3``, the least of the reset paths among each slice's
+  worst boundary paths (``u_slice4`` to ``u_slice7``: 45.1 to 75.0 ps;
+  ``flat-timing-9``).
 - ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``shift`` holds both at
   1 and runs ``clk`` at 100 MHz.
 

@@ -40,8 +40,9 @@ edges of ``clk`` at which ``axi_clk_phase`` is 1.
 
 Both resets are synchronous and active low. Each is registered at its pin and
 then fanned out through one more register stage, so a reset acts on the logic
-two cycles after it is sampled at the pin, and the slices see their own
-registered copy one cycle later still. A testbench must hold a reset low for
+two cycles after it is sampled at the pin. The slices' copy takes two stages
+of its own after the pin register, so all eight slices see it together, one
+cycle later still. A testbench must hold a reset low for
 at least 8 cycles of ``clk`` and must judge no output before that.
 
 .. list-table:: What each reset does alone
@@ -793,6 +794,12 @@ comes back over the ring, in a few tens of cycles, with SLVERR if the slice
 refused it. The hub handles one AXI transfer at a time, and a write and a
 read offered together are taken write first.
 
+From release 2.0 on the core registers each request before it decodes it,
+which adds one ``clk`` cycle to every access. A write to a top register takes
+effect at the second ``clk`` edge after the AXI edge that completes its
+handshake, and a read returns the value that the register holds after that
+second edge.
+
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` over bits 3 to 0, from a
 register, one cycle after the status. An event and a write-1-to-clear of the
 same bit in one cycle leave the bit set. The status bits are set by these
@@ -979,14 +986,16 @@ takes one cycle.
 The parent port sends one flit a cycle while its ``out_ready`` stays 1, so a
 packet whose flits arrive one a cycle leaves the hub one a cycle.
 
-Every wavefront output shows its flit from a register. Each port has its own
-flit register, and the parent port loads the merged stream into its own
-register and a second one in turn. ``wf_<d>_out_data``, ``_first`` and
-``_last`` therefore come through a 2:1 multiplexer after the two registers,
-whose select is itself a register, and ``wf_<d>_out_valid`` comes straight
-from a flip-flop. ``wf_<d>_out_ready`` is read only by the valid and select
-flip-flops, never by the load enable of a flit register, so a ready that
-arrives late in the cycle does not reach the 66 data bits.
+Every wavefront output shows its flit from a register. Each port has two flit
+registers of its own, and the parent port loads the merged stream into its two
+in turn, while the other ports use only the first. ``wf_<d>_out_data``,
+``_first`` and ``_last`` therefore come through a 2:1 multiplexer after the
+port's two registers, whose select is itself a register of the port, and
+``wf_<d>_out_valid`` comes straight from a flip-flop. No port's output reads a
+register of another port (from release 2.0 on). ``wf_<d>_out_ready`` is read
+only by the valid and select flip-flops, never by the load enable of a flit
+register, so a ready that arrives late in the cycle does not reach the 66 data
+bits.
 
 .. list-table:: Wavefront output stage
    :header-rows: 1
@@ -999,7 +1008,7 @@ arrives late in the cycle does not reach the 66 data bits.
      - the merge register (parent port) or the start flit (other ports)
      - register empty
      - no
-   * - second flit register
+   * - second flit register of each port
      - the merge register
      - register empty
      - no

@@ -105,14 +105,18 @@ Top
 ---
 
 - Reset registers: each reset is registered at its pin and fanned out through
-  one more stage. The slices get a registered ``rst_n`` copy.
+  one more stage. The slices get their ``rst_n`` copy through a register for
+  each half of the die and one for each slice, both fed from the pin
+  register.
 - Clock divider ``lbist_clkdiv``: an ICG on ``clk`` whose enable toggles every
   cycle gives ``axi_clk``. It is never held by a reset, so ``axi_clk`` keeps
   running through either reset alone, and ``test_mode`` holds it open in
   ``shift``.
 - AXI4-Lite slave on ``axi_clk``, with the register file in the core domain.
   The two sides meet through a level request and acknowledge, so every path
-  between them is an ordinary single-cycle path of ``clk``.
+  between them is an ordinary single-cycle path of ``clk``. The core takes
+  the request into registers of its own, beside the register file and the
+  summary, before it decodes it.
 - Ring head and tail: slice registers are reached over the ring, one AXI
   transfer at a time.
 - March C- sequencer on the tagged tile bus, with at most 8 reads
