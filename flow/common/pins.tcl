@@ -115,10 +115,10 @@ proc port_output_flops {net depth gates} {
   return {}
 }
 
-# The deepest cone, up to three gates, that reaches at most six registers,
-# so that a reset or an enable that reaches hundreds moves nothing.
-proc port_flops {bterm} {
-  for {set gates 3} {$gates >= 0} {incr gates -1} {
+# The deepest cone, up to the given number of gates, that reaches at most six
+# registers, so that a reset or an enable that reaches hundreds moves nothing.
+proc port_flops {bterm max_gates} {
+  for {set gates $max_gates} {$gates >= 0} {incr gates -1} {
     set ::port_path_cells {}
     if {[$bterm getIoType] eq "INPUT"} {
       set flops [lsort -unique [port_input_flops [$bterm getNet] 0 $gates]]
@@ -133,7 +133,9 @@ proc port_flops {bterm} {
   return {}
 }
 
-proc place_port_registers {skip_ports} {
+# With move_paths set, the cells between pin and register move too. A
+# block_margin above 0 keeps them that far (um) from hardened blocks.
+proc place_port_registers {skip_ports max_gates move_paths block_margin} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set inset 2000
@@ -151,9 +153,26 @@ proc place_port_registers {skip_ports} {
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set flops [port_flops $bterm]
+    set flops [port_flops $bterm $max_gates]
+    if {!$move_paths} {
+      set ::port_path_cells {}
+    }
     foreach inst [lsort -unique [concat $flops $::port_path_cells]] {
       dict lappend sums [$inst getName] [list $x $y]
+    }
+  }
+
+  # Hardened blocks with their margin around them. A pin beside a block,
+  # such as a west-edge pin next to a slice, sends its cells round the
+  # block's corner into the open area, and the farther they had to go the
+  # deeper in they land, so that they spread rather than pile up at the mouth.
+  set margin [expr {round($block_margin * [$block getDbUnitsPerMicron])}]
+  set keep_out {}
+  foreach inst [$block getInsts] {
+    if {$margin > 0 && [[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keep_out [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
   }
 
@@ -173,6 +192,7 @@ proc place_port_registers {skip_ports} {
     set y [expr {round($sum_y / [llength $points]) - [$master getHeight] / 2}]
     set x [expr {max([$core xMin] + $inset, min($x, [$core xMax] - $inset - [$master getWidth]))}]
     set y [expr {max([$core yMin] + $inset, min($y, [$core yMax] - $inset - [$master getHeight]))}]
+    lassign [out_of_blocks $x $y $keep_out $core] x y
     set old [$inst getLocation]
     set distance [expr {$distance + abs([lindex $old 0] - $x) + abs([lindex $old 1] - $y)}]
     $inst setLocation $x $y
@@ -183,6 +203,36 @@ proc place_port_registers {skip_ports} {
   puts [format "pins: %d port registers and path cells moved to their pins, %.1f um on average" \
     $moved [expr {$moved ? $distance / $moved / $dbu : 0.0}]]
   return $moved
+}
+
+proc out_of_blocks {x y keep_out core} {
+  foreach box $keep_out {
+    lassign $box left bottom right top
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+    set moves {}
+    if {$left > [$core xMin]} {
+      lappend moves [list [expr {$x - $left}] $left $y]
+    }
+    if {$right < [$core xMax]} {
+      lappend moves [list [expr {$right - $x}] $right $y]
+    }
+    if {$bottom > [$core yMin]} {
+      lappend moves [list [expr {$y - $bottom}] $x $bottom]
+    }
+    if {$top < [$core yMax]} {
+      lappend moves [list [expr {$top - $y}] $x $top]
+    }
+    lassign [lindex [lsort -integer -index 0 $moves] 0] shift new_x new_y
+    # Deeper into the open area by half the distance moved, along the edge
+    # that the block's side runs on.
+    if {$new_x == $x} {
+      set new_x [expr {min(max($x + ($x < ($left + $right) / 2 ? 1 : -1) * $shift / 2, [$core xMin]), [$core xMax])}]
+    } else {
+      set new_y [expr {min(max($y + ($y < ($bottom + $top) / 2 ? 1 : -1) * $shift / 2, [$core yMin]), [$core yMax])}]
+    }
+    return [list [expr {round($new_x)}] [expr {round($new_y)}]]
+  }
+  return [list $x $y]
 }
 
 # Registers that drive a pin of a hardened block, such as a slice's reset

@@ -29,7 +29,7 @@ foreach port {test_mode scan_en} {
 global_placement -density 0.6 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
 # PORT REGISTERS
-place_port_registers {clk scan_* test_mode link*}
+place_port_registers {clk scan_* test_mode link*} 3 1 8
 place_block_pin_registers rst_n
 
 # SCAN CHAINS

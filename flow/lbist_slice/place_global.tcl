@@ -23,7 +23,9 @@ global_placement -timing_driven -routability_driven -density 0.60 \
   -timing_driven_net_reweight_overflow {30}
 
 # PORT REGISTERS
-place_port_registers {clk scan_* test_mode}
+# One gate deep and the registers alone: moving the cells between a ring
+# output's register and its pin as well left the routed slice at -28.7 ps.
+place_port_registers {clk scan_* test_mode} 1 0 0
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
