@@ -12,15 +12,15 @@ Slice
 -----
 
 The slice synthesized to 3,990.3 um2 of cells beside 649.6 um2 of macros,
-51.4% of the frozen 95.04 um core (floorplan line). Placement repair closed
-setup with LVT alone to -49.5 ps and needed 6 SLVT cells for the rest (with
-the staged repair of the next section; the first run's repair opened SLVT
-at once and placed 0 SLVT cells)::
+51.4% of the frozen 95.04 um core (floorplan line). In this run placement
+repair opened SLVT at once and placed no SLVT cell. With the staged repair
+of the last section (port registers moved, LVT first), LVT sizing and
+buffering reached -49.5 ps and 6 SLVT cells did the rest::
 
    vt: lvt_repair: 0 SLVT of 28639 cells (0.00%, budget 10%), setup WNS -49.5 ps
    vt: slvt_repair: 6 SLVT of 28638 cells (0.02%, budget 10%), setup WNS 7.0 ps
 
-Worst classes of the first run (no port register moved)::
+Worst classes of this run (``slice-place-10``)::
 
      7.0    177  port rst_n -> u_sequencer    rst_n -> u_sequencer/state_q[2]/D
     23.2     63  port ring -> u_sequencer     ring_in[38] -> u_sequencer/group_prbs_last[14]/D
@@ -33,8 +33,8 @@ The sender's ``ring_out`` path keeps 66.8 ps with its budget of 609 ps,
 against about -27 ps that the review worked out for the old 700 ps (R14).
 Every class met at placement, so the slice needed no RTL change.
 
-Routed, the first full slice run (port registers at their pins, grt setup
-margin 45 ps) ended at -14.7 ps, on three registers::
+Routed, the first full slice run (``slice-route-10``, port registers at
+their pins, grt setup margin 45 ps) ended at -14.7 ps, on three registers::
 
    ring_in[38] -> u_sequencer/link_group[1]/D    -14.7 ps
      u_ring_stop/_550_/Y (OR4x2_ASAP7_75t_SL)      111.1 ps
@@ -53,10 +53,10 @@ cells.
 Hub
 ---
 
-The hub read the placed slice's views. Synthesis gave 27,006 cells after
-placement repair, 4,053 flops.
+The hub read the placed slice's views. After placement repair it had 27,006
+cells, 4,053 of them flops.
 
-First run, the committed flow of 1.0 GHz::
+First run (``hub-place-10``), the committed flow of 1.0 GHz::
 
    placed: setup WNS 5.7 ps, TNS 0.0 ps at SS; hold WNS -7.2 ps at FF, ideal clocks
    Vt: LVT 26471, RVT 0, SLVT 535 (2.0% of cells, limit 25%)
@@ -75,8 +75,8 @@ register's paths, and with ideal clocks. At 1.0 GHz the routed and
 extracted hub lost about 90 ps on these against placement (``release-7``:
 +11.2 ps routed at ``wf_w_out_data[1]`` after three SLVT swaps).
 
-Second run, the same RTL with every port register moved to its pins (next
-section)::
+Second run (``hub-place-11``), the same RTL with every port register moved
+to its pins (last section)::
 
    pins: 810 port registers moved to their pins, 89.5 um on average
    vt: lvt_repair: 0 SLVT of 28861 cells (0.00%, budget 10%), setup WNS -243.2 ps

@@ -113,3 +113,14 @@ silent-irq-flat-2,flat,timing,7.4,0.0,8.3,,,,,release-7: ECO'd hub flat timing a
 silent-irq-scan-2,flat,scan,,,,,,,,release-7: ECO'd hub 8 chains shift; 39140 of 39140 scan flops chained; slice and release 1.0 hub chains also pass
 silent-irq-targets-2,flat,targets,,,,,,,,release-7: ECO'd hub all 11 targets pass (hub SLVT 0.97%; hub hold area 7.58%); xcheck on the patched RTL passes; handoff-check passes on both releases at SS TT FF
 drc-seeds-2,lbist_hub_silent_irq,drc,,,,,0,,,ECO GDS of silent-irq-1 (same layout as release-7): signoff --only drc seeds 2 and 3 (212 of 1058 windows each) pass; seed 4 stopped unfinished
+slice-place-10,lbist_slice,place,7.0,0.0,,0,,3990,28629,1.1 GHz grade: folded RTL at 0.909 ns with the new budgets; committed 1.0 GHz flow; ideal clocks; worst rst_n into u_sequencer; ring_out sender +66.8 ps (R14)
+hub-place-10,lbist_hub,place,5.7,0.0,-7.2,0,,3603,27006,1.1 GHz grade: folded RTL; committed flow; 2.0% SLVT; wavefront outputs +10.0 to +19.8 ps only through SLVT on the shared spare; AXI request +93.2 ps; reset stages +72.2 ps
+hub-place-11,lbist_hub,place,-183.3,-15082.2,-5.7,0,,3991,28916,port registers moved to their pins with the shared spare register: wf_w_out_ready -> out_valid[3] -183.3 ps; show_spare[2] -> wf_e -146.9 ps (case for R15)
+slice-route-10,lbist_slice,route,-14.7,-17.3,5.9,0,0,,,first routed slice at 0.909 ns: ring_in -> u_sequencer/link_group with link_group pins at the east end; grt margin 45 ps
+slice-signoff-10,lbist_slice,signoff,39.4,0,4.5,0,0,4231,29444,link_group pins at the west end and grt margin 60 ps: SIGNOFF PASS 28 checks (record then renewed with --record); SLVT 0.3%; hold buffers 3.1% of cell area; port registers within 27.3 ps of the mean (bound 45.4)
+hub-place-12,lbist_hub,place,-98.9,-4848.7,-7.8,0,,4082,29945,R15 and R16 in the RTL: AXI and reset paths pass (+119.7 ps request into u_summary); wf_w_out_ready -> out_valid[3] -98.9 ps through the merge logic at the centre
+hub-place-13,lbist_hub,place,-106.7,-6605.7,-5.7,0,,4167,30762,out_ready select cell per port (lbist_ready_select) and path cells moved one gate deep: ready path still -106.7 ps through the select's AND-OR left at the centre
+hub-place-14,lbist_hub,place,-32.3,-61.1,-6.6,0,,4310,31904,port cells moved three gates deep: wavefront ready and output paths within -1.7 ps; one scan tail in the east band -32.3 ps to scan_out[3]
+hub-place-15,lbist_hub,place,-1.7,-1.7,-6.6,0,,,31879,scan tails spread from each slice to the west edge; SLVT 53 cells (0.17%); global route of the stage stopped at extra iteration 16 of 50 with overflow (16681 in a 5-iteration trial, nearly all at x < 40 um)
+slice-signoff-11,lbist_slice,signoff,39.4,0,4.5,0,0,4231,29444,rebuild with the committed port-placement options (registers alone; same figures as slice-signoff-10): SIGNOFF PASS 29 checks with record; 13.39 mW
+hub-place-16,lbist_hub,place,-2.1,-2.3,-6.8,21074,,,31338,port cells kept 8 um clear of the slices: placed -2.1 ps; clock tree -6.6 ps at SS, hold +13.0 ps at FF, port registers within 26.1 ps of the mean; global route overflow 21074 (5-iteration trial) at the west edge beside S0 and S7; not routed

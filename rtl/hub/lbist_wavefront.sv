@@ -386,6 +386,10 @@ module lbist_wavefront (
   logic [3:0][3:0] flags_taken;    // out_valid, show_spare, slot_valid, spare_valid
   logic [3:0][3:0] flags_kept;
   logic [3:0][3:0] flags_next;
+  logic [3:0]      valid_next;
+  logic [3:0]      show_next;
+  logic [3:0]      slot_next;
+  logic [3:0]      spare_next;
 
   always_comb begin
     slot_taken = slot_valid & ~(out_valid & ~show_spare);
@@ -427,6 +431,10 @@ module lbist_wavefront (
       .kept  (flags_kept[port]),
       .next  (flags_next[port])
     );
+    assign valid_next[port] = flags_next[port][3];
+    assign show_next[port] = flags_next[port][2];
+    assign slot_next[port] = flags_next[port][1];
+    assign spare_next[port] = flags_next[port][0];
   end
 
   always_ff @(posedge clk) begin
@@ -436,12 +444,10 @@ module lbist_wavefront (
       show_spare <= '0;
       out_valid <= '0;
     end else begin
-      for (int port = 0; port < 4; port++) begin
-        out_valid[port] <= flags_next[port][3];
-        show_spare[port] <= flags_next[port][2];
-        slot_valid[port] <= flags_next[port][1];
-        spare_valid[port] <= flags_next[port][0];
-      end
+      out_valid <= valid_next;
+      show_spare <= show_next;
+      slot_valid <= slot_next;
+      spare_valid <= spare_next;
     end
   end
 
