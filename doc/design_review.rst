@@ -217,8 +217,9 @@ between the levels.
      - Every budgeted slice port is worked out again at 909 ps (plan, Slice
        budgets at 0.909 ns): ``ring_out`` 609 ps, ``ring_in`` 370 ps, the
        receiver 509 ps.
-     - Slice placed timing at 0.909 ns (``grade-place-1``), and flat timing
-       of every ring hop, S3 to S4 included, at SS and FF.
+     - Slice placed timing at 0.909 ns (``grade-place-1``: the sender keeps
+       +66.8 ps), and flat timing of every ring hop, S3 to S4 included, at SS
+       and FF, which waits for the routed hub.
    * - R15
      - One spare flit register fed all four wavefront ports' output muxes,
        with the W and E pins about 450 um apart: ``show_spare[3]`` to
@@ -229,8 +230,9 @@ between the levels.
        register at the port's pins; the registered select is the only logic
        after a port register; the hop stays at 4 cycles.
      - Hub placed timing at 0.909 ns on every ``wf_*_out`` path
-       (``grade-place-1``); ``test=wavefront``, ``test=wave_cut`` and the
-       hop figure unchanged.
+       (``grade-1``: -1.7 to +18.6 ps with ideal clocks, once each port's
+       ready also selects in a cell at its pins); ``test=wavefront``,
+       ``test=wave_cut`` and the hop figure of 4 unchanged.
    * - R16
      - The AXI request word crossed from ``axi_clk`` to ``clk`` over about
        200 um in one ``clk`` cycle (+7.4 ps at 1.0 GHz, about -84 ps at
@@ -241,8 +243,10 @@ between the levels.
        ``u_summary``, and the core reset gets a register stage near the
        slices, every slice leaving reset in one cycle. The bench's latencies
        are kept.
-     - Flat timing at 0.909 ns on these paths; ``test=regs``,
-       ``test=core_reset`` and ``test=axi_reset`` unchanged.
+     - Hub placed timing (``grade-1``: the request into the summary at
+       +119.7 ps, no reset path among the worst classes); flat timing at
+       0.909 ns waits for the routed hub; ``test=regs``, ``test=core_reset``
+       and ``test=axi_reset`` unchanged and passing.
    * - R17
      - The slice floorplan derived its core from synthesis, so about 80 um2
        of growth at the faster clock would have given a 99.36 um slice and a
@@ -250,8 +254,9 @@ between the levels.
      - serious
      - The floorplan takes the frozen 95.04 um core as a fixed figure, and
        the placed utilization is watched against 50.8% to 53.2%.
-     - sign-off's goals on die area at both levels, and the target check on
-       slice utilization.
+     - sign-off's goals on die area at both levels (slice passes in
+       ``grade-1``), and the target check on slice utilization (51.5%
+       placed).
    * - R18
      - Sign-off holds each port register's clock arrival within 5% of the
        period of the mean arrival: 45.4 ps at 0.909 ns against 50 ps. The
@@ -259,4 +264,6 @@ between the levels.
      - minor
      - The bound is stated in the plan, and the clock tree stage of each
        level reports the port registers' spread against it.
-     - sign-off's ``clocks`` check at both levels.
+     - sign-off's ``clocks`` check at both levels (slice passes in
+       ``grade-1``, port registers within 27.3 ps of the mean; the hub's
+       clock tree stage reads 26.1 ps).

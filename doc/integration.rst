@@ -11,7 +11,11 @@ in the interface note, and the floorplan and clocking in the plan.
 Every figure below names the run that gave it (see the run table). The
 views and figures are those of the ``release-6`` build, one
 ``make signoff SIGNOFF_RELEASE=1`` from an empty build folder (record
-``release-6``), unless a figure names another run.
+``release-6``), unless a figure names another run. They describe releases
+1.0 and 1.1 at 1.0 GHz. Release 2.0 runs ``clk`` at 1.1 GHz (0.909 ns) and
+``axi_clk`` at 550 MHz, with the slice budgets of the plan (Speed grade:
+1.1 GHz). Its hub is not routed yet, so its views, clocks and figures are
+not given here.
 
 Hand-off views
 --------------
@@ -415,8 +419,9 @@ flat report's mean of the registers.
 Resets and modes
 ----------------
 
-- Drive ``clk`` at 1.0 GHz. The AXI master must run at 500 MHz on the same
-  clock and act on the ``clk`` edges at which ``axi_clk_phase`` is 1.
+- Drive ``clk`` at 1.0 GHz (release 1.x) or 1.1 GHz (release 2.0). The AXI
+  master must run at half that rate on the same clock and act on the
+  ``clk`` edges at which ``axi_clk_phase`` is 1.
 - Both resets are synchronous to ``clk`` and active low. Assert both
   together for at least 8 cycles at power-on, so that the divider's phase is
   loaded. Either reset may then be asserted alone.
