@@ -37,6 +37,13 @@ record included), with the same layout figures::
    figures: ... period_ns=0.909 setup_slack_ns=0.039352 hold_slack_ns=0.00445 power_mw=13.393 ...
    SIGNOFF PASS lbist_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The same build also passes under the release bars (``signoff run
+signoff/lbist_slice.toml --release``, 29 checks). These slice runs read the
+hub RTL just before the wavefront flags were rewritten as whole vectors for
+Icarus (``lbist_wavefront.sv``), which keeps the same registers and
+next-state logic; the bench and the four-state check pass on the rewrite,
+and CI's coverage and mutant runs ran on it.
+
 A later pass through the slice with the hub's form of the port placement
 (registers and the cells between them and their pins, three gates deep)
 routed at -28.7 ps on ``u_ring_stop/ring_out[2]``, whose register drove
@@ -114,6 +121,21 @@ cells where the placer put them. The cause is not settled: the west pins
 their wires, the port cells at the spine's west end and the H-tree trunk
 from the west ``clk`` pin all meet in the 4 um margin and the spine's mouth.
 
+Two trials then settled where the overflow comes from. Each placed hub was
+routed globally with the stage's layer adjustments and five extra
+iterations, before its clock tree:
+
+==========================================  ========  =======================
+placement                                   WNS (ps)  global route overflow
+==========================================  ========  =======================
+``hub-place-16``, port cells at their pins  -2.1      4,599
+``hub-place-17``, no port cell moved        -47.8     0 (11.1% of resources)
+==========================================  ========  =======================
+
+So the overflow comes from the port cells stacked at their pins, and the
+clock tree and its hold buffers raise it further (21,074 after the tree).
+Without the moves the wavefront paths come back to about -48 ps.
+
 Not done in this session: the hub's route, ECO, fill, GDS and sign-off,
 flat timing of the ring hops (R14) and of the R16 paths, the flat clock,
 scan shift on the 2.0 netlists, the target checks at both levels and flat,
@@ -123,8 +145,7 @@ was not estimated.
 Next
 ----
 
-- Spread the west end's port cells over the spine by density instead of
-  stacking them at the mean of their pins, and compare one trial with the
-  port cells left where the placer puts them (``hub-place-10``'s flow) at
-  global route, both read from the congestion report.
+- Spread the port cells over the free area by density instead of stacking
+  them at the mean of their pins, or move only the wavefront ports' cells,
+  and judge each at global route from the congestion report.
 - Then the route, the ECO on the routed database and sign-off.

@@ -122,5 +122,6 @@ hub-place-12,lbist_hub,place,-98.9,-4848.7,-7.8,0,,4082,29945,R15 and R16 in the
 hub-place-13,lbist_hub,place,-106.7,-6605.7,-5.7,0,,4167,30762,out_ready select cell per port (lbist_ready_select) and path cells moved one gate deep: ready path still -106.7 ps through the select's AND-OR left at the centre
 hub-place-14,lbist_hub,place,-32.3,-61.1,-6.6,0,,4310,31904,port cells moved three gates deep: wavefront ready and output paths within -1.7 ps; one scan tail in the east band -32.3 ps to scan_out[3]
 hub-place-15,lbist_hub,place,-1.7,-1.7,-6.6,0,,,31879,scan tails spread from each slice to the west edge; SLVT 53 cells (0.17%); global route of the stage stopped at extra iteration 16 of 50 with overflow (16681 in a 5-iteration trial, nearly all at x < 40 um)
-slice-signoff-11,lbist_slice,signoff,39.4,0,4.5,0,0,4231,29444,rebuild with the committed port-placement options (registers alone; same figures as slice-signoff-10): SIGNOFF PASS 29 checks with record; 13.39 mW
+slice-signoff-11,lbist_slice,signoff,39.4,0,4.5,0,0,4231,29444,rebuild with the committed port-placement options (registers alone; same figures as slice-signoff-10): SIGNOFF PASS 29 checks with record, and under --release; 13.39 mW
 hub-place-16,lbist_hub,place,-2.1,-2.3,-6.8,21074,,,31338,port cells kept 8 um clear of the slices: placed -2.1 ps; clock tree -6.6 ps at SS, hold +13.0 ps at FF, port registers within 26.1 ps of the mean; global route overflow 21074 (5-iteration trial) at the west edge beside S0 and S7; not routed
+hub-place-17,lbist_hub,place,-47.8,-2021.9,-7.0,0,,,,the RTL and flow of hub-place-16 with no port cell moved: global route trial without overflow (11.1% of resources) against 4599 for hub-place-16 before its clock tree; shows the stacked port cells as the cause
