@@ -2,8 +2,8 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set out $::env(FLAT_OUT)
 file mkdir $out
-if {$corner ni {ss ff}} {
-  error "FLAT_CORNER must be ss or ff, not $corner"
+if {$corner ni {ss ff tt}} {
+  error "FLAT_CORNER must be ss, ff or tt, not $corner"
 }
 set started [clock seconds]
 
@@ -20,8 +20,14 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
   read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
+# The flow keeps copies of the macros' views for ss and ff; at tt the kit's
+# own views, which are typical, are read.
 foreach macro {fakeregfile_128x64 fakeram7_64x28} {
-  read_liberty $::env(FLAT_VIEWS)/$corner/$macro.lib
+  if {$corner eq "tt"} {
+    read_liberty $nldm/$macro.lib
+  } else {
+    read_liberty $::env(FLAT_VIEWS)/$corner/$macro.lib
+  }
 }
 
 # NETLISTS

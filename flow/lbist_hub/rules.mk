@@ -79,11 +79,13 @@ hub-image: $(HUB_BUILD)/place.odb
 	  -r $(HUB_FLOW)/layout_image.py >> $(HUB_BUILD)/image.log 2>&1
 
 # GRID ESTIMATE
-# The top grid's static drop on the placed hub, at the powers of the last
-# sign-off (slice and top alone), for planning the grid (plan, power).
+# The top grid's static drop on the placed hub, for planning the grid (plan,
+# power). At 1.1 GHz the slice's power is its sign-off figure at 0.909 ns
+# (slice-signoff-11), and the top's is release 1.1's 16.1 mW scaled with the
+# clock, since the top was not yet signed off at the new period.
 HUB_IR_STAGE ?= place
-HUB_IR_SLICE_MW ?= 12.65
-HUB_IR_TOP_MW ?= 16.1
+HUB_IR_SLICE_MW ?= 13.39
+HUB_IR_TOP_MW ?= 17.7
 .PHONY: hub-ir-estimate
 hub-ir-estimate: $(HUB_BUILD)/$(HUB_IR_STAGE).odb
 	HUB_IR_DB=$< HUB_IR_OUTPUT=$(HUB_BUILD)/ir_estimate HUB_IR_SLICE_MW=$(HUB_IR_SLICE_MW) HUB_IR_TOP_MW=$(HUB_IR_TOP_MW) \
