@@ -29,8 +29,104 @@ foreach port {test_mode scan_en} {
 global_placement -density 0.6 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
 # PORT REGISTERS
-place_port_registers {clk scan_* test_mode link*} 3 1 8
+# The wavefront ports' registers move to their pins with the cells between,
+# two gates deep, which reaches both the slot and the spare register behind
+# each flit output's select (R15). Placed where the placer put them, those
+# registers sat at the centre, and the west and east flit outputs missed by
+# 47.8 and 19.0 ps (hub-place-17); every other port class met there with
+# 13 ps or more. The mesh registers move alone to the corridor's pins.
+#
+# At the west end the AXI, tile, status and wavefront pins share the
+# spine's 26 um mouth. Moving every port's cells there (hub-place-16) took
+# the nets that cross the spine 30 um from the west edge from 313 to 865 in
+# a trial on the globally placed hub, since a register at its pin sends its
+# input, and often its fed-back output, through the spine instead of one
+# pin wire, and global route overflowed there (grade-1). So the west end's
+# AXI, tile and status registers and the west wavefront inputs, whose paths
+# met unmoved, stay where the placer puts them, and the trial count is 460.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+place_port_registers {clk scan_* test_mode link* wf_* s_axi_* tile_* irq axi_clk_phase} 0 0 8
+place_port_registers {clk scan_* test_mode link* s_axi_* tile_* mesh_* irq axi_clk_phase rst_n wf_w_in_*} 3 1 8
 place_block_pin_registers rst_n
+
+# HOLD MUXES
+# A register that keeps its value is a flop behind a mux that feeds its own
+# output back. Moved to its pin alone, such a register sends both its input
+# and its fed-back output through the spine. The mux, built of one gate or
+# of two (NAND2 into NAND2), goes with its register, so that only the new
+# data crosses.
+proc hold_mux {flop} {
+  set d [$flop findITerm D]
+  set q [$flop findITerm QN]
+  if {$d eq "NULL" || $q eq "NULL" || [$d getNet] eq "NULL" || [$q getNet] eq "NULL"} {
+    return {}
+  }
+  # The output comes back directly or through one inverter or buffer.
+  set fed_back [list [$q getNet]]
+  foreach iterm [[$q getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend fed_back [$output getNet]
+        }
+      }
+    }
+  }
+  # The mux is the gate that drives D, or that gate and the one before it
+  # where the mux is built of two levels (NAND2 into NAND2).
+  set first [gate_driving [$d getNet]]
+  if {$first eq "NULL"} {
+    return {}
+  }
+  if {[takes_any $first $fed_back]} {
+    return [list $first]
+  }
+  foreach iterm [$first getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set second [gate_driving [$iterm getNet]]
+    if {$second ne "NULL" && [takes_any $second $fed_back]} {
+      return [list $first $second]
+    }
+  }
+  return {}
+}
+
+proc gate_driving {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+    return NULL
+  }
+  return $inst
+}
+
+proc takes_any {inst nets} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] in $nets} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set hold_muxes 0
+foreach inst [$block getInsts] {
+  if {[dict get $before [$inst getName]] eq [$inst getLocation] || ![is_port_flop $inst]} continue
+  lassign [$inst getLocation] x y
+  foreach mux [hold_mux $inst] {
+    $mux setLocation $x $y
+    $mux setPlacementStatus PLACED
+    incr hold_muxes
+  }
+}
+puts "pins: $hold_muxes hold mux cells moved beside their port registers"
 
 # SCAN CHAINS
 stitch_top_chains scan_in scan_out 4 DLLx1_ASAP7_75t_L 16
