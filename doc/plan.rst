@@ -644,8 +644,22 @@ placed one at each run.
 Flow at 0.909 ns
 ~~~~~~~~~~~~~~~~
 
-- Every port register is placed at its pin by script after global placement
-  (``flow/common/pins.tcl``), ahead of legalization.
+- Port registers are placed at their pins by script after global placement
+  (``flow/common/pins.tcl``), ahead of legalization. The slice moves every
+  port register alone. The hub moves each wavefront port's registers with
+  the cells between them and the pins, three gates deep, which reaches the
+  slot and spare registers behind each flit output's select and the ready
+  select, and the mesh registers alone; a moved register's hold mux (the
+  gate or two that feed its output back to its input) goes with it, so that
+  only new data crosses the spine.
+- At the hub's west end the AXI, tile and status pins and the west
+  wavefront pins share the spine's 26 um mouth. There the AXI, tile and
+  status registers and the west wavefront inputs stay where the placer puts
+  them: their paths met unmoved by 13 ps and more, and moved they took the
+  nets through the spine near the west edge from 313 to 865 and overflowed
+  global route (run records ``grade-1`` and ``grade-2``). This is a
+  departure from placing every port register at its pin; their clock
+  arrivals are still held within the 5% band (R18).
 - Setup repair at placement first sizes and buffers in LVT, then opens SLVT
   for what is left, which should be paths within 10% of the period. Each
   step prints its SLVT share against a working budget of 10% of cells per

@@ -125,3 +125,7 @@ hub-place-15,lbist_hub,place,-1.7,-1.7,-6.6,0,,,31879,scan tails spread from eac
 slice-signoff-11,lbist_slice,signoff,39.4,0,4.5,0,0,4231,29444,rebuild with the committed port-placement options (registers alone; same figures as slice-signoff-10): SIGNOFF PASS 29 checks with record, and under --release; 13.39 mW
 hub-place-16,lbist_hub,place,-2.1,-2.3,-6.8,21074,,,31338,port cells kept 8 um clear of the slices: placed -2.1 ps; clock tree -6.6 ps at SS, hold +13.0 ps at FF, port registers within 26.1 ps of the mean; global route overflow 21074 (5-iteration trial) at the west edge beside S0 and S7; not routed
 hub-place-17,lbist_hub,place,-47.8,-2021.9,-7.0,0,,,,the RTL and flow of hub-place-16 with no port cell moved: global route trial without overflow (11.1% of resources) against 4599 for hub-place-16 before its clock tree; shows the stacked port cells as the cause
+hub-place-18,lbist_hub,place,1.1,0.0,-7.3,8533,,,31219,registers alone for the AXI tile status and mesh ports and wavefront cells one gate deep with every moved cell padded to a density of 0.6: the padded blocks spread the west end's nets over more of the spine (1818 nets across a cut 15 um from the west edge) and overflow doubled (5-iteration trial); idea dropped
+hub-place-19,lbist_hub,place,-3.9,-4.7,-3.4,9395,,,31372,hub-place-16's moves (every port three gates deep) with the same padding: overflow 9395 (5-iteration trial); idea dropped
+hub-place-20,lbist_hub,place,-98.2,-557.2,-7.1,117,,,30173,wavefront ports two gates deep with hold muxes; west AXI tile status registers and west wavefront inputs left to the placer; mesh registers alone: 460 nets across the west cut (313 unmoved; 865 for hub-place-16) and overflow 117 (5-iteration trial) but wf_w_out_ready -> spare_valid[3] -98.2 ps since two gates stop short of the ready select
+hub-place-21,lbist_hub,place,7.4,0.0,-7.1,109,,,30184,as hub-place-20 with the wavefront ports three gates deep (committed): placed +7.4 ps; 47 SLVT (0.16%); overflow 109 in the 5-iteration trial at x 4-10 um y 96-116 um; clock tree +3.2 ps at SS; hold +13.7 ps at FF with 333 input buffers; port registers within 17.0 ps of the mean

@@ -128,6 +128,40 @@ foreach inst [$block getInsts] {
 }
 puts "pins: $hold_muxes hold mux cells moved beside their port registers"
 
+# SPINE ENDS
+# The first 20 um of each spine end carry the pins' wires, and at the west
+# end also the clock trunk from the clk pin and the ring's head and tail to
+# u_slice0 and u_slice7. With the wavefront port cells packed there
+# (hub-place-21), global route removed its overflow only by detours: 263
+# nets ran more than 20 um beyond their pins' box, a top-tree clock net by
+# 186 um round u_slice7, which made the west flit registers' clock 360 ps
+# late (setup -725 ps). Padding the cells alone (hub-place-23) still left
+# 129 detours at the west end and the clock trunk 106 um out of its way. So
+# the cells moved to an end pin go 20 um inward, where the spine was empty,
+# and are padded to twice their width, so that the legaliser spreads them
+# to about half density (hub-place-25: global route converged in five extra
+# iterations, 4 detours, and setup met after its repair).
+set dbu [$block getDbUnitsPerMicron]
+set die_east [[$block getDieArea] xMax]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set inward 0
+set padded 0
+foreach inst [$block getInsts] {
+  if {[dict get $before [$inst getName]] eq [$inst getLocation]} continue
+  lassign [$inst getLocation] x y
+  if {$x < 10 * $dbu} {
+    $inst setLocation [expr {$x + 20 * $dbu}] $y
+    incr inward
+  } elseif {$x > $die_east - 10 * $dbu} {
+    $inst setLocation [expr {$x - 20 * $dbu}] $y
+    incr inward
+  }
+  set pad [expr {int(ceil([[$inst getMaster] getWidth] / double($site) / 2.0))}]
+  dpl::set_padding_inst $inst $pad $pad
+  incr padded
+}
+puts "pins: $inward cells at the spine ends moved 20 um inward, $padded moved cells padded to twice their width"
+
 # SCAN CHAINS
 stitch_top_chains scan_in scan_out 4 DLLx1_ASAP7_75t_L 16
 global_connect
