@@ -129,3 +129,8 @@ hub-place-18,lbist_hub,place,1.1,0.0,-7.3,8533,,,31219,registers alone for the A
 hub-place-19,lbist_hub,place,-3.9,-4.7,-3.4,9395,,,31372,hub-place-16's moves (every port three gates deep) with the same padding: overflow 9395 (5-iteration trial); idea dropped
 hub-place-20,lbist_hub,place,-98.2,-557.2,-7.1,117,,,30173,wavefront ports two gates deep with hold muxes; west AXI tile status registers and west wavefront inputs left to the placer; mesh registers alone: 460 nets across the west cut (313 unmoved; 865 for hub-place-16) and overflow 117 (5-iteration trial) but wf_w_out_ready -> spare_valid[3] -98.2 ps since two gates stop short of the ready select
 hub-place-21,lbist_hub,place,7.4,0.0,-7.1,109,,,30184,as hub-place-20 with the wavefront ports three gates deep (committed): placed +7.4 ps; 47 SLVT (0.16%); overflow 109 in the 5-iteration trial at x 4-10 um y 96-116 um; clock tree +3.2 ps at SS; hold +13.7 ps at FF with 333 input buffers; port registers within 17.0 ps of the mean
+hub-route-21,lbist_hub,grt,-725.0,-241701.0,,0,,,,hub-place-21 through its clock tree and global route: converged after about 36 extra iterations with no overflow but by detours (263 nets over 20 um beyond their pins' box); after repair the incremental route sent top-tree net clknet_5_8_0 186 um round u_slice7 and the west flit registers' clock came 360 ps late: -725 ps at SS; stopped
+hub-place-22,lbist_hub,grt,-131.7,-31322.3,,0,,,30196,hub-place-21 with moved cells padded to 0.6 of density: placed +2.4 ps; five-iteration trial overflow 62; clock tree put the east flit registers +58.5 ps from the mean and after global route the farthest port register was +152.4 ps (bound 45.5); -131.7 ps after repair; stopped
+hub-place-23,lbist_hub,grt,-243.3,-4750.0,,0,,,30218,hub-place-21 with moved cells padded to twice their width: placed +1.0 ps; clock tree +7.7 ps and ports within 22.1 ps; global route converged (17 min) with 129 detoured nets at the west end and the clock trunk htree_trunk_0_net 106 um out of its way; -243.3 ps after repair; the stage's clock detour check failed it
+hub-place-24,lbist_hub,grt,-40.7,-40.7,,0,,,30080,as hub-place-23 with the west end's moved cells 20 um inward: global route 8.5 min with 16 detoured nets; -40.7 ps after repair
+hub-place-25,lbist_hub,grt,0.0,0.0,,0,,,29894,as hub-place-23 with the moved cells at both spine ends 20 um inward (committed): placed +4.6 ps; clock tree +7.7 ps; hold +13.1 ps with input buffers; global route converged in 5 extra iterations (34 s) with 4 detoured nets and no clock detour; worst slack -56.8 ps before repair and 0.0 ps after (30 ps margin); port registers within 26.8 ps of the mean
