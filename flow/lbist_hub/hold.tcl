@@ -22,8 +22,26 @@ set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
 set_dont_use {*_ASAP7_75t_R}
 unset_dont_use {BUF*_ASAP7_75t_R}
 
+# ROUTES
+# Routed, the stage routes the whole hub again from scratch, at its start
+# and after each round of new buffers, once they are legalized. With an
+# incremental route instead, which has no rip-up passes, the 259 hold
+# buffers of hub-place-25 left congestion and no routes to estimate from
+# (EST-0005), and ending it once more stopped on a heap underflow
+# (GRT-0183). The full route of this hub takes under a minute.
+proc update_parasitics {} {
+  global routed
+  detailed_placement
+  if {$routed} {
+    global_route -congestion_report_file $::env(HUB_BUILD)/reports/$::env(HUB_HOLD_OUTPUT)_congestion.rpt
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 if {$routed} {
-  global_route -start_incremental
+  global_route
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
@@ -97,13 +115,7 @@ for {set round 0} {$round < 4} {incr round} {
     incr endpoint_buffers
   }
   # The new nets need routes before their parasitics can be estimated.
-  if {$routed} {
-    global_route -end_incremental -allow_congestion
-    global_route -start_incremental
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
-  }
+  update_parasitics
 }
 puts "hold: $endpoint_buffers buffers at register pins below the $hold_margin ps margin"
 
@@ -134,28 +146,15 @@ foreach {patterns margin} {{scan_in*} 30 {wf_*_in_data* wf_*_in_first wf_*_in_la
         [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]
       incr port_buffers
     }
-    if {$routed} {
-      global_route -end_incremental -allow_congestion
-      global_route -start_incremental
-      estimate_parasitics -global_routing
-    } else {
-      estimate_parasitics -placement
-    }
+    update_parasitics
   }
 }
 puts "hold: $port_buffers buffers at input ports' first registers (30 ps margin for scan, 25 for the wavefront)"
 foreach net $critical_nets {
   $net setDoNotTouch 0
 }
-detailed_placement
+update_parasitics
 check_placement -verbose
-if {$routed} {
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(HUB_BUILD)/reports/$::env(HUB_HOLD_OUTPUT)_congestion.rpt
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
 puts [format "hold: after, WNS %.1f ps, TNS %.1f ps at FF" \
   [expr {[sta::worst_slack_scene $ff min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $ff min] * 1e12}]]
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 \
@@ -163,4 +162,12 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digit
 
 report_clock_tree_summary $::env(HUB_BUILD)/reports/htree_$::env(HUB_HOLD_OUTPUT)_ff.txt $::env(HUB_HOLD_OUTPUT)
 
+set detours {}
+if {$routed} {
+  source $::env(HUB_ROOT)/flow/lbist_hub/detours.tcl
+  set detours [clock_detours hold]
+}
 write_db $::env(HUB_BUILD)/$::env(HUB_HOLD_OUTPUT).odb
+if {[llength $detours]} {
+  error "clock nets detoured in global route: [lrange $detours 0 4]"
+}

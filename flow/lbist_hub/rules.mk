@@ -189,10 +189,10 @@ $(HUB_BUILD)/stamps/cts.sha: FORCE
 	  $(HUB_SLICE_LIB_SS) $(HUB_SLICE_LIB_FF) $(HUB_SLICE_ABSTRACT)/insertion_ss.txt $(HUB_SLICE_ABSTRACT)/insertion_ff.txt
 
 $(HUB_BUILD)/stamps/hold.sha: FORCE
-	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/hold.tcl $(HUB_FLOW)/flow_mode.tcl $(HUB_FLOW)/load.tcl $(HUB_FLOW)/critical_nets.tcl $(HUB_FLOW)/clock_report.tcl
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/hold.tcl $(HUB_FLOW)/flow_mode.tcl $(HUB_FLOW)/load.tcl $(HUB_FLOW)/critical_nets.tcl $(HUB_FLOW)/clock_report.tcl $(HUB_FLOW)/detours.tcl
 
 $(HUB_BUILD)/stamps/grt.sha: FORCE
-	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/route_global.tcl $(HUB_FLOW)/critical_nets.tcl $(HUB_CLOCK_TCL)
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/route_global.tcl $(HUB_FLOW)/critical_nets.tcl $(HUB_FLOW)/detours.tcl $(HUB_CLOCK_TCL)
 
 $(HUB_BUILD)/stamps/route.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/route_detail.tcl
