@@ -121,3 +121,19 @@ caught. With the cells 20 um inward at both ends (``hub-place-25``, the
 committed form), global route converged in five extra iterations (34 s),
 4 nets ran more than 20 um out of their way and no clock net did; setup read
 -56.8 ps at global route and met the stage's 30 ps margin after repair.
+
+Route and ECO
+-------------
+
+With the hold stage routing the whole hub again after each round of
+buffers (hold +6.5 ps at FF, 224 buffers at input ports' first registers,
+no clock detour), the committed flow's detailed route (10 threads) ended
+with 0 violations after 20,055 in its first pass and 6,129 in its second.
+The ECO stage then stopped in its hold session (``eco_hold.tcl``) with
+signal 6 inside OpenSTA, a vector index out of range in a timing table, on
+the routed database. A clean-clone ``make signoff SIGNOFF_RELEASE=1`` of
+commit 1a9ffba stopped at the same place: the slice passed plainly and
+under the release bars, xcheck and the slice's scan shift passed, and every
+step after the hub's layout failed for want of its final files. The crash
+was not investigated before this session ended; release 2.0 is not signed
+off.

@@ -15,12 +15,13 @@ fabric's north-south mesh link.
 
 **Status: release 2.0 (1.1 GHz, `clk` at 0.909 ns) is not signed off.
 `lbist_slice` gives `SIGNOFF PASS` at 0.909 ns (29 checks, record
-`runs/grade-1.rst`, run `slice-signoff-11`), and the hub is placed within
-2.1 ps of the period but not yet routed: its global route overflows at the
-west edge beside `u_slice0` and `u_slice7`. The open item is in
-`tb/pending`. Release 1.1, commit 9c87b07, and release 1.0, commit e359726,
-stay signed off (record `runs/release-7.rst`), and `make release-1.1`
-rebuilds and signs off both from commit 9c87b07.**
+`runs/grade-1.rst`, run `slice-signoff-11`, and again in a clean-clone
+release run of commit 1a9ffba). The hub places, routes globally without
+detours and routes in detail with 0 violations (record `runs/grade-2.rst`),
+but its ECO stage stops with a crash inside OpenSTA, so it has no final
+database or sign-off yet. The open item is in `tb/pending`. Release 1.1,
+commit 9c87b07, and release 1.0, commit e359726, stay signed off (record
+`runs/release-7.rst`), and `make release-1.1` rebuilds and signs off both from commit 9c87b07.**
 
 Release 2.0 takes release 1.1's silent-input interrupt into `rtl/` and its
 bench into `tb/`, unchanged, and reimplements both levels at 0.909 ns. The
