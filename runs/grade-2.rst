@@ -132,7 +132,7 @@ with 0 violations after 20,055 in its first pass and 6,129 in its second.
 The ECO stage then stopped in its hold session (``eco_hold.tcl``) with
 signal 6 inside OpenSTA, a vector index out of range in a timing table, on
 the routed database. A clean-clone ``make signoff SIGNOFF_RELEASE=1`` of
-commit 1a9ffba stopped at the same place: the slice passed plainly and
+commit 1a9ffba stopped in the same session, with signal 11: the slice passed plainly and
 under the release bars, xcheck and the slice's scan shift passed, and every
 step after the hub's layout failed for want of its final files. The crash
 was not investigated before this session ended; release 2.0 is not signed
