@@ -78,8 +78,9 @@ module lbist_axi_slave (
   assign response_done = (s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready);
 
   // NEXT STATE
-  // Reads are offered only in a cycle with no write in sight, so a write and a read offered
-  // together are taken write first.
+  // Reads are offered only after a cycle in which no half of a write was held or offered. The
+  // ready flags are still 0 in the first cycle after a reset, so a write offered then is taken
+  // nowhere yet and must still hold the read off.
   always_comb begin
     state_next = state;
     case (state)
@@ -88,7 +89,7 @@ module lbist_axi_slave (
           state_next = RESPOND;
         else if (aw_have && w_have)
           state_next = WAIT_CORE;
-        else if (!aw_have && !w_have && s_axi_arvalid && core_rst_n)
+        else if (!aw_held && !w_held && !s_axi_awvalid && !s_axi_wvalid && s_axi_arvalid && core_rst_n)
           state_next = OFFER_READ;
       OFFER_READ:
         if (ar_take && core_rst_n)

@@ -48,10 +48,14 @@ module lbist_wavefront (
 
   // WAVE STATE
   logic       wave_open;
-  logic       wave_done;
+  logic       end_queued;       // the end packet has entered the merge register
+  logic       wave_done;        // the end packet has left the hub
   logic [7:0] wave;
   logic       open_event;
   logic [7:0] new_wave;
+  logic       judge_open;
+  logic [7:0] judge_wave;
+  logic       judge_ended;
   logic [3:0] start_pending;
   logic       own_sent;
 
@@ -62,8 +66,8 @@ module lbist_wavefront (
   logic [3:0]       decision_last;
   logic [3:0][63:0] decision_data;
   logic [3:0]       decision_take;
-  logic [3:0]       start_seen;
-  logic [3:0][7:0]  start_wave;
+  logic [3:0]       open_seen;
+  logic [3:0][7:0]  seen_wave;
   logic [3:0]       flit_dropped;
   logic [3:0]       ended;
   logic [3:0]       silent;
@@ -83,6 +87,10 @@ module lbist_wavefront (
       .open_event     (open_event),
       .wave_open      (wave_open),
       .wave           (wave),
+      .end_queued     (end_queued),
+      .judge_open     (judge_open),
+      .judge_wave     (judge_wave),
+      .judge_ended    (judge_ended),
       .expected       (expected[port]),
       .root           (root),
       .timeout        (timeout),
@@ -92,8 +100,8 @@ module lbist_wavefront (
       .decision_last  (decision_last[port]),
       .decision_data  (decision_data[port]),
       .decision_take  (decision_take[port]),
-      .start_seen     (start_seen[port]),
-      .start_wave     (start_wave[port]),
+      .open_seen      (open_seen[port]),
+      .seen_wave      (seen_wave[port]),
       .flit_dropped   (flit_dropped[port]),
       .ended          (ended[port]),
       .silent         (silent[port]),
@@ -105,18 +113,21 @@ module lbist_wavefront (
 
   // OPENING
   // At the root only a WF_OPEN write opens a wave. Elsewhere the lowest input that brings a start
-  // of a new wave number opens it, and starts on other inputs in the same cycle are dropped.
+  // of a new wave number, or a packet of a newer wave, opens it.
   always_comb begin
-    new_wave = start_wave[0];
+    new_wave = seen_wave[0];
     for (int port = 3; port >= 0; port--) begin
-      if (start_seen[port])
-        new_wave = start_wave[port];
+      if (open_seen[port])
+        new_wave = seen_wave[port];
     end
     if (root)
       new_wave = open_wave;
   end
 
-  assign open_event = (root && open_write) || |start_seen;
+  assign open_event = (root && open_write) || |open_seen;
+  assign judge_open = open_event || wave_open;
+  assign judge_wave = open_event ? new_wave : wave;
+  assign judge_ended = !open_event && end_queued;
 
   // MERGE STATE
   typedef enum logic [1:0] {
@@ -153,9 +164,9 @@ module lbist_wavefront (
   assign any_silent = |silent_ready;
   assign any_head = |head_ready;
   assign parent_start = start_pending[parent];
-  assign end_ready = wave_open && !wave_done && own_sent && ((ended | silent) & expected) == expected
+  assign end_ready = wave_open && !end_queued && own_sent && ((ended | silent) & expected) == expected
                      && silent_pending == 4'd0 && decision_valid == 4'd0;
-  assign hold_ready = wave_open && !wave_done && hold_timer == 14'd0;
+  assign hold_ready = wave_open && !end_queued && hold_timer == 14'd0;
 
   always_comb begin
     silent_port = '0;
@@ -229,8 +240,7 @@ module lbist_wavefront (
           send = SEND_PAD;
           send_last = position == LAST_POSITION;
         end
-      default:
-        send = SEND_NONE;
+      default: send = SEND_NONE;
     endcase
     if (!can_load)
       send = SEND_NONE;
@@ -249,7 +259,6 @@ module lbist_wavefront (
   end
 
   assign flit_position = position;
-  assign done_event = send == SEND_CONTROL && control_kind == KIND_END;
 
   // MERGE DATA
   logic [43:0] control_payload;
@@ -318,20 +327,31 @@ module lbist_wavefront (
   end
 
   // WAVE SEQUENCE
+  // The wave is done when its end packet leaves the hub, not when it enters the merge, because
+  // software may move the parent port as soon as it reads done.
+  logic [3:0] end_shown;
+  logic [3:0] end_left;           // the end packet left this port at the previous edge
+
+  assign done_event = end_queued && !wave_done && |end_left;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wave_open <= 1'b0;
+      end_queued <= 1'b0;
       wave_done <= 1'b0;
       wave <= '0;
       own_sent <= 1'b0;
     end else if (open_event) begin
       wave_open <= 1'b1;
+      end_queued <= 1'b0;
       wave_done <= 1'b0;
       wave <= new_wave;
       own_sent <= 1'b0;
     end else begin
       if (send == SEND_CONTROL && control_kind == KIND_SUMMARY)
         own_sent <= 1'b1;
+      if (send == SEND_CONTROL && control_kind == KIND_END)
+        end_queued <= 1'b1;
       if (done_event)
         wave_done <= 1'b1;
     end
@@ -350,8 +370,9 @@ module lbist_wavefront (
   // Every port shows its flit from its own slot register or its own spare register, so that its
   // output multiplexer reads only registers placed at its pins. The parent port takes the merged
   // stream into the two in turn, and a registered select picks the one shown, so out_ready only
-  // reaches valid and select flops and never a data enable. The other ports carry only start
-  // packets, in their slot registers.
+  // reaches valid and select flops and never a data enable. The other ports load only start
+  // packets, into their slot registers, and a port that stops being the parent first sends what
+  // its stage still holds.
   logic [3:0]       slot_valid;
   logic [3:0]       slot_first;
   logic [3:0]       slot_last;
@@ -418,8 +439,10 @@ module lbist_wavefront (
                              slot_taken[port], spare_taken[port]};
         flags_kept[port] = {slot_kept[port] || spare_kept[port], show_spare[port], slot_kept[port], spare_kept[port]};
       end else begin
-        flags_taken[port] = {slot_taken[port], 1'b0, slot_taken[port], spare_taken[port]};
-        flags_kept[port] = {slot_kept[port], 1'b0, slot_kept[port], spare_kept[port]};
+        flags_taken[port] = {slot_taken[port] || spare_taken[port], !show_spare[port] && spare_valid[port],
+                             slot_taken[port], spare_taken[port]};
+        flags_kept[port] = {slot_kept[port] || spare_kept[port], show_spare[port] && out_valid[port],
+                            slot_kept[port], spare_kept[port]};
       end
     end
   end
@@ -443,11 +466,13 @@ module lbist_wavefront (
       spare_valid <= '0;
       show_spare <= '0;
       out_valid <= '0;
+      end_left <= '0;
     end else begin
       out_valid <= valid_next;
       show_spare <= show_next;
       slot_valid <= slot_next;
       spare_valid <= spare_next;
+      end_left <= end_shown & out_ready;
     end
   end
 
@@ -476,6 +501,7 @@ module lbist_wavefront (
       out_first[port] = show_spare[port] ? spare_first[port] : slot_first[port];
       out_last[port] = show_spare[port] ? spare_last[port] : slot_last[port];
       out_data[port] = show_spare[port] ? spare_data[port] : slot_data[port];
+      end_shown[port] = out_valid[port] && out_first[port] && out_data[port][63:60] == KIND_END;
     end
   end
 

@@ -14,6 +14,10 @@ module lbist_wf_input (
   input  logic        open_event,     // a wave opens in this cycle
   input  logic        wave_open,
   input  logic [7:0]  wave,
+  input  logic        end_queued,     // the wave's end packet has entered the merge
+  input  logic        judge_open,     // wave state after this edge, for the decision
+  input  logic [7:0]  judge_wave,
+  input  logic        judge_ended,
   input  logic        expected,
   input  logic        root,
   input  logic [15:0] timeout,
@@ -27,8 +31,8 @@ module lbist_wf_input (
   input  logic        decision_take,
 
   // EVENTS
-  output logic        start_seen,
-  output logic [7:0]  start_wave,
+  output logic        open_seen,      // a start or a newer packet asks to open its wave
+  output logic [7:0]  seen_wave,
   output logic        flit_dropped,
   output logic        ended,
   output logic        silent,
@@ -121,7 +125,13 @@ module lbist_wf_input (
   logic [3:0] kind;
   logic       decide;
   logic       active;
+  logic       judge_active;
   logic       current;
+  logic [7:0] wave_ahead;
+  logic       newer;
+  logic       start_seen;
+  logic       packet_seen;
+  logic       end_now;
   logic       cut;
   logic       forward_header;
   logic       quiet_header;
@@ -135,10 +145,15 @@ module lbist_wf_input (
   assign kind = main_data[63:60];
   assign decide = !decision_valid || decision_take;
   assign active = expected && !ended && !silent;
-  assign current = wave_open && main_data[59:52] == wave;
   assign cut = main_first && parse_forward;
-  assign forward_header = active && current && (kind == KIND_SUMMARY || kind == KIND_SILENT);
-  assign quiet_header = kind == KIND_START || (active && current && (kind == KIND_HOLD || kind == KIND_END));
+
+  // A header is judged against the wave as it stands after this edge, so a header that opens
+  // its wave, or arrives with the start that opens it, is current at once.
+  assign judge_active = expected && (open_event || (!ended && !silent));
+  assign current = judge_open && main_data[59:52] == judge_wave;
+  assign forward_header = judge_active && current && !judge_ended && (kind == KIND_SUMMARY || kind == KIND_SILENT);
+  assign quiet_header = kind == KIND_START
+                        || (judge_active && current && (kind == KIND_HOLD || kind == KIND_END));
 
   // Only forwarded flits and cut events need the decision register. Every other flit is taken at
   // once, so a wave opens without waiting on the merge.
@@ -154,12 +169,22 @@ module lbist_wf_input (
       closes = main_last || forward_count == SUMMARY_FLITS - 5'd1;
   end
 
-  // An arrival always wins over a timeout, because the timer is held while a flit is present.
-  assign timeout_now = !main_valid && wave_open && active && timer == 16'd0 && (decide || !parse_forward);
+  // An arrival always wins over a timeout, because the timer is held while a flit is present. No
+  // input times out once the end packet is queued, so nothing of the wave follows it.
+  assign timeout_now = !main_valid && wave_open && active && timer == 16'd0 && (decide || !parse_forward)
+                       && !end_queued;
   assign cut_event = (main_valid && decide && cut) || (timeout_now && parse_forward);
 
-  assign start_seen = main_valid && !cut && main_first && kind == KIND_START && !root && main_data[59:52] != wave;
-  assign start_wave = main_data[59:52];
+  // OPENING
+  // A child can open a wave on a start from another neighbour before this hub has it, so the
+  // first packet of a newer wave from an expected input opens that wave as a start would.
+  assign wave_ahead = main_data[59:52] - wave;
+  assign newer = wave_ahead != 8'd0 && !wave_ahead[7];
+  assign start_seen = kind == KIND_START && main_data[59:52] != wave;
+  assign packet_seen = expected && newer
+                       && (kind == KIND_SUMMARY || kind == KIND_HOLD || kind == KIND_SILENT || kind == KIND_END);
+  assign open_seen = main_valid && !cut && main_first && !root && (start_seen || packet_seen);
+  assign seen_wave = main_data[59:52];
 
   // Outside a packet and inside a dropped one, every flit without first set is dropped and
   // counted, so only a forwarded packet needs a parser state.
@@ -203,6 +228,7 @@ module lbist_wf_input (
 
   // INPUT STATE
   assign silent_mark = rst_n && !open_event && timeout_now;
+  assign end_now = consume && main_first && judge_active && current && kind == KIND_END;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -210,11 +236,11 @@ module lbist_wf_input (
       silent <= 1'b0;
       silent_pending <= 1'b0;
     end else if (open_event) begin
-      ended <= 1'b0;
+      ended <= end_now;
       silent <= 1'b0;
       silent_pending <= 1'b0;
     end else begin
-      if (consume && main_first && active && current && kind == KIND_END)
+      if (end_now)
         ended <= 1'b1;
       if (timeout_now)
         silent <= 1'b1;
