@@ -91,5 +91,5 @@ reason = "OFFER_READ is entered only while the core is out of reset, and s_axi_a
 
 [[coverage.exclude]]
 module = "lbist_wavefront"
-text = ["default:"]
-reason = "The merge mode is loaded only with BETWEEN, OWN and FORWARD, so the fourth code of its two bits never occurs and the default item of the send decision can't be selected."
+text = ["default: send = SEND_NONE;"]
+reason = "The merge mode is loaded only with BETWEEN, OWN and FORWARD, so the fourth code of its two bits never occurs and the default item of the send decision can't be selected. No other line of the module holds this text."

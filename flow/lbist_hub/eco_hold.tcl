@@ -23,18 +23,26 @@ read_spef $::env(HUB_BUILD)/route.spef
 set channel [open $::env(HUB_BUILD)/reports/eco_hold_candidates.txt w]
 set count 0
 set listed {}
+# Each search frees the path ends of the one before, so each list is read out
+# before the next search runs.
 set wave_inputs [get_ports {wf_*_in_data* wf_*_in_first wf_*_in_last wf_*_in_valid wf_*_out_ready}]
-foreach path_end [concat \
-    [find_timing_paths -path_delay min -slack_max 6 -group_path_count 10000 -endpoint_path_count 1] \
-    [find_timing_paths -from $wave_inputs -path_delay min -slack_max 12 -group_path_count 10000 -endpoint_path_count 1]] {
-  set pin [$path_end pin]
-  if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
-  if {[dict exists $listed [get_full_name $pin]]} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ni {D SI}} continue
-  puts $channel [format "%s %.2f" [get_full_name $pin] [get_property $path_end slack]]
-  dict set listed [get_full_name $pin] 1
-  incr count
+foreach search {all wave} {
+  if {$search eq "all"} {
+    set path_ends [find_timing_paths -path_delay min -slack_max 6 -group_path_count 10000 -endpoint_path_count 1]
+  } else {
+    set path_ends [find_timing_paths -from $wave_inputs -path_delay min -slack_max 12 -group_path_count 10000 \
+                     -endpoint_path_count 1]
+  }
+  foreach path_end $path_ends {
+    set pin [$path_end pin]
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+    if {[dict exists $listed [get_full_name $pin]]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ni {D SI}} continue
+    puts $channel [format "%s %.2f" [get_full_name $pin] [get_property $path_end slack]]
+    dict set listed [get_full_name $pin] 1
+    incr count
+  }
 }
 close $channel
 puts "eco: $count register pins under 6 ps of hold at FF, or 12 ps behind a wavefront input"
