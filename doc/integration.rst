@@ -448,9 +448,9 @@ Software rules
   cycles. The hub ignores a March start for 1,024 cycles after ``rst_n``
   ends.
 - Read a group's histogram and log in pause mode, before the release.
-- Change the parent port in ``WF_CTRL`` only while no wave is open or after
-  the end packet has left the hub, since the parent's output stage holds up
-  to two flits of the old parent.
+- Change the parent port in ``WF_CTRL`` only while no wave is open or once
+  ``WF_STATUS[9]`` reads 1, when the parent's output stage is empty.
+- Set both ends of a link to the same ``PRBS_LENGTH``.
 
 Slice budgets
 -------------

@@ -9,8 +9,10 @@ least significant bit, and a field written ``[a:b]`` is little-endian.
 Clocks, modes and resets
 ------------------------
 
-All logic runs on ``clk`` (1.0 GHz) or on ``axi_clk``, which is ``clk`` gated
-on every second edge by an ICG, so both are one synchronous domain.
+All logic runs on ``clk`` or on ``axi_clk``, which is ``clk`` gated on every
+second edge by an ICG, so both are one synchronous domain. ``clk`` runs at
+1.1 GHz (0.909 ns) and ``axi_clk`` at 550 MHz from release 2.0, and at
+1.0 GHz and 500 MHz in releases 1.x.
 
 ``axi_clk`` rises at every rising edge of ``clk`` at which ``axi_clk_phase``
 (sampled by that edge) is 1. The phase register is never held by a reset. In
@@ -30,7 +32,7 @@ edges of ``clk`` at which ``axi_clk_phase`` is 1.
    * - ``func``
      - 0
      - 0
-     - 1.0 GHz
+     - 1.1 GHz (1.0 GHz in releases 1.x)
      - normal operation
    * - ``shift``
      - 1
@@ -323,8 +325,9 @@ head sends a request for slice k with hops left = k. A slice that sees a
 request with hops left = 0 takes it off the ring (its output slot is then
 empty) and otherwise passes it on with hops left decremented. A slice inserts
 a response or record into an empty slot with hops = 0, and every later slice
-increments the hops of a response or record that it passes. At the tail, the
-source slice is 7 minus the hops.
+increments the hops of a response or record that it passes. A slice may
+insert its waiting response or record into the slot that it empties by taking
+a request off. At the tail, the source slice is 7 minus the hops.
 
 A slice answers a read request with one response. It holds at most one
 response and one record waiting for an empty slot, and sends the response
@@ -360,12 +363,14 @@ returns 0 without error.
      - ``PRBS_LENGTH``
      - RW
      - 1024
-     - ``[14:0]`` PRBS class length in words; 0 is taken as 1
+     - ``[14:0]`` PRBS class length in words; 0 is taken as 1 (reads back as
+       written)
    * - 0x003
      - ``ALIGN_WINDOW``
      - RW
      - 64
      - ``[7:0]`` align window in words; values below 16 are taken as 16
+       (reads back as written)
    * - 0x004
      - ``TRAIN_TIMEOUT``
      - RW
@@ -377,7 +382,8 @@ returns 0 without error.
      - 0
      - ``[0]`` busy, ``[1]`` paused, ``[2]`` done, ``[5:3]`` group,
        ``[8:6]`` class, ``[9]`` receive side locked, ``[10]`` far end
-       locked seen, ``[11]`` far start seen
+       locked seen, ``[11]`` far start seen; busy is set at the clock edge
+       that takes the start, so a later read sees it
    * - 0x009
      - ``DROPPED``
      - R
@@ -426,9 +432,9 @@ AXI read gets SLVERR. The other registers can be read at any time. The sticky
 bits, counts and log describe the group most recently tested, and are cleared
 by the next group's clear.
 
-Configuration written while a group is under test takes effect at the start
-of the next group. A start written while busy is ignored. A release written
-while not paused is ignored.
+Configuration, ``MODE`` included, written while a group is under test takes
+effect at the start of the next group. A start written while busy is ignored.
+A release written while not paused is ignored.
 
 Link test sequence
 ------------------
@@ -507,7 +513,8 @@ A mark anchors the receive timeline only if no wire marked in the
 ``SKEW_WINDOW`` - 1 cycles before it, so that a search that starts while one
 frame's marks are still arriving does not anchor on a late wire. The anchor
 cycle is taken as word 12 of a frame at delay 0, and the timeline then counts
-words modulo 64.
+words modulo 64. The search for an anchor starts one cycle before the slice's
+own first training word shows on ``link_tx``.
 
 For ``ALIGN_WINDOW`` words from the anchor, every wire w keeps one alive bit
 for each delay d from 0 to ``SKEW_WINDOW`` - 1. The bit is cleared at the
@@ -545,8 +552,8 @@ Pattern classes
 ~~~~~~~~~~~~~~~
 
 The six maximum-aggressor classes follow the Maximum Aggressor Fault Model in
-"Offline Test and Diagnosis of Network-on-Chips", section 2.1, with every
-other wire as an aggressor. Class c applies two vectors for each victim v = 0
+"Offline Test and Diagnosis of Network-on-Chips", section 2.1, with all
+other wires as aggressors. Class c applies two vectors for each victim v = 0
 to 127, in words 2v and 2v+1.
 
 .. list-table:: Pattern classes
@@ -682,7 +689,8 @@ Byte addresses are 16 bits, and every register is one aligned 32-bit word, so
 bits 1:0 of ``awaddr`` and ``araddr`` are ignored. ``wstrb`` is ignored too,
 and every write writes the whole word. The slave answers with OKAY or SLVERR
 only, so bit 0 of ``bresp`` and ``rresp`` is always 0. Unmapped addresses read
-0 with OKAY, and writes to them are ignored.
+0 with OKAY, and writes to them are ignored. Bits outside the listed fields,
+and the write-only registers, read 0.
 
 .. list-table:: Top register map
    :header-rows: 1
@@ -769,7 +777,8 @@ only, so bit 0 of ``bresp`` and ``rresp`` is always 0. Unmapped addresses read
      - ``WF_STATUS``
      - R
      - 0
-     - ``[7:0]`` current wave, ``[8]`` open, ``[9]`` done (end sent),
+     - ``[7:0]`` current wave, ``[8]`` a wave has opened since reset,
+       ``[9]`` done (set in the cycle after the end packet has left the hub),
        ``[13:10]`` silent inputs, ``[17:14]`` ended inputs
    * - 0x0050
      - ``WF_DROPPED``
@@ -819,13 +828,15 @@ Bits 31:4 of both registers read 0, and writes to them are ignored.
 
 When both channels are idle the slave raises ``awready`` and ``wready`` ahead
 of a transfer, and it raises ``arready`` only after an AXI cycle with no write
-offered. A transfer whose handshake falls in the first cycle in which the
-core reset is seen also gets SLVERR. If the core reset comes after only the
-address or only the data of a write was taken, the other half is taken after
-the reset ends and the write gets SLVERR. A ring read has no timeout. After
-an AXI reset alone, the core waits for the response of an abandoned ring read
-and discards it before it serves the next request. ``SUMMARY`` records that
-were never written read as 0.
+offered. A write is offered in a cycle in which ``awvalid`` or ``wvalid`` is 1.
+In idle the slave takes either half at once and holds reads off until the
+write completes. A transfer whose handshake falls in the first cycle in which
+the core reset is seen also gets SLVERR. If the core reset comes after only
+the address or only the data of a write was taken, the other half is taken
+after the reset ends and the write gets SLVERR and has no effect. A ring read
+has no timeout. After an AXI reset alone, the core waits for the response of
+an abandoned ring read and discards it before it serves the next request.
+``SUMMARY`` records that were never written read as 0.
 
 Tile test bus and March C-
 --------------------------
@@ -879,8 +890,8 @@ after its command's transfer. Two timeouts in one cycle are taken one a cycle,
 lowest tag first. A start clears ``MARCH_STATUS``, ``MARCH_FAIL_ADDR`` and
 ``MARCH_FAIL_COUNT`` but not ``MARCH_DROPPED``, and tags held by timed-out
 reads stay held across the end of a test and a new start. A start with all
-eight held issues element 0's writes, which need no tag, and ends with the
-error bit at its first read. Element 0 and element 5 run
+eight held issues at most the write of address 0 and ends at once with the
+error and done bits set. Element 0 and element 5 run
 upward. ``MARCH_SELECT``, ``MARCH_LAST`` and ``MARCH_TIMEOUT`` are read while
 the test runs, so software must not change them while busy.
 
@@ -920,31 +931,46 @@ are read from the summary in one cycle, so no record is split.
 Operation:
 
 - The root opens a wave when ``WF_OPEN`` is written, and sends a start packet
-  with that wave number on every flood output. Any other hub opens on the
-  first start packet whose wave number differs from its current one, from
-  any input, and sends it once on each of its flood outputs. Further start
-  packets of the open wave are dropped without counting.
+  with that wave number on every flood output.
+- Any other hub opens on the first start packet whose wave number differs
+  from its current one, from any input, one that ended or went silent in the
+  last wave included. It also opens on the first packet of another kind
+  (summary, hold, silent or end) from an expected input whose wave number is
+  1 to 127 ahead of its current one, modulo 256. Either way it sends the
+  start once on each of its flood outputs. A child can get a wave's start
+  from another neighbour before its parent has opened that wave, because
+  flood outputs need not follow the spanning tree. Further start packets of
+  the open wave are dropped without counting.
 - An open hub sends its own summary packet on its parent port, and forwards
   whole packets from its expected inputs, chosen round-robin at packet
   boundaries, to its parent port. Two packets arriving together on two inputs
   are both forwarded whole, and their order is free.
-- Hold packets from an input are dropped. An end packet from an expected
-  input ends that input and is not forwarded. Silent packets and summaries are
-  forwarded.
+- Hold packets from an expected input are dropped without counting. An end
+  packet from an expected input ends that input and is not forwarded. Silent
+  packets and summaries are forwarded.
 - Each expected input has a timer that starts when the wave opens, restarts on
-  every flit, and does not run while a flit waits for ready. When it reaches
-  ``WF_TIMEOUT``, the input is marked silent: a packet it had started is
-  closed with pad flits (zero data) with the truncation flag in the last one,
-  then a silent packet for that input is sent, and the input is ignored until
-  the next wave.
+  every flit, and is held while a flit waits in the input register. When it
+  reaches ``WF_TIMEOUT``, the input is marked silent: a packet it had started
+  is closed with pad flits (zero data) with the truncation flag in the last
+  one, then a silent packet for that input is sent, and the input is ignored
+  until the next wave.
 - When the parent output has been idle for ``WF_TIMEOUT``/4 cycles between
   packets, an open hub sends a hold packet.
 - Once its own packet is sent and every expected input has ended or gone
-  silent, the hub sends an end packet and the wave is done (``WF_STATUS``
-  and ``IRQ_STATUS``).
-- A header with another wave number (other than a start), and the rest of its
-  packet, is dropped and counted in ``WF_DROPPED``. So is a packet from an
-  input that is not expected (other than a start).
+  silent, the hub sends an end packet. The wave is done (``WF_STATUS[9]``
+  and ``IRQ_STATUS[1]``) in the cycle after the end packet has left the hub,
+  that is, after its transfer on the parent port.
+- Once the end packet is queued in the merge register, no input is marked
+  silent and the parent port carries nothing more of that wave (no silent
+  packet, hold or forwarded packet). A summary or silent packet of the
+  finished wave from an expected input is then dropped and counted in
+  ``WF_DROPPED``. An input that software makes expected after the wave is
+  done is timed from the next opening.
+- A header of another wave that does not open one (an older wave, a newer
+  wave from an input that is not expected, or any other wave at the root),
+  other than a start, is dropped with the rest of its packet and counted in
+  ``WF_DROPPED``. So is a packet from an input that is not expected (other
+  than a start).
 - Outside a packet an input drops flits until one has ``first`` set, and
   counts them. Inside a packet, a flit with ``first`` set closes the old
   packet as truncated (pad flits as above) and starts a new one.
@@ -954,7 +980,9 @@ Details of the merge:
 - After reset the current wave number is 0, so software numbers waves from
   1. ``WF_OPEN`` is ignored at a hub that is not the root. At the root, every
   write opens the wave again, even with the same number, and the root drops
-  every start packet without counting it.
+  every start packet without counting it. A start already shown on a flood
+  output is held until it transfers, and one still waiting is replaced by the
+  start of the newest opening.
 - A flooded start carries this hub's own ``HUB_ID``. Ports other than the
   parent port carry only start packets.
 - At a packet boundary the parent port sends, in this order of priority: a
@@ -965,13 +993,22 @@ Details of the merge:
 - A forwarded summary is closed after 23 flits and a silent packet after 1,
   with ``last`` set. Flits beyond that are dropped and counted. A shorter
   packet is forwarded as it comes, without padding. A new wave does not abort
-  a packet in flight.
+  a packet in flight. A packet whose first flit the merge has taken is
+  finished first, and a header decided before the opening cycle, under the
+  old wave, that still waits in its decision register is forwarded after the
+  new own summary.
+- A header is judged against the wave that is open after the cycle in which
+  it is decided. A packet that opens a wave, or arrives in the cycle of the
+  start that opens it, therefore belongs to the new wave and is forwarded
+  (or ends its input) with the usual hop of at most 4 cycles.
 - Flits of an unknown kind, the trailing flits of a start, hold or end packet
   of more than one flit, and flits from a silent or ended input are dropped
   and counted.
 - An input is marked silent after ``WF_TIMEOUT`` + 1 cycles in which its input
   register is empty, counted from the opening or from the cycle in which its
-  last flit left that register. A hold is sent ``WF_TIMEOUT``/4 + 1 cycles
+  last flit left that register or, if a flit of an unfinished packet from
+  that input still waits in its decision register then, in the cycle in which
+  the merge takes that flit. A hold is sent ``WF_TIMEOUT``/4 + 1 cycles
   after the previous flit entered the merge, and never after the end packet.
 
 Software must program each hub's ``WF_TIMEOUT`` at least 32 cycles longer
@@ -1035,8 +1072,10 @@ load enable ahead of it. A registered select gives the older entry to the decisi
 least one entry is free.
 
 The stage belongs to the parent port that ``WF_CTRL`` names, so software
-changes the parent port only while no wave is open or after the end packet
-has left the hub.
+changes the parent port only while no wave is open or once ``WF_STATUS[9]``
+reads 1, and then the output stage is empty. A port that stops being the
+parent still sends every flit its output stage holds, in order, before it
+carries anything else, and then carries only start packets.
 
 Summary
 -------

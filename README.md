@@ -76,26 +76,26 @@ they are estimates until sign-off passes.
 
 The release 1.1 column gives the ECO'd hub's figures, with the unchanged
 slice; a dash means the figure is release 1.0's. The release 2.0 column
-gives the 1.1 GHz grade as far as it has run (records `grade-place-1` and
-`grade-1`). Its runs named `-1` come
+gives the 1.1 GHz grade as far as it has run (records `grade-place-1`,
+`grade-1` and `grade-2`). Its runs named `-1` come
 from the ECO's first build and those named `-2` from `release-7`, with the
 same figures.
 
 | target | specification | release 1.0 | release 1.1 (ECO'd hub) | release 2.0 (1.1 GHz, in progress) | runs |
 |---|---|---|---|---|---|
 | clock, SS 0.63 V 100 C | 1.0 GHz (1.1 GHz for release 2.0) | slice: setup +23.0 ps, routed and extracted | - | slice: setup +39.4 ps at 0.909 ns, routed and extracted | slice-signoff-8, slice-signoff-10, -11 |
-| | | hub: setup met at SS (the worst SS path is a lockup latch's borrowing path at 0.0 ps; `wf_w_out_data[1]` +11.2 ps after the ECO's three SLVT swaps) | setup met at SS (the same latch path at 0.0 ps); `irq_status[3]` +27.1 ps | hub: placed, -2.1 ps with ideal clocks and -6.6 ps after the clock tree; not routed | hub-signoff-8, silent-irq-signoff-1, -2, hub-place-16 |
+| | | hub: setup met at SS (the worst SS path is a lockup latch's borrowing path at 0.0 ps; `wf_w_out_data[1]` +11.2 ps after the ECO's three SLVT swaps) | setup met at SS (the same latch path at 0.0 ps); `irq_status[3]` +27.1 ps | hub: placed +4.6 ps with ideal clocks, +7.7 ps after the clock tree, 0.0 ps after repair at global route (30 ps margin); routed, setup after routing not measured | hub-signoff-8, silent-irq-signoff-1, -2, hub-place-25 |
 | | | flat over both levels: top +15.5 ps, slices +23.0 ps | top +7.4 ps (`request_word[1]` into `u_summary`), slices +23.0 ps | flat: not run | flat-timing-9, silent-irq-flat-1, -2 |
-| hold, FF | met | slice +1.8 ps; hub +8.3 ps; flat: top +8.3 ps (func and shift) | hub +8.3 ps; flat top +8.3 ps | slice +4.5 ps; hub +13.0 ps after the tree's hold repair (placement estimate) | slice-signoff-8, hub-signoff-8, flat-timing-9, silent-irq-signoff-1, -2, silent-irq-flat-1, -2, slice-signoff-11, hub-place-16 |
+| hold, FF | met | slice +1.8 ps; hub +8.3 ps; flat: top +8.3 ps (func and shift) | hub +8.3 ps; flat top +8.3 ps | slice +4.5 ps; hub +6.5 ps after the hold stage at global route | slice-signoff-8, hub-signoff-8, flat-timing-9, silent-irq-signoff-1, -2, silent-irq-flat-1, -2, slice-signoff-11, hub-place-25 |
 | uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | the same SDC | the same, at 909 ps | slice-signoff-8, hub-signoff-8 (sdc) |
 | slice cells | at most 48,000 (24,000 planned) | 29,444 synthesized; 31,671 placed | - | 29,444 synthesized | slice-signoff-8 (size, placement), slice-signoff-11 |
-| top's own cells | at most 32,000 (16,000 planned) | 22,482 synthesized; 31,690 placed | 22,665 synthesized; 31,728 placed | 23,733 synthesized; 31,338 placed | hub-signoff-8, silent-irq-signoff-1, -2 (size, placement), hub-place-16 |
+| top's own cells | at most 32,000 (16,000 planned) | 22,482 synthesized; 31,690 placed | 22,665 synthesized; 31,728 placed | 29,894 placed; synthesized count not measured | hub-signoff-8, silent-irq-signoff-1, -2 (size, placement), hub-place-25 |
 | ECO: cells added, moved, removed | at most 366, 0, 0 (the ECO's own goals) | | 38, 0, 0 | (no ECO) | silent-irq-signoff-1, -2 (frozen, goals) |
 | ECO: nets routed again | at most 150 | | 138 | (no ECO) | silent-irq-signoff-1, -2 (frozen, goals) |
 | slice utilization | 52% | 51.5% placed; 54.5% final | - | 51.5% placed, band 50.8% to 53.2% | check-targets-8, slice-signoff-11 (slice-check) |
 | outline | 2:1 | 456.84 x 228.42 um | the same (frozen) | the frozen slice core, 95.04 um | check-targets-8, silent-irq-targets-1, -2, slice-signoff-11 (goals) |
 | channels between slices | at most 12 um | 10.0 um | - | not checked | check-targets-8 |
-| SLVT share | at most 25% of cells | slice 0.14%, hub 0.93%, flat 0.22% | hub 0.97%, flat 0.23% | slice 0.3%; hub 0.17% placed | check-targets-8, silent-irq-targets-1, -2, slice-signoff-11, hub-place-16 |
+| SLVT share | at most 25% of cells | slice 0.14%, hub 0.93%, flat 0.22% | hub 0.97%, flat 0.23% | slice 0.3%; hub not measured | check-targets-8, silent-irq-targets-1, -2, slice-signoff-11 |
 | hold buffers | under 10% of cell area | slice 3.45%, hub 7.59%, flat 3.88% | hub 7.58%, flat 3.88% | slice 3.1%; hub not final | check-targets-8, silent-irq-targets-1, -2, slice-signoff-11 |
 | clock insertion | at most 600 ps | 488.5 ps at SS, 322.8 ps at FF, flat with extracted parasitics | 488.1 ps, 322.5 ps | not run | flat-clock-8, silent-irq-flat-1, -2 |
 | clock skew | 100 ps | 78.2 ps at SS, 61.1 ps at FF, flat | 78.1 ps, 61.0 ps | not run | flat-clock-8, silent-irq-flat-1, -2 |
@@ -107,7 +107,7 @@ same figures.
 | coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | hub 100% and 99.5% | pass at both levels | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11, CI |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20; hub 29 of 30 and 17 of 20 (survivors judged in the bench's survivor notes) | hub 29 of 30 and 17 of 20, the same survivors | slice 30 of 30 and 18 of 20; hub 28 of 30 and 17 of 20 (mutant 14 a listed miss) | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11, CI |
 | scan shift | every chain | slice final: 4 chains pass; hub final: 8 chains pass | 8 chains pass (chains 0 and 1 one flop longer) | not run on 2.0 netlists | scan-shift-8, silent-irq-scan-1, -2 |
-| DRC, LVS | clean | slice and hub: no marker, LVS clean; router count 0 after the hub's route and ECO | no marker, LVS clean, router count 0 | slice: no marker, LVS clean; hub not run | slice-signoff-8, hub-signoff-8, hub-eco-7, silent-irq-signoff-1, -2, slice-signoff-11 |
+| DRC, LVS | clean | slice and hub: no marker, LVS clean; router count 0 after the hub's route and ECO | no marker, LVS clean, router count 0 | slice: no marker, LVS clean; hub: router count 0 after detailed route, DRC and LVS not run | slice-signoff-8, hub-signoff-8, hub-eco-7, silent-irq-signoff-1, -2, slice-signoff-11, hub-place-25 |
 
 ## Hand-off views
 
