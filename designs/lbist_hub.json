@@ -40,12 +40,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=wavefront",
+      "+test=wavefront,after_end,child_opens",
       "+test=core_reset",
-      "+test=axi_reset",
+      "+test=axi_reset,axi_order",
       "+test=training",
       "+test=march",
-      "+test=wave_cut",
+      "+test=wave_cut,parent_move",
       "+test=picker",
       "+test=pause",
       "+test=log",

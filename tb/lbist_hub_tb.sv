@@ -855,6 +855,7 @@ module lbist_hub_tb;
     end
     u_axi.stall_percent = 0;
     u_axi.data_delay = 0;
+    u_axi.read_delay = 0;
     core_reset(20);
     cycles(12);
     for (int p = 0; p < 4; p++)
@@ -2948,6 +2949,371 @@ module lbist_hub_tb;
     check(!irq, "irq cleared after s_axi_aresetn");
   endtask
 
+  // RUN: AXI ORDER
+  // A write held through rst_n is taken ahead of a read that joins it after the reset, and a
+  // write and a read offered together right after a reset are taken write first.
+  task automatic run_axi_order();
+    axi_result_t held;
+    axi_result_t together;
+    longint release_edge;
+    bit held_done;
+
+    // The write is offered two AXI cycles after rst_n falls and rst_n rises six AXI cycles later,
+    // so the read joins in the AXI cycle in which rst_n rises, then in the one after it.
+    for (int delay = 6; delay <= 7; delay++) begin
+      axi_sync();
+      u_axi.wait_slot();
+      rst_n = 1'b0;
+      ticks(2);
+      u_axi.read_delay = delay;
+      held_done = 0;
+      fork
+        begin
+          axi_post(make_request(1, HUB_ID, 32'h5C, 1, HUB_ID, EXPECT_NONE), held);
+          held_done = 1;
+        end
+      join_none
+      ticks(14);
+      rst_n = 1'b1;
+      release_edge = u_axi.edge_count;
+      wait (held_done);
+      u_axi.read_delay = 0;
+      check(held.write_response == OKAY && u_axi.aw_edge > release_edge,
+            $sformatf("write held through rst_n taken after the reset, read offered %0d AXI cycles after the write", delay));
+      check(held.read_response == OKAY && held.read_data == 32'h5C,
+            $sformatf("read joining a write of 0x5c held through rst_n answered %0d with 0x%0h", held.read_response,
+                      held.read_data));
+      check(u_axi.aw_edge < u_axi.ar_edge, "write address held through rst_n taken before the read address");
+    end
+
+    // both resets, then a write and a read together
+    axi_sync();
+    u_axi.set_reset(0);
+    rst_n = 1'b0;
+    ticks(20);
+    rst_n = 1'b1;
+    u_axi.release_at_power_on();
+    axi_post(make_request(1, HUB_ID, 32'hA7, 1, HUB_ID, EXPECT_NONE), together);
+    check(together.write_response == OKAY && together.read_response == OKAY && together.read_data == 32'hA7,
+          $sformatf("write of 0xa7 and read together right after both resets, read 0x%0h", together.read_data));
+    check(u_axi.aw_edge <= u_axi.ar_edge, "write address taken first right after both resets");
+
+    // s_axi_aresetn alone, then a write and a read together
+    u_axi.set_reset(0);
+    ticks(12);
+    u_axi.set_reset(1);
+    axi_post(make_request(1, HUB_ID, 32'h3E, 1, HUB_ID, EXPECT_NONE), together);
+    check(together.write_response == OKAY && together.read_response == OKAY && together.read_data == 32'h3E,
+          $sformatf("write of 0x3e and read together right after s_axi_aresetn, read 0x%0h", together.read_data));
+    check(u_axi.aw_edge <= u_axi.ar_edge, "write address taken first right after s_axi_aresetn");
+  endtask
+
+  // RUN: PARENT MOVE
+  // A root hub with one child forwards a short packet and holds its end packet on a stalled
+  // parent port. The wave is done only once the end packet has left, and a port that stops being
+  // the parent, while the end packet waits, still sends it unchanged.
+  task automatic stalled_end(int p, logic [7:0] wave, bit move_waiting);
+    int child;
+    int other;
+    logic [7:0] hub;
+    logic [7:0] child_hub;
+    logic [63:0] end_flit;
+    logic [63:0] short_packet[$];
+    logic [31:0] control;
+    packet_list from_child;
+    packet_list streams[];
+    packet_list seen;
+    longint hold_begin;
+    longint taken;
+    longint rise;
+    int holds;
+    string what;
+
+    child = (p + 1) % 4;
+    other = (p + 2) % 4;
+    hub = 8'h80 + 8'(p);
+    child_hub = 8'h90 + 8'(child);
+    end_flit = wf_header(KIND_END, wave, hub, '0);
+    control = (1 << 16) | (1 << (4 + child));
+    what = $sformatf("wave %0d, parent %s", wave, port_name(p));
+    axi_sync();
+    for (int q = 0; q < 4; q++)
+      u_wave.clear_received(q);
+    top_write(HUB_ID, hub);
+    top_write(WF_TIMEOUT, 3000);
+    top_write(WF_CTRL, control | (p << 8));
+    top_write(IRQ_STATUS, 32'hF);
+    top_write(IRQ_ENABLE, 2);
+    top_write(WF_OPEN, wave);
+
+    // short packet from the child
+    short_packet.delete();
+    short_packet.push_back(wf_header(KIND_SUMMARY, wave, child_hub, 44'h0_0000_0042));
+    short_packet.push_back(64'h0123_4567_89AB_CDEF);
+    from_child = new();
+    from_child.add(short_packet);
+    u_wave.send_packet(child, from_child, 0);
+    wait_received(p, SUMMARY_BODY_FLITS + 3, 300, {what, ": own summary and the short packet"});
+
+    // end packet held
+    u_wave.hold_ready(p, 1);
+    hold_begin = u_wave.now;
+    cycles(20);
+    u_wave.send_packet(child, one_packet_list(KIND_END, wave, child_hub, '0), 0);
+    while (!(wf_out_valid[p] && wf_out_data[p] == end_flit)) begin
+      if (u_wave.now > hold_begin + 100)
+        bench_fail($sformatf("%s: end packet not shown on the stalled parent port", what));
+      cycles(1);
+    end
+    expect_top(WF_STATUS, (1 << (14 + child)) | wave, {what, ": WF_STATUS not done while the end packet waits"},
+               32'h3FEFF);
+    expect_top(IRQ_STATUS, 0, {what, ": IRQ_STATUS no wave done while the end packet waits"});
+    axi_sync();
+    check(!irq, {what, ": no irq while the end packet waits"});
+    if (move_waiting) begin
+      top_write(WF_CTRL, control | (other << 8));
+      cycles(20);
+      check(wf_out_valid[p] && wf_out_first[p] && wf_out_last[p] && wf_out_data[p] == end_flit,
+            $sformatf("%s: end packet still shown after the parent moved to %s", what, port_name(other)));
+    end
+    while (u_wave.now < hold_begin + 400)
+      cycles(1);
+    u_wave.hold_ready(p, 0);
+    wait_end(p, 100, what);
+    cycles(20);
+
+    // done after the transfer
+    taken = -1;
+    for (int i = 0; i < u_wave.received_count(p); i++)
+      if (u_wave.received[p][i].data == end_flit)
+        taken = u_wave.received[p][i].taken;
+    rise = first_edge(irq_rises, hold_begin);
+    check(rise == taken + 2, $sformatf("%s: irq for the wave done %0d edges after the end packet's transfer", what,
+                                       rise - taken));
+    expect_top(WF_STATUS, (1 << (14 + child)) | (1 << 9) | wave, {what, ": WF_STATUS done once the end packet left"},
+               32'h3FEFF);
+    expect_top(IRQ_STATUS, 2, {what, ": IRQ_STATUS wave done"});
+
+    // parent moved after the wave is done
+    if (!move_waiting) begin
+      top_write(WF_CTRL, control | (other << 8));
+      cycles(40);
+    end
+    take_records();
+    streams = new[2];
+    streams[0] = new();
+    streams[0].add_summary(wave, hub, '0, records_now);
+    streams[1] = from_child;
+    seen = port_packets(p, wave, hub, holds);
+    match_streams(p, seen, streams, end_flit, 1, what);
+    check_own_first(seen, streams[0], what);
+    for (int q = 0; q < 4; q++)
+      if (q != p)
+        check(u_wave.received_count(q) == 0, $sformatf("%s: nothing on %s", what, port_name(q)));
+    expect_top(WF_STATUS, (1 << (14 + child)) | (1 << 9) | wave, {what, ": WF_STATUS done after the parent moved"},
+               32'h3FEFF);
+  endtask
+
+  task automatic run_parent_move();
+    for (int p = N; p <= W; p++)
+      stalled_end(p, 8'(1 + p), 0);
+    for (int p = N; p <= W; p++)
+      stalled_end(p, 8'(5 + p), 1);
+  endtask
+
+  // RUN: AFTER END
+  // An input made expected after the end packet counts from the next opening, and a packet of
+  // the finished wave is dropped.
+  task automatic run_after_end();
+    logic [7:0] hub;
+    int timeout;
+    longint cleared;
+    longint handshake;
+    longint rise;
+    int count;
+    logic [31:0] data;
+    logic [31:0] dropped_before;
+    packet_list streams[];
+    packet_list seen;
+    int holds;
+
+    hub = 8'h2B;
+    timeout = 100;
+    top_write(HUB_ID, hub);
+    top_write(WF_TIMEOUT, timeout);
+    top_write(WF_CTRL, (1 << 16) | (E << 8) | (4'b0001 << 4));
+    top_write(IRQ_ENABLE, 32'hF);
+    top_write(WF_OPEN, 1);
+
+    // wave 1 with n alone
+    streams = new[2];
+    streams[1] = neighbour_summary(1, 8'h51);
+    u_wave.send_packet(N, streams[1], 0);
+    u_wave.send_packet(N, one_packet_list(KIND_END, 1, 8'h51, '0), 0);
+    wait_end(E, 1000, "wave 1 with n expected");
+    cycles(10);
+    take_records();
+    streams[0] = new();
+    streams[0].add_summary(1, hub, '0, records_now);
+    seen = port_packets(E, 1, hub, holds);
+    match_streams(E, seen, streams, wf_header(KIND_END, 1, hub, '0), 1, "wave 1 with n expected");
+    check_own_first(seen, streams[0], "wave 1 with n expected");
+    expect_top(WF_STATUS, (1 << 14) | (1 << 9) | 1, "WF_STATUS wave 1 done", 32'h3FEFF);
+    axi_sync();
+    check(irq, "irq for wave 1 done");
+
+    // s expected from the next wave
+    top_write(IRQ_STATUS, 32'hF);
+    top_write(WF_CTRL, (1 << 16) | (E << 8) | (4'b0011 << 4));
+    cleared = u_wave.now;
+    count = u_wave.received_count(E);
+    cycles(4 * timeout);
+    check(u_wave.received_count(E) == count,
+          $sformatf("nothing on e after the end of wave 1 once s is expected (flit 0x%016h sent)",
+                    u_wave.received_count(E) > count ? u_wave.received[E][count].data : 64'h0));
+    check(first_edge(irq_rises, cleared) < 0, "no irq after the end of wave 1 once s is expected");
+    expect_top(IRQ_STATUS, 0, "IRQ_STATUS no silent mark after the end of wave 1");
+    expect_top(WF_STATUS, (1 << 14) | (1 << 9) | 1, "WF_STATUS wave 1 done, n ended, s not silent", 32'h3FEFF);
+
+    // late packet of wave 1 from s
+    top_read(WF_DROPPED, dropped_before);
+    u_wave.send_packet(S, neighbour_summary(1, 8'h52), 0);
+    wait_sent(S);
+    cycles(20);
+    expect_top(WF_DROPPED, dropped_before + SUMMARY_BODY_FLITS + 1, "WF_DROPPED a packet of wave 1 from s after the end");
+    axi_sync();
+    check(u_wave.received_count(E) == count, "packet of wave 1 from s not forwarded after the end");
+    check(first_edge(irq_rises, cleared) < 0, "no irq for a packet of wave 1 from s after the end");
+
+    // wave 2 with s silent
+    u_wave.clear_received(E);
+    access_at(1, WF_OPEN, 2, u_wave.now + 4, handshake, data);
+    streams = new[3];
+    streams[1] = neighbour_summary(2, 8'h51);
+    u_wave.send_packet(N, streams[1], 0);
+    u_wave.send_packet(N, one_packet_list(KIND_END, 2, 8'h51, '0), 0);
+    wait_end(E, 1000, "wave 2 with s silent");
+    cycles(10);
+    // The wave opens at the second edge after the WF_OPEN handshake and irq follows the mark by
+    // one cycle, so the rise is due WF_TIMEOUT + 4 edges after the handshake. Two more edges are
+    // allowed for the command and the arrival-or-timeout decision.
+    rise = first_edge(irq_rises, cleared);
+    check(rise >= handshake + timeout + 4 && rise <= handshake + timeout + 6,
+          $sformatf("irq for s silent at the WF_OPEN handshake of wave 2 + WF_TIMEOUT + %0d", rise - handshake - timeout));
+    expect_top(WF_STATUS, (1 << 14) | (1 << 11) | (1 << 9) | 2, "WF_STATUS wave 2, s silent", 32'h3FEFF);
+    expect_top(IRQ_STATUS, 32'hA, "IRQ_STATUS wave 2, s silent");
+    take_records();
+    streams[0] = new();
+    streams[0].add_summary(2, hub, '0, records_now);
+    streams[2] = one_packet_list(KIND_SILENT, 2, hub, 44'(S));
+    seen = port_packets(E, 2, hub, holds);
+    match_streams(E, seen, streams, wf_header(KIND_END, 2, hub, '0), 1, "wave 2 with s silent");
+    check_own_first(seen, streams[0], "wave 2 with s silent");
+  endtask
+
+  // RUN: CHILD OPENS
+  // A hub away from the root opens a wave on a child's packet of a newer wave that comes ahead
+  // of the start. The start then comes start_lag edges after the child's header.
+  task automatic child_first(logic [7:0] wave, int kind, int start_lag);
+    logic [7:0] hub;
+    logic [7:0] child;
+    neighbour_packets forwarded;
+    packet_list streams[];
+    packet_list seen;
+    logic [63:0] header;
+    logic [31:0] dropped_before;
+    longint plan;
+    longint hop;
+    int holds;
+    string kind_name;
+    string what;
+
+    hub = 8'h04;
+    child = 8'h61;
+    case (kind)
+      KIND_SUMMARY: kind_name = "summary";
+      KIND_END: kind_name = "end";
+      default: kind_name = "silent packet";
+    endcase
+    what = $sformatf("child's %s of wave %0d, start %0d edges later", kind_name, wave, start_lag);
+    axi_sync();
+    u_wave.clear_received(N);
+    u_wave.clear_received(S);
+    top_read(WF_DROPPED, dropped_before);
+
+    // child's packets, then the start on e
+    forwarded = new();
+    if (kind == KIND_SILENT)
+      forwarded.add_one(KIND_SILENT, wave, child, 44'(W));
+    if (kind != KIND_END)
+      forwarded.add_neighbour_summary(wave, child);
+    plan = u_wave.now + 4;
+    if (kind == KIND_END) begin
+      header = wf_header(KIND_END, wave, child, '0);
+      u_wave.send_packet(S, one_packet_list(KIND_END, wave, child, '0), 0, plan);
+    end else begin
+      header = forwarded.flit(0, 0);
+      for (int k = 0; k < forwarded.count(); k++)
+        u_wave.send_packet(S, forwarded, k, k == 0 ? plan : 0);
+    end
+    u_wave.send_packet(E, one_packet_list(KIND_START, wave, 8'h70, '0), 0, plan + start_lag);
+    wait_sent(S);
+    require(sent_at(S, header) == plan + 1, $sformatf("bench: child's header taken at edge %0d, planned %0d",
+                                                      sent_at(S, header), plan + 1));
+    if (kind != KIND_END)
+      u_wave.send_packet(S, one_packet_list(KIND_END, wave, child, '0), 0, u_wave.last_sent_edge[S] + 1);
+    wait_sent(S);
+    wait_sent(E);
+    require(sent_at(E, wf_header(KIND_START, wave, 8'h70, '0)) == plan + 1 + start_lag,
+            "bench: start on e taken as planned");
+    wait_end(N, 1000, what);
+    cycles(20);
+
+    expect_top(WF_DROPPED, dropped_before, {what, ": WF_DROPPED unchanged, the packets belong to the new wave"});
+    axi_sync();
+    take_records();
+    streams = new[2];
+    streams[0] = new();
+    streams[0].add_summary(wave, hub, '0, records_now);
+    streams[1] = forwarded;
+    seen = port_packets(N, wave, hub, holds);
+    match_streams(N, seen, streams, wf_header(KIND_END, wave, hub, '0), 1, what);
+    check_own_first(seen, streams[0], what);
+    check(u_wave.received_count(S) == 1 && u_wave.received[S][0].data == wf_header(KIND_START, wave, hub, '0)
+          && u_wave.received[S][0].first && u_wave.received[S][0].last, {what, ": one start on s"});
+    hop = u_wave.received[S][0].shown - (plan + 1);
+    check(hop <= 4, $sformatf("%s: start flooded to s %0d cycles after the child's header", what, hop));
+    expect_top(WF_STATUS, (1 << 15) | (1 << 9) | wave, {what, ": WF_STATUS s ended, wave done"}, 32'h3FEFF);
+  endtask
+
+  task automatic run_child_opens();
+    logic [31:0] dropped_before;
+
+    top_write(HUB_ID, 8'h04);
+    top_write(WF_TIMEOUT, 300);
+    top_write(WF_CTRL, (N << 8) | (4'b0010 << 4) | 4'b0010);
+    child_first(6, KIND_SUMMARY, 12);
+    child_first(7, KIND_END, 20);
+    child_first(8, KIND_SILENT, 4);
+    child_first(9, KIND_SUMMARY, 0);
+
+    // older waves, one 200 ahead, and an input not expected
+    axi_sync();
+    u_wave.clear_received(N);
+    u_wave.clear_received(S);
+    top_read(WF_DROPPED, dropped_before);
+    u_wave.send_packet(S, neighbour_summary(8, 8'h61), 0);
+    u_wave.send_packet(S, one_packet_list(KIND_SILENT, 9 + 200, 8'h61, 44'(W)), 0);
+    u_wave.send_packet(W, one_packet_list(KIND_SUMMARY, 10, 8'h62, '0), 0);
+    wait_sent(S);
+    wait_sent(W);
+    cycles(30);
+    expect_top(WF_DROPPED, dropped_before + SUMMARY_BODY_FLITS + 3, "WF_DROPPED older waves from s, a newer one from w");
+    expect_top(WF_STATUS, (1 << 15) | (1 << 9) | 9, "WF_STATUS wave 9 kept", 32'h3FEFF);
+    axi_sync();
+    check(u_wave.received_count(N) == 0 && u_wave.received_count(S) == 0, "nothing sent for older waves");
+  endtask
+
   // RUNS
   // One process a run, to keep each coroutine small for the C++ compiler.
   int run_code = -1;
@@ -2966,6 +3332,10 @@ module lbist_hub_tb;
   initial begin wait (run_code == 10); run_summary(); run_finished = 1; end
   initial begin wait (run_code == 11); run_regs(); run_finished = 1; end
   initial begin wait (run_code == 12); run_silent_irq(); run_finished = 1; end
+  initial begin wait (run_code == 13); run_axi_order(); run_finished = 1; end
+  initial begin wait (run_code == 14); run_parent_move(); run_finished = 1; end
+  initial begin wait (run_code == 15); run_after_end(); run_finished = 1; end
+  initial begin wait (run_code == 16); run_child_opens(); run_finished = 1; end
 
   // MAIN
   initial begin
@@ -3012,6 +3382,10 @@ module lbist_hub_tb;
         "summary": begin watchdog_limit = 60000; run_code = 10; end
         "regs": begin watchdog_limit = 30000; run_code = 11; end
         "silent_irq": begin watchdog_limit = 30000; run_code = 12; end
+        "axi_order": begin watchdog_limit = 2000; run_code = 13; end
+        "parent_move": begin watchdog_limit = 12000; run_code = 14; end
+        "after_end": begin watchdog_limit = 4000; run_code = 15; end
+        "child_opens": begin watchdog_limit = 4000; run_code = 16; end
         default: bench_fail({"unknown run ", runs[i]});
       endcase
       wait (run_finished);

@@ -36,6 +36,7 @@ module lbist_hub_tb_axi
   int reads_open = 0;
   int stall_percent = 0;
   int data_delay = 0;          // axi_clk cycles from the address handshake to wvalid
+  int read_delay = 0;          // axi_clk cycles from the offer of a combined transfer to arvalid
   bit address_taken = 0;
   int reset_low_cycles = 0;
   int core_reset_low_cycles = 0;
@@ -43,6 +44,8 @@ module lbist_hub_tb_axi
   bit phase_check = 0;
   bit last_phase = 0;
   int both_low_age = 0;
+  bit write_offered = 0;
+  bit read_ready_seen = 0;
 
   // handshake order of the last combined transfer
   longint unsigned edge_count = 0;
@@ -107,6 +110,14 @@ module lbist_hub_tb_axi
       require(!s_axi_awready && !s_axi_wready && !s_axi_arready,
               "an s_axi ready output is 1 during rst_n");
 
+    // read held behind an offered write
+    if (axi_clk_phase) begin
+      if (s_axi_arready === 1'b1 && !read_ready_seen)
+        require(!write_offered, "s_axi_arready raised after an AXI cycle in which a write was offered");
+      write_offered = s_axi_awvalid || s_axi_wvalid;
+      read_ready_seen = s_axi_arready === 1'b1;
+    end
+
     if (axi_clk_phase && s_axi_aresetn && reset_low_cycles == 0) begin
       if (s_axi_bvalid)
         require(writes_open > 0, "bvalid with no write outstanding");
@@ -170,6 +181,7 @@ module lbist_hub_tb_axi
     bit r_done;
     bit write_counted;
     int data_wait;
+    int read_wait;
     int cycles;
     acquire();
     wait_slot();
@@ -190,7 +202,8 @@ module lbist_hub_tb_axi
     data_wait = data_delay;
     address_taken = 0;
     s_axi_araddr = read_address;
-    s_axi_arvalid = do_read;
+    s_axi_arvalid = do_read && read_delay == 0;
+    read_wait = read_delay;
     s_axi_bready = draw_ready();
     s_axi_rready = draw_ready();
     write_counted = 0;
@@ -241,6 +254,10 @@ module lbist_hub_tb_axi
           s_axi_wvalid = (data_wait == 0);
         end
         s_axi_arvalid = s_axi_arvalid && !ar_done;
+        if (do_read && !ar_done && !s_axi_arvalid) begin
+          read_wait--;
+          s_axi_arvalid = (read_wait == 0);
+        end
         s_axi_bready = !b_done && draw_ready();
         s_axi_rready = !r_done && draw_ready();
       end
