@@ -2567,6 +2567,15 @@ module lbist_hub_tb;
     cycles(4);
     check(!irq, "irq off when disabled");
     expect_top(IRQ_STATUS, 2, "IRQ_STATUS kept while disabled", 32'hB);
+
+    // MODE of every slice after resets that end on either clk parity
+    for (int low = 21; low <= 22; low++) begin
+      axi_sync();
+      core_reset(low);
+      cycles(12);
+      for (int s = 0; s < SLICES; s++)
+        expect_slice(s, MODE, 0, $sformatf("MODE of slice %0d after a core reset of %0d cycles", s, low));
+    end
   endtask
 
   // RUN: SILENT INPUT INTERRUPT
