@@ -53,9 +53,6 @@ module lbist_wavefront (
   logic [7:0] wave;
   logic       open_event;
   logic [7:0] new_wave;
-  logic       judge_open;
-  logic [7:0] judge_wave;
-  logic       judge_ended;
   logic [3:0] start_pending;
   logic       own_sent;
 
@@ -88,9 +85,6 @@ module lbist_wavefront (
       .wave_open      (wave_open),
       .wave           (wave),
       .end_queued     (end_queued),
-      .judge_open     (judge_open),
-      .judge_wave     (judge_wave),
-      .judge_ended    (judge_ended),
       .expected       (expected[port]),
       .root           (root),
       .timeout        (timeout),
@@ -125,9 +119,6 @@ module lbist_wavefront (
   end
 
   assign open_event = (root && open_write) || |open_seen;
-  assign judge_open = open_event || wave_open;
-  assign judge_wave = open_event ? new_wave : wave;
-  assign judge_ended = !open_event && end_queued;
 
   // MERGE STATE
   typedef enum logic [1:0] {

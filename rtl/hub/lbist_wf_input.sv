@@ -15,9 +15,6 @@ module lbist_wf_input (
   input  logic        wave_open,
   input  logic [7:0]  wave,
   input  logic        end_queued,     // the wave's end packet has entered the merge
-  input  logic        judge_open,     // wave state after this edge, for the decision
-  input  logic [7:0]  judge_wave,
-  input  logic        judge_ended,
   input  logic        expected,
   input  logic        root,
   input  logic [15:0] timeout,
@@ -125,13 +122,11 @@ module lbist_wf_input (
   logic [3:0] kind;
   logic       decide;
   logic       active;
-  logic       judge_active;
   logic       current;
   logic [7:0] wave_ahead;
   logic       newer;
   logic       start_seen;
   logic       packet_seen;
-  logic       end_now;
   logic       cut;
   logic       forward_header;
   logic       quiet_header;
@@ -145,21 +140,18 @@ module lbist_wf_input (
   assign kind = main_data[63:60];
   assign decide = !decision_valid || decision_take;
   assign active = expected && !ended && !silent;
+  assign current = wave_open && main_data[59:52] == wave;
   assign cut = main_first && parse_forward;
-
-  // A header is judged against the wave as it stands after this edge, so a header that opens
-  // its wave, or arrives with the start that opens it, is current at once.
-  assign judge_active = expected && (open_event || (!ended && !silent));
-  assign current = judge_open && main_data[59:52] == judge_wave;
-  assign forward_header = judge_active && current && !judge_ended && (kind == KIND_SUMMARY || kind == KIND_SILENT);
-  assign quiet_header = kind == KIND_START
-                        || (judge_active && current && (kind == KIND_HOLD || kind == KIND_END));
+  assign forward_header = active && current && !end_queued && (kind == KIND_SUMMARY || kind == KIND_SILENT);
+  assign quiet_header = kind == KIND_START || (active && current && (kind == KIND_HOLD || kind == KIND_END));
 
   // Only forwarded flits and cut events need the decision register. Every other flit is taken at
-  // once, so a wave opens without waiting on the merge.
+  // once, so a wave opens without waiting on the merge. A header of a newer wave stays in the
+  // input register for the cycle in which its wave opens and is judged in the next, which keeps
+  // the opening out of the other inputs' decisions.
   assign forward_candidate = main_first ? forward_header : parse_forward;
-  assign consume = main_valid && !cut && (decide || !forward_candidate);
-  assign forward = main_valid && !cut && decide && forward_candidate;
+  assign consume = main_valid && !cut && !(main_first && packet_seen) && (decide || !forward_candidate);
+  assign forward = consume && decide && forward_candidate;
   assign pop = consume;
 
   always_comb begin
@@ -181,7 +173,7 @@ module lbist_wf_input (
   assign wave_ahead = main_data[59:52] - wave;
   assign newer = wave_ahead != 8'd0 && !wave_ahead[7];
   assign start_seen = kind == KIND_START && main_data[59:52] != wave;
-  assign packet_seen = expected && newer
+  assign packet_seen = expected && !root && newer
                        && (kind == KIND_SUMMARY || kind == KIND_HOLD || kind == KIND_SILENT || kind == KIND_END);
   assign open_seen = main_valid && !cut && main_first && !root && (start_seen || packet_seen);
   assign seen_wave = main_data[59:52];
@@ -228,7 +220,6 @@ module lbist_wf_input (
 
   // INPUT STATE
   assign silent_mark = rst_n && !open_event && timeout_now;
-  assign end_now = consume && main_first && judge_active && current && kind == KIND_END;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -236,11 +227,11 @@ module lbist_wf_input (
       silent <= 1'b0;
       silent_pending <= 1'b0;
     end else if (open_event) begin
-      ended <= end_now;
+      ended <= 1'b0;
       silent <= 1'b0;
       silent_pending <= 1'b0;
     end else begin
-      if (end_now)
+      if (consume && main_first && active && current && kind == KIND_END)
         ended <= 1'b1;
       if (timeout_now)
         silent <= 1'b1;
