@@ -994,13 +994,14 @@ Details of the merge:
   with ``last`` set. Flits beyond that are dropped and counted. A shorter
   packet is forwarded as it comes, without padding. A new wave does not abort
   a packet in flight. A packet whose first flit the merge has taken is
-  finished first, and a header decided before the opening cycle, under the
-  old wave, that still waits in its decision register is forwarded after the
-  new own summary.
-- A header is judged against the wave that is open after the cycle in which
-  it is decided. A packet that opens a wave, or arrives in the cycle of the
-  start that opens it, therefore belongs to the new wave and is forwarded
-  (or ends its input) with the usual hop of at most 4 cycles.
+  finished first, and a header judged under the old wave that still waits in
+  its decision register is forwarded after the new own summary.
+- A header is judged against the current wave. A header of a newer wave from
+  an expected input stays in its input register for the cycle in which it
+  opens the wave (or in which a start on another input opens it), and is
+  judged as part of the new wave in the next cycle. It then waits behind the
+  own summary, which goes first after the opening, so the extra cycle does
+  not delay it at the parent port.
 - Flits of an unknown kind, the trailing flits of a start, hold or end packet
   of more than one flit, and flits from a silent or ended input are dropped
   and counted.

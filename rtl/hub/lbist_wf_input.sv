@@ -62,16 +62,25 @@ module lbist_wf_input (
   logic [63:0]      main_data;
   logic             push;
   logic             pop;
+  logic [1:0]       entry_popped;
+  logic             ready_pushed;
+  logic             ready_kept;
 
   assign push = in_valid && in_ready;
 
   always_comb begin
-    entry_next = entry_valid;
+    entry_popped = entry_valid;
     if (pop)
-      entry_next[read_select] = 1'b0;
+      entry_popped[read_select] = 1'b0;
+    entry_next = entry_popped;
     if (push)
       entry_next[write_select] = 1'b1;
   end
+
+  // in_valid arrives 550 ps into the cycle, so it only selects between two ready values worked
+  // out without it.
+  assign ready_pushed = entry_popped == 2'b00;
+  assign ready_kept = entry_popped != 2'b11;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,7 +94,7 @@ module lbist_wf_input (
         write_select <= !write_select;
       if (pop)
         read_select <= !read_select;
-      in_ready <= entry_next != 2'b11;
+      in_ready <= push ? ready_pushed : ready_kept;
     end
   end
 
