@@ -1,4 +1,4 @@
-// Next state of one wavefront port's output flags, selected by its out_ready.
+// Next state of a wavefront port's flags, selected by a late handshake input.
 module lbist_ready_select (
   input  logic       ready,
   input  logic [3:0] taken,

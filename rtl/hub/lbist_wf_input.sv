@@ -55,32 +55,37 @@ module lbist_wf_input (
   logic [1:0][63:0] entry_data;
   logic             write_select;   // entry that takes the next flit
   logic             read_select;    // entry that holds the oldest flit
-  logic [1:0]       entry_next;
   logic             main_valid;
   logic             main_first;
   logic             main_last;
   logic [63:0]      main_data;
-  logic             push;
   logic             pop;
   logic [1:0]       entry_popped;
-  logic             ready_pushed;
-  logic             ready_kept;
+  logic [3:0]       flags_pushed;   // entry_valid, in_ready, write_select after a flit arrives
+  logic [3:0]       flags_kept;
+  logic [3:0]       flags_next;
 
-  assign push = in_valid && in_ready;
-
+  // in_valid arrives 550 ps into the cycle, so it only selects between two next values worked
+  // out without it, in a cell of its own beside the port's registers.
   always_comb begin
     entry_popped = entry_valid;
     if (pop)
       entry_popped[read_select] = 1'b0;
-    entry_next = entry_popped;
-    if (push)
-      entry_next[write_select] = 1'b1;
+    flags_kept = {entry_popped, entry_popped != 2'b11, write_select};
+    flags_pushed = flags_kept;
+    if (in_ready) begin
+      flags_pushed[2 + 32'(write_select)] = 1'b1;
+      flags_pushed[1] = entry_popped == 2'b00;
+      flags_pushed[0] = !write_select;
+    end
   end
 
-  // in_valid arrives 550 ps into the cycle, so it only selects between two ready values worked
-  // out without it.
-  assign ready_pushed = entry_popped == 2'b00;
-  assign ready_kept = entry_popped != 2'b11;
+  lbist_ready_select u_select (
+    .ready (in_valid),
+    .taken (flags_pushed),
+    .kept  (flags_kept),
+    .next  (flags_next)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,12 +94,11 @@ module lbist_wf_input (
       read_select <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      entry_valid <= entry_next;
-      if (push)
-        write_select <= !write_select;
+      entry_valid <= flags_next[3:2];
+      in_ready <= flags_next[1];
+      write_select <= flags_next[0];
       if (pop)
         read_select <= !read_select;
-      in_ready <= push ? ready_pushed : ready_kept;
     end
   end
 
