@@ -492,8 +492,11 @@ module lbist_wavefront (
       out_first[port] = show_spare[port] ? spare_first[port] : slot_first[port];
       out_last[port] = show_spare[port] ? spare_last[port] : slot_last[port];
       out_data[port] = show_spare[port] ? spare_data[port] : slot_data[port];
-      end_shown[port] = out_valid[port] && out_first[port] && out_data[port][63:60] == KIND_END;
     end
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_end
+    assign end_shown[port] = out_valid[port] && out_first[port] && out_data[port][63:60] == KIND_END;
   end
 
   // start packets
