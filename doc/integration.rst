@@ -14,8 +14,8 @@ views and figures are those of the ``release-6`` build, one
 ``release-6``), unless a figure names another run. They describe releases
 1.0 and 1.1 at 1.0 GHz. Release 2.0 runs ``clk`` at 1.1 GHz (0.909 ns) and
 ``axi_clk`` at 550 MHz, with the slice budgets of the plan (Speed grade:
-1.1 GHz). Its hub is not routed yet, so its views, clocks and figures are
-not given here.
+1.1 GHz). Its hub has no final database yet, so its views, clocks and
+figures are not given here.
 
 Hand-off views
 --------------

@@ -134,3 +134,9 @@ hub-place-22,lbist_hub,grt,-131.7,-31322.3,,0,,,30196,hub-place-21 with moved ce
 hub-place-23,lbist_hub,grt,-243.3,-4750.0,,0,,,30218,hub-place-21 with moved cells padded to twice their width: placed +1.0 ps; clock tree +7.7 ps and ports within 22.1 ps; global route converged (17 min) with 129 detoured nets at the west end and the clock trunk htree_trunk_0_net 106 um out of its way; -243.3 ps after repair; the stage's clock detour check failed it
 hub-place-24,lbist_hub,grt,-40.7,-40.7,,0,,,30080,as hub-place-23 with the west end's moved cells 20 um inward: global route 8.5 min with 16 detoured nets; -40.7 ps after repair
 hub-place-25,lbist_hub,grt,0.0,0.0,,0,,,29894,as hub-place-23 with the moved cells at both spine ends 20 um inward (committed): placed +4.6 ps; clock tree +7.7 ps; hold +13.1 ps with input buffers; global route converged in 5 extra iterations (34 s) with 4 detoured nets and no clock detour; worst slack -56.8 ps before repair and 0.0 ps after (30 ps margin); port registers within 26.8 ps of the mean
+slice-signoff-12,lbist_slice,signoff,39.4,0,4.5,0,0,4231,29444,the slice rebuilt from an empty build folder on a new machine: SIGNOFF PASS 29 checks plainly and under --release (same figures as slice-signoff-11); scan shift passes
+hub-place-26,lbist_hub,place,-151.5,-4466.2,-7.3,,,,30537,hub repairs with every wavefront input judging its header against the wave after the edge: g_input[2] entry_first to g_input[1] in_ready across the hub; stopped at the clock tree
+hub-place-27,lbist_hub,place,-57.0,-57.0,-7.2,,,,30720,the opening header waits one cycle in its input register: one endpoint left, wf_e_in_valid to g_input[2] in_ready
+hub-place-28,lbist_hub,cts,-47.3,-87.0,,,,,30820,in_ready selected by push: placed -12.5 ps; after the clock tree -47.3 ps at wf_e_in_valid to g_input[2] entry_valid[1] and ports within 46.1 ps (bound 45.5); stopped
+hub-route-29,lbist_hub,route,-53.8,,9.9,0,0,,30710,the input's flags selected by in_valid in a ready select (an earlier form of the committed RTL whose end-shown flags Icarus could not read): placed +1.5 ps (0.49% SLVT); clock tree +7.7 ps with ports within 29.4 ps; global route 0 overflow and -4.7 ps after repair; hold +9.9 ps at FF with 268 input buffers; detailed route 0 violations; ECO hold session completes (136 register pins listed); routed and extracted -77.8 ps at SS before the ECO's 480 SLVT swaps and -53.8 ps after; ECO route of 214 nets not finished when recorded
+hub-place-30,lbist_hub,grt,-28.7,-1071.3,13.2,0,,,30925,the committed RTL: placed +0.4 ps (0.30% SLVT); clock tree +7.0 ps with ports within 42.8 ps; hold +13.2 ps at FF after the tree; global route 0 overflow and -28.7 ps after repair; hold stage at global route not finished when recorded

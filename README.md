@@ -15,13 +15,23 @@ fabric's north-south mesh link.
 
 **Status: release 2.0 (1.1 GHz, `clk` at 0.909 ns) is not signed off.
 `lbist_slice` gives `SIGNOFF PASS` at 0.909 ns (29 checks, record
-`runs/grade-1.rst`, run `slice-signoff-11`, and again in a clean-clone
-release run of commit 1a9ffba). The hub places, routes globally without
-detours and routes in detail with 0 violations (record `runs/grade-2.rst`),
-but its ECO stage stops with a crash inside OpenSTA, so it has no final
-database or sign-off yet. The open item is in `tb/pending`. Release 1.1,
-commit 9c87b07, and release 1.0, commit e359726, stay signed off (record
-`runs/release-7.rst`), and `make release-1.1` rebuilds and signs off both from commit 9c87b07.**
+`runs/grade-1.rst`, run `slice-signoff-11`, and again plainly and under the
+release bars in run `slice-signoff-12`). The hub's
+RTL now holds four repairs (record `runs/hub-repairs-1.rst`): the AXI slave
+takes a write that waited through a reset before a read, `WF_STATUS[9]` is
+set only once the end packet has left the hub and a port that stops being
+the parent sends what its output stage holds, nothing of a wave follows its
+end packet, and a hub opens a wave on a child's packet of a newer wave. The
+hub bench has a run for each, which failed on the RTL before the repair. The
+repaired hub places at +0.4 ps and meets setup after its clock tree
+(`hub-place-30`). An earlier form of the same RTL routed with 0 violations
+and its ECO hold session now completes (the crash was a freed list of path
+ends), but the routed and extracted hub reads -77.8 ps at SS before the
+ECO's threshold swaps and -53.8 ps after them (`hub-route-29`), so the hub
+has no final database or sign-off yet. The open item is in `tb/pending`.
+Release 1.1, commit 9c87b07, and release 1.0, commit e359726, stay signed
+off (record `runs/release-7.rst`), and `make release-1.1` rebuilds and signs
+off both from commit 9c87b07.**
 
 Release 2.0 takes release 1.1's silent-input interrupt into `rtl/` and its
 bench into `tb/`, unchanged, and reimplements both levels at 0.909 ns. The
@@ -52,9 +62,9 @@ met at SS, hold +8.3 ps at FF, IR drop 1.88%; flat top setup +15.5 ps and
 hold +8.3 ps; flat clock 488.5 ps, 78.2 ps and 7.6 ps at SS. `release-7`
 rebuilt it with the same figures and the same start database for the ECO.
 
-Release 2.0 has no routed hub yet, so its hub sign-off, flat timing and
-clock, scan shift on the final netlists, target checks, IR drop and hand-off
-views at 1.1 GHz have not run; `runs/grade-1.rst` lists them. For releases
+Release 2.0 has no final hub database yet, so its hub sign-off, flat timing
+and clock, scan shift on the final netlists, target checks, IR drop and
+hand-off views at 1.1 GHz have not run; `runs/grade-1.rst` lists them. For releases
 1.0 and 1.1, what was not checked is listed in the records and in the
 integration notes: the DRC deck draws a fifth of the hub's windows a run (for the ECO'd
 hub three draws, all clean, with their overlap not worked out), the
@@ -84,18 +94,18 @@ same figures.
 | target | specification | release 1.0 | release 1.1 (ECO'd hub) | release 2.0 (1.1 GHz, in progress) | runs |
 |---|---|---|---|---|---|
 | clock, SS 0.63 V 100 C | 1.0 GHz (1.1 GHz for release 2.0) | slice: setup +23.0 ps, routed and extracted | - | slice: setup +39.4 ps at 0.909 ns, routed and extracted | slice-signoff-8, slice-signoff-10, -11 |
-| | | hub: setup met at SS (the worst SS path is a lockup latch's borrowing path at 0.0 ps; `wf_w_out_data[1]` +11.2 ps after the ECO's three SLVT swaps) | setup met at SS (the same latch path at 0.0 ps); `irq_status[3]` +27.1 ps | hub: placed +4.6 ps with ideal clocks, +7.7 ps after the clock tree, 0.0 ps after repair at global route (30 ps margin); routed, setup after routing not measured | hub-signoff-8, silent-irq-signoff-1, -2, hub-place-25 |
+| | | hub: setup met at SS (the worst SS path is a lockup latch's borrowing path at 0.0 ps; `wf_w_out_data[1]` +11.2 ps after the ECO's three SLVT swaps) | setup met at SS (the same latch path at 0.0 ps); `irq_status[3]` +27.1 ps | hub with the repairs: placed +0.4 ps with ideal clocks, +7.0 ps after the clock tree, -28.7 ps after repair at global route; an earlier form routed with 0 violations and read -53.8 ps at SS after the routed ECO's threshold swaps | hub-signoff-8, silent-irq-signoff-1, -2, hub-place-30, hub-route-29 |
 | | | flat over both levels: top +15.5 ps, slices +23.0 ps | top +7.4 ps (`request_word[1]` into `u_summary`), slices +23.0 ps | flat: not run | flat-timing-9, silent-irq-flat-1, -2 |
-| hold, FF | met | slice +1.8 ps; hub +8.3 ps; flat: top +8.3 ps (func and shift) | hub +8.3 ps; flat top +8.3 ps | slice +4.5 ps; hub +6.5 ps after the hold stage at global route | slice-signoff-8, hub-signoff-8, flat-timing-9, silent-irq-signoff-1, -2, silent-irq-flat-1, -2, slice-signoff-11, hub-place-25 |
+| hold, FF | met | slice +1.8 ps; hub +8.3 ps; flat: top +8.3 ps (func and shift) | hub +8.3 ps; flat top +8.3 ps | slice +4.5 ps; hub +13.2 ps after the tree's hold repair, and +9.9 ps after the hold stage at global route in the earlier form | slice-signoff-8, hub-signoff-8, flat-timing-9, silent-irq-signoff-1, -2, silent-irq-flat-1, -2, slice-signoff-11, -12, hub-place-30, hub-route-29 |
 | uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | the same SDC | the same, at 909 ps | slice-signoff-8, hub-signoff-8 (sdc) |
 | slice cells | at most 48,000 (24,000 planned) | 29,444 synthesized; 31,671 placed | - | 29,444 synthesized | slice-signoff-8 (size, placement), slice-signoff-11 |
-| top's own cells | at most 32,000 (16,000 planned) | 22,482 synthesized; 31,690 placed | 22,665 synthesized; 31,728 placed | 29,894 placed; synthesized count not measured | hub-signoff-8, silent-irq-signoff-1, -2 (size, placement), hub-place-25 |
+| top's own cells | at most 32,000 (16,000 planned) | 22,482 synthesized; 31,690 placed | 22,665 synthesized; 31,728 placed | 23,818 synthesized; 30,925 placed | hub-signoff-8, silent-irq-signoff-1, -2 (size, placement), hub-place-30 |
 | ECO: cells added, moved, removed | at most 366, 0, 0 (the ECO's own goals) | | 38, 0, 0 | (no ECO) | silent-irq-signoff-1, -2 (frozen, goals) |
 | ECO: nets routed again | at most 150 | | 138 | (no ECO) | silent-irq-signoff-1, -2 (frozen, goals) |
 | slice utilization | 52% | 51.5% placed; 54.5% final | - | 51.5% placed, band 50.8% to 53.2% | check-targets-8, slice-signoff-11 (slice-check) |
 | outline | 2:1 | 456.84 x 228.42 um | the same (frozen) | the frozen slice core, 95.04 um | check-targets-8, silent-irq-targets-1, -2, slice-signoff-11 (goals) |
 | channels between slices | at most 12 um | 10.0 um | - | not checked | check-targets-8 |
-| SLVT share | at most 25% of cells | slice 0.14%, hub 0.93%, flat 0.22% | hub 0.97%, flat 0.23% | slice 0.3%; hub not measured | check-targets-8, silent-irq-targets-1, -2, slice-signoff-11 |
+| SLVT share | at most 25% of cells | slice 0.14%, hub 0.93%, flat 0.22% | hub 0.97%, flat 0.23% | slice 0.3%; hub 0.30% placed | check-targets-8, silent-irq-targets-1, -2, slice-signoff-11, hub-place-30 |
 | hold buffers | under 10% of cell area | slice 3.45%, hub 7.59%, flat 3.88% | hub 7.58%, flat 3.88% | slice 3.1%; hub not final | check-targets-8, silent-irq-targets-1, -2, slice-signoff-11 |
 | clock insertion | at most 600 ps | 488.5 ps at SS, 322.8 ps at FF, flat with extracted parasitics | 488.1 ps, 322.5 ps | not run | flat-clock-8, silent-irq-flat-1, -2 |
 | clock skew | 100 ps | 78.2 ps at SS, 61.1 ps at FF, flat | 78.1 ps, 61.0 ps | not run | flat-clock-8, silent-irq-flat-1, -2 |
@@ -104,10 +114,10 @@ same figures.
 | power | | slice 12.65 mW; hub 116.1 mW with the eight slices | hub 116.1 mW | slice 13.39 mW | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11 |
 | events retired per 1,000 cycles | at least 2,000 | 2,000 | 2,000 | 2,000 | slice-signoff-8, silent-irq-signoff-1, -2 (goals), slice-signoff-11 |
 | wavefront hop | at most 4 cycles | 4 | 4 | 4 | hub-signoff-8, silent-irq-signoff-1, -2 (goals), bench (CI) |
-| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | hub 100% and 99.5% | pass at both levels | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11, CI |
-| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20; hub 29 of 30 and 17 of 20 (survivors judged in the bench's survivor notes) | hub 29 of 30 and 17 of 20, the same survivors | slice 30 of 30 and 18 of 20; hub 28 of 30 and 17 of 20 (mutant 14 a listed miss) | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11, CI |
+| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | hub 100% and 99.5% | pass at both levels; hub 100% and 99.3% with the repairs | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11, record hub-repairs-1, CI |
+| mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20; hub 29 of 30 and 17 of 20 (survivors judged in the bench's survivor notes) | hub 29 of 30 and 17 of 20, the same survivors | slice 30 of 30 and 18 of 20; hub 29 of 30 and 17 of 20 with the repairs (mutant 14 now caught) | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11, record hub-repairs-1, CI |
 | scan shift | every chain | slice final: 4 chains pass; hub final: 8 chains pass | 8 chains pass (chains 0 and 1 one flop longer) | not run on 2.0 netlists | scan-shift-8, silent-irq-scan-1, -2 |
-| DRC, LVS | clean | slice and hub: no marker, LVS clean; router count 0 after the hub's route and ECO | no marker, LVS clean, router count 0 | slice: no marker, LVS clean; hub: router count 0 after detailed route, DRC and LVS not run | slice-signoff-8, hub-signoff-8, hub-eco-7, silent-irq-signoff-1, -2, slice-signoff-11, hub-place-25 |
+| DRC, LVS | clean | slice and hub: no marker, LVS clean; router count 0 after the hub's route and ECO | no marker, LVS clean, router count 0 | slice: no marker, LVS clean; hub: router count 0 after detailed route in the earlier form, DRC and LVS not run | slice-signoff-8, hub-signoff-8, hub-eco-7, silent-irq-signoff-1, -2, slice-signoff-11, -12, hub-route-29 |
 
 ## Hand-off views
 
