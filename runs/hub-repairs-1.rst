@@ -173,3 +173,82 @@ point of ``lbist_wavefront`` left out.
    * - hub mutants, control
      - 17 of 20 (93, 96, 98)
      - 17 of 20 (93, 96, 98)
+
+Layout at 0.909 ns
+------------------
+
+The hub was laid out again with the repairs, 4 threads a stage (10 for
+detailed route), with the slice of ``slice-signoff-12``.
+
+.. image:: images/lbist_hub-route-29.png
+   :width: 100%
+
+The routed hub of ``hub-route-29``, cells only: the wavefront's inputs and
+the merge sit in the spine's west half and at its centre, the AXI, tile and
+status registers at the west end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``hub-route-29`` (earlier form)
+     - ``hub-place-30`` (committed RTL)
+   * - synthesis
+     - 23,809 cells
+     - 23,818 cells
+   * - placement, setup at SS
+     - +1.5 ps, 151 SLVT (0.49%)
+     - +0.4 ps, 92 SLVT (0.30%)
+   * - clock tree, setup at SS
+     - +7.7 ps
+     - +7.0 ps
+   * - port registers from the mean arrival (bound 45.5 ps)
+     - +29.4 ps (``wf_s``)
+     - +42.8 ps
+   * - hold at FF after the tree's repair
+     - +15.0 ps
+     - +13.2 ps
+   * - global route
+     - 0 overflow, 0 clock detours, -4.7 ps after repair
+     - 0 overflow, 0 clock detours, -28.7 ps (TNS -1,071 ps) after repair
+   * - hold stage at global route
+     - +9.9 ps at FF, 268 input buffers
+     - not finished when this record was written
+   * - detailed route
+     - 0 violations
+     - not run
+   * - routed and extracted, at SS
+     - -77.8 ps before the ECO, -53.8 ps after 480 SLVT swaps
+     - 
+
+The earlier form differs from the committed RTL only in how the end-shown
+flag of each port is written (a generate assign now, which the four-state
+check's Icarus can read). Synthesis of the two gave 23,809 and 23,818 cells.
+
+Global route of ``hub-route-29`` (the committed RTL's was the same to within
+a few points):
+
+::
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2        747296   199989      26.76%          0
+   M3        952536   283808      29.79%          0
+   M4        828431   208784      25.20%          0
+   Total    6286565   956548      15.22%          0
+
+The ECO hold session (``eco_hold.tcl``), which ended with signal 6 or 11
+inside OpenSTA in the last runs, ran to its end on this routed database and
+listed 136 register pins. Its first search's path ends were read after a
+second search had freed them; each list is now read out before the next
+search. The ECO then swapped 480 cells to SLVT, sized 18 drivers, added 25
+slew buffers and 89 hold buffers, and routed 214 nets again. The swaps show
+where the routed hub misses: the wavefront inputs' decision registers
+(``g_input[0..3]`` ``decision_data``), the merge register, ``out_valid`` and
+the inputs' ``in_ready`` and ``entry_valid``. Setup at global route was
+within 5 ps of met, so the extracted wires of the spine cost about 50 ps
+more than global route's estimate. This is the open item of release 2.0
+and was not worked further here.
+
+Not run: the ECO route's end, final database, GDS, hub sign-off, flat
+timing and clock, scan shift on the hub, target checks, IR drop and hand-off
+views of the repaired hub.
