@@ -172,12 +172,9 @@ the flow's platform folder. Only `SIGNOFF PASS` counts as signed off.
     make check-targets   # SLVT share, hold buffers, utilization, channels, outline, pin sides
 
 A stage is redone when the content of its inputs changes. CI (`.ci/run`,
-which calls `make test`) took 14.1 minutes on a clean clone of commit
-1042b7d with an empty HOME, beside other runs on the same machine: 15 of
-16 steps passed. The slice's mutant step failed in 1 s because a killed
-earlier CI run in the same folder had left a traceback in its output
-folder; run again on that clone with a new output folder it passed (30 of
-30 and 18 of 20).
+which calls `make test`) took 20.9 minutes on a clean clone of commit
+114113c with an empty HOME, beside two hub layout runs on the same machine,
+and all 16 steps passed.
 `make signoff` took 4 h 21 min to the hub's verdict on this machine
 (15 cores) in record `release-3`, beside other runs; in `release-4` the
 slice took 74 minutes to GDS and the hub 2 h from synthesis to its routed
