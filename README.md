@@ -61,6 +61,12 @@ release bars: slice setup +23.0 ps at SS and hold +1.8 ps at FF; hub setup
 met at SS, hold +8.3 ps at FF, IR drop 1.88%; flat top setup +15.5 ps and
 hold +8.3 ps; flat clock 488.5 ps, 78.2 ps and 7.6 ps at SS. `release-7`
 rebuilt it with the same figures and the same start database for the ECO.
+Releases 1.0 and 1.1 carry four hub faults that release 2.0's RTL repairs:
+after a reset a read can be taken before a write that waits, done is set
+while the end packet still waits and a parent move then loses it, a
+finished wave can mark a newly expected input silent and send its silent
+packet after the end packet, and a child that opens a wave before its parent
+loses its summary without a silent mark.
 
 Release 2.0 has no final hub database yet, so its hub sign-off, flat timing
 and clock, scan shift on the final netlists, target checks, IR drop and
