@@ -40,7 +40,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=wavefront,after_end,child_opens",
+      "+test=wavefront,after_end,child_opens,reset_alone",
       "+test=core_reset",
       "+test=axi_reset,axi_order",
       "+test=training",

@@ -936,7 +936,10 @@ Operation:
   from its current one, from any input, one that ended or went silent in the
   last wave included. It also opens on the first packet of another kind
   (summary, hold, silent or end) from an expected input whose wave number is
-  1 to 127 ahead of its current one, modulo 256. Either way it sends the
+  1 to 127 ahead of its current one, modulo 256. A hub that has opened no
+  wave since ``rst_n`` opens on the first start packet from any input, or on
+  the first packet of another kind from an expected input, whatever its wave
+  number. Either way it sends the
   start once on each of its flood outputs. A child can get a wave's start
   from another neighbour before its parent has opened that wave, because
   flood outputs need not follow the spanning tree. Further start packets of
@@ -977,8 +980,13 @@ Operation:
 
 Details of the merge:
 
-- After reset the current wave number is 0, so software numbers waves from
-  1. ``WF_OPEN`` is ignored at a hub that is not the root. At the root, every
+- After reset the current wave number is 0 and no wave has opened
+  (``WF_STATUS[8]`` reads 0). The first opening takes the packet's wave
+  number, or at the root the number written, whatever it is, so a hub reset
+  alone joins a wafer whose waves run on. After a reset of the root alone,
+  software opens a number other than the last wave's, because the other hubs
+  open only on a start of another number. ``WF_OPEN`` is ignored at a hub
+  that is not the root. At the root, every
   write opens the wave again, even with the same number, and the root drops
   every start packet without counting it. A start already shown on a flood
   output is held until it transfers, and one still waiting is replaced by the

@@ -3223,7 +3223,7 @@ module lbist_hub_tb;
   // RUN: CHILD OPENS
   // A hub away from the root opens a wave on a child's packet of a newer wave that comes ahead
   // of the start. The start then comes start_lag edges after the child's header.
-  task automatic child_first(logic [7:0] wave, int kind, int start_lag);
+  task automatic child_first(logic [7:0] wave, int kind, int start_lag, string occasion = "");
     logic [7:0] hub;
     logic [7:0] child;
     neighbour_packets forwarded;
@@ -3231,6 +3231,8 @@ module lbist_hub_tb;
     packet_list seen;
     logic [63:0] header;
     logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    bit found;
     longint plan;
     longint hop;
     int holds;
@@ -3244,7 +3246,7 @@ module lbist_hub_tb;
       KIND_END: kind_name = "end";
       default: kind_name = "silent packet";
     endcase
-    what = $sformatf("child's %s of wave %0d, start %0d edges later", kind_name, wave, start_lag);
+    what = $sformatf("child's %s of wave %0d%s, start %0d edges later", kind_name, wave, occasion, start_lag);
     axi_sync();
     u_wave.clear_received(N);
     u_wave.clear_received(S);
@@ -3277,6 +3279,24 @@ module lbist_hub_tb;
             "bench: start on e taken as planned");
     wait_end(N, 1000, what);
     cycles(20);
+
+    // child's packets on the parent port
+    seen = port_packets(N, wave, hub, holds);
+    top_read(WF_DROPPED, dropped_after);
+    for (int k = 0; k < forwarded.count(); k++) begin
+      found = 0;
+      for (int i = 0; i < seen.count(); i++)
+        if (seen.same(i, forwarded, k))
+          found = 1;
+      if (!found && forwarded.kind(k) == KIND_SILENT)
+        bench_fail($sformatf("%s: child's silent packet dropped, not forwarded on n (WF_DROPPED up by %0d)", what,
+                             dropped_after - dropped_before));
+      else if (!found)
+        bench_fail($sformatf("%s: child's summary dropped, not forwarded on n (WF_DROPPED up by %0d)", what,
+                             dropped_after - dropped_before));
+    end
+    if (forwarded.count() > 0)
+      check(1, {what, ": child's packets forwarded whole on n"});
 
     expect_top(WF_DROPPED, dropped_before, {what, ": WF_DROPPED unchanged, the packets belong to the new wave"});
     axi_sync();
@@ -3323,6 +3343,96 @@ module lbist_hub_tb;
     check(u_wave.received_count(N) == 0 && u_wave.received_count(S) == 0, "nothing sent for older waves");
   endtask
 
+  // RUN: RESET ALONE
+  // After rst_n alone the hub is on wave 0 with no wave open, while the wafer has gone on. A
+  // child's packet of any wave must then open it, even one that reads as 128 or more behind 0.
+  task automatic ordinary_wave(logic [7:0] wave, string what);
+    logic [7:0] hub;
+    logic [7:0] child;
+    logic [63:0] start;
+    packet_list streams[];
+    packet_list seen;
+    longint hop;
+    int holds;
+
+    hub = 8'h04;
+    child = 8'h61;
+    axi_sync();
+    u_wave.clear_received(N);
+    u_wave.clear_received(S);
+
+    // start on e
+    start = wf_header(KIND_START, wave, 8'h70, '0);
+    u_wave.send_packet(E, one_packet_list(KIND_START, wave, 8'h70, '0), 0);
+    wait_sent(E);
+    cycles(10);
+    check(u_wave.received_count(S) == 1 && u_wave.received[S][0].data == wf_header(KIND_START, wave, hub, '0)
+          && u_wave.received[S][0].first && u_wave.received[S][0].last, {what, ": one start flooded on s"});
+    hop = u_wave.received[S][0].shown - sent_at(E, start);
+    check(hop <= 4, $sformatf("%s: start from e flooded to s in %0d cycles", what, hop));
+    expect_top(WF_STATUS, (1 << 8) | wave, {what, ": WF_STATUS wave open"}, 32'h3FFFF);
+
+    // child's summary and end on s
+    streams = new[2];
+    streams[1] = neighbour_summary(wave, child);
+    u_wave.send_packet(S, streams[1], 0);
+    u_wave.send_packet(S, one_packet_list(KIND_END, wave, child, '0), 0);
+    wait_end(N, 1000, what);
+    cycles(20);
+
+    take_records();
+    streams[0] = new();
+    streams[0].add_summary(wave, hub, '0, records_now);
+    seen = port_packets(N, wave, hub, holds);
+    match_streams(N, seen, streams, wf_header(KIND_END, wave, hub, '0), 1, what);
+    check_own_first(seen, streams[0], what);
+    check(u_wave.received_count(S) == 1, {what, ": s carried only the start"});
+    expect_top(WF_STATUS, (1 << 15) | (1 << 9) | (1 << 8) | wave, {what, ": WF_STATUS s ended, wave done"},
+               32'h3FFFF);
+  endtask
+
+  task automatic wave_setup();
+    top_write(HUB_ID, 8'h04);
+    top_write(WF_TIMEOUT, 300);
+    top_write(WF_CTRL, (N << 8) | (4'b0010 << 4) | 4'b0010);
+  endtask
+
+  // rst_n alone, then the set-up again
+  task automatic core_reset_alone(int low_cycles);
+    string what;
+
+    what = $sformatf("after rst_n alone for %0d cycles", low_cycles);
+    axi_sync();
+    u_wave.clear_received(N);
+    u_wave.clear_received(S);
+    core_reset(low_cycles);
+    clear_summary_expectation();
+    expect_top(WF_STATUS, 0, {"WF_STATUS ", what});
+    expect_top(WF_DROPPED, 0, {"WF_DROPPED ", what});
+    wave_setup();
+    cycles(10);
+    check(u_wave.received_count(N) == 0 && u_wave.received_count(S) == 0, {"nothing sent on n or s ", what});
+  endtask
+
+  task automatic run_reset_alone();
+    logic [7:0] waves[3] = '{8'd64, 8'd192, 8'd255};
+    int low_cycles[3] = '{8, 14, 20};
+    int start_lags[3] = '{12, 4, 20};
+
+    wave_setup();
+    foreach (waves[i]) begin
+      ordinary_wave(waves[i] - 8'd1, $sformatf("wave %0d before rst_n", waves[i] - 8'd1));
+      core_reset_alone(low_cycles[i]);
+      child_first(waves[i], KIND_SUMMARY, start_lags[i], " after rst_n alone");
+      expect_top(WF_STATUS, (1 << 15) | (1 << 9) | (1 << 8) | waves[i],
+                 $sformatf("WF_STATUS wave %0d opened after rst_n alone", waves[i]), 32'h3FFFF);
+    end
+
+    // start of wave 0
+    core_reset_alone(10);
+    ordinary_wave(8'd0, "wave 0 opened by a start on e after rst_n alone");
+  endtask
+
   // RUNS
   // One process a run, to keep each coroutine small for the C++ compiler.
   int run_code = -1;
@@ -3345,6 +3455,7 @@ module lbist_hub_tb;
   initial begin wait (run_code == 14); run_parent_move(); run_finished = 1; end
   initial begin wait (run_code == 15); run_after_end(); run_finished = 1; end
   initial begin wait (run_code == 16); run_child_opens(); run_finished = 1; end
+  initial begin wait (run_code == 17); run_reset_alone(); run_finished = 1; end
 
   // MAIN
   initial begin
@@ -3395,6 +3506,7 @@ module lbist_hub_tb;
         "parent_move": begin watchdog_limit = 12000; run_code = 14; end
         "after_end": begin watchdog_limit = 4000; run_code = 15; end
         "child_opens": begin watchdog_limit = 4000; run_code = 16; end
+        "reset_alone": begin watchdog_limit = 4000; run_code = 17; end
         default: bench_fail({"unknown run ", runs[i]});
       endcase
       wait (run_finished);

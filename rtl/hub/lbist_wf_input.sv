@@ -182,10 +182,11 @@ module lbist_wf_input (
 
   // OPENING
   // A child can open a wave on a start from another neighbour before this hub has it, so the
-  // first packet of a newer wave from an expected input opens that wave as a start would.
+  // first packet of a newer wave from an expected input opens that wave as a start would. Until
+  // a wave has opened since reset the wave number is no wave of the wafer, so any wave opens.
   assign wave_ahead = main_data[59:52] - wave;
-  assign newer = wave_ahead != 8'd0 && !wave_ahead[7];
-  assign start_seen = kind == KIND_START && main_data[59:52] != wave;
+  assign newer = !wave_open || (wave_ahead != 8'd0 && !wave_ahead[7]);
+  assign start_seen = kind == KIND_START && (!wave_open || main_data[59:52] != wave);
   assign packet_seen = expected && !root && newer
                        && (kind == KIND_SUMMARY || kind == KIND_HOLD || kind == KIND_SILENT || kind == KIND_END);
   assign open_seen = main_valid && !cut && main_first && !root && (start_seen || packet_seen);
