@@ -94,7 +94,7 @@ puts [format "eco: %d cells to SLVT on paths under 5 ps of setup at SS; setup WN
 
 set before [net_signatures]
 set masters [instance_masters]
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 
 # SLEW
 # A load pin over 0.30 ns at SS, 6% inside the 0.32 ns limit, first gets a
@@ -199,7 +199,7 @@ check_placement -verbose
 # The changed nets lose their wires and get new guides here; the detailed
 # route runs in sessions of its own (eco_route.tcl).
 set touched [destroy_changed_wires $before]
-global_route -end_incremental -congestion_report_file $::env(HUB_BUILD)/reports/eco_congestion.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $::env(HUB_BUILD)/reports/eco_congestion.rpt
 puts "eco: $touched nets routed again"
 write_db $::env(HUB_BUILD)/eco_edit.odb
 

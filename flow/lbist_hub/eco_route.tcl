@@ -20,7 +20,7 @@ set channel [open $reports/eco_access_nets.txt r]
 set access_nets [split [string trim [read $channel]] \n]
 close $channel
 if {[llength $access_nets]} {
-  global_route -start_incremental
+  global_route -start_incremental -resistance_aware
   foreach name $access_nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -30,7 +30,7 @@ if {[llength $access_nets]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  global_route -end_incremental -resistance_aware
   puts "eco: [llength $access_nets] nets named by DRT-1231 lose their wires: [join $access_nets {, }]"
 }
 

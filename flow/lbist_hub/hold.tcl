@@ -23,29 +23,25 @@ set_dont_use {*_ASAP7_75t_R}
 unset_dont_use {BUF*_ASAP7_75t_R}
 
 # ROUTES
-# Routed, the stage routes the whole hub again from scratch, at its start
-# and after each round of new buffers, once they are legalized. With an
-# incremental route instead, which has no rip-up passes, the 259 hold
-# buffers of hub-place-25 left congestion and no routes to estimate from
-# (EST-0005), and ending it once more stopped on a heap underflow
-# (GRT-0183). The full route of this hub takes under a minute.
-proc update_parasitics {} {
-  global routed
+# The rounds below time hold with placement parasitics, and a routed stage
+# routes the whole hub from scratch once, at its end, for the detailed
+# router's guides and the final figures. The global route of hub-place-31
+# took 26 minutes, so a route after each round of buffers, as before, would
+# have taken hours. With an incremental route instead, which has no rip-up
+# passes, the 259 hold buffers of hub-place-25 left congestion and no routes
+# to estimate from (EST-0005), and ending it once more stopped on a heap
+# underflow (GRT-0183).
+proc update_parasitics {{route 0}} {
   detailed_placement
-  if {$routed} {
-    global_route -congestion_report_file $::env(HUB_BUILD)/reports/$::env(HUB_HOLD_OUTPUT)_congestion.rpt
+  if {$route} {
+    global_route -resistance_aware -congestion_report_file $::env(HUB_BUILD)/reports/$::env(HUB_HOLD_OUTPUT)_congestion.rpt
     estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
   }
 }
 
-if {$routed} {
-  global_route
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+estimate_parasitics -placement
 set ff [sta::find_scene ff]
 puts [format "hold: before, WNS %.1f ps, TNS %.1f ps at FF" \
   [expr {[sta::worst_slack_scene $ff min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $ff min] * 1e12}]]
@@ -153,7 +149,7 @@ puts "hold: $port_buffers buffers at input ports' first registers (30 ps margin 
 foreach net $critical_nets {
   $net setDoNotTouch 0
 }
-update_parasitics
+update_parasitics $routed
 check_placement -verbose
 puts [format "hold: after, WNS %.1f ps, TNS %.1f ps at FF" \
   [expr {[sta::worst_slack_scene $ff min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $ff min] * 1e12}]]

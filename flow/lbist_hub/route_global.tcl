@@ -53,7 +53,11 @@ puts "grt: $scan_hops scan hops over 30 um buffered beside their drivers"
 detailed_placement
 
 # GLOBAL ROUTE
-global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+# Layers are assigned by resistance, here and in every later global route,
+# so long nets of critical paths take M6 and M7. On hub-route-29's database
+# this took setup at the estimate from -91.1 to -9.0 ps at SS, where the long
+# spine nets of the worst paths had run on M2 to M4.
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose -resistance_aware
 estimate_parasitics -global_routing
 report_clock_tree_summary $reports/htree_grt_ss.txt grt
 report_port_registers $reports/ports_grt_ss.txt ss
@@ -71,9 +75,9 @@ set_dont_use {DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL SDF*_ASAP7_7
 # database in the first full run (31 ps).
 repair_timing -setup -setup_margin 30 -repair_tns 100
 set_dont_use *_ASAP7_75t_SL
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/grt_congestion_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 set ss [sta::find_scene ss]
