@@ -213,6 +213,12 @@ write_db $::env(HUB_BUILD)/eco_edit.odb
 # database, with the wires of every net named so far by DRT-1231 destroyed
 # (at most three attempts). The stage fails on a route that ends with any
 # violation.
+# With threshold swaps alone no net changes, and the routed wires stand.
+if {!$touched} {
+  write_db $::env(HUB_BUILD)/eco.odb
+  puts "eco: no net changed, detailed route not needed"
+  exit
+}
 set access_nets $::env(HUB_BUILD)/reports/eco_access_nets.txt
 file delete $access_nets
 close [open $access_nets w]
