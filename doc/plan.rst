@@ -665,6 +665,12 @@ Flow at 0.909 ns
   step prints its SLVT share against a working budget of 10% of cells per
   level, well under the 25% bar, so that leakage and hold stay in hand.
 - Hold repair stays RVT.
+- The hub's stages estimate signal wires at 1.2 times the platform's
+  capacitance and 1.1 times its resistance, and every global route assigns
+  layers by resistance, so that the long spine nets of critical paths take
+  M6 and M7. With the platform's figures and the router's own layers, the
+  routed hub of ``hub-route-29`` lost about 75 ps from global route to
+  extraction (run record ``hub-reset-alone-1``).
 
 Vt and flow
 -----------

@@ -16,19 +16,17 @@ fabric's north-south mesh link.
 **Status: release 2.0 (1.1 GHz, `clk` at 0.909 ns) is not signed off.
 `lbist_slice` gives `SIGNOFF PASS` at 0.909 ns (29 checks, record
 `runs/grade-1.rst`, run `slice-signoff-11`, and again plainly and under the
-release bars in run `slice-signoff-12`). The hub's
-RTL now holds four repairs (record `runs/hub-repairs-1.rst`): the AXI slave
-takes a write that waited through a reset before a read, `WF_STATUS[9]` is
-set only once the end packet has left the hub and a port that stops being
-the parent sends what its output stage holds, nothing of a wave follows its
-end packet, and a hub opens a wave on a child's packet of a newer wave. The
-hub bench has a run for each, which failed on the RTL before the repair. The
-repaired hub places at +0.4 ps and meets setup after its clock tree
-(`hub-place-30`). An earlier form of the same RTL routed with 0 violations
-and its ECO hold session now completes (the crash was a freed list of path
-ends), but the routed and extracted hub reads -77.8 ps at SS before the
-ECO's threshold swaps and -53.8 ps after them (`hub-route-29`), so the hub
-has no final database or sign-off yet. The open item is in `tb/pending`.
+release bars in run `slice-signoff-12`). The hub's RTL holds the repairs of
+records `runs/hub-repairs-1.rst` and `runs/hub-reset-alone-1.rst`, each with
+a bench run that fails on the RTL before it. The hub with all of them was
+laid out once to GDS (`hub-place-31`), with wire estimates set from the
+extracted hub of `hub-route-29` and layers assigned by resistance: routed
+with 0 violations, it reads -41.6 ps of setup at SS after extraction. Its
+sign-off run (`hub-signoff-31`) gives `SIGNOFF FAIL` on slack (setup at SS
+and 15 hold endpoints at FF, -5.3 ps) and on four scan outputs without a
+port buffer; the open items are in `tb/pending`. The hub's final database
+comes from the route: the ECO stage's threshold swaps reached -37.2 ps, and
+its route of 100 nets for 50 hold buffers was stopped for time.
 Release 1.1, commit 9c87b07, and release 1.0, commit e359726, stay signed
 off (record `runs/release-7.rst`), and `make release-1.1` rebuilds and signs
 off both from commit 9c87b07.**
@@ -68,9 +66,10 @@ finished wave can mark a newly expected input silent and send its silent
 packet after the end packet, and a child that opens a wave before its parent
 loses its summary without a silent mark.
 
-Release 2.0 has no final hub database yet, so its hub sign-off, flat timing
-and clock, scan shift on the final netlists, target checks, IR drop and
-hand-off views at 1.1 GHz have not run; `runs/grade-1.rst` lists them. For releases
+For release 2.0, `hub-place-31` ran the hub's sign-off, flat timing and
+clock, scan shift and target checks on the final database from the route
+(record `runs/hub-reset-alone-1.rst`); the hand-off views at 1.1 GHz have
+not been written. For releases
 1.0 and 1.1, what was not checked is listed in the records and in the
 integration notes: the DRC deck draws a fifth of the hub's windows a run (for the ECO'd
 hub three draws, all clean, with their overlap not worked out), the
@@ -100,29 +99,29 @@ same figures.
 | target | specification | release 1.0 | release 1.1 (ECO'd hub) | release 2.0 (1.1 GHz, in progress) | runs |
 |---|---|---|---|---|---|
 | clock, SS 0.63 V 100 C | 1.0 GHz (1.1 GHz for release 2.0) | slice: setup +23.0 ps, routed and extracted | - | slice: setup +39.4 ps at 0.909 ns, routed and extracted | slice-signoff-8, slice-signoff-10, -11 |
-| | | hub: setup met at SS (the worst SS path is a lockup latch's borrowing path at 0.0 ps; `wf_w_out_data[1]` +11.2 ps after the ECO's three SLVT swaps) | setup met at SS (the same latch path at 0.0 ps); `irq_status[3]` +27.1 ps | hub with the repairs: placed +0.4 ps with ideal clocks, +7.0 ps after the clock tree, -28.7 ps after repair at global route; an earlier form routed with 0 violations and read -53.8 ps at SS after the routed ECO's threshold swaps | hub-signoff-8, silent-irq-signoff-1, -2, hub-place-30, hub-route-29 |
-| | | flat over both levels: top +15.5 ps, slices +23.0 ps | top +7.4 ps (`request_word[1]` into `u_summary`), slices +23.0 ps | flat: not run | flat-timing-9, silent-irq-flat-1, -2 |
-| hold, FF | met | slice +1.8 ps; hub +8.3 ps; flat: top +8.3 ps (func and shift) | hub +8.3 ps; flat top +8.3 ps | slice +4.5 ps; hub +13.2 ps after the tree's hold repair, and +9.9 ps after the hold stage at global route in the earlier form | slice-signoff-8, hub-signoff-8, flat-timing-9, silent-irq-signoff-1, -2, silent-irq-flat-1, -2, slice-signoff-11, -12, hub-place-30, hub-route-29 |
+| | | hub: setup met at SS (the worst SS path is a lockup latch's borrowing path at 0.0 ps; `wf_w_out_data[1]` +11.2 ps after the ECO's three SLVT swaps) | setup met at SS (the same latch path at 0.0 ps); `irq_status[3]` +27.1 ps | hub: -41.6 ps at SS routed and extracted (57 endpoints, `flit_position[4]` through the summary's record select into `merge_data[56]`); -1.2 ps at global route | hub-signoff-8, silent-irq-signoff-1, -2, hub-place-31, hub-signoff-31 |
+| | | flat over both levels: top +15.5 ps, slices +23.0 ps | top +7.4 ps (`request_word[1]` into `u_summary`), slices +23.0 ps | flat: top -41.6 ps at SS | flat-timing-9, silent-irq-flat-1, -2, flat-timing-31 |
+| hold, FF | met | slice +1.8 ps; hub +8.3 ps; flat: top +8.3 ps (func and shift) | hub +8.3 ps; flat top +8.3 ps | slice +4.5 ps; hub -5.3 ps at FF (15 west wavefront input registers); flat top -3.4 ps and slice boundaries -0.4 to -1.2 ps | slice-signoff-8, hub-signoff-8, flat-timing-9, silent-irq-signoff-1, -2, silent-irq-flat-1, -2, slice-signoff-11, -12, hub-signoff-31, flat-timing-31 |
 | uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC | the same SDC | the same, at 909 ps | slice-signoff-8, hub-signoff-8 (sdc) |
 | slice cells | at most 48,000 (24,000 planned) | 29,444 synthesized; 31,671 placed | - | 29,444 synthesized | slice-signoff-8 (size, placement), slice-signoff-11 |
-| top's own cells | at most 32,000 (16,000 planned) | 22,482 synthesized; 31,690 placed | 22,665 synthesized; 31,728 placed | 23,818 synthesized; 30,925 placed | hub-signoff-8, silent-irq-signoff-1, -2 (size, placement), hub-place-30 |
+| top's own cells | at most 32,000 (16,000 planned) | 22,482 synthesized; 31,690 placed | 22,665 synthesized; 31,728 placed | 23,774 synthesized; 32,294 placed | hub-signoff-8, silent-irq-signoff-1, -2 (size, placement), hub-place-31 |
 | ECO: cells added, moved, removed | at most 366, 0, 0 (the ECO's own goals) | | 38, 0, 0 | (no ECO) | silent-irq-signoff-1, -2 (frozen, goals) |
 | ECO: nets routed again | at most 150 | | 138 | (no ECO) | silent-irq-signoff-1, -2 (frozen, goals) |
 | slice utilization | 52% | 51.5% placed; 54.5% final | - | 51.5% placed, band 50.8% to 53.2% | check-targets-8, slice-signoff-11 (slice-check) |
 | outline | 2:1 | 456.84 x 228.42 um | the same (frozen) | the frozen slice core, 95.04 um | check-targets-8, silent-irq-targets-1, -2, slice-signoff-11 (goals) |
 | channels between slices | at most 12 um | 10.0 um | - | not checked | check-targets-8 |
-| SLVT share | at most 25% of cells | slice 0.14%, hub 0.93%, flat 0.22% | hub 0.97%, flat 0.23% | slice 0.3%; hub 0.30% placed | check-targets-8, silent-irq-targets-1, -2, slice-signoff-11, hub-place-30 |
-| hold buffers | under 10% of cell area | slice 3.45%, hub 7.59%, flat 3.88% | hub 7.58%, flat 3.88% | slice 3.1%; hub not final | check-targets-8, silent-irq-targets-1, -2, slice-signoff-11 |
-| clock insertion | at most 600 ps | 488.5 ps at SS, 322.8 ps at FF, flat with extracted parasitics | 488.1 ps, 322.5 ps | not run | flat-clock-8, silent-irq-flat-1, -2 |
-| clock skew | 100 ps | 78.2 ps at SS, 61.1 ps at FF, flat | 78.1 ps, 61.0 ps | not run | flat-clock-8, silent-irq-flat-1, -2 |
-| tap spread across slices | at most 15 ps | 7.6 ps at SS, 5.1 ps at FF, flat | 7.6 ps, 5.1 ps | not run | flat-clock-8, silent-irq-flat-1, -2 |
-| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.53%; hub 1.88% (worst rail), with each slice's current at one node | hub 1.88% | slice passes; hub not run | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11 |
+| SLVT share | at most 25% of cells | slice 0.14%, hub 0.93%, flat 0.22% | hub 0.97%, flat 0.23% | slice 0.3%; hub 3.84%, flat 0.74% | check-targets-8, silent-irq-targets-1, -2, slice-signoff-11, check-targets-31 |
+| hold buffers | under 10% of cell area | slice 3.45%, hub 7.59%, flat 3.88% | hub 7.58%, flat 3.88% | slice 3.1%; hub 3.45%, flat 3.19% | check-targets-8, silent-irq-targets-1, -2, slice-signoff-11, check-targets-31 |
+| clock insertion | at most 600 ps | 488.5 ps at SS, 322.8 ps at FF, flat with extracted parasitics | 488.1 ps, 322.5 ps | 484.9 ps at SS, 314.7 ps at FF | flat-clock-8, silent-irq-flat-1, -2, flat-clock-31 |
+| clock skew | 100 ps | 78.2 ps at SS, 61.1 ps at FF, flat | 78.1 ps, 61.0 ps | 88.2 ps at SS, 64.7 ps at FF | flat-clock-8, silent-irq-flat-1, -2, flat-clock-31 |
+| tap spread across slices | at most 15 ps | 7.6 ps at SS, 5.1 ps at FF, flat | 7.6 ps, 5.1 ps | 12.6 ps at SS, 9.5 ps at FF | flat-clock-8, silent-irq-flat-1, -2, flat-clock-31 |
+| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.53%; hub 1.88% (worst rail), with each slice's current at one node | hub 1.88% | slice passes; hub passes | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11, hub-signoff-31 |
 | power | | slice 12.65 mW; hub 116.1 mW with the eight slices | hub 116.1 mW | slice 13.39 mW | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11 |
 | events retired per 1,000 cycles | at least 2,000 | 2,000 | 2,000 | 2,000 | slice-signoff-8, silent-irq-signoff-1, -2 (goals), slice-signoff-11 |
 | wavefront hop | at most 4 cycles | 4 | 4 | 4 | hub-signoff-8, silent-irq-signoff-1, -2 (goals), bench (CI) |
-| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | hub 100% and 99.5% | pass at both levels; hub 100% and 99.3% with the repairs | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11, record hub-repairs-1, CI |
+| coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | hub 100% and 99.5% | pass at both levels; hub 100% and 99.3% with the repairs | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11, records hub-repairs-1 and hub-reset-alone-1, CI |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20; hub 29 of 30 and 17 of 20 (survivors judged in the bench's survivor notes) | hub 29 of 30 and 17 of 20, the same survivors | slice 30 of 30 and 18 of 20; hub 29 of 30 and 17 of 20 with the repairs (mutant 14 now caught) | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11, record hub-repairs-1, CI |
-| scan shift | every chain | slice final: 4 chains pass; hub final: 8 chains pass | 8 chains pass (chains 0 and 1 one flop longer) | not run on 2.0 netlists | scan-shift-8, silent-irq-scan-1, -2 |
+| scan shift | every chain | slice final: 4 chains pass; hub final: 8 chains pass | 8 chains pass (chains 0 and 1 one flop longer) | hub final: every chain passes | scan-shift-8, silent-irq-scan-1, -2, scan-shift-31 |
 | DRC, LVS | clean | slice and hub: no marker, LVS clean; router count 0 after the hub's route and ECO | no marker, LVS clean, router count 0 | slice: no marker, LVS clean; hub: router count 0 after detailed route in the earlier form, DRC and LVS not run | slice-signoff-8, hub-signoff-8, hub-eco-7, silent-irq-signoff-1, -2, slice-signoff-11, -12, hub-route-29 |
 
 ## Hand-off views
