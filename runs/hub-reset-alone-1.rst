@@ -237,15 +237,29 @@ it was stopped, and the final database was made from the route
          u_wavefront/g_input[3].u_input/entry_data[39]; 15 of 9984 endpoints miss
          fail hold/shift/FF: the same 15 endpoints
 
-Every other check that had ended passed: lock, size, structure, design,
-placement, equiv, crossings, parasitics, corners, grid, bench, coverage,
-macros, gatesim, power, lvs, routing, ir, rtl, exceptions, clocks,
-constrained and sdc (antenna N/A: the kit has no antenna rules).
+   FAIL  levels       fail lbist_slice: build/signoff/release_slice/report.json
+         says PASS, but changed since: rtl/hub/lbist_wavefront.sv,
+         rtl/hub/lbist_wf_input.sv
+   FAIL  record       10 of 17 items passed (the recorded figures are
+         release 1.x's: period 1 ns, setup 0, 22,482 cells)
+   SIGNOFF FAIL lbist_hub (not signed off): 26 passed; failed: slack,
+   electrical, levels, record; not applicable: frozen, antenna, rebuilt,
+   faults
+
+The other 26 checks passed, among them drc (212 of 1,058 windows drawn,
+no judged marker), lvs, ir (2.01% drop, 14.1 mV), power (125.1 mW with the
+slices), bench, coverage and mutants (hub 29 of 30, control 17 of 20).
+The slice's run under the release bars was run again afterwards for the
+levels check (``slice-release-31``); the hub was not signed off again.
 
 The four scan outputs are driven straight from a chain's last flop in
 ``u_axi`` (``assign scan_out[0] = u_axi/_063_``): the port buffers that the
-placement stage puts on every output are gone from the final netlist. Which
-stage removed them was not traced in this session. The hold misses are the
+placement stage puts on every output are gone from the final netlist. The
+placed database already has ``scan_out[0]`` on the net of
+``u_axi/request_data[18]``'s output, so the top chains' stitching in the
+placement stage connects each port to its flop's own net past the buffer.
+Later repair buffered some of these nets (``scan_out[4]`` has a wire buffer
+from global route on), which is why earlier runs passed. Not mended here. The hold misses are the
 west wavefront inputs' entry registers, which the stopped ECO's hold buffers
 were placed to mend.
 
@@ -259,7 +273,8 @@ The project's own checks on the same databases:
    * - flat timing (``make flat-timing``)
      - func SS: FAIL, top setup -41.6 ps; func FF: FAIL, top hold -3.4 ps
        and slice boundary hold -0.4 to -1.2 ps (``u_slice0``, 1, 6, 7);
-       func TT: pass; shift not reached
+       shift FF: FAIL, top hold -1.2 ps; func TT, shift SS and shift TT
+       pass
    * - flat clock (``make flat-clock``)
      - pass: insertion 484.9 ps at SS and 314.7 ps at FF, skew 88.2 ps and
        64.7 ps, tap spread 12.6 ps and 9.5 ps

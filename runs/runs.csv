@@ -141,8 +141,8 @@ hub-place-28,lbist_hub,cts,-47.3,-87.0,,,,,30820,in_ready selected by push: plac
 hub-route-29,lbist_hub,route,-53.8,,9.9,0,0,,30710,the input's flags selected by in_valid in a ready select (an earlier form of the committed RTL whose end-shown flags Icarus could not read): placed +1.5 ps (0.49% SLVT); clock tree +7.7 ps with ports within 29.4 ps; global route 0 overflow and -4.7 ps after repair; hold +9.9 ps at FF with 268 input buffers; detailed route 0 violations; ECO hold session completes (136 register pins listed); routed and extracted -77.8 ps at SS before the ECO's 480 SLVT swaps and -53.8 ps after; ECO route of 214 nets not finished when recorded
 hub-place-30,lbist_hub,grt,-28.7,-1071.3,13.2,0,,,30925,the committed RTL: placed +0.4 ps (0.30% SLVT); clock tree +7.0 ps with ports within 42.8 ps; hold +13.2 ps at FF after the tree; global route 0 overflow and -28.7 ps after repair; hold stage at global route not finished when recorded
 hub-place-31,lbist_hub,route,-41.6,-600.1,9.1,0,0,80586,32294,the opening after a reset alone; wires estimated at 1.2x C and 1.1x R and layers by resistance in every global route: placed +1.8 ps (0.96% SLVT); clock tree -13.9 ps with ports within 44.0 ps; global route 26 min with 0 overflow and -1.5 ps after repair; hold stage +9.1 ps at FF and -1.2 ps at SS after its route; detailed route 0 violations in 2 h 32 min; routed and extracted -41.6 ps at SS; ECO swaps to -37.2 ps and its route of 100 nets stopped for time; final from the route
-hub-signoff-31,lbist_hub,signoff,-41.6,-598,-5.3,0,,80586,,final from the route of hub-place-31: SIGNOFF FAIL on slack (setup SS 57 endpoints; hold FF 15 endpoints) and electrical (scan_out[0..3] without port buffer)
-flat-timing-31,flat,signoff,-41.6,,-3.4,,,,,hub-place-31 with slice-signoff-12: func SS and FF fail (top setup; top hold and slice boundary hold -0.4 to -1.2 ps); func TT and shift SS pass
+hub-signoff-31,lbist_hub,signoff,-41.6,-598,-5.3,0,0,80586,,final from the route of hub-place-31: SIGNOFF FAIL (26 pass) on slack (setup SS 57 endpoints; hold FF 15 endpoints) electrical (scan_out[0..3] without port buffer) levels (slice release run older than the hub RTL) and record (release 1.x figures); IR 2.01%; DRC and LVS pass
+flat-timing-31,flat,signoff,-41.6,,-3.4,,,,,hub-place-31 with slice-signoff-12: func SS and FF and shift FF fail (top setup; top hold and slice boundary hold -0.4 to -1.2 ps; shift top hold -1.2 ps); func TT and shift SS and TT pass
 flat-clock-31,flat,signoff,,,,,,,,insertion 484.9 ps SS and 314.7 ps FF; skew 88.2 and 64.7 ps; tap spread 12.6 and 9.5 ps; pass
 scan-shift-31,lbist_hub,signoff,,,,,,,,hub final of hub-place-31: every chain shifts; pass
 check-targets-31,flat,signoff,,,,,,,,hub SLVT 3.84% and flat 0.74%; hold buffers hub 3.45% and flat 3.19% of cell area; outline 2:1; channels 10.0 um; pin sides; pass

@@ -22,9 +22,12 @@ a bench run that fails on the RTL before it. The hub with all of them was
 laid out once to GDS (`hub-place-31`), with wire estimates set from the
 extracted hub of `hub-route-29` and layers assigned by resistance: routed
 with 0 violations, it reads -41.6 ps of setup at SS after extraction. Its
-sign-off run (`hub-signoff-31`) gives `SIGNOFF FAIL` on slack (setup at SS
-and 15 hold endpoints at FF, -5.3 ps) and on four scan outputs without a
-port buffer; the open items are in `tb/pending`. The hub's final database
+sign-off run (`hub-signoff-31`) gives `SIGNOFF FAIL` with 26 checks passed,
+DRC, LVS and IR drop (2.01%) among them. It fails on slack (setup at SS and
+15 hold endpoints at FF, -5.3 ps), on four scan outputs without a port
+buffer, on levels (the slice's release run was older than the hub's RTL)
+and on record (the recorded figures are release 1.x's); the open items are
+in `tb/pending`. The hub's final database
 comes from the route: the ECO stage's threshold swaps reached -37.2 ps, and
 its route of 100 nets for 50 hold buffers was stopped for time.
 Release 1.1, commit 9c87b07, and release 1.0, commit e359726, stay signed
@@ -115,14 +118,14 @@ same figures.
 | clock insertion | at most 600 ps | 488.5 ps at SS, 322.8 ps at FF, flat with extracted parasitics | 488.1 ps, 322.5 ps | 484.9 ps at SS, 314.7 ps at FF | flat-clock-8, silent-irq-flat-1, -2, flat-clock-31 |
 | clock skew | 100 ps | 78.2 ps at SS, 61.1 ps at FF, flat | 78.1 ps, 61.0 ps | 88.2 ps at SS, 64.7 ps at FF | flat-clock-8, silent-irq-flat-1, -2, flat-clock-31 |
 | tap spread across slices | at most 15 ps | 7.6 ps at SS, 5.1 ps at FF, flat | 7.6 ps, 5.1 ps | 12.6 ps at SS, 9.5 ps at FF | flat-clock-8, silent-irq-flat-1, -2, flat-clock-31 |
-| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.53%; hub 1.88% (worst rail), with each slice's current at one node | hub 1.88% | slice passes; hub passes | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11, hub-signoff-31 |
-| power | | slice 12.65 mW; hub 116.1 mW with the eight slices | hub 116.1 mW | slice 13.39 mW | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11 |
+| static IR drop | 3% per rail (0.75% slice, 2.25% top) | slice 0.53%; hub 1.88% (worst rail), with each slice's current at one node | hub 1.88% | slice passes; hub 2.01% | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11, hub-signoff-31 |
+| power | | slice 12.65 mW; hub 116.1 mW with the eight slices | hub 116.1 mW | slice 13.39 mW; hub 125.1 mW with the eight slices | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11, hub-signoff-31 |
 | events retired per 1,000 cycles | at least 2,000 | 2,000 | 2,000 | 2,000 | slice-signoff-8, silent-irq-signoff-1, -2 (goals), slice-signoff-11 |
 | wavefront hop | at most 4 cycles | 4 | 4 | 4 | hub-signoff-8, silent-irq-signoff-1, -2 (goals), bench (CI) |
 | coverage | 90% of lines and branches | slice 100% and 100%; hub 100% and 99.5% | hub 100% and 99.5% | pass at both levels; hub 100% and 99.3% with the repairs | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11, records hub-repairs-1 and hub-reset-alone-1, CI |
 | mutants | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20; hub 29 of 30 and 17 of 20 (survivors judged in the bench's survivor notes) | hub 29 of 30 and 17 of 20, the same survivors | slice 30 of 30 and 18 of 20; hub 29 of 30 and 17 of 20 with the repairs (mutant 14 now caught) | slice-signoff-8, hub-signoff-8, silent-irq-signoff-1, -2, slice-signoff-11, record hub-repairs-1, CI |
 | scan shift | every chain | slice final: 4 chains pass; hub final: 8 chains pass | 8 chains pass (chains 0 and 1 one flop longer) | hub final: every chain passes | scan-shift-8, silent-irq-scan-1, -2, scan-shift-31 |
-| DRC, LVS | clean | slice and hub: no marker, LVS clean; router count 0 after the hub's route and ECO | no marker, LVS clean, router count 0 | slice: no marker, LVS clean; hub: router count 0 after detailed route in the earlier form, DRC and LVS not run | slice-signoff-8, hub-signoff-8, hub-eco-7, silent-irq-signoff-1, -2, slice-signoff-11, -12, hub-route-29 |
+| DRC, LVS | clean | slice and hub: no marker, LVS clean; router count 0 after the hub's route and ECO | no marker, LVS clean, router count 0 | slice: no marker, LVS clean; hub: router count 0, no judged marker, LVS clean | slice-signoff-8, hub-signoff-8, hub-eco-7, silent-irq-signoff-1, -2, slice-signoff-11, -12, hub-signoff-31 |
 
 ## Hand-off views
 
