@@ -250,7 +250,8 @@ The other 26 checks passed, among them drc (212 of 1,058 windows drawn,
 no judged marker), lvs, ir (2.01% drop, 14.1 mV), power (125.1 mW with the
 slices), bench, coverage and mutants (hub 29 of 30, control 17 of 20).
 The slice's run under the release bars was run again afterwards for the
-levels check (``slice-release-31``); the hub was not signed off again.
+levels check and gave ``SIGNOFF PASS`` with 29 checks
+(``slice-release-31``); the hub was not signed off again.
 
 The four scan outputs are driven straight from a chain's last flop in
 ``u_axi`` (``assign scan_out[0] = u_axi/_063_``): the port buffers that the

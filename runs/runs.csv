@@ -146,3 +146,4 @@ flat-timing-31,flat,signoff,-41.6,,-3.4,,,,,hub-place-31 with slice-signoff-12: 
 flat-clock-31,flat,signoff,,,,,,,,insertion 484.9 ps SS and 314.7 ps FF; skew 88.2 and 64.7 ps; tap spread 12.6 and 9.5 ps; pass
 scan-shift-31,lbist_hub,signoff,,,,,,,,hub final of hub-place-31: every chain shifts; pass
 check-targets-31,flat,signoff,,,,,,,,hub SLVT 3.84% and flat 0.74%; hold buffers hub 3.45% and flat 3.19% of cell area; outline 2:1; channels 10.0 um; pin sides; pass
+slice-release-31,lbist_slice,signoff,39.4,0,4.5,0,0,4231,29444,the slice of slice-signoff-12 under --release again after the hub's RTL change so that the hub's levels check can read it: SIGNOFF PASS 29 checks
