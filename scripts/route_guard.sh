@@ -4,12 +4,16 @@
 # (tests/cases/route_guard), with the router and the database and constraint
 # commands stubbed (stubs.tcl). Each stage must fail on a log whose last
 # count is above zero and on one without a count, writing no routed
-# database, and must pass on a log that ends with 0 violations. Only the
-# stages' own reading of the router's count is tested here; the router, the
-# DRT-1231 retries and the databases are not.
+# database, and must pass on a log that ends with 0 violations. The ECO's
+# stage must also fail, writing no eco.odb, on a clean log when the router's
+# checker over the whole block reports a marker; here that checker's
+# reading (flow/common/route_check.tcl) is stubbed too, and
+# scripts/route_check.sh tests it with the real checker. Only the stages'
+# own reading of the two counts is tested here; the router, the retries
+# and the databases are not.
 #
-# With --unguarded it runs copies of the stages whose two tests are made
-# always false, and must then report wrong cases (CI runs it so, expecting
+# With --unguarded it runs copies of the stages whose tests are made always
+# false, and must then report wrong cases (CI runs it so, expecting
 # failure).
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -27,25 +31,31 @@ if [ "${1:-}" = --unguarded ]; then
   for path in $stages; do
     stage=$(basename "$path")
     sed -e 's/if {!\[llength \$counts\]} {/if {0} {/' -e 's/if {\$violations > 0} {/if {0} {/' \
+      -e 's/if {\[llength \$markers\]} {/if {0} {/' \
       "$path" > "$work/flow/$stage"
-    [ "$(grep -c 'if {0} {' "$work/flow/$stage")" -eq 2 ] || { echo "route guard: $stage: tests not found"; exit 2; }
+    tests=2
+    [ "$stage" = eco_route.tcl ] && tests=3
+    [ "$(grep -c 'if {0} {' "$work/flow/$stage")" -eq "$tests" ] || { echo "route guard: $stage: tests not found"; exit 2; }
     copies="$copies $work/flow/$stage"
   done
   stages=$copies
 fi
 failures=0
+cases_run=0
 
-# case: stage, log, expected exit (pass or fail), a line the output must hold
+# case: stage, log, markers of the router's checker, expected exit (pass or
+# fail), a line the output must hold
 check() {
-  local stage=$1 log=$2 expect=$3 line=$4
-  local dir=$work/$(basename "$stage" .tcl)-$(basename "$log" .log)
-  mkdir -p "$dir/build/reports" "$dir/root/flow/lbist_hub"
+  local stage=$1 log=$2 markers=$3 expect=$4 line=$5
+  local dir=$work/$(basename "$stage" .tcl)-$(basename "$log" .log)-$markers
+  mkdir -p "$dir/build/reports" "$dir/root/flow/lbist_hub" "$dir/root/flow/common"
   : > "$dir/build/reports/eco_access_nets.txt"
   : > "$dir/build/reports/route_access_nets.txt"
   : > "$dir/root/flow/lbist_hub/load.tcl"
+  cp "$cases/route_check_stub.tcl" "$dir/root/flow/common/route_check.tcl"
   local status=0
   HUB_BUILD=$dir/build HUB_ROOT=$dir/root HUB_FUNC_SDC=none HUB_SLICE_LEF=none \
-    ROUTE_GUARD_LOG=$cases/$log ROUTE_GUARD_SCRIPT=$stage \
+    ROUTE_GUARD_LOG=$cases/$log ROUTE_GUARD_SCRIPT=$stage ROUTE_GUARD_MARKERS=$markers \
     openroad -no_init -no_splash -exit "$cases/stubs.tcl" > "$dir/out.log" 2>&1 || status=$?
   local got=pass
   [ "$status" -eq 0 ] || got=fail
@@ -57,7 +67,7 @@ check() {
   elif [ "$expect" = fail ] && grep -Eq 'stub: write_db (route|eco)\.odb' "$dir/out.log"; then
     verdict="WRONG: wrote the routed database"
   fi
-  echo "$(basename "$stage") on $log: $got, $verdict"
+  echo "$(basename "$stage") on $log with $markers checker markers: $got, $verdict"
   if [ "$verdict" != ok ]; then
     failures=$((failures + 1))
     tail -n 20 "$dir/out.log"
@@ -67,13 +77,16 @@ check() {
 for stage in $stages; do
   prefix=route
   [ "$(basename "$stage")" = eco_route.tcl ] && prefix=eco
-  check "$stage" violations_left.log fail "$prefix: 16 routing violations left"
-  check "$stage" no_count.log fail "$prefix: no violation count in the detailed route's log"
-  check "$stage" clean.log pass "stub: write_db $prefix.odb"
+  check "$stage" violations_left.log 0 fail "$prefix: 16 routing violations left"
+  check "$stage" no_count.log 0 fail "$prefix: no violation count in the detailed route's log"
+  check "$stage" clean.log 0 pass "stub: write_db $prefix.odb"
+  cases_run=$((cases_run + 3))
 done
+check "$(echo $stages | tr ' ' '\n' | grep eco_route.tcl)" clean.log 1 fail "eco: 1 nets to route again from eco_checked.odb: guard_net"
+cases_run=$((cases_run + 1))
 
 if [ "$failures" -gt 0 ]; then
-  echo "route guard: $failures of 6 cases wrong"
+  echo "route guard: $failures of $cases_run cases wrong"
   exit 1
 fi
-echo "route guard: 6 of 6 cases as expected"
+echo "route guard: $cases_run of $cases_run cases as expected"
