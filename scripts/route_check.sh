@@ -5,7 +5,9 @@
 # marker and name no net; on bad.def, whose two signal nets are 16 nm apart
 # on M6 and whose VSS stripe is 16 nm from one of them, it must find a
 # spacing marker on M6, name both signal nets to route again, and leave the
-# supply net out. Exits 1 on any other outcome.
+# supply net out; the check of a box centred on that marker must find it
+# again, and no marker may read as new against its own report. Exits 1 on
+# any other outcome.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 root=$PWD
@@ -27,6 +29,10 @@ foreach marker \$markers {
 }
 puts "markers: [llength \$markers]"
 puts "nets: [route_checker_nets \$markers]"
+foreach marker [route_checker_confirmed \$markers $work/$case-box.rpt] {
+  puts "confirmed: [route_checker_describe \$marker]"
+}
+puts "new against itself: [llength [route_checker_new \$markers \$markers]]"
 TCL
   openroad -no_init -no_splash -exit "$work/$case.tcl" > "$work/$case.log" 2>&1
   local status=$?
@@ -47,6 +53,10 @@ TCL
       verdict="WRONG: a supply net among a marker's signal nets"
     elif [ "$nets" != "net_a net_b" ]; then
       verdict="WRONG: nets to route again '$nets', expected 'net_a net_b'"
+    elif ! grep -q '^confirmed: Metal Spacing on M6 at .*: net_a, net_b$' "$work/$case.log"; then
+      verdict="WRONG: the spacing marker not found again on a box centred on it"
+    elif ! grep -q '^new against itself: 0$' "$work/$case.log"; then
+      verdict="WRONG: markers read as new against their own report"
     fi
   fi
   echo "route check on $case.def: $count markers, nets '$nets': $verdict"

@@ -5,19 +5,29 @@
 # over the whole block, still finds a marker (an M6 spacing marker between
 # the hub's H-tree trunk and another net, after the hub's ECO route). These
 # procedures run that checker on the loaded block and read its report.
+#
+# Run bare over a whole block, the checker also reports markers where its
+# tiles cut a wire: the slice's final database, which sign-off's routing
+# check passes, gave 398 (same-net spacing, line-end and corner markers on
+# M1 to M4, at a few x and y lines). A marker that is real is found again
+# by the checker run on a box centred on it, where no tile edge runs through
+# it; those of the slice were not.
 
-# Runs drt::check_drc over the whole block into report and returns its
-# markers, each a dict with the keys type, layer, box (um) and nets (the
-# signal and clock nets that the marker names; supply nets, instances, pins
-# and obstructions are left out). Fails on a report that it cannot read
-# line by line.
-proc route_checker_markers {report} {
-  file delete $report
-  drt::check_drc -output_file $report
+# Reads a report of the checker into markers, each a dict with the keys
+# type, layer, box (um), sources (as printed) and nets (the signal and clock
+# nets that the marker names; supply nets, instances, pins and obstructions
+# are left out). Fails on a line that it cannot read.
+proc route_checker_read {report} {
   if {![file exists $report]} {
     error "route check: the router's checker wrote no report ($report)"
   }
   set block [ord::get_db_block]
+  # The checker prints names without the database's escapes (a bus bit's
+  # brackets, a slash in a flat name).
+  set by_name {}
+  foreach net [$block getNets] {
+    dict set by_name [string map {\\ {}} [$net getName]] $net
+  }
   set channel [open $report r]
   set lines [split [read $channel] \n]
   close $channel
@@ -35,15 +45,17 @@ proc route_checker_markers {report} {
       if {![dict exists $marker type] || [dict exists $marker sources]} {
         error "route check: sources out of place in $report: $line"
       }
+      set sources [string trim $sources]
       set nets {}
-      foreach source $sources {
+      foreach source [split $sources " "] {
         if {![regexp {^net:(.+)$} $source -> name]} continue
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
+        set name [string map {\\ {}} $name]
+        if {![dict exists $by_name $name]} {
           error "route check: the checker names net $name, which the block does not have"
         }
+        set net [dict get $by_name $name]
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        lappend nets $name
+        lappend nets [$net getName]
       }
       dict set marker sources $sources
       dict set marker nets [lsort -unique $nets]
@@ -66,12 +78,63 @@ proc route_checker_markers {report} {
   return $markers
 }
 
+# Runs drt::check_drc over the whole block, or over box (x0 y0 x1 y1 in um),
+# into report and returns its markers.
+proc route_checker_markers {report {box {}}} {
+  file delete $report
+  if {[llength $box]} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    drt::check_drc -output_file $report -box [lmap value $box {expr {round($value * $dbu)}}]
+  } else {
+    drt::check_drc -output_file $report
+  }
+  return [route_checker_read $report]
+}
+
+# A marker's type, layer, box and sources, to tell one from another.
+proc route_checker_key {marker} {
+  return [list [dict get $marker type] [dict get $marker layer] [dict get $marker box] \
+    [lsort [split [dict get $marker sources] " "]]]
+}
+
+# The markers that are not among those of an earlier report.
+proc route_checker_new {markers before} {
+  set known {}
+  foreach marker $before {
+    dict set known [route_checker_key $marker] 1
+  }
+  return [lmap marker $markers {
+    if {[dict exists $known [route_checker_key $marker]]} continue
+    set marker
+  }]
+}
+
+# The markers that the checker finds again, by type and layer with an
+# overlapping box, on a box of half um each way from the marker's own box.
+proc route_checker_confirmed {markers report {half 2.5}} {
+  set kept {}
+  foreach marker $markers {
+    lassign [dict get $marker box] x0 y0 x1 y1
+    set again [route_checker_markers $report \
+      [list [expr {$x0 - $half}] [expr {$y0 - $half}] [expr {$x1 + $half}] [expr {$y1 + $half}]]]
+    foreach other $again {
+      if {[dict get $other type] ne [dict get $marker type] || [dict get $other layer] ne [dict get $marker layer]} continue
+      lassign [dict get $other box] u0 v0 u1 v1
+      if {$u0 <= $x1 && $x0 <= $u1 && $v0 <= $y1 && $y0 <= $v1} {
+        lappend kept $marker
+        break
+      }
+    }
+  }
+  return $kept
+}
+
 # One line a marker, for a log.
 proc route_checker_describe {marker} {
   lassign [dict get $marker box] x0 y0 x1 y1
   set nets [dict get $marker nets]
   if {![llength $nets]} {
-    set nets "no signal net ([string trim [dict get $marker sources]])"
+    set nets "no signal net ([dict get $marker sources])"
   }
   return [format "%s on %s at %.3f %.3f um: %s" [dict get $marker type] [dict get $marker layer] \
     [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [join $nets {, }]]

@@ -223,6 +223,11 @@ if {!$touched} {
   puts "eco: no net changed, detailed route not needed"
   exit
 }
+# The router's checker over the whole edited database, before any detailed
+# route: each attempt counts only the markers that are not in this report.
+source $::env(HUB_ROOT)/flow/common/route_check.tcl
+set before [route_checker_markers $::env(HUB_BUILD)/reports/eco_checker_before.rpt]
+puts "eco: the router's checker found [llength $before] markers over the whole block before the detailed route"
 set access_nets $::env(HUB_BUILD)/reports/eco_access_nets.txt
 file delete $access_nets $::env(HUB_BUILD)/reports/eco_checker_nets.txt $::env(HUB_BUILD)/eco_checked.odb
 close [open $access_nets w]

@@ -7,8 +7,9 @@
 # having added that pin's net to the list; fails on a route that ends with
 # any violation by the router's count. A route that ends with none is then
 # checked by the router's checker over the whole block
-# (flow/common/route_check.tcl): with any marker left, the attempt writes
-# its database as eco_checked.odb and the marked nets to
+# (flow/common/route_check.tcl). With any marker that was not there before
+# the route and that a check of a box centred on it finds again, the attempt
+# writes its database as eco_checked.odb and the marked nets to
 # reports/eco_checker_nets.txt, and exits with status 4. Only a route that
 # both find clean is written as eco.odb.
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -98,9 +99,13 @@ if {$violations > 0} {
   error "eco: $violations routing violations left (reports/eco_drc.rpt, eco_violations.odb)"
 }
 
-# The router's checker, afresh over the whole block.
-set markers [route_checker_markers $reports/eco_checker.rpt]
-puts "eco: the router's checker found [llength $markers] markers over the whole block"
+# The router's checker, afresh over the whole block. A marker counts that
+# was not there before the route (eco.tcl's report of the edited database)
+# and that the checker finds again on a box centred on it.
+set after [route_checker_markers $reports/eco_checker.rpt]
+set new [route_checker_new $after [route_checker_read $reports/eco_checker_before.rpt]]
+set markers [route_checker_confirmed $new $reports/eco_checker_box.rpt]
+puts "eco: the router's checker found [llength $after] markers over the whole block, [llength $new] not there before the route, [llength $markers] of them again on a box centred on each"
 foreach marker $markers {
   puts "eco: marker [route_checker_describe $marker]"
 }
