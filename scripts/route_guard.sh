@@ -8,13 +8,17 @@
 # stage must also fail, writing no eco.odb, on a clean log when the router's
 # checker over the whole block reports a marker; here that checker's
 # reading (flow/common/route_check.tcl) is stubbed too, and
-# scripts/route_check.sh tests it with the real checker. Only the stages'
-# own reading of the two counts is tested here; the router, the retries
-# and the databases are not.
+# scripts/route_check.sh tests it with the real checker. Last, eco.tcl's
+# loop over route attempts runs with a stand-in attempt
+# (tests/cases/eco_loop) that exits with set statuses: after status 3 the
+# next attempt must start from the edited database with the DRT-1231 list,
+# after status 4 from eco_checked.odb with the checker's list, and the
+# stage must fail on any other status and after a fourth attempt. The
+# router and the databases are not tested here.
 #
 # With --unguarded it runs copies of the stages whose tests are made always
-# false, and must then report wrong cases (CI runs it so, expecting
-# failure).
+# false, and a copy of eco.tcl that never switches to eco_checked.odb, and
+# must then report wrong cases (CI runs it so, expecting failure).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 root=$PWD
@@ -84,6 +88,51 @@ for stage in $stages; do
 done
 check "$(echo $stages | tr ' ' '\n' | grep eco_route.tcl)" clean.log 1 fail "eco: 1 nets to route again from eco_checked.odb: guard_net"
 cases_run=$((cases_run + 1))
+
+# eco.tcl's loop over attempts, with a stand-in attempt that exits with the
+# given statuses: the databases and lists each attempt got, and whether the
+# stage ended or failed.
+loop() {
+  local codes=$1 expect=$2 attempts=$3
+  local dir=$work/loop-${codes// /-}
+  mkdir -p "$dir/build/reports" "$dir/root/flow/lbist_hub" "$dir/root/flow/common"
+  cp "$cases/route_check_stub.tcl" "$dir/root/flow/common/route_check.tcl"
+  cp "$root/tests/cases/eco_loop/attempt.tcl" "$dir/root/flow/lbist_hub/eco_route.tcl"
+  echo "$codes" > "$dir/codes.txt"
+  local status=0
+  HUB_BUILD=$dir/build HUB_ROOT=$dir/root ROUTE_GUARD_MARKERS=0 ECO_LOOP_CODES=$dir/codes.txt \
+    ECO_LOOP_SCRIPT=$eco_script openroad -no_init -no_splash -exit "$root/tests/cases/eco_loop/harness.tcl" \
+    > "$dir/out.log" 2>&1 || status=$?
+  local got=pass
+  [ "$status" -eq 0 ] || got=fail
+  local seen
+  seen=$(paste -sd ';' "$dir/build/attempts.txt" 2>/dev/null)
+  local verdict=ok
+  if [ "$got" != "$expect" ]; then
+    verdict="WRONG: expected $expect, got $got (exit $status)"
+  elif [ "$seen" != "$attempts" ]; then
+    verdict="WRONG: attempts '$seen', expected '$attempts'"
+  fi
+  echo "eco.tcl loop on statuses $codes: $got, $verdict"
+  cases_run=$((cases_run + 1))
+  if [ "$verdict" != ok ]; then
+    failures=$((failures + 1))
+    tail -n 20 "$dir/out.log"
+  fi
+}
+eco_script=$root/flow/lbist_hub/eco.tcl
+if [ "$work" = "$root/build/route_guard_unguarded" ]; then
+  sed -e 's/if {\$code == 4} {/if {0} {/' "$eco_script" > "$work/flow/eco.tcl"
+  [ "$(grep -c 'if {0} {' "$work/flow/eco.tcl")" -eq 1 ] || { echo "route guard: eco.tcl: switch not found"; exit 2; }
+  eco_script=$work/flow/eco.tcl
+fi
+edit="eco_edit.odb eco_access_nets.txt"
+checked="eco_checked.odb eco_checker_nets.txt"
+loop "0" pass "$edit"
+loop "4 0" pass "$edit;$checked"
+loop "3 4 3 0" pass "$edit;$edit;$checked;$checked"
+loop "4 4 4 4" fail "$edit;$checked;$checked;$checked"
+loop "1" fail "$edit"
 
 if [ "$failures" -gt 0 ]; then
   echo "route guard: $failures of $cases_run cases wrong"
