@@ -78,6 +78,20 @@ hub-image: $(HUB_BUILD)/place.odb
 	klayout -zz -rd def=$(HUB_BUILD)/place.def -rd lef=$(HUB_SLICE_LEF) -rd image=$(HUB_BUILD)/reports/place.png \
 	  -r $(HUB_FLOW)/layout_image.py >> $(HUB_BUILD)/image.log 2>&1
 
+# A window of a routed stage's M6 and M7 wires, for a run record:
+# HUB_WINDOW_STAGE names the database, HUB_WINDOW_BOX the window and
+# HUB_WINDOW_MARK the framed point of interest, in um (by default the M6
+# spacing marker of make signoff on commit 70628e5).
+HUB_WINDOW_STAGE ?= eco
+HUB_WINDOW_BOX ?= 219.8 121.2 227.8 127.2
+HUB_WINDOW_MARK ?= 223.7 124.1 223.95 124.35
+.PHONY: hub-window-image
+hub-window-image:
+	HUB_DEF_STAGE=$(HUB_WINDOW_STAGE) $(HUB_OPENROAD) $(HUB_FLOW)/write_def.tcl > $(HUB_BUILD)/window.log 2>&1
+	klayout -zz -rd def=$(HUB_BUILD)/$(HUB_WINDOW_STAGE).def -rd lef=$(HUB_SLICE_LEF) -rd box="$(HUB_WINDOW_BOX)" -rd mark="$(HUB_WINDOW_MARK)" \
+	  -rd image=$(HUB_BUILD)/reports/window_$(HUB_WINDOW_STAGE).png -r $(HUB_FLOW)/window_image.py >> $(HUB_BUILD)/window.log 2>&1
+	grep '^window:' $(HUB_BUILD)/window.log
+
 # GRID ESTIMATE
 # The top grid's static drop on the placed hub, for planning the grid (plan,
 # power). At 1.1 GHz the slice's power is its sign-off figure at 0.909 ns
