@@ -98,6 +98,7 @@ loop() {
   mkdir -p "$dir/build/reports" "$dir/root/flow/lbist_hub" "$dir/root/flow/common"
   cp "$cases/route_check_stub.tcl" "$dir/root/flow/common/route_check.tcl"
   cp "$root/tests/cases/eco_loop/attempt.tcl" "$dir/root/flow/lbist_hub/eco_route.tcl"
+  cp "$root/tests/cases/eco_loop/check.tcl" "$dir/root/flow/lbist_hub/eco_check.tcl"
   echo "$codes" > "$dir/codes.txt"
   local status=0
   HUB_BUILD=$dir/build HUB_ROOT=$dir/root ROUTE_GUARD_MARKERS=0 ECO_LOOP_CODES=$dir/codes.txt \

@@ -224,10 +224,14 @@ if {!$touched} {
   exit
 }
 # The router's checker over the whole edited database, before any detailed
-# route: each attempt counts only the markers that are not in this report.
-source $::env(HUB_ROOT)/flow/common/route_check.tcl
-set before [route_checker_markers $::env(HUB_BUILD)/reports/eco_checker_before.rpt]
-puts "eco: the router's checker found [llength $before] markers over the whole block before the detailed route"
+# route, in a session of its own (eco_check.tcl): each attempt counts only
+# the markers that are not in its report.
+file delete $::env(HUB_BUILD)/reports/eco_checker_before.rpt
+exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
+  $::env(HUB_ROOT)/flow/lbist_hub/eco_check.tcl > $::env(HUB_BUILD)/eco_check.log 2>@1
+foreach line [split [exec cat $::env(HUB_BUILD)/eco_check.log] \n] {
+  if {[string match eco:* $line]} { puts $line }
+}
 set access_nets $::env(HUB_BUILD)/reports/eco_access_nets.txt
 file delete $access_nets $::env(HUB_BUILD)/reports/eco_checker_nets.txt $::env(HUB_BUILD)/eco_checked.odb
 close [open $access_nets w]
