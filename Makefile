@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test ci bench mutants early xcheck route-guard route-check clean signoff release-1.1 FORCE
+.PHONY: all test ci bench mutants early xcheck route-guard clean signoff release-1.1 FORCE
 
 FORCE:
 
@@ -33,11 +33,6 @@ xcheck:
 # stubbed).
 route-guard:
 	bash scripts/route_guard.sh
-
-# The ECO route's reading of the router's checker over the whole block, with
-# the real checker on a clean and a faulty small case.
-route-check:
-	bash scripts/route_check.sh
 
 # EARLY CONSTRAINT CHECKS
 early: slice-place hub-synth

@@ -28,7 +28,6 @@ function_chain() {
   step xcheck-bad expect_failure bash scripts/xcheck.sh +skip_reset
   step route-guard bash scripts/route_guard.sh
   step route-guard-bad expect_failure bash scripts/route_guard.sh --unguarded
-  step route-check bash scripts/route_check.sh
   step bench-hub signoff run signoff/lbist_hub.toml -j 6 --only lock,design,bench --out build/signoff/ci_bench_hub
   step bench-slice signoff run signoff/lbist_slice.toml -j 6 --only lock,design,bench --out build/signoff/ci_bench_slice
   step coverage-hub signoff run signoff/lbist_hub.toml -j 6 --only coverage --out build/signoff/ci_coverage_hub

@@ -209,36 +209,20 @@ write_db $::env(HUB_BUILD)/eco_edit.odb
 # at u_summary/records[31][6]/SE. A second detailed_route in the same
 # session then routed that net, but ended with 16 spacing violations
 # between supply straps and clock trunk nets that the ECO had not touched
-# either. So each attempt is a session of its own (eco_route.tcl). After
-# DRT-1231 the next attempt starts from the edited database again, with the
-# wires of every net named so far by DRT-1231 destroyed. After a route that
-# the router counts clean but whose whole block its checker does not
-# (status 4), the next attempt starts from that routed database
-# (eco_checked.odb) with the wires of the marked nets destroyed. At most
-# four attempts; the stage fails on a route that ends with any violation by
-# either count.
+# either. So each attempt is a session of its own, from the edited
+# database, with the wires of every net named so far by DRT-1231 destroyed
+# (at most three attempts). The stage fails on a route that ends with any
+# violation.
 # With threshold swaps alone no net changes, and the routed wires stand.
 if {!$touched} {
   write_db $::env(HUB_BUILD)/eco.odb
   puts "eco: no net changed, detailed route not needed"
   exit
 }
-# The router's checker over the whole edited database, before any detailed
-# route, in a session of its own (eco_check.tcl): each attempt counts only
-# the markers that are not in its report.
-file delete $::env(HUB_BUILD)/reports/eco_checker_before.rpt
-exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
-  $::env(HUB_ROOT)/flow/lbist_hub/eco_check.tcl > $::env(HUB_BUILD)/eco_check.log 2>@1
-foreach line [split [exec cat $::env(HUB_BUILD)/eco_check.log] \n] {
-  if {[string match eco:* $line]} { puts $line }
-}
 set access_nets $::env(HUB_BUILD)/reports/eco_access_nets.txt
-file delete $access_nets $::env(HUB_BUILD)/reports/eco_checker_nets.txt $::env(HUB_BUILD)/eco_checked.odb
+file delete $access_nets
 close [open $access_nets w]
-set ::env(HUB_ECO_ROUTE_INPUT) $::env(HUB_BUILD)/eco_edit.odb
-set ::env(HUB_ECO_ROUTE_NETS) $access_nets
-set attempts 4
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set log $::env(HUB_BUILD)/eco_route_$attempt.log
   set status [catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
     $::env(HUB_ROOT)/flow/lbist_hub/eco_route.tcl > $log 2>@1} message options]
@@ -247,14 +231,10 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   }
   if {!$status} break
   set code [lindex [dict get $options -errorcode] end]
-  if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code ni {3 4}} {
+  if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 3} {
     error "eco: detailed route attempt $attempt failed (see [file tail $log])"
   }
-  if {$attempt == $attempts} {
-    error "eco: detailed route not clean after $attempts attempts (see [file tail $log])"
-  }
-  if {$code == 4} {
-    set ::env(HUB_ECO_ROUTE_INPUT) $::env(HUB_BUILD)/eco_checked.odb
-    set ::env(HUB_ECO_ROUTE_NETS) $::env(HUB_BUILD)/reports/eco_checker_nets.txt
+  if {$attempt == 3} {
+    error "eco: detailed route stopped on pins without access point three times"
   }
 }

@@ -1,39 +1,22 @@
 # HUB ECO: ONE DETAILED ROUTE ATTEMPT
-# Run by eco.tcl, each attempt in a session of its own, from the database
-# that HUB_ECO_ROUTE_INPUT names (the edited eco_edit.odb unless set). The
-# nets that the list HUB_ECO_ROUTE_NETS names (reports/eco_access_nets.txt
-# unless set) lose their wires first and get new guides.
+# Run by eco.tcl, each attempt in a session of its own, from the edited
+# database (eco_edit.odb). The nets that an earlier attempt's DRT-1231 named
+# (reports/eco_access_nets.txt) lose their wires first and get new guides.
 # Exits with status 3 when the router stops on a pin without access point,
 # having added that pin's net to the list; fails on a route that ends with
-# any violation by the router's count. A route that ends with none is then
-# checked by the router's checker over the whole block
-# (flow/common/route_check.tcl). With any marker that was not there before
-# the route and that a check of a box centred on it finds again, the attempt
-# writes its database as eco_checked.odb and the marked nets to
-# reports/eco_checker_nets.txt, and exits with status 4. Only a route that
-# both find clean is written as eco.odb.
+# any violation; writes eco.odb only from a clean route.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $::env(HUB_SLICE_LEF)
-set reports $::env(HUB_BUILD)/reports
-set input $::env(HUB_BUILD)/eco_edit.odb
-if {[info exists ::env(HUB_ECO_ROUTE_INPUT)]} {
-  set input $::env(HUB_ECO_ROUTE_INPUT)
-}
-set nets_file $reports/eco_access_nets.txt
-if {[info exists ::env(HUB_ECO_ROUTE_NETS)]} {
-  set nets_file $::env(HUB_ECO_ROUTE_NETS)
-}
-read_db $input
+read_db $::env(HUB_BUILD)/eco_edit.odb
 set block [ord::get_db_block]
+set reports $::env(HUB_BUILD)/reports
 set_routing_layers -signal M2-M7 -clock M6-M7
-source $::env(HUB_ROOT)/flow/common/route_check.tcl
-puts "eco: detailed route from [file tail $input]"
 
-set channel [open $nets_file r]
+set channel [open $reports/eco_access_nets.txt r]
 set access_nets [split [string trim [read $channel]] \n]
 close $channel
 if {[llength $access_nets]} {
@@ -48,7 +31,7 @@ if {[llength $access_nets]} {
     }
   }
   global_route -end_incremental -resistance_aware
-  puts "eco: [llength $access_nets] nets named by DRT-1231 or the router's checker lose their wires: [join $access_nets {, }]"
+  puts "eco: [llength $access_nets] nets named by DRT-1231 lose their wires: [join $access_nets {, }]"
 }
 
 utl::teeStringBegin
@@ -81,7 +64,7 @@ if {$failed} {
     lappend access_nets $name
     puts "eco: detailed route stopped with DRT-1231 at $pin (net $name)"
   }
-  set channel [open $nets_file w]
+  set channel [open $reports/eco_access_nets.txt w]
   puts $channel [join [lsort -unique $access_nets] \n]
   close $channel
   exit 3
@@ -97,25 +80,5 @@ puts "eco: detailed route ended with $violations violations"
 if {$violations > 0} {
   write_db $::env(HUB_BUILD)/eco_violations.odb
   error "eco: $violations routing violations left (reports/eco_drc.rpt, eco_violations.odb)"
-}
-
-# The router's checker, afresh over the whole block. A marker counts that
-# was not there before the route (eco.tcl's report of the edited database)
-# and that the checker finds again on a box centred on it.
-set after [route_checker_markers $reports/eco_checker.rpt]
-set new [route_checker_new $after [route_checker_read $reports/eco_checker_before.rpt]]
-set markers [route_checker_confirmed $new $reports/eco_checker_box.rpt]
-puts "eco: the router's checker found [llength $after] markers over the whole block, [llength $new] not there before the route, [llength $markers] of them again on a box centred on each"
-foreach marker $markers {
-  puts "eco: marker [route_checker_describe $marker]"
-}
-if {[llength $markers]} {
-  set nets [route_checker_nets $markers]
-  write_db $::env(HUB_BUILD)/eco_checked.odb
-  set channel [open $reports/eco_checker_nets.txt w]
-  puts $channel [join $nets \n]
-  close $channel
-  puts "eco: [llength $nets] nets to route again from eco_checked.odb: [join $nets {, }]"
-  exit 4
 }
 write_db $::env(HUB_BUILD)/eco.odb

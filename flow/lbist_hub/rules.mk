@@ -212,7 +212,7 @@ $(HUB_BUILD)/stamps/route.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/route_detail.tcl
 
 $(HUB_BUILD)/stamps/eco.sha: FORCE
-	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/eco.tcl $(HUB_FLOW)/eco_route.tcl $(HUB_FLOW)/eco_check.tcl $(HUB_FLOW)/eco_hold.tcl $(HUB_FLOW)/extract_route.tcl $(HUB_FLOW)/critical_nets.tcl $(HUB_ROOT)/flow/common/eco.tcl $(HUB_ROOT)/flow/common/route_check.tcl $(HUB_FLOW)/load.tcl $(HUB_FLOW)/flow_mode.tcl
+	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/eco.tcl $(HUB_FLOW)/eco_route.tcl $(HUB_FLOW)/eco_hold.tcl $(HUB_FLOW)/extract_route.tcl $(HUB_FLOW)/critical_nets.tcl $(HUB_ROOT)/flow/common/eco.tcl $(HUB_FLOW)/load.tcl $(HUB_FLOW)/flow_mode.tcl
 $(HUB_BUILD)/stamps/final.sha: FORCE
 	@bash $(HUB_ROOT)/scripts/stamp.sh $@ $(HUB_FLOW)/final.tcl $(HUB_FLOW)/clock_report.tcl
 

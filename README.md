@@ -164,8 +164,7 @@ the flow's platform folder. Only `SIGNOFF PASS` counts as signed off.
     make signoff SIGNOFF_RELEASE=1  # the same, with each level's run under the release bars added
     make bench           # signoff's design and bench checks at both levels
     make xcheck          # four-state Icarus run: no control output unknown after reset
-    make route-guard     # the hub's route stages fail on a router log with violations left; the ECO's loop over route attempts
-    make route-check     # the ECO route's reading of the router's checker, on a clean and a faulty case
+    make route-guard     # the hub's route stages fail on a router log with violations left
     make release-1.1     # releases 1.0 and 1.1 rebuilt and signed off from commit 9c87b07, in build/release-1.1
     make slice-place     # slice: synthesis, floorplan, grid, placement
     make slice-cts slice-route slice-eco slice-final   # slice tree, routing, ECO, fill and GDS
