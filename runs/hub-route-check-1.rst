@@ -1,5 +1,5 @@
-Hub: the ECO route's check over the whole block, and March's failing address after reset
-==========================================================================================
+Hub: the H-tree trunk's M6 spacing after the ECO route, and March's failing address after reset
+================================================================================================
 
 ``make signoff`` on commit 70628e5 failed on two items that the open items
 did not list:
@@ -10,9 +10,9 @@ did not list:
   line 278, ``fail_address <= '0;`` (the reset branch of the first-failure
   register) made an empty statement.
 
-This record gives the test that the fault was missing, the ECO route's new
-check for the marker, the runs of both, and what was not run. No RTL
-changed.
+This record gives the test that the fault was missing, the marker found
+again on a layout of this session and its cause, what was tried against
+it, and what was not run. No RTL changed.
 
 March: the first failing address after ``rst_n``
 ------------------------------------------------
@@ -43,162 +43,127 @@ With the fault applied in a separate work tree,
 On main, ``--only lock,design,bench``: design 14 of 14 and bench 15 of 15.
 The lock check fails, since ``tb/lbist_hub_tb.sv`` now differs from its
 locked copy; the lock can't be listed as an open item, so the bench waits
-to be locked at its new content. Coverage and the mutant draw were not run
-again for this change.
+to be locked at its new content. ``--only coverage,mutants`` on main: lines
+100%, branches 99.3%, mutants 29 of 30 and 17 of 20 in control, with the
+same survivors as before (20, 93, 96, 98).
 
 The M6 spacing marker
 ---------------------
 
-What is known: ``make signoff`` takes the hub's final database from the ECO
-stage, and the ECO's detailed route writes ``eco.odb`` only when the
-router's own count after its last iteration is 0. Sign-off's routing check
-runs the router's checker afresh over the whole die, and found the marker
-there. The database of ``hub-place-31``'s route, without the ECO, passed
-that check (``hub-signoff-31``). The router's count covers what its last
-iteration worked on, and the router moves neighbouring wires, the clock
-trunks among them, as it routes the ECO's nets. So the ECO route can leave a
-marker that its own count does not show. The faulty database was not
-rebuilt here: the hub takes about 5 hours to its ECO route (see below), and
-this session could not run that route to its end.
+Found again
+~~~~~~~~~~~
 
-The bare checker and its false markers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The hub was laid out again in this session from an empty build folder
+with the flow of commit 70628e5 (``make signoff SIGNOFF_RELEASE=1``, run
+``hub-place-35``). Each stage repeated ``hub-place-31``:
 
-``drt::check_drc`` over the whole of the slice's final database, which
-sign-off's routing check passes (``slice-signoff-35``), gave 398 markers in
-110 s on 4 threads:
+- placed +1.8 ps at SS;
+- clock tree hold +15.0 ps at FF, with 270 input buffers;
+- global route 0 overflow, -1.5 ps at SS after repair;
+- hold stage +9.1 ps at FF, with 11 buffers;
+- detailed route 25,221 violations after the first pass and 0 after 14, in
+  1 h 10 min on 10 threads.
 
-.. list-table::
-   :header-rows: 1
+The ECO then read -41.6 ps at SS, made 104 SLVT swaps (-37.2 ps), and put
+50 hold buffers at the west wavefront input registers. Its route of the 100
+changed nets counted 0 violations, in 57 minutes on 8 threads. ``final.tcl``
+read -37.4 ps, TNS -251.0 ps at SS.
 
-   * - type
-     - markers
-   * - Lef58EolKeepOut
-     - 254 (248 on one net)
-   * - Metal Spacing
-     - 70, all on one net
-   * - Corner Spacing
-     - 41, on two nets
-   * - Lef58SpacingEndOfLine
-     - 25, all on one net
-   * - Min Width
-     - 8
+``signoff run signoff/lbist_hub.toml --only routing`` on that final
+database gave the same marker as ``make signoff`` on 70628e5:
 
-They lie on a few x and y lines (x = 3.969, 8.001, 27.909, 55.881 um;
-y = 31.941, 39.879, 67.851, 75.789 um among them), where the checker's tiles
-cut the wires. The checker run again on a box reaching 2.5 um beyond each
-marker found none of the 398 (1,179 s on 4 threads). A gate on the bare
-count would fail every route, so the check below counts only markers that
-are new and that a box check finds again.
+::
 
-The ECO route's check
-~~~~~~~~~~~~~~~~~~~~~
+   OPEN  routing      4 of 5 items passed, 569 s
+         fail rules/Metal_Spacing/M6: 1 in .../routing/violations.txt:
+         htree_trunk_1_net and net11278 at 223.832 124.224 um
+         note: nets with a non-default rule were held to the LEF's spacing,
+         not to that rule's
 
-``flow/common/route_check.tcl`` reads the checker's report, naming each
-marker's signal and clock nets (supply nets, instances and obstructions
-left out). It takes the checker's names without the database's escapes.
+(The run reads ``OPEN`` because the open items list the marker.)
 
-- ``eco.tcl``: after the edits, the checker runs over the whole edited
-  database (``reports/eco_checker_before.rpt``).
-- ``eco_route.tcl``: after a route that the router counts clean, the
-  checker runs over the whole block again. A marker counts if it is not in
-  the earlier report (same type, layer, box and sources) and a check of a
-  box reaching 2.5 um beyond it finds it again (same type and layer,
-  overlapping box).
-- With any such marker, the attempt writes its database as
-  ``eco_checked.odb``, lists the marked nets in
-  ``reports/eco_checker_nets.txt`` and exits with status 4. Where a marker
-  names an H-tree net and another net, only the other is listed. A marker
-  that names no signal net fails the stage.
-- The next attempt starts from ``eco_checked.odb``. The listed nets lose
-  their wires and get new guides, and the route runs again. After a
-  DRT-1231 stop (status 3), the next attempt starts from the edited
-  database, as before.
-- At most four attempts. Only a route that the router's count and the
-  check both find clean is written as ``eco.odb``.
+Cause
+~~~~~
 
-Tests:
+``net11278`` is one of the ECO's nets. It runs from ``place11279/Y``
+(BUFx3, at 223.45 125.82 um) to the new hold buffer ``eco_hold_34``
+(223.94 109.35 um), ahead of a west wavefront input register. It drops on
+M7 at x = 224.016 um and has an M6 jog at y = 124.176 um, from 223.644 to
+224.016 um.
 
-- ``make route-check`` (in CI): the real checker on two small routed cases
-  (``tests/cases/route_check``):
+``htree_trunk_1_net`` runs on M6 at y = 124.304 um, 0.096 um wide under
+the H-tree rule (``htree.tcl``: width 0.096 um, spacing 0.064 um on M6 and
+M7). The two edges are 0.064 um apart. The technology LEF's spacing table
+for M6 (and M7) wants 0.072 um beside any wire wider than 0.032 um.
 
-  - ``clean.def`` gives no marker.
-  - In ``bad.def``, two M6 nets stand 16 nm apart and the VSS stripe 16 nm
-    from one of them. It gives six markers. The spacing marker on
-    ``net_a`` and ``net_b`` is found again on its box, the nets to route
-    again are ``net_a`` and ``net_b`` and never VSS, and no marker reads as
-    new against its own report.
+.. image:: images/lbist_hub-eco-m6-marker.png
+   :width: 60%
 
-- ``make route-guard`` has a seventh stage case: a clean router log with
-  one checker marker. ``eco_route.tcl`` must then exit without ``eco.odb``
-  and name the net. With the three tests disabled (``--unguarded``), 5 of
-  the 7 stage cases go wrong, as CI expects.
+M6 (solid) and M7 (hatched) round the marker, from the ECO's database
+(``make hub-window-image``, window 223.23 to 224.43 um by 123.79 to
+124.69 um). The wide band across the top half is the trunk; the short
+line below it is ``net11278``'s jog, and the red frame is the 0.064 um gap.
+The broad band at the bottom is a VSS strap.
 
-Run on a real database, by hand, each attempt as ``eco.tcl`` would start
-it:
+The router and its own checker do not see this gap. Each of these runs of
+``drt::check_drc`` gave no marker there:
 
-1. The fault: on the slice's ``route.odb``, net ``delay[297]`` lost its
-   wire and got a 2 um M4 segment 12 nm beside an M4 segment of
-   ``align_window[2]``, written as the edited database. The "before" report
-   was taken on the slice's ``route.odb`` (398 markers).
-2. Attempt 1, with the router stubbed to count 0 and route nothing:
+- over the whole ECO'd hub (628 markers, none at the trunk);
+- on boxes reaching 2.5 and 10 um round the point;
+- with the rule's M6 and M7 spacing set to 0.072 um in a copy of the
+  database;
+- with the rule taken off all 39 of its nets in a copy.
 
-   ::
+A small routed case shows the same: a 0.096 um wire of such a rule 0.064
+um from a plain M6 wire, over 8 um, gives spacing markers only at the pin
+shapes at its ends, never along the wire. The main route left no wire
+within 0.072 um of a trunk (``hub-signoff-31``'s routing check passed). The
+ECO's route of the 100 changed nets put this jog two tracks from the trunk.
 
-      eco: the router's checker found 399 markers over the whole block, 1 not
-      there before the route, 1 of them again on a box centred on each
-      eco: marker Metal Spacing on M4 at 12.809 30.654 um: align_window\[2\], delay\[297\]
-      eco: 2 nets to route again from eco_checked.odb: align_window\[2\], delay\[297\]
+A check inside the ECO's route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-   Exit status 4.
-3. Attempt 2, with the real router on 4 threads, from ``eco_checked.odb``:
-   42 violations after the first pass, 0 after the last, in 19 min 42 s.
-   Then:
+This session first gave the ECO's route a check of its own: the router's
+checker over the whole block after the route, counting only new markers
+that a check of a box round each found again, with the marked nets routed
+again. The bare checker gives false markers where its tiles cut wires: 398
+on the slice's final database, which sign-off's routing check passes, and
+623 on the hub's edited database. None of the slice's 398 was found again
+on a box round it.
 
-   ::
+The check was built, tested and run:
 
-      eco: the router's checker found 399 markers over the whole block, 1 not
-      there before the route, 0 of them again on a box centred on each
+- On the slice, with a fault put in by hand, it found the fault, and a
+  second route cleared it.
+- On the hub it ended with 0 markers, while sign-off's check gives the one
+  above.
+- Its first run over the hub kept 24 GB in the ECO's session beside the
+  route's own 18.5 GB, and the kernel killed that session for memory. A
+  coverage and mutant run had started beside it a minute earlier.
 
-   Exit status 0, and ``eco.odb`` was written. The new marker, a line-end
-   marker on M3 of ``aligned[76]``, a neighbour that the router moved, lies
-   on the tile line x = 55.881 um.
+The check cannot see this class of marker, and it adds memory and time, so
+the flow went back to the ECO route of 70628e5. Its commits and their
+removal are in the history.
 
-``make route-guard`` also runs ``eco.tcl``'s loop over attempts, with a
-stand-in attempt that exits with set statuses (``tests/cases/eco_loop``),
-in five cases: 0; 4 then 0; 3, 4, 3 then 0; four times 4; and 1. Each
-attempt must get the database and list named above, and the stage must end
-or fail as stated. With a copy of ``eco.tcl`` that never switches to
-``eco_checked.odb`` (``--unguarded``), three of the five go wrong. The
-guard's 12 cases pass, and 8 of 12 go wrong unguarded.
+Slice
+-----
 
-The hub's layout in this session
---------------------------------
-
-The hub was laid out again from an empty build folder with the committed
-flow (``make signoff SIGNOFF_RELEASE=1``). Its stages repeat
-``hub-place-31``: placed +1.8 ps at SS, clock tree hold +15.0 ps at FF with
-270 input buffers, global route -1.5 ps at SS after repair.
-
-The slice's sign-off run from the same build (``slice-signoff-35``) passes
-28 checks and fails only on the lock (the bench above). Its figures equal
-``slice-signoff-12``'s: setup +39.4 ps at SS, hold +4.5 ps at FF, 29,444
-cells, 13.39 mW. The slice's runs inside ``make signoff`` ended with
-``SIGNOFF ERROR``, because a first form of the open items listed the lock,
-which may not be open. They were then run by hand.
+The slice's sign-off run from this session's build (``slice-signoff-35``,
+``signoff run signoff/lbist_slice.toml -j 4``) passes 28 checks and fails
+only on the lock (the bench above). Its figures equal ``slice-signoff-12``'s:
+setup +39.4 ps at SS, hold +4.5 ps at FF, 29,444 cells, 13.39 mW. The
+slice's runs inside ``make signoff`` ended with ``SIGNOFF ERROR`` instead,
+because a first form of the open items listed the lock, which may not be
+open.
 
 Not run
 -------
 
-- The hub's ECO route with the new check, its final database and the hub's
-  sign-off run.
-- The check on the hub's own database. How many bare markers the hub has,
-  and how long its box checks take, is not known. With ``hub-route-29``'s
-  ECO route at over an hour, each extra attempt may cost as much.
-- The hub's main detailed route still trusts the router's count alone.
-  ``hub-signoff-31`` found that route's database clean.
-- A marker that is already in the edited database before the ECO route is
-  not examined by the ECO's check.
-- A false marker that a box check finds again would send its nets to be
-  routed again. If it stays, the stage fails after four attempts. None of
-  the slice's 398 did so.
+- The hub's full sign-off run, flat timing, flat clock, scan shift and the
+  hand-off views on this session's final database: ``make signoff`` stopped
+  at the hub's ECO when the kernel killed its session for memory (above),
+  and only the routing check was run on the final database made from the
+  ECO's routed output afterwards (``make hub-final`` with ``eco.odb`` taken
+  as it stood).
+- Any change to the H-tree rule or the ECO that would keep the ECO's nets
+  0.072 um from the trunks in the committed flow.

@@ -147,3 +147,7 @@ flat-clock-31,flat,signoff,,,,,,,,insertion 484.9 ps SS and 314.7 ps FF; skew 88
 scan-shift-31,lbist_hub,signoff,,,,,,,,hub final of hub-place-31: every chain shifts; pass
 check-targets-31,flat,signoff,,,,,,,,hub SLVT 3.84% and flat 0.74%; hold buffers hub 3.45% and flat 3.19% of cell area; outline 2:1; channels 10.0 um; pin sides; pass
 slice-release-31,lbist_slice,signoff,39.4,0,4.5,0,0,4231,29444,the slice of slice-signoff-12 under --release again after the hub's RTL change so that the hub's levels check can read it: SIGNOFF PASS 29 checks
+hub-place-35,lbist_hub,eco,-37.4,-251.0,9.1,0,0,,,the flow of 70628e5 from an empty build: every stage as hub-place-31 (placed +1.8 ps; global route 0 overflow and -1.5 ps; hold stage +9.1 ps at FF); detailed route 0 violations after 14 passes in 1 h 10 min on 10 threads; ECO 104 SLVT swaps to -37.2 ps and 50 hold buffers; its route of 100 nets 0 violations in 57 min on 8 threads; final -37.4 ps TNS -251.0 ps at SS by the flow; make signoff's ECO session was killed for memory beside a router check since removed and the final was made from eco.odb as it stood
+hub-routing-35,lbist_hub,signoff,,,,,1,,,signoff --only routing on hub-place-35's final: 4 of 5 items pass; one M6 spacing marker between htree_trunk_1_net and net11278 at 223.832 124.224 um (an ECO net's M6 jog 0.064 um from the 0.096 um trunk where the LEF wants 0.072 um) as in make signoff on 70628e5
+slice-signoff-35,lbist_slice,signoff,39.4,0,4.5,0,0,4231,29444,the slice of this session's build: SIGNOFF FAIL on the lock alone (hub bench file changed); 28 checks pass with slice-signoff-12's figures
+bench-march-reset-35,lbist_hub,bench,,,,,,,,test=march ends with rst_n after a failing test: bench 15 of 15 on main and fails with lbist_march line 278's reset of fail_address removed (reads 0x7); coverage lines 100% and branches 99.3%; mutants 29 of 30 and 17 of 20

@@ -27,7 +27,13 @@ DRC, LVS and IR drop (2.01%) among them. It fails on slack (setup at SS and
 15 hold endpoints at FF, -5.3 ps), on four scan outputs without a port
 buffer, on levels (the slice's release run was older than the hub's RTL)
 and on record (the recorded figures are release 1.x's); the open items are
-in `tb/pending`. The hub's final database
+in `tb/pending`. The same flow, run again from an empty build in
+`hub-place-35` (record `runs/hub-route-check-1.rst`), ran the ECO's route of
+its 50 hold buffers to its end with 0 violations, and sign-off's routing
+check then found one M6 spacing marker, as `make signoff` on commit 70628e5
+did: an ECO net 0.064 um from the H-tree trunk's 0.096 um wire, where the
+technology LEF wants 0.072 um and the router sees no fault. It is an open
+item. The hub's final database
 comes from the route: the ECO stage's threshold swaps reached -37.2 ps, and
 its route of 100 nets for 50 hold buffers was stopped for time.
 Release 1.1, commit 9c87b07, and release 1.0, commit e359726, stay signed
