@@ -201,6 +201,44 @@ check_placement -verbose
 set touched [destroy_changed_wires $before]
 global_route -end_incremental -resistance_aware -congestion_report_file $::env(HUB_BUILD)/reports/eco_congestion.rpt
 puts "eco: $touched nets routed again"
+
+# The nets routed again are guided on M2 to M5: their guides on M6 and M7
+# move to M4 and M5, which run the same ways. The H-tree's nets run 0.096 um
+# wide on M6 and M7 (htree.tcl), where the technology LEF's spacing table
+# wants 0.072 um beside a wire wider than 0.032 um, but the router and its
+# checker let another net's new wire come within 0.064 um of such an
+# existing wire (record hub-route-check-1: an ECO net's M6 jog beside
+# htree_trunk_1_net, which sign-off's routing check found). The router can
+# still leave a guide for a short jog. The clock nets keep their guides.
+set tech [[ord::get_db] getTech]
+set lower {M6 M4 M7 M5}
+set moved_nets 0
+set moved_guides 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set moved 0
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    set via [$guide getViaLayer]
+    set via_name [expr {$via eq "NULL" ? "" : [$via getName]}]
+    if {![dict exists $lower $layer] && ![dict exists $lower $via_name]} continue
+    set new_layer [$guide getLayer]
+    if {[dict exists $lower $layer]} {
+      set new_layer [$tech findLayer [dict get $lower $layer]]
+    }
+    if {[dict exists $lower $via_name]} {
+      set via [$tech findLayer [dict get $lower $via_name]]
+    }
+    set box [$guide getBox]
+    set congested [$guide isCongested]
+    odb::dbGuide_destroy $guide
+    odb::dbGuide_create $net $new_layer $via $box $congested
+    incr moved_guides
+    set moved 1
+  }
+  incr moved_nets $moved
+}
+puts "eco: $moved_guides guides of $moved_nets nets moved from M6 and M7 to M4 and M5"
 write_db $::env(HUB_BUILD)/eco_edit.odb
 
 # DETAILED ROUTE
