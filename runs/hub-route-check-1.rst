@@ -11,17 +11,17 @@ did not list:
   register) made an empty statement.
 
 This record gives the test that the fault was missing, the marker found
-again on a layout of this session and its cause, what was tried against
-it, and what was not run. No RTL changed.
+again on a layout of this session, its cause and its mend in the ECO, and
+what was not run. No RTL changed.
 
 March: the first failing address after ``rst_n``
 ------------------------------------------------
 
 The register table (interface note, Top registers) gives ``MARCH_STATUS``,
 ``MARCH_FAIL_ADDR`` and ``MARCH_FAIL_COUNT`` a reset value of 0. The bench's
-``test=march`` run reset the hub once, but only after two tests whose first
-failing address was 0, so a register that kept its value through ``rst_n``
-read as reset.
+``test=march`` run reset the hub once, but only after tests that left the
+first failing address at 0, so a register that kept its value through
+``rst_n`` read as reset.
 
 The run now ends with a reset after a failing test. It first reads
 ``MARCH_FAIL_ADDR`` at the bench model's first failing address (7, from the
@@ -145,6 +145,42 @@ The check cannot see this class of marker, and it adds memory and time, so
 the flow went back to the ECO route of 70628e5. Its commits and their
 removal are in the history.
 
+Mend: the ECO's nets guided below the trunks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the main route, which routes the trunks, no other wire came within
+0.072 um of them (``hub-signoff-31``'s routing check). The ECO routes only
+its own nets, beside trunks that are already there. ``eco.tcl`` now moves the guides of the nets
+that it routes again from M6 to M4 and from M7 to M5, which run the same
+ways, after its global route; clock nets keep theirs. The router then has
+no reason to bring those nets up to the trunks' layers, though it can
+still leave a guide for a short jog.
+
+Run by hand on ``hub-place-35``'s edited database (``eco_edit.odb``), with
+the same steps, before the change was committed (runs ``hub-eco-guides-35``
+and ``hub-routing-guides-35``):
+
+- 159 guides of 25 nets moved. The ECO route (``eco_route.tcl``, 8 threads)
+  ended with 0 violations after 6 passes (178, 41, 41, 4, 4, 0), against
+  122, 40, 41, 5, 5, 0 before.
+- ``final.tcl`` read -37.4 ps, TNS -250.8 ps at SS (before: -37.4 ps, TNS
+  -251.0 ps).
+- ``signoff run signoff/lbist_hub.toml --only routing`` on that final
+  database found no marker. The run reads ``FAIL`` only because the open
+  items still listed the marker at the time:
+
+  ::
+
+     FAIL  routing      5 of 6 items passed, 360 s
+           fail pending/rules/Metal_Spacing/M6: nothing fails under the
+           pending row lbist_hub:routing:rules/Metal_Spacing/M6: remove the row
+
+- ``net11278`` now drops on M4 and M5. It still has an M6 jog, at
+  y = 121.232 um, 3 um from the trunk. Three of the 108 nets without a wire
+  in the edited database still touch M6 or M7.
+
+The open item is gone from ``tb/pending``.
+
 Slice
 -----
 
@@ -160,10 +196,14 @@ Not run
 -------
 
 - The hub's full sign-off run, flat timing, flat clock, scan shift and the
-  hand-off views on this session's final database: ``make signoff`` stopped
-  at the hub's ECO when the kernel killed its session for memory (above),
-  and only the routing check was run on the final database made from the
-  ECO's routed output afterwards (``make hub-final`` with ``eco.odb`` taken
-  as it stood).
-- Any change to the H-tree rule or the ECO that would keep the ECO's nets
-  0.072 um from the trunks in the committed flow.
+  hand-off views on this session's final databases. ``make signoff`` stopped
+  at the hub's ECO, when the kernel killed its session for memory (above).
+  Only the routing check was run, on the final database made afterwards
+  from the ECO's routed output as it stood (``make hub-final`` with
+  ``eco.odb`` taken as it was), and on the one from the guided route by
+  hand.
+- Hold at FF after the guided route was not timed. The ECO's hold buffers
+  are the same 50, but their nets now run on M4 and M5.
+- The main route still relies on the router. It kept the trunks clear in
+  ``hub-place-31`` and ``hub-place-35``, but nothing in the flow checks for
+  a wire within 0.072 um of an H-tree wire.

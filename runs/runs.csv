@@ -151,3 +151,5 @@ hub-place-35,lbist_hub,eco,-37.4,-251.0,9.1,0,0,,,the flow of 70628e5 from an em
 hub-routing-35,lbist_hub,signoff,,,,,1,,,signoff --only routing on hub-place-35's final: 4 of 5 items pass; one M6 spacing marker between htree_trunk_1_net and net11278 at 223.832 124.224 um (an ECO net's M6 jog 0.064 um from the 0.096 um trunk where the LEF wants 0.072 um) as in make signoff on 70628e5
 slice-signoff-35,lbist_slice,signoff,39.4,0,4.5,0,0,4231,29444,the slice of this session's build: SIGNOFF FAIL on the lock alone (hub bench file changed); 28 checks pass with slice-signoff-12's figures
 bench-march-reset-35,lbist_hub,bench,,,,,,,,test=march ends with rst_n after a failing test: bench 15 of 15 on main and fails with lbist_march line 278's reset of fail_address removed (reads 0x7); coverage lines 100% and branches 99.3%; mutants 29 of 30 and 17 of 20
+hub-eco-guides-35,lbist_hub,eco,-37.4,-250.8,,0,0,80589,,by hand on hub-place-35's edited database with the steps that eco.tcl now takes: 159 guides of 25 ECO nets moved from M6 and M7 to M4 and M5; ECO route 0 violations after 6 passes; final -37.4 ps TNS -250.8 ps at SS by the flow
+hub-routing-guides-35,lbist_hub,signoff,,,,,0,,,signoff --only routing on hub-eco-guides-35's final: no marker (every rule item passes; the check reads FAIL only because the open items still listed the marker then)
