@@ -179,6 +179,16 @@ and ``hub-routing-guides-35``):
   y = 121.232 um, 3 um from the trunk. Three of the 108 nets without a wire
   in the edited database still touch M6 or M7.
 
+Then the committed stage itself (``make hub-final`` on the same routed
+hub, run ``hub-eco-35``) moved the same 159 guides of 25 nets. Its route
+passed through the same counts (178, 41, 41, 4, 4, 0) to 0 violations, and
+``final.tcl`` read -37.4 ps, TNS -250.8 ps at SS. On its final database
+(run ``hub-routing-eco-35``):
+
+::
+
+   PASS  routing      5 of 5 items passed, 325 s
+
 The open item is gone from ``tb/pending``.
 
 Slice
@@ -200,8 +210,8 @@ Not run
   at the hub's ECO, when the kernel killed its session for memory (above).
   Only the routing check was run, on the final database made afterwards
   from the ECO's routed output as it stood (``make hub-final`` with
-  ``eco.odb`` taken as it was), and on the one from the guided route by
-  hand.
+  ``eco.odb`` taken as it was), on the one from the guided route by hand,
+  and on the committed stage's own.
 - Hold at FF after the guided route was not timed. The ECO's hold buffers
   are the same 50, but their nets now run on M4 and M5.
 - The main route still relies on the router. It kept the trunks clear in

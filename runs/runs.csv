@@ -153,3 +153,5 @@ slice-signoff-35,lbist_slice,signoff,39.4,0,4.5,0,0,4231,29444,the slice of this
 bench-march-reset-35,lbist_hub,bench,,,,,,,,test=march ends with rst_n after a failing test: bench 15 of 15 on main and fails with lbist_march line 278's reset of fail_address removed (reads 0x7); coverage lines 100% and branches 99.3%; mutants 29 of 30 and 17 of 20
 hub-eco-guides-35,lbist_hub,eco,-37.4,-250.8,,0,0,80589,,by hand on hub-place-35's edited database with the steps that eco.tcl now takes: 159 guides of 25 ECO nets moved from M6 and M7 to M4 and M5; ECO route 0 violations after 6 passes; final -37.4 ps TNS -250.8 ps at SS by the flow
 hub-routing-guides-35,lbist_hub,signoff,,,,,0,,,signoff --only routing on hub-eco-guides-35's final: no marker (every rule item passes; the check reads FAIL only because the open items still listed the marker then)
+hub-eco-35,lbist_hub,eco,-37.4,-250.8,,0,0,80589,,make hub-final with the committed ECO on hub-place-35's routed hub: the same 159 guides of 25 nets moved; ECO route 0 violations after the same 6 passes as by hand; final -37.4 ps TNS -250.8 ps at SS
+hub-routing-eco-35,lbist_hub,signoff,,,,,0,,,signoff --only routing on hub-eco-35's final: PASS 5 of 5 items

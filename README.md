@@ -33,9 +33,9 @@ its 50 hold buffers to its end with 0 violations, and sign-off's routing
 check then found one M6 spacing marker, as `make signoff` on commit 70628e5
 did: an ECO net 0.064 um from the H-tree trunk's 0.096 um wire, where the
 technology LEF wants 0.072 um and the router sees no fault. The ECO now
-guides the nets it routes again on M2 to M5; the same steps run by hand on
-that layout's edited database gave a route that the routing check passes
-(`hub-routing-guides-35`). The hub's final database
+guides the nets it routes again on M2 to M5, and on the same routed hub
+its route passes the routing check (`hub-routing-eco-35`); the hub's full
+sign-off was not run again. The hub's final database
 comes from the route: the ECO stage's threshold swaps reached -37.2 ps, and
 its route of 100 nets for 50 hold buffers was stopped for time.
 Release 1.1, commit 9c87b07, and release 1.0, commit e359726, stay signed
