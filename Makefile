@@ -3,7 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test ci bench mutants early xcheck route-guard clean signoff release-1.1 FORCE
+.PHONY: all test ci bench mutants early xcheck march-reset route-guard clean signoff release-1.1 FORCE
 
 FORCE:
 
@@ -27,6 +27,13 @@ mutants:
 # Four-state simulation: no control output unknown after reset.
 xcheck:
 	bash scripts/xcheck.sh
+
+# A failing March test, rst_n alone, every March and interrupt register at its
+# reset value, a second failing test; and the same run failing on an RTL copy
+# without the reset of the first failing address.
+march-reset:
+	bash scripts/march_reset.sh
+	bash scripts/march_reset.sh --fault
 
 # The hub's route and ECO stages and release 1.1's route fail on a router
 # log that ends with violations or has no count (router and databases

@@ -26,6 +26,8 @@ expect_failure() {
 function_chain() {
   step xcheck bash scripts/xcheck.sh
   step xcheck-bad expect_failure bash scripts/xcheck.sh +skip_reset
+  step march-reset bash scripts/march_reset.sh
+  step march-reset-fault bash scripts/march_reset.sh --fault
   step route-guard bash scripts/route_guard.sh
   step route-guard-bad expect_failure bash scripts/route_guard.sh --unguarded
   step bench-hub signoff run signoff/lbist_hub.toml -j 6 --only lock,design,bench --out build/signoff/ci_bench_hub

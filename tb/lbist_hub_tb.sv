@@ -1657,21 +1657,6 @@ module lbist_hub_tb;
     expect_top(MARCH_FAIL_COUNT, u_tile.fail_count, "MARCH_FAIL_COUNT late failing last read");
     axi_sync();
     check(u_tile.fail_count == 3, $sformatf("bench: %0d failing reads with a stuck-at-1 cell", u_tile.fail_count));
-
-    // rst_n after a failing test: the first failure's status, address and
-    // count read their reset values, 0 (Top registers).
-    check(u_tile.first_fail_address != 0, "bench: the test before the reset failed at a nonzero address");
-    expect_top(MARCH_FAIL_ADDR, 32'(u_tile.first_fail_address), "MARCH_FAIL_ADDR before rst_n");
-    axi_sync();
-    @(negedge clk);
-    rst_n = 1'b0;
-    ticks(40);
-    rst_n = 1'b1;
-    cycles(20);
-    expect_top(MARCH_STATUS, 0, "MARCH_STATUS after rst_n that follows a failing test");
-    expect_top(MARCH_FAIL_ADDR, 0, "MARCH_FAIL_ADDR after rst_n that follows a failing test");
-    expect_top(MARCH_FAIL_COUNT, 0, "MARCH_FAIL_COUNT after rst_n that follows a failing test");
-    axi_sync();
   endtask
 
   // RUN: WAVE CUT

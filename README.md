@@ -172,6 +172,7 @@ the flow's platform folder. Only `SIGNOFF PASS` counts as signed off.
     make signoff SIGNOFF_RELEASE=1  # the same, with each level's run under the release bars added
     make bench           # signoff's design and bench checks at both levels
     make xcheck          # four-state Icarus run: no control output unknown after reset
+    make march-reset     # March registers at reset after rst_n that follows a failing test; fails without the reset of the first failing address
     make route-guard     # the hub's route stages fail on a router log with violations left
     make release-1.1     # releases 1.0 and 1.1 rebuilt and signed off from commit 9c87b07, in build/release-1.1
     make slice-place     # slice: synthesis, floorplan, grid, placement
