@@ -41,9 +41,10 @@ With the fault applied in a separate work tree,
          follows a failing test: 0x0024 read 0x00000007, expected 0x00000000
 
 On main, ``--only lock,design,bench``: design 14 of 14 and bench 15 of 15.
-The lock check fails, since ``tb/lbist_hub_tb.sv`` now differs from its
-locked copy; the lock can't be listed as an open item, so the bench waits
-to be locked at its new content. ``--only coverage,mutants`` on main: lines
+The lock check failed, since ``tb/lbist_hub_tb.sv`` then differed from its
+locked copy, and the lock can't be listed as an open item. The bench is
+back at its locked content, and the test is the project's own March reset
+test beside it (record ``march-reset-1``). ``--only coverage,mutants`` on main: lines
 100%, branches 99.3%, mutants 29 of 30 and 17 of 20 in control, with the
 same survivors as before (20, 93, 96, 98).
 
@@ -196,7 +197,7 @@ Slice
 
 The slice's sign-off run from this session's build (``slice-signoff-35``,
 ``signoff run signoff/lbist_slice.toml -j 4``) passes 28 checks and fails
-only on the lock (the bench above). Its figures equal ``slice-signoff-12``'s:
+only on the lock (the bench file changed above, since taken back). Its figures equal ``slice-signoff-12``'s:
 setup +39.4 ps at SS, hold +4.5 ps at FF, 29,444 cells, 13.39 mW. The
 slice's runs inside ``make signoff`` ended with ``SIGNOFF ERROR`` instead,
 because a first form of the open items listed the lock, which may not be

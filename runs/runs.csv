@@ -155,3 +155,6 @@ hub-eco-guides-35,lbist_hub,eco,-37.4,-250.8,,0,0,80589,,by hand on hub-place-35
 hub-routing-guides-35,lbist_hub,signoff,,,,,0,,,signoff --only routing on hub-eco-guides-35's final: no marker (every rule item passes; the check reads FAIL only because the open items still listed the marker then)
 hub-eco-35,lbist_hub,eco,-37.4,-250.8,,0,0,80589,,make hub-final with the committed ECO on hub-place-35's routed hub: the same 159 guides of 25 nets moved; ECO route 0 violations after the same 6 passes as by hand; final -37.4 ps TNS -250.8 ps at SS
 hub-routing-eco-35,lbist_hub,signoff,,,,,0,,,signoff --only routing on hub-eco-35's final: PASS 5 of 5 items
+march-reset-36,lbist_hub,bench,,,,,,,,project March reset test on main (ebad2bc): a failing March test then rst_n alone; every March and interrupt register at its reset value; a second failing test: MARCH RESET PASS
+march-reset-fault-36,lbist_hub,bench,,,,,,,,the same test on an RTL copy without the reset of fail_address (lbist_march.sv line 278): MARCH RESET FAIL with MARCH_FAIL_ADDR 0xb after rst_n; the fault step passes
+ci-36,flat,ci,,,,,,,,.ci/run on a clean clone of ebad2bc with an empty HOME: 18 of 18 steps pass in 18.3 min (lock N/A away from the lock's folder; signoff --only lock on main passes at both levels)

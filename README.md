@@ -35,9 +35,13 @@ did: an ECO net 0.064 um from the H-tree trunk's 0.096 um wire, where the
 technology LEF wants 0.072 um and the router sees no fault. The ECO now
 guides the nets it routes again on M2 to M5, and on the same routed hub
 its route passes the routing check (`hub-routing-eco-35`); the hub's full
-sign-off was not run again. The hub's final database
-comes from the route: the ECO stage's threshold swaps reached -37.2 ps, and
-its route of 100 nets for 50 hold buffers was stopped for time.
+sign-off was not run again. In `hub-signoff-31` the hub's final database
+came from the route: the ECO stage's threshold swaps reached -37.2 ps, and
+its route of 100 nets for 50 hold buffers was stopped for time; in
+`hub-eco-35` that route ran to 0 violations and the final database read
+-37.4 ps at SS in the flow, with hold at FF not timed. A fault that kept
+`MARCH_FAIL_ADDR` through `rst_n` is caught by the project's March reset
+test (`make march-reset`, record `runs/march-reset-1.rst`), which CI runs.
 Release 1.1, commit 9c87b07, and release 1.0, commit e359726, stay signed
 off (record `runs/release-7.rst`), and `make release-1.1` rebuilds and signs
 off both from commit 9c87b07.**
@@ -189,9 +193,10 @@ the flow's platform folder. Only `SIGNOFF PASS` counts as signed off.
     make check-targets   # SLVT share, hold buffers, utilization, channels, outline, pin sides
 
 A stage is redone when the content of its inputs changes. CI (`.ci/run`,
-which calls `make test`) took 20.9 minutes on a clean clone of commit
-114113c with an empty HOME, beside two hub layout runs on the same machine,
-and all 16 steps passed.
+which calls `make test`) took 18.3 minutes on a clean clone of commit
+ebad2bc with an empty HOME, and all 18 steps passed (run `ci-36`; the clone
+lay away from the lock's folder, so its lock check read N/A, and
+`signoff run --only lock` on main passed at both levels).
 `make signoff` took 4 h 21 min to the hub's verdict on this machine
 (15 cores) in record `release-3`, beside other runs; in `release-4` the
 slice took 74 minutes to GDS and the hub 2 h from synthesis to its routed
