@@ -43,6 +43,8 @@ step slice-abstract make slice-abstract SLICE_ABSTRACT_SOURCE=final
     step slice-release signoff run signoff/lbist_slice.toml -j "$jobs" --release --out build/signoff/release_slice
   fi
   step xcheck bash scripts/xcheck.sh
+  step march-reset bash scripts/march_reset.sh
+  step march-reset-fault bash scripts/march_reset.sh --fault
   step scan-shift-slice make scan-shift-slice SCAN_SLICE_DB=build/lbist_slice/final.odb
   step scan-shift-bad make scan-shift-bad SCAN_SLICE_DB=build/lbist_slice/final.odb
 ) &
