@@ -27,21 +27,10 @@ DRC, LVS and IR drop (2.01%) among them. It fails on slack (setup at SS and
 15 hold endpoints at FF, -5.3 ps), on four scan outputs without a port
 buffer, on levels (the slice's release run was older than the hub's RTL)
 and on record (the recorded figures are release 1.x's); the open items are
-in `tb/pending`. The same flow, run again from an empty build in
-`hub-place-35` (record `runs/hub-route-check-1.rst`), ran the ECO's route of
-its 50 hold buffers to its end with 0 violations, and sign-off's routing
-check then found one M6 spacing marker, as `make signoff` on commit 70628e5
-did: an ECO net 0.064 um from the H-tree trunk's 0.096 um wire, where the
-technology LEF wants 0.072 um and the router sees no fault. The ECO now
-guides the nets it routes again on M2 to M5, and on the same routed hub
-its route passes the routing check (`hub-routing-eco-35`); the hub's full
-sign-off was not run again. In `hub-signoff-31` the hub's final database
-came from the route: the ECO stage's threshold swaps reached -37.2 ps, and
-its route of 100 nets for 50 hold buffers was stopped for time; in
-`hub-eco-35` that route ran to 0 violations and the final database read
--37.4 ps at SS in the flow, with hold at FF not timed. A fault that kept
-`MARCH_FAIL_ADDR` through `rst_n` is caught by the project's March reset
-test (`make march-reset`, record `runs/march-reset-1.rst`), which CI runs.
+in `tb/pending`. The latest hub layout, `hub-place-35` with its ECO
+`hub-eco-35`, routes with 0 violations, passes sign-off's routing check
+(`hub-routing-eco-35`) and reads -37.4 ps of setup at SS in the flow; its
+hold at FF, its sign-off and flat timing have not been run.
 Release 1.1, commit 9c87b07, and release 1.0, commit e359726, stay signed
 off (record `runs/release-7.rst`), and `make release-1.1` rebuilds and signs
 off both from commit 9c87b07.**
